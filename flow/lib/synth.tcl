@@ -20,8 +20,26 @@ yosys read_slang --ignore-assertions --top $top {*}$::env(RTL_FILES)
 yosys hierarchy -check -top $top
 yosys chformal -remove
 
-# Run the generic passes
-yosys synth -flatten -top $top -noabc
+# Map memories to flops ahead of synth, whose memory passes move flops into the read ports and
+# renumber the report FIFO's bits, so the registers would no longer match the RTL. The FIFO holds
+# 15 words, and the read data of its unused address is left as x.
+yosys memory_collect
+yosys memory_map
+yosys opt_expr -undriven
+
+# Run the coarse passes
+yosys synth -flatten -top $top -noabc -run :fine
+
+# Map to gates, keeping flops without reset. Plain opt merges such flops where their inputs match
+# and ties off those loaded with a constant, and the comparison with the RTL can follow neither.
+yosys opt -fast -full -keepdc
+yosys memory_map
+yosys opt -full -keepdc
+yosys techmap
+yosys opt -fast -keepdc
+
+# Tie off flops held at their reset value
+yosys opt_dff {t:$_DFF_???_} {t:$_DFFE_????_} %u
 yosys opt_clean -purge
 
 # Name each flop after its register
