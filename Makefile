@@ -16,9 +16,9 @@ SDC := $(BLOCK)/$(DESIGN)_func.sdc $(BLOCK)/$(DESIGN)_shift.sdc
 COMMON := $(FLOW_DIR)/lib/common.tcl $(SETUP)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route final gds check early signoff clean FORCE
+.PHONY: all synth floorplan place cts grt route fix final gds handoff check early signoff clean FORCE
 
-all: gds
+all: gds handoff
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -26,6 +26,7 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
+fix: $(BUILD_DIR)/5_3_fix.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -43,7 +44,8 @@ $(eval $(call content_stamp,place,$(BUILD_DIR)/2_floorplan.odb $(COMMON) $(FLOW_
 $(eval $(call content_stamp,cts,$(BUILD_DIR)/3_place.odb $(COMMON) $(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/lib/hold_shift.tcl $(BLOCK)/clock.tcl $(SDC)))
 $(eval $(call content_stamp,grt,$(BUILD_DIR)/4_cts.odb $(COMMON) $(FLOW_DIR)/lib/global_route.tcl $(SDC)))
 $(eval $(call content_stamp,route,$(BUILD_DIR)/5_1_grt.odb $(COMMON) $(FLOW_DIR)/lib/route.tcl))
-$(eval $(call content_stamp,final,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_DIR)/lib/final.tcl $(FLOW_DIR)/lib/image.py $(SDC)))
+$(eval $(call content_stamp,fix,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_DIR)/lib/route_fix.tcl $(FLOW_DIR)/lib/extract.tcl $(SDC)))
+$(eval $(call content_stamp,final,$(BUILD_DIR)/5_3_fix.odb $(COMMON) $(FLOW_DIR)/lib/final.tcl $(FLOW_DIR)/lib/extract.tcl $(FLOW_DIR)/lib/image.py $(SDC)))
 $(eval $(call content_stamp,gds,$(BUILD_DIR)/6_final.odb $(COMMON) $(FLOW_DIR)/lib/gds.tcl $(FLOW_DIR)/lib/gds.py))
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
@@ -65,11 +67,22 @@ $(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt.sha
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha
 	$(OPENROAD) -log $(LOGS)/5_2_route.log $(FLOW_DIR)/lib/route.tcl
 
+$(BUILD_DIR)/5_3_fix.odb: $(STAMPS)/fix.sha
+	$(OPENROAD) -log $(LOGS)/5_3_fix.log $(FLOW_DIR)/lib/route_fix.tcl
+
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
 	$(OPENROAD) -log $(LOGS)/6_final.log $(FLOW_DIR)/lib/final.tcl
 
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
 	$(OPENROAD) -log $(LOGS)/6_gds.log $(FLOW_DIR)/lib/gds.tcl
+
+# Hand-off views: abstract, timing views per corner, netlists, parasitics, resolved constraints and GDS
+handoff: $(BUILD_DIR)/handoff/$(DESIGN).lef
+
+$(BUILD_DIR)/handoff/$(DESIGN).lef: $(BUILD_DIR)/6_final.gds $(FLOW_DIR)/lib/handoff.tcl
+	HANDOFF_CORNER=slow HANDOFF_MODE=func $(OPENROAD) -log $(LOGS)/7_handoff_slow.log $(FLOW_DIR)/lib/handoff.tcl
+	HANDOFF_CORNER=fast HANDOFF_MODE=func $(OPENROAD) -log $(LOGS)/7_handoff_fast.log $(FLOW_DIR)/lib/handoff.tcl
+	HANDOFF_CORNER=slow HANDOFF_MODE=shift $(OPENROAD) -log $(LOGS)/7_handoff_shift.log $(FLOW_DIR)/lib/handoff.tcl
 
 # Floorplan and scan targets on the placed database
 check: $(BUILD_DIR)/3_place.odb
@@ -81,7 +94,7 @@ early: $(BUILD_DIR)/3_place.odb
 
 # Sign-off and the project's own checks on the final layout; every check runs, and any failure fails the target
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-signoff: $(BUILD_DIR)/6_final.gds
+signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(DESIGN).lef
 	@status=0; \
 	echo "signoff: sign-off command into $(SIGNOFF_OUT)"; \
 	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) || status=1; \

@@ -341,3 +341,77 @@ proc macro_box {pattern} {
   }
   utl::error FLW 30 "no macro matches $pattern"
 }
+
+# Extract a saved stage's wires in a session of its own and read them into each corner. Extraction drops
+# the router's minimum-area patches from the database, so it never runs in a session that saves. The slow
+# and fast corners take the kit's capacitance spread about the nominal rules (1.12 and 0.88), as sign-off
+# does, so the flow repairs against the same figures.
+proc read_extracted_parasitics {name} {
+  global build_dir corners corner_capacitance flow_dir
+  set ::env(EXTRACT_STAGE) $name
+  exec openroad -no_init -no_splash -exit -log $build_dir/logs/${name}_extract.log $flow_dir/lib/extract.tcl >@ stdout 2>@ stderr
+  set file [open $build_dir/$name.spef]
+  set text [read $file]
+  close $file
+  foreach corner $corners {
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $corner_capacitance($corner) PF" scaled_text]} {
+      utl::error FLW 41 "no capacitance unit of 1 PF in $name.spef"
+    }
+    set scaled [open $build_dir/${name}_$corner.spef w]
+    puts -nonewline $scaled $scaled_text
+    close $scaled
+    read_spef -corner $corner $build_dir/${name}_$corner.spef
+  }
+  puts "flow: read the extracted parasitics of $name"
+}
+
+# Master and place of every cell, to find what a repair changed
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc cell_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [cell_state $inst]
+  }
+  return $snapshot
+}
+
+proc changed_nets {snapshot} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [cell_state $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Signal and clock nets named in a router violation report
+proc violation_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return {}
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  foreach {- sources} [regexp -all -inline -line {srcs:\s*(.*)$} $text] {
+    foreach source [split [string trim $sources]] {
+      regsub {^net:} $source {} name
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets $name $net
+      }
+    }
+  }
+  return [dict values $nets]
+}

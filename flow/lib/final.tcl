@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 
 set ::clock_tree_built 1
-load_stage 5_route
+load_stage 5_3_fix
 
 # Fill the rows with plain fill cells, since decap cells break Metal1 spacing here
 filler_placement $fill_cells
@@ -16,8 +16,7 @@ save_stage 6_final
 write_picture 6_final
 
 # Extract and report at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+read_extracted_parasitics 6_final
 report_stage 6_final slow
 report_to 6_final_hold.txt {
   report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3

@@ -173,3 +173,8 @@ dict for {inst root} $sram_roots {
   }
   puts "clock: [$inst getName] on [$chosen getName], [sink_count $chosen] sinks, [format %.2f $early] ns ahead of its registers"
 }
+
+# Buffer the long clock nets. The bank engine trees join clusters along 685 um macro edges, and a
+# buf_16 on 800 um of leaf wire gives 0.26 ns of slew at the slow corner.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $clock_wire_max

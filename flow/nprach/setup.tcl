@@ -38,8 +38,9 @@ set abc_script {+strash;dch;map,-B,0.9;topo;stime,-c;upsize,-c;dnsize,-c}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
-# Floorplan outline in um, sized for 51% of the free core on the routed design
-set die_width 2591.52
+# Outline frozen with the RTL: 51.0% of the free core for the cell area of the routed trial outline
+# (1,251,998 um2), widened from 2591.52 um at the same height
+set die_width 2636.16
 set die_height 1621.62
 set core_margin_x 7.68
 set core_margin_y 7.56
@@ -64,7 +65,10 @@ set pins_south {clk rst_n ring_clk ring_rst_n ring_in_* ring_out_*}
 # Power grid
 set rail_width 0.44
 set metal5_width 2.2
-set metal5_pitch 25.2
+
+# Six rows, so every Metal5 strap lies on a rail of its own net
+set metal5_pitch 22.68
+set metal5_offset 7.56
 set topmetal1_width 3.6
 set topmetal1_pitch 75.6
 set topmetal1_offset 18.0
@@ -99,18 +103,27 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set sram_early_max 0.4
+set clock_wire_max 400
 
 # Repair
 set setup_margin 0.05
-set hold_margin 0.05
+set hold_margin 0.1
+set route_setup_margin 0.02
+set route_hold_margin 0.03
 set slew_margin 20
 set cap_margin 20
+
+# Extraction, with the kit's capacitance spread at the slow and fast corners
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set corner_capacitance(slow) 1.12
+set corner_capacitance(fast) 0.88
 
 # Routing
 set signal_layers Metal1-Metal5
 set route_layers Metal2-Metal5
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_iterations 64
+set fix_route_iterations 20
 
 # Fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

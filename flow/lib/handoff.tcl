@@ -1,0 +1,32 @@
+# Hand-off views
+
+source $::env(FLOW_DIR)/lib/common.tcl
+
+# Load one corner and one mode a session. With several corners loaded, the fast timing view would take
+# the slow corner's clock-to-output and hide hold misses at the top.
+set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
+set corners [list $corner]
+set ::clock_tree_built 1
+load_stage 6_final $mode
+read_spef -corner $corner $build_dir/6_final_$corner.spef
+file mkdir $build_dir/handoff
+
+# Write the constraints as resolved on the built tree, so they need no helper script
+write_sdc -no_timestamp $build_dir/handoff/${top}_${mode}_$corner.sdc
+
+# Write the timing view of the corner in functional mode
+if {$mode eq "func"} {
+  write_timing_model -scene $corner -library_name ${top}_$corner -cell_name $top $build_dir/handoff/${top}_$corner.lib
+  file copy -force $build_dir/6_final_$corner.spef $build_dir/handoff/${top}_$corner.spef
+  puts "handoff: wrote the $corner timing view and parasitics"
+}
+
+# Write the abstract, the netlists and the GDS once
+if {$mode eq "func" && $corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/handoff/$top.lef
+  write_verilog $build_dir/handoff/$top.v
+  write_verilog -include_pwr_gnd $build_dir/handoff/${top}_pg.v
+  file copy -force $build_dir/6_final.gds $build_dir/handoff/$top.gds
+  puts "handoff: wrote the abstract, netlists and GDS"
+}

@@ -1,0 +1,78 @@
+# Post-route repair stage
+
+source $::env(FLOW_DIR)/lib/common.tcl
+
+set ::clock_tree_built 1
+load_stage 5_route
+set_dont_use $synth_dont_use
+unset_dont_use [get_lib_cells sg13g2_dlygate*]
+
+# Time the routed wires as extracted
+read_extracted_parasitics 5_route
+report_stage 5_2_route slow
+report_to 5_2_route_hold.txt {
+  report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 3
+  report_worst_slack -min
+}
+
+# Repair slew, capacitance, setup and hold on the extracted wires
+set before [cell_snapshot]
+set_routing_layers -signal $route_layers -clock $route_layers
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_electrical func
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $route_hold_margin
+
+# Legalize with every cell that the repair left alone held, so only new and resized cells move
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Route again the nets of new, resized and moved cells
+set changed [changed_nets $before]
+foreach net $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "fix: rerouting [llength $changed] nets"
+global_route -end_incremental
+detailed_route -droute_end_iter $fix_route_iterations -output_drc $build_dir/reports/5_3_fix_drc.rpt -verbose 1
+
+# Route the nets of any remaining violation again from scratch. A new cell can land under the wires of
+# a net that the repair left alone, and the router does not rip up such a net by itself.
+for {set round 1} {$round <= 2} {incr round} {
+  set nets [violation_nets $build_dir/reports/5_3_fix_drc.rpt]
+  if {![llength $nets]} {
+    break
+  }
+  puts "fix: routing the [llength $nets] nets of the remaining violations again"
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -droute_end_iter $fix_route_iterations -output_drc $build_dir/reports/5_3_fix_drc.rpt -verbose 1
+}
+
+# Repair the antennas of the rerouted nets
+repair_antennas -iterations 5
+check_placement -verbose
+detailed_route -droute_end_iter $fix_route_iterations -output_drc $build_dir/reports/5_3_fix_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/reports/5_3_antennas.rpt
+check_supplies
+save_stage 5_3_fix
