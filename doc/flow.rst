@@ -49,17 +49,31 @@ Stages
    * - ``make route``
      - ``route.tcl``
      - ``5_route.odb``
-     - detailed route on Metal1 to Metal5, antenna check
+     - detailed route on Metal1 to Metal5, antenna repair, second detailed
+       route, antenna check
+   * - ``make fix``
+     - ``route_fix.tcl``, ``extract.tcl``
+     - ``5_3_fix.odb``
+     - extraction, repair of slew, capacitance, setup and hold on the
+       extracted wires, reroute of the changed nets, antenna repair
    * - ``make final``
-     - ``final.tcl``
+     - ``final.tcl``, ``extract.tcl``
      - ``6_final.odb``
-     - fill cells, extraction, final reports and picture
+     - fill cells, database saved, then extraction, final reports and
+       picture
    * - ``make gds``
      - ``gds.tcl``, ``gds.py``
      - ``6_final.gds``
      - stream the DEF and the kit's cell and SRAM layouts with KLayout
 
-``make`` alone builds everything up to the GDS from the committed files.
+   * - ``make handoff``
+     - ``handoff.tcl``
+     - ``handoff/``
+     - abstract, timing views per corner, netlists, parasitics, resolved
+       constraints and GDS (``doc/integration.rst``)
+
+``make`` alone builds everything up to the GDS and the hand-off views from
+the committed files.
 Logs are written to ``build/nprach/logs/`` and reports to
 ``build/nprach/reports/``. The placed design is drawn in
 ``build/nprach/3_place.png``.
@@ -154,24 +168,22 @@ Outline
 The die is set by ``die_width`` and ``die_height`` in
 ``flow/nprach/setup.tcl``. Utilization is counted as in the specification,
 standard-cell area with buffers, clock tree and scan flops, without fill,
-over the core less the macros and the keep-out. The outline is chosen so
-that the routed design reaches 51%.
+over the core less the macros and the keep-out.
 
-The first synthesis of the complete RTL gave 0.931 mm2 of standard cells,
-8,008 of them flops. Scan flops add 14.5 um2 each (0.116 mm2), and
-placement, the clock tree and timing repair are expected to add another
-15%, so the routed design needs about 1.22 mm2. At 51% that is a free area
-of 2.39 mm2. The macros take 1.5054 mm2 and the keep-out 6% of the
-outline, so the core needs (2.39 + 1.5054) / 0.94 = 4.14 mm2, which at an
-aspect ratio of 1.6 is 2576 x 1610 um.
-
-The core is rounded to whole sites (0.48 um) and rows (3.78 um): 5367
-sites by 425 rows, 2576.16 x 1606.50 um, an aspect ratio of 1.604. The die
-adds 7.68 um left and right and 7.56 um top and bottom, which keeps the core
-origin on the Metal1 to Metal5 track grid (0.48 um by 0.42 um), so the die
-is 2591.52 x 1621.62 um. When the RTL is frozen, replace the cell area in
-this derivation by the one measured on the routed design and update both
-variables.
+The outline was fixed at RTL freeze from the routed trial layout, whose
+cells took 1,251,998 um2 (the run ``detailed route and final`` in
+``runs/runs.rst``). At 51% they need a free area of 2,454,898 um2. The
+macros take 1,505,406 um2, and the keep-out is 20% of the die width by 30%
+of its height, rounded down to whole sites and rows at its lower left
+corner. Keeping the trial height of 1621.62 um (425 rows, so the rows,
+channels and macro rows stay as they were), the smallest width on the
+0.48 um site grid that gives that free area is 2636.16 um. The die is
+therefore 2636.16 x 1621.62 um (4.2749 mm2, aspect ratio 1.626), the core
+2620.80 x 1606.50 um, the keep-out 522.24 x 480.06 um and the free area
+2,455,355 um2 (51.0% for the trial cell area). The widening goes to the
+corridor, which grows from 519.69 to 564.33 um. The die adds 7.68 um left
+and right and 7.56 um top and bottom to the core, which keeps the core
+origin on the Metal1 to Metal5 track grid (0.48 um by 0.42 um).
 
 Floorplan
 ---------
@@ -216,17 +228,28 @@ and the legalizer then moves each register into its region.
 Power grid
 ----------
 
-``flow/nprach/pdn.tcl`` builds three grids. The core grid has Metal1
+``flow/nprach/pdn.tcl`` builds the grids. The core grid has Metal1
 follow-pin rails and vertical TopMetal1 straps (3.6 um every 75.6 um per
 net), which are the block's supply pins, joined by via stacks where they
 cross. A second core grid carries horizontal Metal5 straps (2.2 um every
-25.2 um per net) over the whole core, joined to TopMetal1. Rails and Metal5
+22.68 um per net) over the whole core, joined to TopMetal1. Rails and Metal5
 straps cannot share one grid, because they run in the same direction and
-the grid generator's channel repair then fails. The macro grid continues
-the Metal5 straps over the SRAMs, where they cross the upright Metal4
-supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). A temporary Metal5
+the grid generator's channel repair then fails. One macro grid for each
+SRAM continues the Metal5 straps over it, where they cross the upright
+Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). A temporary Metal5
 obstruction keeps the straps out of the keep-out, and nothing is drawn on
 TopMetal2.
+
+The Metal5 pitch is six rows, and the first VSS strap is centred two rows
+above the core edge, so every VSS strap lies on a VSS rail and every VDD
+strap, half a pitch later, on a VDD rail. The via stacks from the rails to
+TopMetal1 then cross Metal5 only where it carries their own net. A macro
+grid counts its strap offset from its macro's lower edge, so each one is
+given the offset that puts its straps back on the core's positions. The
+trial grid (25.2 um pitch, one macro grid for all SRAMs) had Metal5 straps
+across rails of the other net, and 3,135 VDD and VSS shapes overlapped in
+its floorplan database, which sign-off reported as a supply short in the
+routing and LVS checks (``runs/full_pass.rst``).
 
 Scan
 ----
@@ -283,7 +306,7 @@ All settings are in ``flow/nprach/setup.tcl``.
      - clock gates, scan flops, delay, antenna, fill and decap cells
    * - floorplan
      - ``die_width``, ``die_height``
-     - 2591.52 x 1621.62 um
+     - 2636.16 x 1621.62 um, fixed at RTL freeze
    * - floorplan
      - ``channel_a_height``, ``corridor_min``
      - 370 um, 40 um
@@ -294,8 +317,9 @@ All settings are in ``flow/nprach/setup.tcl``.
      - ``pin_layer_horizontal``, ``pin_layer_vertical``
      - Metal3, Metal2
    * - power grid
-     - ``metal5_width``, ``metal5_pitch``, ``topmetal1_width``, ``topmetal1_pitch``
-     - 2.2 um, 25.2 um, 3.6 um, 75.6 um
+     - ``metal5_width``, ``metal5_pitch``, ``metal5_offset``,
+       ``topmetal1_width``, ``topmetal1_pitch``
+     - 2.2 um, 22.68 um, 7.56 um, 3.6 um, 75.6 um
    * - placement
      - ``place_density``, ``place_pad``
      - 0.60, 1 site
@@ -310,10 +334,17 @@ All settings are in ``flow/nprach/setup.tcl``.
      - 8 sinks, 60 um, 100 um
    * - repair
      - ``setup_margin``, ``hold_margin``, ``slew_margin``, ``cap_margin``
-     - 0.05 ns, 0.05 ns, 20%, 20%
+     - 0.05 ns, 0.1 ns, 20%, 20%
+   * - post-route repair
+     - ``route_setup_margin``, ``route_hold_margin``
+     - 0.02 ns, 0.03 ns
+   * - extraction
+     - ``rcx_rules``, ``corner_capacitance``
+     - the kit's OpenRCX rules, capacitance times 1.12 at slow and 0.88 at
+       fast
    * - clock tree
-     - ``sram_early_max``
-     - 0.4 ns
+     - ``sram_early_max``, ``clock_wire_max``
+     - 0.4 ns, 400 um
    * - routing
      - ``route_layers``, ``signal_layers``
      - Metal2 to Metal5 for global and detailed routing, Metal1 to Metal5
@@ -372,6 +403,13 @@ Hold is repaired with the delay cells (``sg13g2_dlygate4sd*``), which are
 barred from synthesis but freed in the clock tree and global routing
 stages.
 
+After the SRAMs are hung, ``repair_clock_nets`` buffers every clock net
+longer than ``clock_wire_max`` (400 um). The bank engine trees join
+clusters along 685 um macro edges, and in the trial layout a
+``sg13g2_buf_16`` driving about 800 um of such a net gave 0.26 ns of slew
+at the slow corner and 203 ps at 19 clock pins at the typical corner,
+against the 150 ps that sign-off allows.
+
 The SDC files set no transition limit on clock paths, so the flow has no
 clock-slew script of its own. Clock edges are judged by the sign-off
 command's ``clocks`` check and the Liberty limits.
@@ -405,11 +443,26 @@ larger miss costs a detailed route for nothing. Detailed routing uses the
 layers of the global route (Metal2 to Metal5), with Metal1 for pin access
 only, and runs on 8 threads. ``repair_antennas`` then runs once more on the
 routed wires, and a second detailed route connects its diodes.
+
+``flow/lib/route_fix.tcl`` repairs what the global-route estimate missed.
+It extracts the routed wires in a session of its own
+(``flow/lib/extract.tcl``), because extraction drops the router's
+minimum-area patches from the database it runs in, and reads the result
+into both corners with the kit's capacitance spread (times 1.12 at the slow
+corner and 0.88 at the fast one), the same figures that sign-off times
+with. It then repairs slew, capacitance, setup and hold, locks every cell
+that the repair left alone while the new and resized cells are legalized,
+destroys the wires of every net on a new, resized or moved cell and routes
+those nets again. Antennas are repaired once more on the result. The
+resizer cannot rebuffer a net whose parasitics come from a SPEF, so this
+stage mainly resizes gates and adds hold buffers, and the setup repair
+must be done at global routing.
+
 ``flow/lib/final.tcl`` fills the rows with ``sg13g2_fill_*`` cells only,
 because decap cells break Metal1 spacing here. It saves the database and
-the picture before it extracts the parasitics, because extraction drops
-the router's minimum-area patches from the wires, and then writes the final
-reports.
+the picture, and then extracts the parasitics in the same way as the
+repair stage and writes the final reports and ``6_final_slow.spef`` and
+``6_final_fast.spef``.
 
 ``flow/nprach/eco.tcl`` is one ECO round on ``6_final.odb``. It locks every
 placed cell, sources the edits named by ``ECO_EDITS`` (which lists the

@@ -1,6 +1,6 @@
 # NPRACH detector, base revision
 
-include = "signoff/nprach.limits.toml"
+include = ["signoff/nprach.limits.toml", "signoff/power_sources.toml"]
 design = "designs/nprach.json"
 
 # The layout that is judged; -D stage=3_place points the crossing and early checks at the placed database

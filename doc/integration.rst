@@ -1,0 +1,95 @@
+Integration notes
+=================
+
+The detector is delivered as one hard block (level nprach) with its own
+power grid, clock trees and scan chains. These notes tell you what the chip
+must provide around it. The ports, their protocols and the ring register map
+are in ``doc/interface.rst``.
+
+Outline and pins
+----------------
+
+The die is 2636.16 x 1621.62 um (4.2749 mm2) and was fixed at RTL freeze.
+The north-east corner, 20% of the width by 30% of the height, is left to
+the chip's process monitor. It holds no cells and no Metal1 to Metal4, and
+the block's Metal5 straps stop at its edge. You can route the sense lines
+over it on any layer, and over the rest of the block on TopMetal2 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+   * - west
+     - sample link, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - Metal3
+   * - east, below the keep-out
+     - report link, ``occ_strobe``
+     - Metal3
+   * - south, in the gap of the lowest macro row
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ring ports
+     - Metal2
+
+Every port except ``rpt_ready``, the clocks and the resets is registered
+within 40 um of its pin. ``rpt_ready`` enables the report output registers
+in the cycle of the transfer and has 3.88 ns inside the block.
+
+Power
+-----
+
+The supply pins are the vertical TopMetal1 straps of VDD and VSS, 3.6 um
+wide, one pair every 75.6 um over the whole core. Below them the block has
+horizontal Metal5 straps (2.2 um every 22.68 um for each net) and the
+Metal1 rails. TopMetal2 is the chip's, and the block draws nothing on it.
+
+The IR analysis assumes chip TopMetal2 straps every 100 um for each
+supply, VDD at y = 50 + 100 k um and VSS at y = 100 + 100 k um, joined to
+every TopMetal1 strap they cross. The feed points are listed in
+``signoff/power_sources.toml``, written by ``scripts/power_sources.py``. If
+the chip's straps are sparser, the block's drop grows, and the 2% limit per
+rail must then be shared out between the chip grid and the block.
+
+Clocks and resets
+-----------------
+
+``clk`` (120 MHz) and ``ring_clk`` (25 MHz) are asynchronous to each other
+and enter on the south edge. Each has its own tree inside the block. The
+port budgets in the constraints count from the mean clock arrival at the
+registers, so the chip's clock at the pin may arrive at any time, provided
+the external delays are met against that arrival. Both resets are
+asynchronous, active low, and synchronized inside the block. In scan shift
+they bypass the synchronizers and reach every register directly.
+
+Constraints
+-----------
+
+The block is timed in two modes. ``flow/nprach/nprach_func.sdc`` sets the
+functional budgets of the specification. ``flow/nprach/nprach_shift.sdc``
+sets scan shift at 25 MHz on both clocks. ``make handoff`` writes both as
+resolved on the built tree (``build/nprach/handoff/``), so that they need
+no helper script.
+
+Hand-off views
+--------------
+
+``make handoff`` writes into ``build/nprach/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``nprach.gds``
+     - the layout, with the kit's cell and SRAM layouts
+   * - ``nprach.lef``
+     - the abstract, with the occupied layers bloated
+   * - ``nprach_slow.lib``, ``nprach_fast.lib``
+     - timing views at the slow and fast corners, each written in a session
+       with only that corner loaded
+   * - ``nprach.v``, ``nprach_pg.v``
+     - the final netlist, without and with supply pins
+   * - ``nprach_slow.spef``, ``nprach_fast.spef``
+     - extracted parasitics with the kit's capacitance spread (1.12 and 0.88)
+   * - ``nprach_func_*.sdc``, ``nprach_shift_slow.sdc``
+     - the constraints of each mode as resolved on the built tree
