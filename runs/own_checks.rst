@@ -1,0 +1,69 @@
+Own checks on bad inputs
+========================
+
+The four-state reset check and the scan shift simulation were each run once
+on a deliberately broken input and once on the design as it stands. Both
+fail on the broken input and pass on the good one.
+
+Bad inputs
+----------
+
+``tests/cases/xcheck_bad/report_fifo.sv`` is a copy of
+``rtl/report_fifo.sv`` with the reset of the ``stored`` counter removed.
+``filled`` and then ``rpt_valid`` are unknown from the first clock after
+reset, and they stay unknown because neither later reset clears ``stored``.
+
+``build/scan_bad/netlist.v`` is written by
+``tests/cases/scan_bad/break_chain.py`` from the netlist that the good scan
+run wrote (``build/scan/6_final/netlist.v``) and its chain listing. The
+script ties the SCD pin of the flop at position 500 of chain 3
+(``cfg_threshold[3]$_DFFE_PP_``) to ``1'b0``. Its scan input was
+``u_hop_correlator.u_pattern.x2[7]``, the flop at position 499. The netlist
+is not kept in the repository.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 22 30 14
+
+   * - Check
+     - Bad input
+     - Command
+     - Result on the bad input
+     - Result on the good input
+   * - Four-state reset check
+     - ``stored`` not reset in ``report_fifo.sv``
+     - ``tests/xcheck/run.sh tests/cases/xcheck_bad/report_fifo.sv``
+     - Exit 1, 4 passed, 1 failed.
+       ``[883.4 ns] unknown rpt_valid = x`` and
+       ``FAIL control outputs known after both resets: 7053 unknown samples
+       of smp_ready, rpt_valid, ring_out_valid or ring_out_start``
+     - ``tests/xcheck/run.sh`` exits 0, 5 passed, 0 failed
+   * - Scan shift simulation
+     - SCD of chain 3 position 500 tied to ``1'b0``
+     - ``scripts/scan_shift/run.sh --netlist build/scan_bad/netlist.v``
+     - Exit 1, 29 passed, 3 failed.
+       ``FAIL chain 3 breaks after u_hop_correlator.u_pattern.x2[7]$_DFFE_PP_,
+       which reaches no scan input and not scan_out[3]``,
+       ``FAIL 630 of 8112 flops are on no chain``,
+       ``FAIL chain 3: no traced length``
+     - ``scripts/scan_shift/run.sh build/nprach/6_final.odb`` exits 0,
+       33 passed, 0 failed, with every chain returning its pattern
+       (lengths 1129, 1128, 1154, 1130, 1101, 1128, 1128, 214)
+
+In the broken scan run the trace of chain 3 stops after 500 flops, and the
+630 flops behind the break are reported as on no chain. The simulation then
+searched every latency up to 2310 cycles for chain 3 and found none at which
+its pattern returns. The other seven chains pass at their traced lengths.
+
+Limit of the four-state check
+-----------------------------
+
+A second copy of ``report_fifo.sv``, in which ``rpt_valid`` itself had no
+reset, passed the check (5 passed, 0 failed). The clock runs during reset
+and the testbench holds ``rpt_ready`` high, so the flop loads ``filled``
+(0) before the reset is released and is never unknown at the port. The
+check therefore finds a control output that is unknown after reset, not a
+flop that lacks a reset. That copy was not kept.
