@@ -228,28 +228,29 @@ and the legalizer then moves each register into its region.
 Power grid
 ----------
 
-``flow/nprach/pdn.tcl`` builds the grids. The core grid has Metal1
+``flow/nprach/pdn.tcl`` builds two grids. The core grid has Metal1
 follow-pin rails and vertical TopMetal1 straps (3.6 um every 75.6 um per
 net), which are the block's supply pins, joined by via stacks where they
-cross. A second core grid carries horizontal Metal5 straps (2.2 um every
-22.68 um per net) over the whole core, joined to TopMetal1. Rails and Metal5
-straps cannot share one grid, because they run in the same direction and
-the grid generator's channel repair then fails. One macro grid for each
-SRAM continues the Metal5 straps over it, where they cross the upright
-Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). A temporary Metal5
-obstruction keeps the straps out of the keep-out, and nothing is drawn on
-TopMetal2.
+cross. The macro grid draws horizontal Metal5 straps (2.2 um every 25.2 um
+per net) inside each SRAM, where they cross the upright Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``), and joins them to TopMetal1. Nothing is
+drawn on TopMetal2.
 
-The Metal5 pitch is six rows, and the first VSS strap is centred two rows
-above the core edge, so every VSS strap lies on a VSS rail and every VDD
-strap, half a pitch later, on a VDD rail. The via stacks from the rails to
-TopMetal1 then cross Metal5 only where it carries their own net. A macro
-grid counts its strap offset from its macro's lower edge, so each one is
-given the offset that puts its straps back on the core's positions. The
-trial grid (25.2 um pitch, one macro grid for all SRAMs) had Metal5 straps
-across rails of the other net, and 3,135 VDD and VSS shapes overlapped in
-its floorplan database, which sign-off reported as a supply short in the
-routing and LVS checks (``runs/full_pass.rst``).
+Metal5 is kept off the rows. In the trial grid a second core grid carried
+Metal5 straps over the whole core and the macro grid reached past the
+macro edges. Straps there lay across rails, so the rails' via stacks to
+TopMetal1 either met a strap of the other supply (3,135 VDD and VSS shape
+overlaps in that floorplan database, which sign-off reported as a supply
+short in the routing and LVS checks) or put a second TopVia1 array over the
+stack's own (1,242 TopVia1 width and 18 spacing markers in its DRC). The
+core straps carried no current to the cells anyway, since Metal1 and Metal5
+run in the same direction and are not joined.
+
+The rows stop 4.32 um (9 sites) short of the SRAMs' side edges and 1 um
+short of their top and bottom edges. The SRAMs' wells and buried n-layer
+reach their side edges, and with the trial's 1 um the cells beside them
+broke the well spacing rules (NW.b1, NBL.c, NBL.d, 375 markers), which ask
+for 1.8 to 3.2 um of p-well.
 
 Scan
 ----
@@ -317,9 +318,12 @@ All settings are in ``flow/nprach/setup.tcl``.
      - ``pin_layer_horizontal``, ``pin_layer_vertical``
      - Metal3, Metal2
    * - power grid
-     - ``metal5_width``, ``metal5_pitch``, ``metal5_offset``,
-       ``topmetal1_width``, ``topmetal1_pitch``
-     - 2.2 um, 22.68 um, 7.56 um, 3.6 um, 75.6 um
+     - ``metal5_width``, ``metal5_pitch``, ``topmetal1_width``,
+       ``topmetal1_pitch``
+     - 2.2 um, 25.2 um (inside the SRAMs only), 3.6 um, 75.6 um
+   * - floorplan
+     - ``macro_halo``, ``macro_side_halo``
+     - 1 um above and below the SRAMs, 4.32 um beside them
    * - placement
      - ``place_density``, ``place_pad``
      - 0.60, 1 site

@@ -11,8 +11,8 @@ Outline and pins
 
 The die is 2636.16 x 1621.62 um (4.2749 mm2) and was fixed at RTL freeze.
 The north-east corner, 20% of the width by 30% of the height, is left to
-the chip's process monitor. It holds no cells and no Metal1 to Metal4, and
-the block's Metal5 straps stop at its edge. You can route the sense lines
+the chip's process monitor. It holds no cells and no Metal1 to Metal5,
+only the block's TopMetal1 supply straps. You can route the sense lines
 over it on any layer, and over the rest of the block on TopMetal2 only.
 
 .. list-table::
@@ -40,8 +40,8 @@ Power
 
 The supply pins are the vertical TopMetal1 straps of VDD and VSS, 3.6 um
 wide, one pair every 75.6 um over the whole core. Below them the block has
-horizontal Metal5 straps (2.2 um every 22.68 um for each net) and the
-Metal1 rails. TopMetal2 is the chip's, and the block draws nothing on it.
+the Metal1 rails and, inside each SRAM only, horizontal Metal5 straps.
+TopMetal2 is the chip's, and the block draws nothing on it.
 
 The IR analysis assumes chip TopMetal2 straps every 100 um for each
 supply, VDD at y = 50 + 100 k um and VSS at y = 100 + 100 k um, joined to

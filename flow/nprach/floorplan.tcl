@@ -109,7 +109,7 @@ foreach row [$block getRows] {
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $row_site [lindex $origin 0] [lindex $origin 1] $row_orient HORIZONTAL $sites [ord::microns_to_dbu $site_width]
 }
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+cut_rows -halo_width_x $macro_side_halo -halo_width_y $macro_halo
 
 # Place pins by interface
 source $flow_dir/$::env(DESIGN)/pins.tcl

@@ -87,7 +87,7 @@ foreach inst [insts_of_masters $macro_masters] {
 # Port registers along their edges
 set west [list $core_x0 $channel_a_y0 [expr {$core_x0 + $port_register_depth}] $channel_a_y1]
 set east [list [expr {$core_x1 - $port_register_depth}] $bay_y0 $core_x1 $keepout_y0]
-set south [list [expr {$corridor_x0 + $macro_halo}] $core_y0 [expr {$corridor_x1 - $macro_halo}] [expr {$core_y0 + $south_port_rows * $row_height}]]
+set south [list [expr {$corridor_x0 + $macro_side_halo}] $core_y0 [expr {$corridor_x1 - $macro_side_halo}] [expr {$core_y0 + $south_port_rows * $row_height}]]
 add_region ports_west $west [port_flops [get_ports $pins_west]]
 add_region ports_east $east [port_flops [get_ports $pins_east]]
 add_region ports_south $south [port_flops [get_ports $pins_south]]

@@ -51,6 +51,10 @@ set corridor_min 40.0
 set keepout_width_fraction 0.20
 set keepout_height_fraction 0.30
 set macro_halo 1.0
+
+# Keep the rows 9 sites from the SRAMs' side edges, whose wells and buried n-layer reach the edge
+# and need 1.8 to 3.2 um of p-well to a cell's n-well (NW.b1, NBL.c, NBL.d)
+set macro_side_halo 4.32
 set capture_depth 25.0
 set port_register_depth 25.0
 set south_port_rows 8
@@ -65,10 +69,7 @@ set pins_south {clk rst_n ring_clk ring_rst_n ring_in_* ring_out_*}
 # Power grid
 set rail_width 0.44
 set metal5_width 2.2
-
-# Six rows, so every Metal5 strap lies on a rail of its own net
-set metal5_pitch 22.68
-set metal5_offset 7.56
+set metal5_pitch 25.2
 set topmetal1_width 3.6
 set topmetal1_pitch 75.6
 set topmetal1_offset 18.0
