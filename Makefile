@@ -92,12 +92,13 @@ check: $(BUILD_DIR)/3_place.odb
 early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.odb
 
-# Sign-off and the project's own checks on the final layout; every check runs, and any failure fails the target
+# Sign-off and the project's own checks on the final layout; every check runs, and any failure fails the target.
+# The sign-off figures are recorded in runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(DESIGN).lef
 	@status=0; \
 	echo "signoff: sign-off command into $(SIGNOFF_OUT)"; \
-	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) --record || status=1; \
 	echo "signoff: scan shift through every chain"; \
 	scripts/scan_shift/run.sh $(BUILD_DIR)/6_final.odb || status=1; \
 	echo "signoff: four-state reset check"; \
