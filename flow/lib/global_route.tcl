@@ -106,14 +106,15 @@ foreach {layer adjustment} $layer_adjustment {
 global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
 
 # Repair slew, capacitance, setup and hold on the routed estimate at both corners. Routed nets across
-# channel A reach 270 fF, which the placement estimate does not show.
+# channel A reach 270 fF, which the placement estimate does not show. The repair runs inside an
+# incremental global route, so every net it changes is routed again and timed on its new route.
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_electrical func
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
-global_route -start_incremental
 global_route -end_incremental
 
 # Repair antennas, which places and routes its own diodes
