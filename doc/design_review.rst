@@ -106,8 +106,9 @@ or run that covers it. Bench runs are named by their plusargs
      - major
      - The outline is set from the measured cell area at RTL freeze, with
        the aspect ratio between 1.6 and 1.7 and a corridor of at least 40 um.
-       The complete RTL needs 0.93 mm2 of cells, so the trial outline is
-       2591.52 x 1621.62 um and the corridor about 520 um.
+       The complete RTL needs 0.93 mm2 of cells. The outline frozen with
+       the RTL is 2636.16 x 1621.62 um, aspect ratio 1.626, with a corridor
+       of 564.33 um.
      - floorplan check script; placement runs in ``runs/``
    * - DR-13
      - A 1.2 ns reserve on the CORDIC angle loop cannot hold the final

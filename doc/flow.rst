@@ -418,6 +418,19 @@ The SDC files set no transition limit on clock paths, so the flow has no
 clock-slew script of its own. Clock edges are judged by the sign-off
 command's ``clocks`` check and the Liberty limits.
 
+Parasitic estimates
+-------------------
+
+Before extraction the flow times wires with the platform's per-layer
+resistance and capacitance, except that the slow corner's capacitance is
+1.55 times the platform's on every layer (``slow_layer_capacitance`` and
+``slow_wire_capacitance``). On 1,719 nets sampled from a routed trial, the
+extracted capacitance of nets above 100 fF was 1.38 to 1.41 times the
+global-route estimate, and sign-off adds 12% at the slow corner. Short nets
+come out at about half the estimate, but their delay is set by pin
+capacitance. The fast corner keeps the platform's figures, and hold is
+repaired once more on the extracted wires.
+
 Routing and final stages
 ------------------------
 
@@ -438,7 +451,8 @@ Metal5 with the layer adjustments of the settings table, which leave
 Metal2 for pin access. Slew and capacitance, then setup and hold, are
 repaired on the global-route estimate at both corners, because the nets
 routed across channel A carry loads that the placement estimate does not
-show. ``repair_antennas`` then adds its own diodes.
+show. The repair runs between ``global_route -start_incremental`` and
+``-end_incremental``, so the nets it changes are routed again. ``repair_antennas`` then adds its own diodes.
 
 ``flow/lib/route.tcl`` reads the setup WNS of the global route from
 ``reports/5_1_grt_summary.txt`` and stops when it is below -0.3 ns, because

@@ -563,12 +563,12 @@ The macros cover 8 x 685.49 x 219.77 + 2 x 784.48 x 191.34 = 1.5054 mm2. At
 RTL freeze the outline is set from the measured standard-cell area for 51%
 utilization, counted over the core less macros and keep-out. The first
 estimate of 0.55 mm2 of cells gave a core of about 2097 x 1311 um. The
-complete RTL synthesizes to 0.93 mm2 and is expected to reach about
-1.22 mm2 with scan, tree and repair, so the core grows to 2576.16 x
-1606.50 um (aspect ratio 1.604, derived in the flow guide) until the routed
-area fixes it. The three macros of R1 and R2 still fit, and the width left
-over goes to the corridor and the R1 gap, which become about 520 um wide
-instead of 41 um.
+complete RTL synthesizes to 0.93 mm2 and reached 1.252 mm2 routed with
+scan, tree and repair. The outline was fixed at RTL freeze from that routed
+area: the die is 2636.16 x 1621.62 um and the core 2620.80 x 1606.50 um
+(derived in the flow guide). The three macros of R1 and R2 still fit, and
+the width left over goes to the corridor and the R1 gap, which are
+564.33 um wide instead of 41 um.
 
 .. list-table:: Macro rows, south to north
    :header-rows: 1
@@ -609,9 +609,10 @@ Each SRAM's port registers are placed in a region along its pin edge, within
 pin, and the ring's south port registers sit in the lowest rows of the gap,
 which the wider gap now makes easy.
 
-The grid has Metal1 follow-pin rails, horizontal Metal5 straps over the whole
-core that cross the SRAM supply pins, and vertical TopMetal1 straps that are
-the block's supply pins. TopMetal2 is the chip's and stays empty. The IR
+The grid has Metal1 follow-pin rails, horizontal Metal5 straps inside each
+SRAM that cross its supply pins, and vertical TopMetal1 straps that are the
+block's supply pins. Metal5 stays off the rows, because the rails' via
+stacks to TopMetal1 would meet it there. TopMetal2 is the chip's and stays empty. The IR
 analysis feeds the grid where the chip's TopMetal2 straps, assumed every
 100 um, cross the TopMetal1 straps.
 

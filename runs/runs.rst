@@ -93,9 +93,40 @@ decided something are listed below the table.
      - 81,724
      - 52.4%
 
+   * - global route with electrical repair, on the trial clock tree
+     - ``5_1_grt``
+     - -0.013
+     - -0.013
+     - 0.040
+     - 0
+     - not routed
+     - 81,819
+     - 52.5%
+   * - post-route repair on the trial routed layout
+     - stopped in detailed route
+     - -2.181 before, -0.825 after (extracted)
+     - -238 before, -4.8 after
+     - -0.048 before, 0.030 after, 98 buffers
+     - 0
+     - 7 to 9 markers for 28 iterations
+     - 81,915 (93 electrical and 98 hold buffers added)
+     - not measured
+   * - frozen outline, Metal5 straps on rails of their own net (trial netlist)
+     - stopped in post-route repair
+     - 0.000 (global route), -1.754 (extracted)
+     - 0.000, -117.1
+     - 0.010 (extracted)
+     - 0
+     - 19 to 38 Metal5 shorts
+     - 82,162
+     - 51.3%
+
 Records
 -------
 
+- ``full_pass.rst``: the misses of the first full run, their fixes, the
+  frozen outline and the second full run.
+- ``own_checks.rst``: the project's own checks on bad inputs.
 - ``clock_tree.rst``: one clock branch per channel, the early SRAM clock
   and delay cells for hold repair.
 - ``routing.rst``: the tie nets, global and detailed routing, and the
