@@ -23,12 +23,8 @@ proc read_views {} {
 }
 
 proc set_parasitics_estimate {} {
-  global platform_dir slow_layer_capacitance slow_wire_resistance slow_wire_capacitance
+  global platform_dir
   source $platform_dir/setRC.tcl
-  dict for {layer capacitance} $slow_layer_capacitance {
-    set_layer_rc -layer $layer -capacitance $capacitance -corner slow
-  }
-  set_wire_rc -signal -resistance $slow_wire_resistance -capacitance $slow_wire_capacitance -corner slow
 }
 
 # Stop at any STA warning, because a name that matches nothing is only a warning there.

@@ -6,6 +6,16 @@ set ::clock_tree_built 1
 load_stage 4_cts
 set_dont_use $synth_dont_use
 
+# Time the routes with the wire capacitance that extraction gives, in pF/um, fitted on 71,792 routed
+# nets of a trial layout (nominal: Metal2 0.112, Metal3 0.152, Metal4 0.178, Metal5 0.181 fF/um), with
+# the kit's spread of 1.12 at the slow corner and 0.88 at the fast one. The platform's figures put
+# Metal5 at half its extracted value, which hid 1.75 ns of setup on the long nets until extraction.
+foreach {layer nominal} {Metal2 1.12E-04 Metal3 1.52E-04 Metal4 1.78E-04 Metal5 1.81E-04} {
+  foreach {corner spread} {slow 1.12 fast 0.88} {
+    set_layer_rc -layer $layer -capacitance [expr {$nominal * $spread}] -corner $corner
+  }
+}
+
 # Free the delay cells for hold repair. One sg13g2_dlygate4sd3_1 stands in for about four buffers on the
 # SRAM inputs, whose hold time is 0.36 to 0.58 ns at the fast corner.
 unset_dont_use [get_lib_cells sg13g2_dlygate*]

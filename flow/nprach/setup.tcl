@@ -114,13 +114,6 @@ set route_hold_margin 0.03
 set slew_margin 20
 set cap_margin 20
 
-# Wire capacitance of the estimates at the slow corner, in pF/um. The platform's figures are 1.55 times
-# smaller than the extracted slow corner on nets above 100 fF (1.38 to 1.41 nominal, times 1.12), which
-# hid 1.75 ns of setup until extraction, so every layer is scaled by 1.55.
-set slow_layer_capacitance {Metal2 2.621E-04 Metal3 2.834E-04 Metal4 2.580E-04 Metal5 1.329E-04}
-set slow_wire_resistance 2.07259E-03
-set slow_wire_capacitance 2.683E-04
-
 # Extraction, with the kit's capacitance spread at the slow and fast corners
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set corner_capacitance(slow) 1.12
