@@ -421,15 +421,20 @@ command's ``clocks`` check and the Liberty limits.
 Parasitic estimates
 -------------------
 
-Before extraction the flow times wires with the platform's per-layer
-resistance and capacitance, except that the slow corner's capacitance is
-1.55 times the platform's on every layer (``slow_layer_capacitance`` and
-``slow_wire_capacitance``). On 1,719 nets sampled from a routed trial, the
-extracted capacitance of nets above 100 fF was 1.38 to 1.41 times the
-global-route estimate, and sign-off adds 12% at the slow corner. Short nets
-come out at about half the estimate, but their delay is set by pin
-capacitance. The fast corner keeps the platform's figures, and hold is
-repaired once more on the extracted wires.
+Up to the clock tree the flow times wires with the platform's per-layer
+resistance and capacitance. The global-route stage replaces the
+capacitance of Metal2 to Metal5 with figures fitted to extraction: on
+71,792 routed nets of a trial layout, the extracted capacitance against the
+routed length on each layer gave 0.112, 0.152, 0.178 and 0.181 fF/um
+(nominal), where the platform has 0.169, 0.183, 0.166 and 0.086 fF/um. The
+stage uses these times 1.12 at the slow corner and 0.88 at the fast one,
+the spread that sign-off extracts with. With the platform's Metal5 figure,
+the long nets that run on Metal5 across the macro rows read 1.4 times too
+light, and a trial that met setup at global routing read -1.754 ns once
+extracted. A uniform scale of 1.55 on every layer and stage was tried
+first and abandoned, because it made the short Metal2 and Metal3 nets three
+times too heavy (-2.68 ns on 1,358 endpoints at global routing, which then
+overflowed).
 
 Routing and final stages
 ------------------------

@@ -121,6 +121,14 @@ global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verb
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_electrical func
+
+# Buffer every net longer than 600 um. A net from channel A to channel B goes round the macro rows,
+# so its route is two to three times its span, and one buf_2 drove 626 fF on such a net here.
+set controls [get_ports $test_controls]
+unset_case_analysis $controls
+repair_design -max_wire_length 600 -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis $test_value(func) $controls
+
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -129,6 +137,15 @@ global_route -end_incremental
 
 # Repair antennas, which places and routes its own diodes
 repair_antennas -iterations 5
+check_placement -verbose
+
+# Repair setup once more on the final routes, which the hold buffers and diodes have changed
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+detailed_placement
+global_connect
+global_route -end_incremental
 check_placement -verbose
 check_supplies
 estimate_parasitics -global_routing
