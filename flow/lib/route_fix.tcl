@@ -17,6 +17,41 @@ report_to 5_2_route_hold.txt {
 
 # Repair slew, capacitance, setup and hold on the extracted wires
 set before [cell_snapshot]
+
+# Give every SRAM input that a tie cell drives a tie cell of its own, beside the pin. A shared tie cell
+# gave the SRAM BIST inputs 1.85 ns of slew at the slow corner against their limit of 0.595 ns, and
+# the resizer does not buffer tie nets.
+set block [ord::get_db_block]
+set tie_fixed_nets {}
+set sram_ties 0
+foreach macro [insts_of_masters $macro_masters] {
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [llength [$net getITerms]] <= 2} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set tie_master [[$driver getInst] getMaster]
+    if {![string match sg13g2_tie* [$tie_master getName]]} {
+      continue
+    }
+    dict set tie_fixed_nets [$net getName] $net
+    set tie_net [odb::dbNet_create $block sram_tie_net_$sram_ties]
+    set tie [odb::dbInst_create $block $tie_master sram_tie_$sram_ties]
+    [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+    $iterm disconnect
+    $iterm connect $tie_net
+    lassign [$iterm getAvgXY] - x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    incr sram_ties
+  }
+}
+global_connect
+puts "fix: gave $sram_ties SRAM inputs a tie cell of their own"
 set_routing_layers -signal $route_layers -clock $route_layers
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -40,8 +75,8 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Route again the nets of new, resized and moved cells
-set changed [changed_nets $before]
+# Route again the nets of new, resized and moved cells, and the tie nets that lost loads
+set changed [concat [changed_nets $before] [dict values $tie_fixed_nets]]
 foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
