@@ -120,6 +120,24 @@ decided something are listed below the table.
      - 19 to 38 Metal5 shorts
      - 82,162
      - 51.3%
+   * - second full run, clean checkout of f51ca5e
+     - sign-off complete
+     - -0.690 (sign-off)
+     - -10.33
+     - -0.00008 (shift), +0.037 (func)
+     - 0
+     - 0 (DRC), 0 (router)
+     - 81,743
+     - 51.1%
+   * - capacitance times 1.55 on every stage and layer (987b16b)
+     - stopped at global route, GRT-0232
+     - -2.678 (global route)
+     - -602
+     - not reached
+     - overflow
+     - not routed
+     - 81,887 at the tree
+     - 51.8% at the tree
 
 Records
 -------

@@ -17,52 +17,58 @@ north-east keep-out (hatched).
 
 ## Targets
 
-Layout figures come from the full `signoff run` on the routed database
-built at commit 4189694 (log in `build/signoff/nprach`, misses in
-`signoff/pending`). Bench figures come from the same run. The outline is
-not frozen yet.
+The figures come from `make signoff` run in a clean checkout of commit
+f51ca5e (run record `runs/full_pass.rst`, figures in `runs/signoff.csv`,
+misses in `signoff/pending`).
 
 | Target | Limit | Measured | Met |
 |---|---|---|---|
-| core clock, setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | WNS -2.18 ns, 359 endpoints (func) | no |
-| hold, slow and fast corners, 50 ps uncertainty | 0 | WNS -0.048 ns, 41 endpoints in each mode | no |
-| ring clock | 40 ns, asynchronous | no ring_clk item among the failing slack items | see note |
-| scan shift | 40 ns | setup passes; hold as above | no |
-| port budgets (sample link 3.3 ns, strobe 4.6 ns, report link 4.2 ns, ring 18 ns) | as stated | constrained, sdc and exceptions checks pass | see note |
-| utilization | 51% at RTL freeze | 52.4% routed | no |
-| static IR drop | 2% per rail | ir check passes (feeds on the TopMetal1 pins) | yes |
+| core clock, setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | WNS -0.690 ns, 24 endpoints (func) | no |
+| hold, slow and fast corners, 50 ps uncertainty | 0 | func +0.037 ns; shift -0.00008 ns at one endpoint | no |
+| ring clock | 40 ns, asynchronous | all ring_clk paths met | yes |
+| scan shift | 40 ns | setup +15.9 ns; hold as above | no |
+| port budgets (sample link 3.3 ns, strobe 4.6 ns, report link 4.2 ns, ring 18 ns) | as stated | constrained, sdc and port skew items pass | yes |
+| utilization | 51% at RTL freeze | 51.1% routed | no |
+| static IR drop | 2% per rail | 0.083% VDD, 0.086% VSS, fed at the assumed TopMetal2 crossings | yes |
+| clock-pin slew, typical corner | 150 ps | 108 ps | yes |
+| DRC, LVS, antennas, routing | clean | 0 DRC, LVS clean, 0 antenna nets, 0 router markers | yes |
 | sustained sample rate | 7.68 Msps | 10.003 Msps, run `test=workload` | yes |
-| cells | about 30,000 as placed | 81,724 routed (72,450 without buffers) | over |
-
-Note: the slack check passed 39 of its 42 items, and the run reports
-figures only for the failing ones, so the ring clock and port figures are
-stated as passing items, not as numbers.
+| coverage | 90% of lines and branches | 99.82% of lines, 99.03% of branches | yes |
+| cells | about 30,000 as placed | 81,743 routed (68,134 after synthesis) | over |
 
 ## Status
 
-Nothing is signed off. The full sign-off run fails setup, hold, electrical
-limits, clock-pin slew, antennas, routing rules, one supply short (seen by
-both routing and LVS) and the RTL-to-netlist comparison. The run ended
-before its DRC gave a result, so DRC is not judged yet. Every miss is listed with its
-figure and cause in `signoff/pending`, and the fixes found so far are in
-the flow but have not yet been through a full run (`runs/routing.rst`).
+Nothing is signed off. The last full run ended SIGNOFF FAIL: the routing,
+antenna, clocks, LVS and DRC checks found nothing, but still had rows in
+`signoff/pending`, which have since been removed. The open items are setup
+(-0.690 ns), one shift-mode hold endpoint (-0.08 ps), 197 slew and 28
+capacitance misses, and utilization 51.1% against 51%. Each stands in
+`signoff/pending` with its cause. The flow has since been changed at the
+global-route and post-route stages (calibrated wire capacitance, buffering
+of nets over 600 um, one tie cell per tied SRAM input); those changes are
+described in `doc/flow.rst` but are not yet in a complete sign-off run.
 
-What passes: lock, design, size, bench (9 runs), coverage, mutants (28 of
-30 and 19 of 20 caught), gatesim, placement, macros, grid, power, ir,
-crossings, equiv, corners, parasitics, constrained, exceptions and sdc.
-The project's own checks pass on the routed layout except the floorplan
-check: scan shift through all eight chains, the four-state reset check and
-the TopMetal2 check pass, and the floorplan check fails on utilization
-(52.4%) and one ring port register 44.4 um from its pin.
+What passes: lock, design, size, structure, bench (9 runs), coverage,
+mutants (three survivors, argued in `doc/verification.rst`), gatesim,
+equiv, rtl, crossings, placement, macros, grid, power (94.4 mW), ir,
+parasitics, corners, constrained, exceptions, sdc, clocks, antenna, routing,
+DRC and LVS. Of the project's own checks, scan shift through all eight
+chains, the four-state reset check and the TopMetal2 check pass, and the
+floorplan check fails on utilization.
 
-Other open points:
+## RTL freeze
 
-- The cells take 0.93 mm2 after synthesis, not the planned 0.55 mm2, so the
-  trial outline is 2591.52 x 1621.62 um instead of the planned core of
-  2097 x 1311 um (`runs/trial_synthesis.rst`). RTL freeze has not been
-  declared, and the outline is to be derived again from the routed area.
-- Three mutants survive; each is argued in `doc/verification.rst`.
-- The bench's nine runs take 37 to 44 s of CPU, at the 40 s guideline.
+The RTL is frozen at commit 0540d69 (testbench f6f3f0d). Later RTL changes
+need a reason from a report, a review finding or a failing test, recorded
+in the commit. The outline is frozen with it: the die is 2636.16 x
+1621.62 um (4.2749 mm2, aspect ratio 1.626), derived in `doc/flow.rst` from
+the routed trial cell area at 51% utilization, with a corridor of
+564.33 um. It is set as constants in `flow/nprach/setup.tcl` and is ready
+to join the locked limits as a goal on die_area_um2.
+
+The cells take 0.93 mm2 after synthesis, not the planned 0.55 mm2
+(`runs/trial_synthesis.rst`), so the die is larger than the planned core of
+2097 x 1311 um.
 
 ## Running
 
@@ -70,8 +76,10 @@ The test command that CI runs is `bash .ci/run`. It runs
 `signoff run signoff/nprach.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement (`make place`), the early sign-off check
 on the placed database and the floorplan check (`make check`).
-`make signoff` rebuilds everything and runs the full sign-off and the
-project's own checks.
+`make signoff` rebuilds everything from a clean checkout, runs the full
+sign-off and the project's own checks and records the figures; it takes
+about two hours. `make handoff` writes the hand-off views
+(`doc/integration.rst`).
 
 ## Documents
 
@@ -83,6 +91,7 @@ project's own checks.
 - `doc/model.rst`: the reference model and the test cases.
 - `doc/verification.rst`: the testbench runs and their results.
 - `doc/flow.rst`: the flow, its stages and settings.
+- `doc/integration.rst`: outline, pins, power, clocks and hand-off views.
 
 ## Tools
 
