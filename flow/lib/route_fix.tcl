@@ -85,29 +85,35 @@ foreach net $changed {
 }
 puts "fix: rerouting [llength $changed] nets"
 global_route -end_incremental
-detailed_route -droute_end_iter $fix_route_iterations -output_drc $build_dir/reports/5_3_fix_drc.rpt -verbose 1
 
-# Route the nets of any remaining violation again from scratch. A new cell can land under the wires of
-# a net that the repair left alone, and the router does not rip up such a net by itself.
-for {set round 1} {$round <= 2} {incr round} {
-  set nets [violation_nets $build_dir/reports/5_3_fix_drc.rpt]
-  if {![llength $nets]} {
-    break
-  }
-  puts "fix: routing the [llength $nets] nets of the remaining violations again"
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# Route the changed nets, then route the nets of any remaining violation again from scratch, twice
+# at most. A new cell can land under the wires of a net that the repair left alone, and the router
+# does not rip up such a net by itself.
+proc route_changed {} {
+  global build_dir fix_route_iterations
+  set report $build_dir/reports/5_3_fix_drc.rpt
+  detailed_route -droute_end_iter $fix_route_iterations -output_drc $report -verbose 1
+  for {set round 1} {$round <= 2} {incr round} {
+    set nets [violation_nets $report]
+    if {![llength $nets]} {
+      break
     }
+    puts "fix: routing the [llength $nets] nets of the remaining violations again"
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route -droute_end_iter $fix_route_iterations -output_drc $report -verbose 1
   }
-  detailed_route -droute_end_iter $fix_route_iterations -output_drc $build_dir/reports/5_3_fix_drc.rpt -verbose 1
 }
+route_changed
 
 # Repair the antennas of the rerouted nets
 repair_antennas -iterations 5
 check_placement -verbose
-detailed_route -droute_end_iter $fix_route_iterations -output_drc $build_dir/reports/5_3_fix_drc.rpt -verbose 1
+route_changed
 check_antennas -report_file $build_dir/reports/5_3_antennas.rpt
 check_supplies
 save_stage 5_3_fix
