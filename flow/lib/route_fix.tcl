@@ -24,10 +24,11 @@ set before [cell_snapshot]
 set block [ord::get_db_block]
 set tie_fixed_nets {}
 set sram_ties 0
+set tie_distance_max 20.0
 foreach macro [insts_of_masters $macro_masters] {
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [llength [$net getITerms]] <= 2} {
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
       continue
     }
     set driver [$net getFirstOutput]
@@ -36,6 +37,14 @@ foreach macro [insts_of_masters $macro_masters] {
     }
     set tie_master [[$driver getInst] getMaster]
     if {![string match sg13g2_tie* [$tie_master getName]]} {
+      continue
+    }
+
+    # Keep a tie cell that already serves this pin alone from close by. The tie split before global
+    # routing places a cell at the centre of its group, which for one group was 480 um from its pin.
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    lassign [[$driver getInst] getLocation] tie_x tie_y
+    if {[llength [$net getITerms]] == 2 && abs($pin_x - $tie_x) + abs($pin_y - $tie_y) <= [ord::microns_to_dbu $tie_distance_max]} {
       continue
     }
     dict set tie_fixed_nets [$net getName] $net
