@@ -473,10 +473,19 @@ It extracts the routed wires in a session of its own
 minimum-area patches from the database it runs in, and reads the result
 into both corners with the kit's capacitance spread (times 1.12 at the slow
 corner and 0.88 at the fast one), the same figures that sign-off times
-with. It then repairs slew, capacitance, setup and hold, locks every cell
+with. It gives every tied SRAM input a tie cell of its own beside the pin,
+unless its own tie cell is already within 20 um, because a tie cell shared
+by up to 8 SRAM BIST inputs, or placed at the centre of a tie group far
+from its pin, gave 1.85 to 1.90 ns of slew against the SRAM's 0.595 ns
+limit, and the resizer does not buffer tie nets. It then repairs slew,
+capacitance, setup and hold, locks every cell
 that the repair left alone while the new and resized cells are legalized,
 destroys the wires of every net on a new, resized or moved cell and routes
-those nets again. Antennas are repaired once more on the result. The
+those nets again. The route runs for 20 iterations, and the nets of any
+remaining violation are then destroyed and routed again, twice at most,
+because a new cell can land under the wires of a net that the repair left
+alone. Antennas are repaired once more on the result, and the route and
+the rip-up rounds are repeated. The
 resizer cannot rebuffer a net whose parasitics come from a SPEF, so this
 stage mainly resizes gates and adds hold buffers, and the setup repair
 must be done at global routing.
