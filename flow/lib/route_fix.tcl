@@ -59,8 +59,19 @@ foreach macro [insts_of_masters $macro_masters] {
     incr sram_ties
   }
 }
+
+# Remove the tie cells left without a load, since the router stops on a pin that no guide reaches
+set unloaded_ties 0
+dict for {name net} $tie_fixed_nets {
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [[$net getFirstOutput] getInst]
+    odb::dbNet_destroy $net
+    dict unset tie_fixed_nets $name
+    incr unloaded_ties
+  }
+}
 global_connect
-puts "fix: gave $sram_ties SRAM inputs a tie cell of their own"
+puts "fix: gave $sram_ties SRAM inputs a tie cell of their own, removed $unloaded_ties tie cells left without a load"
 set_routing_layers -signal $route_layers -clock $route_layers
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
