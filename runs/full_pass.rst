@@ -233,3 +233,76 @@ electrical misses are the SRAM BIST inputs on shared tie cells and a few
 flops driving nets round the macro rows. The single hold miss is the reset
 port into the first synchronizer stage in shift mode, which the post-route
 stage does not time.
+
+Third full run
+--------------
+
+The second run's setup miss came from the global-route estimate, and the
+third run changed only the stages from global routing on: calibrated wire
+capacitance (``doc/flow.rst``, Parasitic estimates), repair inside the
+incremental global route, buffering of nets over 600 um, a second setup
+repair after the diodes, and one tie cell for each tied SRAM input after
+routing. It was run with ``make signoff`` in a clean checkout of commit
+889bea3, updated to 4cfe52f before the post-route stage. The databases
+through the clock tree were copied from the second run, whose inputs
+(RTL, synthesis, floorplan, placement and clock scripts, settings and
+constraints) are unchanged, so make redid only global routing and what
+follows. A first attempt at 889bea3's predecessor c2f8c9b stopped at the
+route stage's floor, at -0.456 ns after the diodes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run (f51ca5e)
+     - Third run (4cfe52f)
+   * - setup, func, slow
+     - -0.690 ns, 24 endpoints
+     - +0.111 ns
+   * - hold, fast
+     - func +0.037 ns; shift -0.00008 ns, one endpoint
+     - func +0.034 ns; shift -0.0185 ns, one endpoint
+   * - slew and capacitance, slow
+     - 197 and 28 pins
+     - 19 and 0 pins
+   * - clock-pin slew, typical
+     - 108 ps
+     - 84 ps
+   * - routing and LVS
+     - clean
+     - one Metal2 short, VSS to a tie net at hop bank 0
+   * - DRC, antennas
+     - 0, 0
+     - 0, 0
+   * - IR drop
+     - 0.086%
+     - 0.088%
+   * - utilization
+     - 51.1%
+     - 52.7%
+   * - cells routed
+     - 81,743
+     - 84,826
+
+The calibrated global route met setup at the route stage's extraction
+(0.000 ns reported, no endpoint below zero) and sign-off found +0.111 ns.
+The price is area: 1,047 buffers on nets over 600 um and 2,051 tie cells
+took utilization to 52.7%. The remaining misses:
+
+- The 19 slew misses are SRAM inputs whose tie cell, after the tie split
+  before global routing, sat at the centre of its group up to 480 um away;
+  the post-route stage skipped them because they already had one load.
+- The short is a new tie net at the pin edge of hop bank 0
+  (``A_BIST_ADDR[2]``) that the last detailed route of the stage, which had
+  no rip-up round, left on a VSS shape.
+- The hold miss is the same shift-mode reset path as before.
+
+The flow has been changed for the first two since (commits fba759e,
+b1be274 and e444d09): every tied SRAM input whose tie cell is over 20 um
+away is re-tied, the tie cells left without a load are removed, and the
+last route of the post-route stage gets the same rip-up rounds as the
+first. The first attempt of these changes stopped in detailed routing
+(DRT-0222 on the 283 unloaded tie cells), which e444d09 fixes. A run of
+e444d09 from the third run's routed database had not finished when this
+record was written. Sign-off again failed the checks whose rows were
+still listed in ``signoff/pending``; the file now lists this run's misses.

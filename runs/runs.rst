@@ -138,6 +138,33 @@ decided something are listed below the table.
      - not routed
      - 81,887 at the tree
      - 51.8% at the tree
+   * - calibrated global route, first attempt (c2f8c9b)
+     - stopped at the route floor
+     - -0.456 (global route, after diodes)
+     - -3.21
+     - 0.100 target met at global route
+     - 0
+     - not routed
+     - 81,680
+     - 51.1%
+   * - third full run, 4cfe52f (tree from the second run)
+     - sign-off complete
+     - +0.111 (sign-off)
+     - 0
+     - -0.0185 (shift), +0.034 (func)
+     - 0
+     - 0 (DRC), 1 short (routing, LVS)
+     - 84,826
+     - 52.7%
+   * - re-tie of distant SRAM tie cells (b1be274)
+     - stopped in post-route detailed route, DRT-0222
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not read
+     - not read
 
 Records
 -------

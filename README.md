@@ -17,44 +17,52 @@ north-east keep-out (hatched).
 
 ## Targets
 
-The figures come from `make signoff` run in a clean checkout of commit
-f51ca5e (run record `runs/full_pass.rst`, figures in `runs/signoff.csv`,
-misses in `signoff/pending`).
+The figures come from the third full run, `make signoff` at commit 4cfe52f,
+which rebuilt the stages from global routing on over the clock-tree
+database of the second run (a clean checkout of f51ca5e, with the same
+inputs up to that stage). The run record is `runs/full_pass.rst`, the
+figures are in `runs/signoff.csv` and the misses in `signoff/pending`.
 
 | Target | Limit | Measured | Met |
 |---|---|---|---|
-| core clock, setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | WNS -0.690 ns, 24 endpoints (func) | no |
-| hold, slow and fast corners, 50 ps uncertainty | 0 | func +0.037 ns; shift -0.00008 ns at one endpoint | no |
+| core clock, setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | WNS +0.111 ns (func) | yes |
+| hold, slow and fast corners, 50 ps uncertainty | 0 | func +0.034 ns; shift -0.0185 ns at one endpoint | no |
 | ring clock | 40 ns, asynchronous | all ring_clk paths met | yes |
-| scan shift | 40 ns | setup +15.9 ns; hold as above | no |
+| scan shift | 40 ns | setup +16.6 ns; hold as above | no |
 | port budgets (sample link 3.3 ns, strobe 4.6 ns, report link 4.2 ns, ring 18 ns) | as stated | constrained, sdc and port skew items pass | yes |
-| utilization | 51% at RTL freeze | 51.1% routed | no |
-| static IR drop | 2% per rail | 0.083% VDD, 0.086% VSS, fed at the assumed TopMetal2 crossings | yes |
-| clock-pin slew, typical corner | 150 ps | 108 ps | yes |
-| DRC, LVS, antennas, routing | clean | 0 DRC, LVS clean, 0 antenna nets, 0 router markers | yes |
+| utilization | 51% at RTL freeze | 52.7% routed | no |
+| static IR drop | 2% per rail | 0.080% VDD, 0.088% VSS, fed at the assumed TopMetal2 crossings | yes |
+| clock-pin slew, typical corner | 150 ps | 84 ps | yes |
+| slew and capacitance | Liberty limits | 19 SRAM inputs over the slew limit, capacitance met | no |
+| DRC, LVS, antennas, routing | clean | 0 DRC, 0 antenna nets; one Metal2 short (routing and LVS) | no |
 | sustained sample rate | 7.68 Msps | 10.003 Msps, run `test=workload` | yes |
 | coverage | 90% of lines and branches | 99.82% of lines, 99.03% of branches | yes |
-| cells | about 30,000 as placed | 81,743 routed (68,134 after synthesis) | over |
+| cells | about 30,000 as placed | 84,826 routed (68,134 after synthesis) | over |
 
 ## Status
 
-Nothing is signed off. The last full run ended SIGNOFF FAIL: the routing,
-antenna, clocks, LVS and DRC checks found nothing, but still had rows in
-`signoff/pending`, which have since been removed. The open items are setup
-(-0.690 ns), one shift-mode hold endpoint (-0.08 ps), 197 slew and 28
-capacitance misses, and utilization 51.1% against 51%. Each stands in
-`signoff/pending` with its cause. The flow has since been changed at the
-global-route and post-route stages (calibrated wire capacitance, buffering
-of nets over 600 um, one tie cell per tied SRAM input); those changes are
-described in `doc/flow.rst` but are not yet in a complete sign-off run.
+Nothing is signed off. The third run ended SIGNOFF FAIL. Setup, DRC,
+antennas and clock slew are met. The open items, each in `signoff/pending`
+with its cause, are one shift-mode hold endpoint (-0.0185 ns, the reset
+port into its first synchronizer stage), 19 SRAM inputs over the slew limit
+(tie cells placed far from their pins), one Metal2 short between VSS and a
+tie net at hop bank 0, seen by routing and LVS, and utilization 52.7%
+against 51%. The run also failed the checks that still had rows in
+`signoff/pending` with nothing under them; the file now lists this run's
+misses. The flow has been changed since for the tie cells and the short
+(commits fba759e to e444d09); those changes are not yet in a complete run.
 
-What passes: lock, design, size, structure, bench (9 runs), coverage,
-mutants (three survivors, argued in `doc/verification.rst`), gatesim,
-equiv, rtl, crossings, placement, macros, grid, power (94.4 mW), ir,
-parasitics, corners, constrained, exceptions, sdc, clocks, antenna, routing,
-DRC and LVS. Of the project's own checks, scan shift through all eight
-chains, the four-state reset check and the TopMetal2 check pass, and the
-floorplan check fails on utilization.
+The second run, a complete `make signoff` from a clean checkout of
+f51ca5e, is recorded beside it: setup -0.690 ns, 197 slew and 28
+capacitance misses, but clean routing, LVS and DRC and 51.1% utilization.
+
+What passes in the third run: lock, design, size, structure, bench (9
+runs), coverage, mutants (three survivors, argued in
+`doc/verification.rst`), gatesim, equiv, rtl, crossings, placement, macros,
+grid, power (94.7 mW), ir, parasitics, corners, constrained, exceptions,
+sdc, clocks, antenna and DRC. Of the project's own checks, scan shift
+through all eight chains, the four-state reset check and the TopMetal2
+check pass, and the floorplan check fails on utilization.
 
 ## RTL freeze
 
