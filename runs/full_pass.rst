@@ -304,5 +304,8 @@ last route of the post-route stage gets the same rip-up rounds as the
 first. The first attempt of these changes stopped in detailed routing
 (DRT-0222 on the 283 unloaded tie cells), which e444d09 fixes. A run of
 e444d09 from the third run's routed database had not finished when this
-record was written. Sign-off again failed the checks whose rows were
+record was written: it re-tied 2,334 SRAM inputs and removed 283 unloaded
+tie cells, its first detailed route ended with 3 markers after both rip-up
+rounds, and antenna repair found nothing. The rip-up rounds therefore do
+not clear every marker, and the short may stay open. Sign-off again failed the checks whose rows were
 still listed in ``signoff/pending``; the file now lists this run's misses.

@@ -165,6 +165,15 @@ decided something are listed below the table.
      - not reached
      - not read
      - not read
+   * - re-tie with unloaded tie cells removed (e444d09, from the third run's route)
+     - in post-route repair at the end of the session
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 3 markers after the first route and two rip-up rounds
+     - not read
+     - not read
 
 Records
 -------
