@@ -35,38 +35,98 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+proc tie_group {cell port group x y} {
+  global tie_cells
+  set block [ord::get_db_block]
+  set group_net [odb::dbNet_create $block ${cell}_net_$tie_cells]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${cell}_split_$tie_cells]
+  [$tie findITerm $port] connect $group_net
+  foreach load $group {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $group_net
+  }
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  incr tie_cells
+}
+
+proc group_centre {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $group {
+    lassign $load x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+# Tie cell place for SRAM pins: a row's height outside the macro edge that the pins lie on
+proc macro_tie_place {macro group} {
+  lassign [group_centre $group] x y
+  set box [$macro getBBox]
+  set row_height [ord::microns_to_dbu 3.78]
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    return [list $x [expr {[$box yMin] - 2 * $row_height}]]
+  }
+  return [list $x [expr {[$box yMax] + $row_height}]]
+}
+
+# Tie SRAM inputs apart from the registers, in runs of at most 8 neighbouring pins along the macro
+# edge within 40 um. A group placed by the macro's origin put one tie cell 480 um from its pins,
+# which gave 1.9 ns of slew at the slow corner.
+set tie_span_max [ord::microns_to_dbu 40.0]
 set tie_cells 0
+set macro_tie_cells 0
 foreach {net cell port} $tie_nets {
   set loads {}
+  set macro_pins {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] - x y
+      dict lappend macro_pins $inst [list $x $y $iterm]
+    } else {
+      lassign [$inst getLocation] x y
       lappend loads [list [expr {$y / 50000}] [expr {($y / 50000) % 2 ? -$x : $x}] $x $y $iterm]
     }
+  }
+  dict for {macro pins} $macro_pins {
+    set group {}
+    foreach pin [lsort -integer -index 0 $pins] {
+      if {[llength $group] == 8 || ([llength $group] && [lindex $pin 0] - [lindex $group 0 0] > $tie_span_max)} {
+        tie_group $cell $port $group {*}[macro_tie_place $macro $group]
+        incr macro_tie_cells
+        set group {}
+      }
+      lappend group $pin
+    }
+    tie_group $cell $port $group {*}[macro_tie_place $macro $group]
+    incr macro_tie_cells
   }
   set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
   set keep [expr {[llength [$net getBTerms]] ? 0 : 8}]
   for {set first $keep} {$first < [llength $loads]} {incr first 8} {
-    set group [lrange $loads $first [expr {$first + 7}]]
-    set group_net [odb::dbNet_create $block ${cell}_net_$tie_cells]
-    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${cell}_split_$tie_cells]
-    [$tie findITerm $port] connect $group_net
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      lassign $load - - x y iterm
-      incr sum_x $x
-      incr sum_y $y
-      $iterm disconnect
-      $iterm connect $group_net
+    set group {}
+    foreach load [lrange $loads $first [expr {$first + 7}]] {
+      lappend group [lrange $load 2 4]
     }
-    $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $tie setPlacementStatus PLACED
-    incr tie_cells
+    tie_group $cell $port $group {*}[group_centre $group]
+  }
+
+  # Remove a tie cell whose loads have all moved, since the router stops on a pin that no guide reaches
+  if {![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [[$net getFirstOutput] getInst]
+    odb::dbNet_destroy $net
   }
 }
 global_connect
-puts "route: split the tie nets over $tie_cells new tie cells"
+puts "route: split the tie nets over $tie_cells new tie cells, $macro_tie_cells of them at the SRAM pins"
 
 # Put a diode beside every SRAM input and beside every gate that an SRAM drives. The macro abstracts
 # carry no antenna areas, so check_antennas cannot see the gates inside the macros or their drivers.

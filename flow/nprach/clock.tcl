@@ -70,8 +70,11 @@ dict for {branch sinks} $branch_sinks {
   puts "clock: branch $branch holds [llength $sinks] registers"
 }
 
-# Build the register tree in clusters of at most 8 sinks, the kit's fanout limit
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+# Build the register tree in clusters of at most 8 sinks, the kit's fanout limit. Left to itself, the
+# tree builder drives every cluster with a buf_16, which took 88,000 um2 (7% of the cell area).
+set cts_tree_buffer sg13g2_buf_8
+set cts_sink_buffer sg13g2_buf_4
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -tree_buf $cts_tree_buffer -sink_clustering_buffer $cts_sink_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 repair_clock_inverters
