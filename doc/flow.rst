@@ -52,10 +52,12 @@ Stages
      - detailed route on Metal1 to Metal5, antenna repair, second detailed
        route, antenna check
    * - ``make fix``
-     - ``route_fix.tcl``, ``extract.tcl``
+     - ``route_fix.tcl``, ``route_hold_shift.tcl``, ``eco.tcl``,
+       ``extract.tcl``
      - ``5_3_fix.odb``
      - extraction, repair of slew, capacitance, setup and hold on the
-       extracted wires, reroute of the changed nets, antenna repair
+       extracted wires, reroute of the changed nets, antenna repair, then
+       the same for hold in shift mode
    * - ``make final``
      - ``final.tcl``, ``extract.tcl``
      - ``6_final.odb``
@@ -392,6 +394,14 @@ whole core assigned clusters in channel B to branch points in channel A and
 drove them across the macro rows, with up to 1.2 mm of leaf wire and 0.5 ns
 of extra latency.
 
+The tree builder clusters the registers under ``sg13g2_buf_4`` leaf
+buffers and builds the levels above them with ``sg13g2_buf_8``. Left to
+choose, it drove every cluster and trunk segment with a ``sg13g2_buf_16``:
+1,938 of them took 87,900 um2, 7% of the cell area, in the third full run.
+With the smaller buffers the cell area after the tree fell by 51,500 um2 at
+the same insertion delay (3.73 ns at the slow corner against 3.64 ns) and
+with setup and hold met after the tree's repair.
+
 The SRAM clock pins are taken off the clock net before the tree is built,
 so that the tree builder gives them no macro tree of their own. Each SRAM is
 then hung on the ungated net that feeds most of its capture registers, or on
@@ -443,10 +453,15 @@ Synthesis maps every constant to one tie cell, so a single
 ``sg13g2_tiehi`` drives the 6,433 unused reset pins of the core and a single
 ``sg13g2_tielo`` drives 1,813 pins. Before global routing,
 ``flow/lib/global_route.tcl`` splits each tie net into groups of at most 8
-loads, the kit's fanout limit, in bands 50 um high, and gives each group a
-tie cell at its centre (1,029 cells). The output ports tied low stay on the
-original cell. ``repair_tie_fanout`` is not used because it ignores
-``-max_fanout`` and gives every load its own cell.
+loads, the kit's fanout limit, and gives each group a tie cell. Register
+pins are grouped in bands 50 um high and get a tie cell at the group's
+centre. SRAM inputs are grouped by macro, in runs of at most 8 neighbouring
+pins within 40 um along the pin edge, with the tie cell one row outside
+that edge (342 of the 1,077 tie cells). A group placed by the macro's
+origin put one tie cell 480 um from its pins, which gave them 1.9 ns of
+slew at the slow corner. The output ports tied low stay on the original
+cell. ``repair_tie_fanout`` is not used because it ignores ``-max_fanout``
+and gives every load its own cell.
 
 The same stage then puts an
 ``sg13g2_antennanp`` diode beside every SRAM input and beside every gate
@@ -473,11 +488,10 @@ It extracts the routed wires in a session of its own
 minimum-area patches from the database it runs in, and reads the result
 into both corners with the kit's capacitance spread (times 1.12 at the slow
 corner and 0.88 at the fast one), the same figures that sign-off times
-with. It gives every tied SRAM input a tie cell of its own beside the pin,
-unless its own tie cell is already within 20 um, because a tie cell shared
-by up to 8 SRAM BIST inputs, or placed at the centre of a tie group far
-from its pin, gave 1.85 to 1.90 ns of slew against the SRAM's 0.595 ns
-limit, and the resizer does not buffer tie nets. It then repairs slew,
+with. A tied SRAM input whose slew exceeds 0.3 ns, half of the SRAM's
+limit, gets a tie cell of its own beside the pin, because the legalizer can
+push a tie cell away from the crowded macro edge and the resizer does not
+buffer tie nets. It then repairs slew,
 capacitance, setup and hold, locks every cell
 that the repair left alone while the new and resized cells are legalized,
 destroys the wires of every net on a new, resized or moved cell and routes
@@ -488,7 +502,26 @@ alone. Antennas are repaired once more on the result, and the route and
 the rip-up rounds are repeated. The
 resizer cannot rebuffer a net whose parasitics come from a SPEF, so this
 stage mainly resizes gates and adds hold buffers, and the setup repair
-must be done at global routing.
+must be done at global routing. The stage frees the scan flops of drive 2
+(``sg13g2_sdfrbpq_2``, ``sg13g2_sdfrbp_2``) for this resizing, because a
+register whose loads lie on both sides of a macro row drives a route
+through the corridor. One such net reached 0.41 pF against the 0.3 pF of
+``sg13g2_sdfrbpq_1``. Besides the nets of new, resized and moved cells,
+the stage reroutes every net whose pins changed, so that a buffer removed
+by the setup repair leaves no old wires on the nets it joined. Sign-off
+counts a diode as a load, so a net that the antenna repair takes over the
+fanout limit of 8 is split by ``repair_design`` and its parts are routed
+again. In the fourth run the antenna repair put a diode beside each of
+seven gates of a net with eight loads, and the split left every net within
+the limit.
+
+The functional mode takes the reset ports off hold and blocks the scan
+paths by case analysis, so ``flow/lib/route_hold_shift.tcl`` then loads the
+repaired database with the shift constraints, extracts it again and
+repairs hold in shift mode alone. Its changes are placed, routed and
+checked for antennas in the same way (``flow/lib/eco.tcl``). In the third
+full run the only hold miss at sign-off was in shift mode, on ``rst_n`` to
+the first stage of the core reset synchronizer (-0.0185 ns).
 
 ``flow/lib/final.tcl`` fills the rows with ``sg13g2_fill_*`` cells only,
 because decap cells break Metal1 spacing here. It saves the database and
