@@ -174,12 +174,33 @@ decided something are listed below the table.
      - 3 markers after the first route and two rip-up rounds
      - not read
      - not read
+   * - fourth run, first attempt: buf_4 and buf_8 clock tree, SRAM tie groups, shift hold after routing
+     - sign-off complete
+     - +0.085 (sign-off)
+     - 0
+     - +0.044 (func), +0.018 (shift)
+     - 0
+     - 0 (DRC, router, LVS); one net over capacitance and slew
+     - 82,672
+     - 49.96%
+   * - fourth run, second attempt: larger scan flops and diode fanout split after routing (72d9005)
+     - sign-off complete, SIGNOFF PASS
+     - +0.085 (sign-off)
+     - 0
+     - +0.044 (func), +0.018 (shift)
+     - 0
+     - 0 (DRC, router, LVS, antennas)
+     - 82,682
+     - 49.96%
 
 Records
 -------
 
 - ``full_pass.rst``: the misses of the first full run, their fixes, the
-  frozen outline and the second full run.
+  frozen outline, and the second and third full runs.
+- ``fourth_run.rst``: the clock tree buffers and SRAM tie groups that
+  brought utilization under 51%, and the post-route repairs of shift hold,
+  capacitance and diode fanout.
 - ``own_checks.rst``: the project's own checks on bad inputs.
 - ``clock_tree.rst``: one clock branch per channel, the early SRAM clock
   and delay cells for hold repair.

@@ -17,52 +17,49 @@ north-east keep-out (hatched).
 
 ## Targets
 
-The figures come from the third full run, `make signoff` at commit 4cfe52f,
-which rebuilt the stages from global routing on over the clock-tree
-database of the second run (a clean checkout of f51ca5e, with the same
-inputs up to that stage). The run record is `runs/full_pass.rst`, the
-figures are in `runs/signoff.csv` and the misses in `signoff/pending`.
+The figures come from the fourth full run, `make signoff` on the flow of
+commit 72d9005. Its stages through detailed routing were built by make
+from the same inputs as commit c66da3e, with the placed database of the
+third run (whose inputs are unchanged since the clean checkout of the
+second run). The run record is `runs/fourth_run.rst` and the figures are
+in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Met |
 |---|---|---|---|
-| core clock, setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | WNS +0.111 ns (func) | yes |
-| hold, slow and fast corners, 50 ps uncertainty | 0 | func +0.034 ns; shift -0.0185 ns at one endpoint | no |
+| core clock, setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | WNS +0.085 ns (func) | yes |
+| hold, slow and fast corners, 50 ps uncertainty | 0 | func +0.044 ns, shift +0.018 ns (fast corner) | yes |
 | ring clock | 40 ns, asynchronous | all ring_clk paths met | yes |
-| scan shift | 40 ns | setup +16.6 ns; hold as above | no |
+| scan shift | 40 ns | setup +18.7 ns, hold as above | yes |
 | port budgets (sample link 3.3 ns, strobe 4.6 ns, report link 4.2 ns, ring 18 ns) | as stated | constrained, sdc and port skew items pass | yes |
-| utilization | 51% at RTL freeze | 52.7% routed | no |
-| static IR drop | 2% per rail | 0.080% VDD, 0.088% VSS, fed at the assumed TopMetal2 crossings | yes |
-| clock-pin slew, typical corner | 150 ps | 84 ps | yes |
-| slew and capacitance | Liberty limits | 19 SRAM inputs over the slew limit, capacitance met | no |
-| DRC, LVS, antennas, routing | clean | 0 DRC, 0 antenna nets; one Metal2 short (routing and LVS) | no |
+| utilization | 51% at RTL freeze | 49.96% routed | yes |
+| static IR drop | 2% per rail | 0.056% VDD, 0.050% VSS, fed at the assumed TopMetal2 crossings | yes |
+| clock-pin slew, typical corner | 150 ps | 126 ps | yes |
+| slew, capacitance and fanout | Liberty limits | met at every corner and mode | yes |
+| DRC, LVS, antennas, routing | clean | 0 DRC (862 rules), LVS clean, 0 antenna nets, 0 router violations | yes |
 | sustained sample rate | 7.68 Msps | 10.003 Msps, run `test=workload` | yes |
 | coverage | 90% of lines and branches | 99.82% of lines, 99.03% of branches | yes |
-| cells | about 30,000 as placed | 84,826 routed (68,134 after synthesis) | over |
+| power, typical corner, workload run | none set | 78.0 mW | |
+| cells | about 30,000 as placed | 82,682 routed (68,134 after synthesis) | over |
 
 ## Status
 
-Nothing is signed off. The third run ended SIGNOFF FAIL. Setup, DRC,
-antennas and clock slew are met. The open items, each in `signoff/pending`
-with its cause, are one shift-mode hold endpoint (-0.0185 ns, the reset
-port into its first synchronizer stage), 19 SRAM inputs over the slew limit
-(tie cells placed far from their pins), one Metal2 short between VSS and a
-tie net at hop bank 0, seen by routing and LVS, and utilization 52.7%
-against 51%. The run also failed the checks that still had rows in
-`signoff/pending` with nothing under them; the file now lists this run's
-misses. The flow has been changed since for the tie cells and the short
-(commits fba759e to e444d09); those changes are not yet in a complete run.
+The base revision is signed off: the fourth run ended `SIGNOFF PASS
+nprach: 29 passed`, and the project's own checks (scan shift through all
+eight chains, the four-state reset check, the floorplan check and the
+TopMetal2 check) passed. `signoff/pending` is empty.
 
-The second run, a complete `make signoff` from a clean checkout of
-f51ca5e, is recorded beside it: setup -0.690 ns, 197 slew and 28
-capacitance misses, but clean routing, LVS and DRC and 51.1% utilization.
+The cell count stays well over the plan's estimate of about 30,000
+(`runs/trial_synthesis.rst`), which the die outline already absorbs. The
+smallest margins are the shift-mode hold on `rst_n` into the first stage
+of the core reset synchronizer (18 ps at the fast corner) and setup on
+the hop bank 0 read (85 ps). Three mutants survive the bench, as argued in
+`doc/verification.rst`. The final revision (residual frequency-offset
+correction) is not built yet.
 
-What passes in the third run: lock, design, size, structure, bench (9
-runs), coverage, mutants (three survivors, argued in
-`doc/verification.rst`), gatesim, equiv, rtl, crossings, placement, macros,
-grid, power (94.7 mW), ir, parasitics, corners, constrained, exceptions,
-sdc, clocks, antenna and DRC. Of the project's own checks, scan shift
-through all eight chains, the four-state reset check and the TopMetal2
-check pass, and the floorplan check fails on utilization.
+The earlier full runs are recorded in `runs/full_pass.rst`: the second
+(clean checkout of f51ca5e, setup -0.690 ns) and the third (4cfe52f,
+setup met, utilization 52.7%, one shift hold miss, 19 slew misses and one
+short).
 
 ## RTL freeze
 
@@ -85,8 +82,9 @@ The test command that CI runs is `bash .ci/run`. It runs
 the flow through global placement (`make place`), the early sign-off check
 on the placed database and the floorplan check (`make check`).
 `make signoff` rebuilds everything from a clean checkout, runs the full
-sign-off and the project's own checks and records the figures; it takes
-about two hours. `make handoff` writes the hand-off views
+sign-off and the project's own checks and records the figures; from an
+empty build folder it takes about two and a half hours, of which sign-off
+and the project's own checks take about 45 minutes. `make handoff` writes the hand-off views
 (`doc/integration.rst`).
 
 ## Documents
