@@ -81,6 +81,8 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
 handoff: $(BUILD_DIR)/handoff/$(DESIGN).lef
 
 $(BUILD_DIR)/handoff/$(DESIGN).lef: $(BUILD_DIR)/6_final.gds $(FLOW_DIR)/lib/handoff.tcl
+	HANDOFF_CORNER=slow HANDOFF_MODE=model $(OPENROAD) -log $(LOGS)/7_handoff_model_slow.log $(FLOW_DIR)/lib/handoff.tcl
+	HANDOFF_CORNER=fast HANDOFF_MODE=model $(OPENROAD) -log $(LOGS)/7_handoff_model_fast.log $(FLOW_DIR)/lib/handoff.tcl
 	HANDOFF_CORNER=slow HANDOFF_MODE=func $(OPENROAD) -log $(LOGS)/7_handoff_slow.log $(FLOW_DIR)/lib/handoff.tcl
 	HANDOFF_CORNER=fast HANDOFF_MODE=func $(OPENROAD) -log $(LOGS)/7_handoff_fast.log $(FLOW_DIR)/lib/handoff.tcl
 	HANDOFF_CORNER=slow HANDOFF_MODE=shift $(OPENROAD) -log $(LOGS)/7_handoff_shift.log $(FLOW_DIR)/lib/handoff.tcl

@@ -86,7 +86,9 @@ Hand-off views
      - the abstract, with the occupied layers bloated
    * - ``nprach_slow.lib``, ``nprach_fast.lib``
      - timing views at the slow and fast corners, each written in a session
-       with only that corner loaded
+       with only that corner loaded, from the functional constraints
+       without their driving cell, so that no arc includes the delay of a
+       driver at the clock port (27 ps at the fast corner)
    * - ``nprach.v``, ``nprach_pg.v``
      - the final netlist, without and with supply pins
    * - ``nprach_slow.spef``, ``nprach_fast.spef``
