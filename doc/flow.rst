@@ -491,7 +491,11 @@ It extracts the routed wires in a session of its own
 minimum-area patches from the database it runs in, and reads the result
 into both corners with the kit's capacitance spread (times 1.12 at the slow
 corner and 0.88 at the fast one), the same figures that sign-off times
-with. A tied SRAM input whose slew exceeds 0.3 ns, half of the SRAM's
+with. The constraints are then read again, because the port budgets count
+from the mean clock arrival at the registers, which the SDC takes when it
+is read. Read on the placement estimate, that arrival put the shift-mode
+hold of ``rst_n`` at 0.072 ns where sign-off found 0.018 ns. The final
+reports and the hand-off constraints are read the same way. A tied SRAM input whose slew exceeds 0.3 ns, half of the SRAM's
 limit, gets a tie cell of its own beside the pin, because the legalizer can
 push a tie cell away from the crowded macro edge and the resizer does not
 buffer tie nets. It then repairs slew,

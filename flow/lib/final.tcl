@@ -17,6 +17,7 @@ write_picture 6_final
 
 # Extract and report at both corners
 read_extracted_parasitics 6_final
+read_constraints func
 report_stage 6_final slow
 report_to 6_final_hold.txt {
   report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3

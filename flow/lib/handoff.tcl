@@ -25,17 +25,19 @@ if {$mode eq "model"} {
   puts -nonewline $file $model_text
   close $file
   load_stage 6_final model
-  file delete $sdc_files(model)
   read_spef -corner $corner $build_dir/6_final_$corner.spef
+  read_constraints model
+  file delete $sdc_files(model)
   write_timing_model -scene $corner -library_name ${top}_$corner -cell_name $top $build_dir/handoff/${top}_$corner.lib
   file copy -force $build_dir/6_final_$corner.spef $build_dir/handoff/${top}_$corner.spef
   puts "handoff: wrote the $corner timing view and parasitics"
   exit
 }
 
-# Write the constraints as resolved on the built tree, so they need no helper script
+# Write the constraints as resolved on the extracted tree, so they need no helper script
 load_stage 6_final $mode
 read_spef -corner $corner $build_dir/6_final_$corner.spef
+read_constraints $mode
 write_sdc -no_timestamp $build_dir/handoff/${top}_${mode}_$corner.sdc
 
 # Write the abstract, the netlists and the GDS once

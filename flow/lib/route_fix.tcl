@@ -12,8 +12,11 @@ unset_dont_use [get_lib_cells sg13g2_dlygate*]
 # row reached 0.41 pF against the 0.3 pF of sg13g2_sdfrbpq_1, and a net timed from a SPEF is not rebuffered.
 unset_dont_use [get_lib_cells {sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2}]
 
-# Time the routed wires as extracted
+# Time the routed wires as extracted, and read the constraints again so that the port budgets count
+# from the extracted clock tree. Read on the placement estimate, the shift-mode hold of rst_n was
+# 0.072 ns here and 0.018 ns at sign-off.
 read_extracted_parasitics 5_route
+read_constraints func
 report_stage 5_2_route slow
 report_to 5_2_route_hold.txt {
   report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 3

@@ -10,6 +10,7 @@ load_stage 5_3_fix shift
 set_dont_use $synth_dont_use
 unset_dont_use [get_lib_cells sg13g2_dlygate*]
 read_extracted_parasitics 5_3_fix
+read_constraints shift
 report_to 5_3_fix_shift_hold.txt {
   report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 3
   report_worst_slack -min
