@@ -91,8 +91,7 @@ to reroute, the last detailed route ended with no violation, and the
 flow's final report lists no slew, capacitance or fanout miss.
 
 ``make signoff`` ended ``SIGNOFF PASS nprach: 29 passed`` and
-``signoff: all checks passed``, with ``signoff/pending`` empty. The
-figures are in ``runs/signoff.csv``.
+``signoff: all checks passed``, with ``signoff/pending`` empty.
 
 .. list-table::
    :header-rows: 1
@@ -134,13 +133,41 @@ figures are in ``runs/signoff.csv``.
 
 The project's own checks passed: scan shift through all eight chains
 (214 to 1,259 flops), the four-state reset check, the floorplan check and
-TopMetal2. Sign-off took 40 minutes on 8 threads, 36 of them in DRC.
+TopMetal2. Sign-off took 40 minutes on 8 threads, bound by its DRC check.
 
-The shift-mode hold on the reset port is met by 18 ps at the fast corner,
-where the flow's repair after routing read no hold path below 40 ps in
-shift mode.
-That path has the smallest margin in the design and is the first place to
-look if the sign-off parasitics or constraints change.
+In this attempt the shift-mode hold on the reset port was met by only
+18 ps at the fast corner, although the flow's repair after routing had read
+no hold path below 40 ps in shift mode. The next section gives the cause.
+
+Constraints on the extracted tree
+---------------------------------
+
+The flow's shift-mode repair after routing had read no hold path below
+40 ps, yet sign-off put ``rst_n`` into the first reset synchronizer stage
+at 18 ps. The port budgets count from the mean clock arrival at the
+registers, which the SDC takes when it is read, and the post-route stages
+read it before the extracted parasitics. On the second attempt's final
+database, in shift mode at the fast corner:
+
+::
+
+   constraints read before the SPEF:  u_core_reset.stages[0]$_DFF_P_/D  1.4296  1.5014  0.0718 (MET)
+   constraints read again after it:   u_core_reset.stages[0]$_DFF_P_/D  1.4296  1.4479  0.0183 (MET)
+
+The post-route, final and hand-off stages now read the constraints again
+after the parasitics. The third attempt ran the post-route stage again on
+the same routed database. The shift-mode repair then found the endpoint
+under its 30 ps margin, added one hold buffer and rerouted 2 nets.
+
+``make signoff`` on the flow of commit 9c7c819 again ended
+``SIGNOFF PASS nprach: 29 passed`` and ``signoff: all checks passed``.
+Against the second attempt, the worst shift-mode hold moved from +0.018 ns
+on ``rst_n`` to +0.044 ns on a register-to-register path (the same as
+functional hold), setup stayed at +0.085 ns, and the cell count grew by
+one (82,683). DRC, LVS, routing, antennas, slew, capacitance and fanout
+stayed clean, and IR drop, clock slew and power were unchanged.
+``runs/signoff.csv``, the picture and the README's figures are from this
+attempt.
 
 Unchecked
 ---------

@@ -192,6 +192,15 @@ decided something are listed below the table.
      - 0 (DRC, router, LVS, antennas)
      - 82,682
      - 49.96%
+   * - fourth run, third attempt: constraints read again on the extracted parasitics (9c7c819)
+     - sign-off complete, SIGNOFF PASS
+     - +0.085 (sign-off)
+     - 0
+     - +0.044 (func and shift)
+     - 0
+     - 0 (DRC, router, LVS, antennas)
+     - 82,683
+     - 49.96%
 
 Records
 -------

@@ -2,16 +2,16 @@ name,figure,value
 nprach,bench_sustained_msps,10.003
 nprach,bench_workload_end_ns,4.40773e+06
 nprach,bench_workload_start_ns,6071.3
-nprach,cell_area_um2,1.22672e+06
+nprach,cell_area_um2,1.22674e+06
 nprach,core_area_um2,4.21032e+06
 nprach,die_area_um2,4.27485e+06
 nprach,excepted_endpoints,80
 nprach,exceptions,12
-nprach,hold_slack_ns,0.018281
+nprach,hold_slack_ns,0.043963
 nprach,max_delays_ns,48.333
 nprach,period_ns,8.333
-nprach,power_mw,78.0349
-nprach,setup_slack_ns,0.085219
+nprach,power_mw,78.0345
+nprach,setup_slack_ns,0.085165
 nprach,synth_cells,68134
 nprach,timed_endpoints,38356
-nprach,wire_length_um,4.4866e+06
+nprach,wire_length_um,4.48657e+06

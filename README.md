@@ -18,7 +18,7 @@ north-east keep-out (hatched).
 ## Targets
 
 The figures come from the fourth full run, `make signoff` on the flow of
-commit 72d9005. Its stages through detailed routing were built by make
+commit 9c7c819. Its stages through detailed routing were built by make
 from the same inputs as commit c66da3e, with the placed database of the
 third run (whose inputs are unchanged since the clean checkout of the
 second run). The run record is `runs/fourth_run.rst` and the figures are
@@ -27,9 +27,9 @@ in `runs/signoff.csv`.
 | Target | Limit | Measured | Met |
 |---|---|---|---|
 | core clock, setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | WNS +0.085 ns (func) | yes |
-| hold, slow and fast corners, 50 ps uncertainty | 0 | func +0.044 ns, shift +0.018 ns (fast corner) | yes |
+| hold, slow and fast corners, 50 ps uncertainty | 0 | +0.044 ns in both modes (fast corner) | yes |
 | ring clock | 40 ns, asynchronous | all ring_clk paths met | yes |
-| scan shift | 40 ns | setup +18.7 ns, hold as above | yes |
+| scan shift | 40 ns | setup +16.7 ns, hold as above | yes |
 | port budgets (sample link 3.3 ns, strobe 4.6 ns, report link 4.2 ns, ring 18 ns) | as stated | constrained, sdc and port skew items pass | yes |
 | utilization | 51% at RTL freeze | 49.96% routed | yes |
 | static IR drop | 2% per rail | 0.056% VDD, 0.050% VSS, fed at the assumed TopMetal2 crossings | yes |
@@ -39,7 +39,7 @@ in `runs/signoff.csv`.
 | sustained sample rate | 7.68 Msps | 10.003 Msps, run `test=workload` | yes |
 | coverage | 90% of lines and branches | 99.82% of lines, 99.03% of branches | yes |
 | power, typical corner, workload run | none set | 78.0 mW | |
-| cells | about 30,000 as placed | 82,682 routed (68,134 after synthesis) | over |
+| cells | about 30,000 as placed | 82,683 routed (68,134 after synthesis) | over |
 
 ## Status
 
@@ -50,9 +50,8 @@ TopMetal2 check) passed. `signoff/pending` is empty.
 
 The cell count stays well over the plan's estimate of about 30,000
 (`runs/trial_synthesis.rst`), which the die outline already absorbs. The
-smallest margins are the shift-mode hold on `rst_n` into the first stage
-of the core reset synchronizer (18 ps at the fast corner) and setup on
-the hop bank 0 read (85 ps). Three mutants survive the bench, as argued in
+smallest margins are hold at the fast corner (44 ps, in both modes) and
+setup on the hop bank 0 read (85 ps). Three mutants survive the bench, as argued in
 `doc/verification.rst`. The final revision (residual frequency-offset
 correction) is not built yet.
 
