@@ -85,3 +85,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_sustained_msps"
 min = 7.68
+
+# outline frozen at RTL freeze: 2636.16 x 1621.62 um, 51% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4274800
+max = 4274900
