@@ -4,7 +4,9 @@ Design review
 The architecture plan was reviewed against the requirements before any RTL
 was written. The reviewers worked concrete cases through the plan and
 recomputed its budgets. A second review, again from the plan and the
-requirements alone, added the cases R2-1 to R2-6. Each finding below gives
+requirements alone, added the cases R2-1 to R2-6. The final revision's section of the
+specification was later read against the requirements in the same way. Of
+its cases, F-3 concerns the base revision and is listed here. Each finding below gives
 the failing case, its severity, the fix now in the specification, and the test
 or run that covers it. Bench runs are named by their plusargs
 (``doc/verification.rst``), model checks by their name in ``model/tests``.
@@ -45,9 +47,10 @@ or run that covers it. Bench runs are named by their plusargs
        cancel at about 179 Hz.
      - major
      - Four accumulators per preamble and window, packed in three words.
-     - ``test=resets`` (offsets case, R = 1, where only one 6-tone
-       direction occurs; the cancellation itself needs R of 2 or more and
-       is covered by ``test=repetitions``)
+     - ``test=resets`` (offsets case, R = 1, one 6-tone hop per
+       preamble); ``test=repetitions`` (R = 2, one up and one down 6-tone
+       hop per preamble, offsets up to 100 Hz); the F-3 model checks for
+       the offset range
    * - DR-05
      - Partials wrap above -24 dBFS, windows above -50 dBFS, and 512 hop
        products need 42 bits.
@@ -183,3 +186,17 @@ or run that covers it. Bench runs are named by their plusargs
      - Group 256 and later start 600 quarters later, and the gap's samples
        are discarded.
      - model check ``gap_r128``; bank unit test at R = 128
+   * - F-3
+     - The specification let U6 + conj(D6) cancel the offset whenever both
+       hop directions occur. That holds only for equal numbers of up and
+       down 6-tone hops and below 178.6 Hz. At R = 2 with one of each,
+       200 Hz reverses the sign of C6 and puts the TA 43 units off. At R = 4
+       with three up and one down, 100 Hz moves it by 7.4 units.
+     - major
+     - The specification states the base revision's offset range. Equal
+       hop counts are exact below 178.6 Hz, and any other mix, R = 1
+       included, stays within 7 units up to about 58 Hz. The model checks
+       keep both cases as limits of the base revision, which the final
+       revision's offset correction removes.
+     - model checks ``offset_equal_hops`` and ``offset_unequal_hops``
+       (``python3 -m model.tests F-3``)

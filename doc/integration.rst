@@ -57,9 +57,122 @@ Clocks and resets
 and enter on the south edge. Each has its own tree inside the block. The
 port budgets in the constraints count from the mean clock arrival at the
 registers, so the chip's clock at the pin may arrive at any time, provided
-the external delays are met against that arrival. Both resets are
-asynchronous, active low, and synchronized inside the block. In scan shift
-they bypass the synchronizers and reach every register directly.
+the external delays are met against that arrival.
+
+The chip must balance its own clocks against the block's insertion delay.
+The table gives the arrival of each clock's rising edge at the block's
+sinks, measured from the clock pin on the extracted layout. The late
+figures carry the 5% late derate of the constraints, and the early mean the
+5% early derate. The spread is the late maximum less the late minimum.
+
+.. list-table:: Clock insertion delay in ns (fourth run)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Corner
+     - Early mean
+     - Late minimum
+     - Late mean
+     - Late maximum
+     - Spread
+   * - ``clk``
+     - registers
+     - slow
+     - 3.237
+     - 3.009
+     - 3.577
+     - 4.107
+     - 1.098
+   * - ``clk``
+     - registers
+     - fast
+     - 1.379
+     - 1.267
+     - 1.524
+     - 1.761
+     - 0.494
+   * - ``clk``
+     - SRAMs
+     - slow
+     - 2.945
+     - 3.066
+     - 3.255
+     - 3.603
+     - 0.537
+   * - ``clk``
+     - SRAMs
+     - fast
+     - 1.260
+     - 1.305
+     - 1.392
+     - 1.565
+     - 0.261
+   * - ``clk``
+     - port registers
+     - slow
+     - 3.170
+     - 3.372
+     - 3.504
+     - 3.844
+     - 0.472
+   * - ``clk``
+     - port registers
+     - fast
+     - 1.364
+     - 1.436
+     - 1.507
+     - 1.624
+     - 0.189
+   * - ``ring_clk``
+     - registers
+     - slow
+     - 1.523
+     - 1.473
+     - 1.684
+     - 1.793
+     - 0.320
+   * - ``ring_clk``
+     - registers
+     - fast
+     - 0.656
+     - 0.625
+     - 0.725
+     - 0.796
+     - 0.171
+   * - ``ring_clk``
+     - port registers
+     - slow
+     - 1.499
+     - 1.473
+     - 1.657
+     - 1.679
+     - 0.206
+   * - ``ring_clk``
+     - port registers
+     - fast
+     - 0.634
+     - 0.625
+     - 0.701
+     - 0.713
+     - 0.088
+
+At the slow corner the mean late arrival at the ``clk`` registers is 43% of
+the clock period.
+
+The port registers are the registers whose data input is driven from an
+input pin, or whose output drives an output pin, through buffers, hold
+delay cells and load-enable multiplexers only. The spread over all ``clk``
+registers is about the same behind the clock gates as on the free-running
+branches, so it comes from the tree's reach across the die, and the block's
+own timing closes with it.
+
+Both resets are asynchronous, active low, and synchronized inside the
+block. The clocks must run during reset. ``rst_n`` must stay low for at
+least 32 ``clk`` cycles (267 ns) and ``ring_rst_n`` for at least 4
+``ring_clk`` cycles (160 ns). The two resets may be asserted and released in
+any order. In scan shift they bypass the synchronizers and reach every
+register directly.
 
 Constraints
 -----------
@@ -95,3 +208,6 @@ Hand-off views
      - extracted parasitics with the kit's capacitance spread (1.12 and 0.88)
    * - ``nprach_func_*.sdc``, ``nprach_shift_slow.sdc``
      - the constraints of each mode as resolved on the built tree
+   * - ``nprach_clocks_slow.txt``, ``nprach_clocks_fast.txt``
+     - the clock arrivals at the sinks of each clock, which the table
+       above gives

@@ -427,10 +427,28 @@ Angles are in units of 2^-16 turn and delays in units of 1/512 sample.
    6-tone correction moves it by at most 10923, so TA never exceeds 443 and
    bits 10 and 9 of its field are always zero.
 
-The 6-tone combination cancels the frequency offset, whose sign differs
-between U6 and conj(D6), when both hop directions occur. At R = 1 only one
-of them does, and the timing advance moves by about one unit per 8 Hz of
-offset. The final revision removes that error.
+A frequency offset turns every hop product by an angle phi of 0.504
+degrees per Hz, because consecutive groups start 1344 samples apart, and phi
+reaches a quarter turn at 178.6 Hz. The turn has opposite signs in U6 and
+conj(D6), so with a up and b down 6-tone hops in the occasion C6 is
+proportional to a e^(j phi) + b e^(-j phi) and a6 is off by
+atan((a - b) tan(phi) / (a + b)). Each degree of that error moves the timing
+advance by 0.237 units. Which mix a preamble has depends on the cell
+identity, the preamble and R. The base revision's timing advance therefore
+holds only within these offsets:
+
+- Equal numbers of up and down 6-tone hops (R of 2 or more) cancel the
+  offset exactly below 178.6 Hz. The magnitude of C6 falls as cos(phi), so
+  the 6-tone estimate loses SNR towards that limit. Above it C6 changes
+  sign, and the timing advance is off by about 43 units, half the 6-tone
+  ambiguity.
+- Any other mix, including R = 1 with its single 6-tone hop, leaves an
+  angle error of at most phi below 178.6 Hz, one unit per 8.4 Hz. The
+  timing advance stays within 7 units (3.646 us) up to about 58 Hz. At
+  R = 4 with three up hops and one down hop, 100 Hz moves it by 7.4 units.
+
+The metric does not use C6, so the offset does not change detection beyond
+the small loss within each group. The final revision removes these limits.
 
 A preamble strong enough to saturate its accumulators (above -9.4 dBFS at
 R = 1) keeps its detection, but its angles fall on multiples of 45 degrees

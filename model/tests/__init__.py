@@ -371,6 +371,77 @@ def check_gap_r128():
     return errors[0] is not None and abs(errors[0]) <= 2 and 1.7 < ratio < 2.3, message
 
 
+# Frequency offset and the 6-tone hop mix, limits of the base revision
+
+OFFSET_CELL = 0
+OFFSET_PREAMBLE = 10
+OFFSET_DELAY = 40
+
+
+def six_tone_hops(log2_rep):
+    types = tb.hop_types(tb.tone_pattern(OFFSET_CELL, 4 << log2_rep))[:, OFFSET_PREAMBLE]
+    return int((types == tb.U6).sum()), int((types == tb.D6).sum())
+
+
+def offset_errors(log2_rep, offsets):
+    config = Config(cell_id=OFFSET_CELL, log2_rep=log2_rep)
+    errors = {}
+    for offset in offsets:
+        ue = UE(OFFSET_PREAMBLE, 0, float(OFFSET_DELAY), offset, amplitude=600.0)
+        samples_i, samples_q = generate([ue], log2_rep, OFFSET_CELL, 5, noise_rms=0)
+        result = run(samples_i, samples_q, config, options())
+        found = [d for d in result.detections if d.carrier == 0 and d.preamble == OFFSET_PREAMBLE]
+        if not found:
+            errors[offset] = None
+            print(f"  R = {1 << log2_rep}, {offset:+.0f} Hz: missed", flush=True)
+            continue
+        errors[offset] = found[0].timing_advance - 2 * OFFSET_DELAY
+        unrounded = found[0].delay / 256 - 2 * OFFSET_DELAY
+        print(f"  R = {1 << log2_rep}, {offset:+.0f} Hz: TA error {errors[offset]:+d} "
+              f"({unrounded:+.2f} before rounding)", flush=True)
+    return errors
+
+
+def listed(errors):
+    return ", ".join(f"{'missed' if error is None else f'{error:+d}'} at {offset:+.0f} Hz"
+                     for offset, error in errors.items())
+
+
+def within(error, low, high):
+    return error is not None and low <= abs(error) <= high
+
+
+def check_offset_equal_hops():
+    up, down = six_tone_hops(1)
+    errors = offset_errors(1, (0.0, 100.0, -100.0, 150.0, -150.0, 200.0, -200.0))
+    message = (f"preamble {OFFSET_PREAMBLE} of cell {OFFSET_CELL} at R = 2 "
+               f"with {up} up and {down} down 6-tone hops, TA errors "
+               f"{listed(errors)}. C6 changes sign above 178.6 Hz, and the final revision's "
+               "offset correction removes the error")
+    good = ((up, down) == (1, 1)
+            and all(within(errors[offset], 0, 2) for offset in (0.0, 100.0, -100.0, 150.0, -150.0))
+            and all(within(errors[offset], 35, 50) for offset in (200.0, -200.0)))
+    verdict = "base limit reproduced" if good else "base limit not reproduced"
+    return good, f"{verdict}, {message}"
+
+
+def check_offset_unequal_hops():
+    up, down = six_tone_hops(2)
+    errors = offset_errors(2, (0.0, 100.0, -100.0))
+    single = offset_errors(0, (56.0, -56.0, 70.0, -70.0))
+    message = (f"preamble {OFFSET_PREAMBLE} of cell {OFFSET_CELL} at R = 4 "
+               f"with {up} up and {down} down 6-tone hops, TA errors "
+               f"{listed(errors)}, at R = 1 {listed(single)}. The final revision's offset "
+               "correction removes these errors")
+    good = (sorted((up, down)) == [1, 3]
+            and within(errors[0.0], 0, 2)
+            and all(within(errors[offset], 5, 10) for offset in (100.0, -100.0))
+            and all(within(single[offset], 0, 7) for offset in (56.0, -56.0))
+            and all(within(single[offset], 8, 10) for offset in (70.0, -70.0)))
+    verdict = "base limit reproduced" if good else "base limit not reproduced"
+    return good, f"{verdict}, {message}"
+
+
 CHECKS = [
     ("tables", check_tables),
     ("cordic", check_cordic),
@@ -386,4 +457,6 @@ CHECKS = [
     ("weak UE beside a strong one", check_near_far),
     ("DR-05 full scale at R = 128", check_full_scale_r128),
     ("40 ms gap at R = 128", check_gap_r128),
+    ("F-3 offset, equal hop counts at R = 2 (base limit)", check_offset_equal_hops),
+    ("F-3 offset, unequal hop counts at R = 4 and 1 (base limit)", check_offset_unequal_hops),
 ]
