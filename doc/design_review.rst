@@ -5,8 +5,11 @@ The architecture plan was reviewed against the requirements before any RTL
 was written. The reviewers worked concrete cases through the plan and
 recomputed its budgets. A second review, again from the plan and the
 requirements alone, added the cases R2-1 to R2-6. The final revision's section of the
-specification was later read against the requirements in the same way. Of
-its cases, F-3 concerns the base revision and is listed here. Each finding below gives
+specification was later read against the requirements in the same way, which
+gave the cases F-1 to F-5. F-3 concerns the offset range of the base
+revision, and the other four are fixed in the final revision's
+specification. The final revision's model checks run with
+``python3 -m model.tests final``. Each finding below gives
 the failing case, its severity, the fix now in the specification, and the test
 or run that covers it. Bench runs are named by their plusargs
 (``doc/verification.rst``), model checks by their name in ``model/tests``.
@@ -168,10 +171,10 @@ or run that covers it. Bench runs are named by their plusargs
        final revision can correct the wrong way at large delays and offsets.
      - major
      - The offset is resolved together with the delay candidate, as the
-       final revision's section of the specification states. Not built in
-       the base revision.
-     - model check ``offset_resolution`` of the final revision (not yet
-       written)
+       final revision's section of the specification states. Built in the
+       final revision only.
+     - model check ``offset_resolution`` of the final revision, which fails
+       with ``--inject half_sum``
    * - R2-5
      - The registered ready fell one cycle late, so the fifth sample of a
        burst of one stream was lost.
@@ -186,6 +189,30 @@ or run that covers it. Bench runs are named by their plusargs
      - Group 256 and later start 600 quarters later, and the gap's samples
        are discarded.
      - model check ``gap_r128``; bank unit test at R = 128
+   * - F-1
+     - The CORDIC only vectors. Loading z with the offset and turning while
+       z < 0 turns by +phi instead of -phi, which doubles the error (R = 1,
+       +100 Hz, delay 60 samples: TA 23.9 units off instead of 12). The 16
+       table angles reach only 99.87 degrees, so offsets above 198 Hz are
+       only partly removed (+300 Hz leaves 12.2 units), and the vectoring's
+       x < 0 half-turn adds half a turn to about half the sums (43 units).
+     - major
+     - Rotation mode in full. z is loaded with the negated offset. An angle
+       in the left half-plane negates x and y and loads the angle plus half a
+       turn, so that z stays within a quarter turn, and the x < 0 half-turn
+       is not used. The loaded angle is formed in the offset's own register
+       stage.
+     - model checks ``final_rotation``, ``offset_limit`` and
+       ``offset_sweep``, which fail with each of ``--inject rotation_sense``,
+       ``rotation_range`` and ``half_turn``
+   * - F-2
+     - The offset field phi[15:10] truncates. +100 Hz reads 8, -100 Hz reads
+       -9, 0 Hz toggles between 0 and -1, and +400 Hz reads -29.
+     - minor
+     - The field is ((phi + 512) mod 65536)[15:10], signed, in units of
+       11.16 Hz and unambiguous within +-357 Hz (modulo 714.3 Hz).
+     - model check ``final_field``, which fails with
+       ``--inject field_floor``
    * - F-3
      - The specification let U6 + conj(D6) cancel the offset whenever both
        hop directions occur. That holds only for equal numbers of up and
@@ -198,5 +225,26 @@ or run that covers it. Bench runs are named by their plusargs
        included, stays within 7 units up to about 58 Hz. The model checks
        keep both cases as limits of the base revision, which the final
        revision's offset correction removes.
-     - model checks ``offset_equal_hops`` and ``offset_unequal_hops``
-       (``python3 -m model.tests F-3``)
+     - model checks ``offset_equal_hops`` and ``offset_unequal_hops``, and
+       ``final_base_limits`` of the final revision with the correction
+       enabled and disabled (``python3 -m model.tests F-3``)
+   * - F-4
+     - The rotation carries the CORDIC gain of 1.6468. U6 = (6,000,000, 0)
+       turns into 9,880,561, which wraps in 24 bits and puts the TA 43 units
+       off, as does any U6 of magnitude above 5.09 M.
+     - minor
+     - The turned U6 and D6 take 26 bits and C6 27 bits, which the 28-bit
+       x of the CORDIC holds. None of them can overflow.
+     - model check ``final_width``, which fails with
+       ``--inject rotated_width``
+   * - F-5
+     - The held configuration word carries the four base registers only. A
+       write clearing the enable during the estimation corrects preambles 0
+       to 19 and not the rest, and a limit changing from 0x1F to 0x20
+       sampled across the crossing can read 0x3F or 0x00.
+     - minor
+     - OFFSET_ENABLE and OFFSET_LIMIT join the held configuration word and
+       start the handshake when written, and an occasion uses the copy taken
+       at its strobe. The table of requests that meet in the NPRACH
+       detector interface gains the case.
+     - bench test to be written with the final revision's testbench

@@ -448,7 +448,8 @@ holds only within these offsets:
   R = 4 with three up hops and one down hop, 100 Hz moves it by 7.4 units.
 
 The metric does not use C6, so the offset does not change detection beyond
-the small loss within each group. The final revision removes these limits.
+the small loss within each group. The final revision removes these limits
+when its correction is enabled (see Final revision).
 
 A preamble strong enough to saturate its accumulators (above -9.4 dBFS at
 R = 1) keeps its detection, but its angles fall on multiples of 45 degrees
@@ -461,7 +462,8 @@ A detected preamble is reported as {p[5:0], carrier, TA[10:0], metric code[7:0],
 reserved[5:0]}. The metric code is a short floating-point form of M(p, w*):
 zero for M = 0, else {e[4:0], m[2:0]} with e = floor(log2 M) and m the three
 bits below the leading one (zero-filled below bit 0). M stays below 2^27,
-so the code never overflows. The base revision drives the reserved field to zero. A report that
+so the code never overflows. The base revision drives the reserved field to zero, and the
+final revision puts the frequency offset there (see Final revision). A report that
 finds the report FIFO full is dropped and counted. The estimator never waits
 for the link.
 
@@ -648,27 +650,177 @@ transfer. It has 8.333 - 4.2 - 0.25 = 3.88 ns for that path.
 Final revision
 --------------
 
-The final revision adds residual frequency-offset correction in the base
-outline, with the base pins and macro placement. It is built from the base
-RTL by a patch and is specified here so that the base leaves room for it.
+The final revision adds residual frequency-offset correction. It is built
+from the base RTL by a patch, in the base outline with the base pins and
+macro placement, and adds about 8% of logic. Everything that this section does not change works as in the base
+revision.
 
-The offset is resolved together with the delay. The 1-tone angles of window
-w* are a_u = -theta + phi and a_d = theta + phi, where theta is the delay
-relative to the window start in turns of the 1-tone hop. Half the sum of the
-two angles is ambiguous by half a turn, and that ambiguity is the same one
-that the delay candidates resolve. The offset angle per group is therefore
+For every detected preamble the estimator measures the offset from the two
+1-tone angles and reports it in bits 5:0 of the report word. When
+OFFSET_ENABLE is set, it also turns the 6-tone sums of the winning window
+back by that offset before the 6-tone refinement, so that the timing advance
+no longer depends on the offset or on the preamble's mix of up and down
+6-tone hops. At reset the correction is off, and the timing advance is the
+base revision's, bit for bit.
 
-   phi = (a_u + (c_v - 32768 w*) / 2) mod 65536
+Registers
+~~~~~~~~~
 
-with the winning candidate c_v of delay step 2. A candidate 128 samples
-further moves phi by half a turn, as it must. For a delay of 60 samples and
-an offset of 200 Hz (100.8 degrees per group) the angles are 16.4 and -174.8
-degrees, half their sum is -79.2 degrees, and the rule gives 100.8 degrees.
+The two addresses that the base revision reserves become the registers
+below. These rows replace the reserved row of the register table in the
+NPRACH detector interface (section Registers). The ID register reads 0x4E500002 in the final revision,
+so that software can tell which revision it talks to and whether bits 5:0 of
+a report carry the offset.
 
-Before step 3, U6 is turned by -phi and D6 by -phi, so that U6 + conj(D6)
-adds coherently at any offset. The CORDIC does both rotations, with phi as a
-new input of the angle register's load multiplexer and the sign of z as a new
-input of the direction multiplexer. phi is formed in its own register stage.
-The report's reserved field carries phi[15:10], the offset in units of 1/64
-turn per group (11.2 Hz). Two ring registers at the reserved addresses 0x09
-and 0x0A enable the correction and limit the offset that it applies.
+.. list-table:: Registers of the final revision
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x09
+     - OFFSET_ENABLE
+     - read, write
+     - 0
+     - [0] residual offset correction enabled
+   * - 0x0A
+     - OFFSET_LIMIT
+     - read, write
+     - 0x20
+     - [5:0] L, largest offset that the correction applies, in units of
+       1/64 turn per group (11.16 Hz). 32 and above do not limit.
+
+The offset is reported whether or not the correction is enabled. You can
+therefore watch the offsets of a cell before you enable the correction and
+choose OFFSET_LIMIT from them. Note that a receiver which expects the
+reserved field of the base revision to be zero must be changed, because the
+field carries the estimate from reset on.
+
+OFFSET_LIMIT keeps a noisy estimate from turning the 6-tone sums further
+than the offsets that the deployment can produce. The applied offset
+saturates at plus or minus L units, and the reported one does not. An offset
+beyond the limit is removed only up to the limit, and the rest moves the
+timing advance as in the base revision, by 0.12 units per hertz at R = 1.
+OFFSET_LIMIT 0 still runs the rotation, by a zero angle, and gives nearly
+but not exactly the base's timing advance. Use OFFSET_ENABLE to turn the
+correction off.
+
+Both registers join the held configuration word of config_sync, which grows
+from 23 to 30 bits, and a write to either starts the handshake as a write to
+CELL_ID does. An occasion uses the enable and the limit copied at its
+strobe for all its preambles, and a limit that changes from 0x1F to 0x20 is
+taken whole. The table of the NPRACH detector interface in its section
+Requests that meet gains this row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - a ring write to OFFSET_ENABLE or OFFSET_LIMIT during an occasion
+     - the running occasion keeps the enable and limit copied at its strobe
+       for every preamble, and the next strobe takes the new values, never a
+       mix of old and new bits
+
+Report word
+~~~~~~~~~~~
+
+Bits 5:0 of the report word carry the offset o as a signed 6-bit value in
+units of 1/64 turn per group, that is 960000 / (1344 x 64) = 11.16 Hz. In
+the report word table of the NPRACH detector interface (section Report
+link) the row for bits 5:0 reads "offset, signed, in units of 11.16 Hz (0
+in the base revision)".
+
+   o = ((phi + 512) mod 65536)[15:10]
+
+The addition rounds phi to the nearest unit, so 0 Hz reads 0, +100 Hz reads
+9 and -100 Hz reads -9. The field is unambiguous from -357 to +357 Hz and
+repeats every 714.3 Hz, so +400 Hz reads -28.
+
+Offset estimate
+~~~~~~~~~~~~~~~
+
+An offset turns every hop product by phi per group, 0.504 degrees or 91.75
+units of 2^-16 turn per hertz. The 1-tone angles of window w* are
+a_u = -theta + phi and a_d = theta + phi, where theta is half of the delay
+angle d of step 2. Half the sum of the two angles is therefore ambiguous by
+half a turn, and the delay candidate resolves that ambiguity. After delay
+step 2 the estimator forms
+
+   phi = (a_u + ((c_v - 32768 w*) >>> 1)) mod 65536
+
+where c_v is the winning candidate. c_v - 32768 w* lies from -69632 to
+102399 and needs 18 bits, and >>> 1 is an arithmetic shift. A candidate 128
+samples further moves phi by half a turn, as it must. A 128-sample alias of
+the delay therefore also puts the reported offset half a turn off. For a
+delay of 60 samples and an offset of 200 Hz (100.8 degrees per group) the
+angles are 16.4 and -174.8 degrees, half their sum is -79.2 degrees, and the
+rule gives 100.8 degrees.
+
+The applied offset phi_a is phi taken as signed and limited,
+
+   phi_a = min(max(s, -1024 L), 1024 L),  s = phi - 65536 if phi >= 32768, else phi
+
+Rotation
+~~~~~~~~
+
+With OFFSET_ENABLE set, delay step 3 uses the 6-tone sums U6 and D6 of the
+winner's window v turned by -phi_a. The CORDIC turns U6 and then D6 in rotation
+mode, which differs from the vectoring of the base in the pre-rotation, the
+loaded angle and the direction of each step:
+
+1. x and y take the sum, sign-extended from 24 to 28 bits, and
+   q = (-phi_a) mod 65536 in 16 bits.
+2. If q[15] differs from q[14], the angle -phi_a lies in the left half-plane.
+   The CORDIC then loads -x, -y and z = q xor 32768, and otherwise x, y and
+   z = q. Taken as signed, z then lies from -16384 to 16383, inside the
+   18182 units (99.87 degrees) that the 16 table angles can turn. The base's
+   x < 0 pre-rotation is not used in this mode.
+3. For i = 0 to 15, one micro-rotation per cycle: if z[15] is 1, x += y >>> i,
+   y -= x >>> i and z += a(i), otherwise x -= y >>> i, y += x >>> i and
+   z -= a(i). Both updates use the values from before the step, and z is
+   kept modulo 65536.
+4. x and y are then the sum turned by -phi_a, with the CORDIC gain of 1.6468.
+
+The turned sums U6' and D6' are kept in 26 bits. The estimator forms
+C6 = U6' + conj(D6') in 27 bits and vectors it as in the base to give a6.
+Delay steps 4 and 5 are unchanged. None of these values can overflow, so
+nothing saturates: a 24-bit sum has a magnitude of at most 2^23 sqrt(2), and
+its turned components stay within 1.6468 x 2^23 sqrt(2) = 19,535,986, which
+needs 26 bits. C6 stays within 39,071,972 (27 bits), and its vectored
+magnitude within 64.4 M of the 28-bit x. Both bounds are reached when the
+accumulators sit at their rails. In 24 bits a turned U6 would wrap for any
+magnitude above 5.09 M.
+
+With OFFSET_ENABLE clear, the rotations are skipped and step 3 uses the
+base's 25-bit C6, so the timing advance equals the base revision's.
+
+Datapath
+~~~~~~~~
+
+phi, o, phi_a, q and the choice of pre-rotation are formed from a_u, c_v and w*
+in one register stage of their own, ahead of the CORDIC. The angle register's
+load multiplexer gains the prepared angle and its direction multiplexer gains
+z[15], so the angle loop keeps the base's structure and its 1.0 ns of placed
+slack. The negated sums for the x and y load multiplexers are formed before
+the load, outside the loop. A 26-bit I/Q register holds U6' while D6 turns.
+Every detected preamble costs two more CORDIC passes of 16 micro-rotations,
+under 40 cycles with their loads, so the 96 preambles that an occasion can
+detect at most add under 4000 cycles (33 us) to the estimation.
+
+Offset range
+~~~~~~~~~~~~
+
+With the correction enabled and OFFSET_LIMIT at its reset value, the limits
+of the base revision listed under Delay are removed. Equal hop counts above
+178.6 Hz, unequal counts and R = 1 all give the timing advance within the
+tolerance. The model checks cover offsets from -330 to +330 Hz.
+
+What remains is the window choice of delay step 2. The window metrics of
+candidates 128 samples apart differ by about 5% at 0 Hz, and by less as the
+offset approaches 357 Hz, so near a window edge at large offsets noise can
+pick the wrong candidate, as it can near threshold at any offset. The offset
+also turns the phase within each window, by 0.4 turn at 300 Hz, which lowers
+the metric by about 4.8 dB there and so moves the detection limit.
