@@ -168,3 +168,162 @@ reg_address[8], reg_write_data[32] and reg_read_data[32], which is
 combinational from reg_address. ring_regs gives config_sync the four
 configuration registers and the pulse cfg_written, and takes the event
 pulses ev_*_ring and the status bits from config_sync.
+
+Final revision
+--------------
+
+The final revision's RTL is the base RTL in ``rtl/`` with the patch
+``final/rtl.patch`` applied. It changes cordic, estimator, config_sync,
+ring_regs, sample_input and the wiring in nprach. New ports are added only
+between units, and the block's ports stay as they are. You build it in a
+copy of ``rtl/``:
+
+.. code-block:: sh
+
+   cp -r rtl /tmp/final_rtl
+   patch -d /tmp/final_rtl -p1 < final/rtl.patch
+
+The behaviour is specified in the NPRACH detector specification, section
+Final revision. The sections below give what changes at the unit
+boundaries.
+
+Configuration
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - offset_enable, offset_limit[6]
+     - ring_regs to config_sync (ring_offset_enable, ring_offset_limit)
+     - OFFSET_ENABLE and OFFSET_LIMIT
+   * - cfg_offset_enable, cfg_offset_limit[6]
+     - config_sync to sample_input
+     - shadow copy
+   * - occ_offset_enable, occ_offset_limit[6]
+     - sample_input to estimator
+     - the occasion's copy, held from occ_start
+
+ring_regs decodes OFFSET_ENABLE (0x09) and OFFSET_LIMIT (0x0A), returns them
+on reg_read_data and reads 0x4E500002 at ID. A write to either register
+pulses cfg_written as a write to CELL_ID does. The held word of config_sync
+is 30 bits, {cell_id, log2_rep, threshold, leak_shift, offset_enable,
+offset_limit}, and the enable and the limit cross in the same handshake as
+the four base registers. sample_input copies all six at the edge that
+accepts the strobe, which keeps an occasion from mixing two copies.
+
+CORDIC
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - rotate
+     - in
+     - sampled with start, 1 selects rotation mode for the pass
+   * - angle_in[16]
+     - in
+     - sampled with start, loaded into z
+   * - y_out[28]
+     - out
+     - y, the turned Q component after a rotation
+
+A pass takes 18 cycles from start to done in both modes. In rotation mode
+the caller applies the half-plane fold to x_in, y_in and angle_in, the cycle
+after the load does nothing, and each micro-rotation takes its direction
+from z[15]. Vectoring works as in the base revision. magnitude and y_out
+hold their values after done until the next start.
+
+Estimator
+~~~~~~~~~
+
+A register stage of its own holds the offset field (6 bits), the loaded
+angle (16 bits) and the fold flag (1 bit). It is formed from angle_up,
+coarse and best_window and loads in every cycle. Its inputs settle in the
+CHOOSE state and hold until the next preamble's angles. The stage is
+therefore valid from the cycle after CHOOSE, well before the 6-tone words
+arrive. Bits 5:0 of rpt_word are the offset field whether or not the
+correction is enabled.
+
+With occ_offset_enable set, the estimator turns U6 and then D6 of window v
+in rotation mode (mode TURN, field 2 and 3) before the 6-tone vectoring.
+For a folded angle the sum is negated between the record registers and the
+CORDIC's load multiplexer. U6' is kept in a 26-bit I/Q register. The
+vectoring then loads C6 = U6' + conj(D6') in 27 bits from that register and
+the CORDIC's x and y, which still hold D6'. With occ_offset_enable clear,
+the passes are skipped and the vectoring loads the base revision's 25-bit
+C6.
+
+.. list-table:: Cycles added per detected preamble
+   :header-rows: 1
+
+   * - Step
+     - OFFSET_ENABLE clear
+     - OFFSET_ENABLE set
+   * - offset stage
+     - 0
+     - 0
+   * - U6 turned, load and pass
+     - 0
+     - 19
+   * - D6 turned, load and pass
+     - 0
+     - 19
+   * - total
+     - 0
+     - 38
+
+An occasion detects at most 96 preambles, and the correction adds at most
+3648 cycles (30.4 us) to its estimation.
+
+.. list-table:: Registers added
+   :header-rows: 1
+
+   * - Unit
+     - Register
+     - Bits
+   * - estimator
+     - offset stage (field, loaded angle, fold flag)
+     - 23
+   * - estimator
+     - U6' (I and Q)
+     - 52
+   * - cordic
+     - rotation mode of the pass
+     - 1
+   * - sample_input
+     - occ_offset_enable, occ_offset_limit
+     - 7
+   * - config_sync
+     - held word and shadow copy, 7 bits each
+     - 14
+   * - ring_regs
+     - OFFSET_ENABLE, OFFSET_LIMIT
+     - 7
+
+The report FIFO's bits 5:0 are no longer constant, so synthesis keeps 96
+more flops there (15 entries and the output register).
+
+Unit testbenches
+~~~~~~~~~~~~~~~~
+
+The final revision's testbenches carry the suffix _final, and
+``tests/unit/run.sh`` runs them on the folder in RTL_DIR. Without unit
+names it runs the base revision's testbenches only.
+
+.. code-block:: sh
+
+   RTL_DIR=/tmp/final_rtl tests/unit/run.sh cordic_final estimator_final config_sync_final ring_final
+   tests/unit/model_check.py cordic_final
+   tests/unit/model_check.py estimator_final
+
+``model_check.py`` recomputes the CORDIC turns and the estimator's reports
+with the reference model's final revision. Note that the base testbenches of
+the estimator and the register ring fail on the final RTL, because they
+expect bits 5:0 of every report to be zero and the base revision's ID and
+reserved addresses.
