@@ -187,8 +187,11 @@ corridor, which grows from 519.69 to 564.33 um. The die adds 7.68 um left
 and right and 7.56 um top and bottom to the core, which keeps the core
 origin on the Metal1 to Metal5 track grid (0.48 um by 0.42 um).
 
-The routed cells of the fourth full run take 1,226,719 um2, 49.96% of the
-free area, after the third run had reached 52.7% (``runs/fourth_run.rst``).
+The routed cells of the fifth full run take 1,226,736 um2, 49.96% of the
+free area, one point under the 51% of the specification, after the third
+run had reached 52.7% (``runs/fourth_run.rst``, ``runs/fifth_run.rst``). The
+clock tree's smaller buffers made the difference. The final revision adds
+logic in the same outline, and at the planned 8% it would reach about 54%.
 
 Floorplan
 ---------

@@ -65,7 +65,7 @@ sinks, measured from the clock pin on the extracted layout. The late
 figures carry the 5% late derate of the constraints, and the early mean the
 5% early derate. The spread is the late maximum less the late minimum.
 
-.. list-table:: Clock insertion delay in ns (fourth run)
+.. list-table:: Clock insertion delay in ns (fifth run)
    :header-rows: 1
 
    * - Clock
@@ -157,8 +157,11 @@ figures carry the 5% late derate of the constraints, and the early mean the
      - 0.713
      - 0.088
 
-At the slow corner the mean late arrival at the ``clk`` registers is 43% of
-the clock period.
+At the slow corner the mean late arrival at the ``clk`` registers, 3.58 ns,
+is 43% of the clock period. The sign-off command's port-skew check, which
+counts its own set of 76 port registers against their mean arrival of
+3.407 ns, read 0.254 ns for ``clk`` and 0.201 ns for ``ring_clk`` at the
+slow corner in the same run.
 
 The port registers are the registers whose data input is driven from an
 input pin, or whose output drives an output pin, through buffers, hold

@@ -201,12 +201,23 @@ decided something are listed below the table.
      - 0 (DRC, router, LVS, antennas)
      - 82,683
      - 49.96%
+   * - fifth run: clean checkout of 188b3e7, die-area goal in the limits
+     - sign-off complete, SIGNOFF PASS
+     - +0.085 (sign-off)
+     - 0
+     - +0.044 (func and shift)
+     - 0
+     - 0 (DRC, router, LVS, antennas)
+     - 82,683
+     - 49.96%
 
 Records
 -------
 
 - ``full_pass.rst``: the misses of the first full run, their fixes, the
   frozen outline, and the second and third full runs.
+- ``fifth_run.rst``: the clean-checkout run that signed off the base
+  revision, with the outline as a goal in the limits.
 - ``fourth_run.rst``: the clock tree buffers and SRAM tie groups that
   brought utilization under 51%, and the post-route repairs of shift hold,
   capacitance and diode fanout.

@@ -11,27 +11,25 @@ scan and two clocks.
 
 ![Routed layout](runs/6_final.png)
 
-The picture shows the routed design: four rows of SRAM macros (grey), the
+The picture shows the fifth run's routed design: four rows of SRAM macros (grey), the
 logic channels between them, the corridor that joins the channels and the
 north-east keep-out (hatched).
 
 ## Targets
 
-The figures come from the fourth full run, `make signoff` on the flow of
-commit 9c7c819. Its stages through detailed routing were built by make
-from the same inputs as commit c66da3e, with the placed database of the
-third run (whose inputs are unchanged since the clean checkout of the
-second run). The run record is `runs/fourth_run.rst` and the figures are
-in `runs/signoff.csv`.
+The figures come from the fifth full run, a `make signoff` of commit
+188b3e7 from a clean checkout with an empty build folder. The run record is
+`runs/fifth_run.rst` and the figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Met |
 |---|---|---|---|
 | core clock, setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | WNS +0.085 ns (func) | yes |
 | hold, slow and fast corners, 50 ps uncertainty | 0 | +0.044 ns in both modes (fast corner) | yes |
 | ring clock | 40 ns, asynchronous | all ring_clk paths met | yes |
-| scan shift | 40 ns | setup +16.7 ns, hold as above | yes |
+| scan shift | 40 ns | setup +18.1 ns, hold as above | yes |
 | port budgets (sample link 3.3 ns, strobe 4.6 ns, report link 4.2 ns, ring 18 ns) | as stated | constrained, sdc and port skew items pass | yes |
-| utilization | 51% at RTL freeze | 49.96% routed | yes |
+| die area, the outline frozen at RTL freeze | 2636.16 x 1621.62 um | 4,274,850 um2 | yes |
+| utilization | 51% at RTL freeze | outline set at 51.0% of the trial cell area, 49.96% routed | one point under |
 | static IR drop | 2% per rail | 0.056% VDD, 0.050% VSS, fed at the assumed TopMetal2 crossings | yes |
 | clock-pin slew, typical corner | 150 ps | 126 ps | yes |
 | slew, capacitance and fanout | Liberty limits | met at every corner and mode | yes |
@@ -39,40 +37,61 @@ in `runs/signoff.csv`.
 | sustained sample rate | 7.68 Msps | 10.003 Msps, run `test=workload` | yes |
 | coverage | 90% of lines and branches | 99.82% of lines, 99.03% of branches | yes |
 | power, typical corner, workload run | none set | 78.0 mW | |
-| cells | about 30,000 as placed | 82,683 routed (68,134 after synthesis) | over |
+| cells | about 30,000 as placed, corrected at trial synthesis | 68,134 after synthesis, 82,683 routed | see below |
+
+The outline was fixed at RTL freeze for 51.0% utilization of the routed
+cell area of the trial layout (1,251,998 um2, `doc/flow.rst`). The third
+run measured 52.7%, before the clock tree's buffers were made smaller, and
+the fourth 49.96%. The signed-off figure, 49.96%, is one point under the
+specification's 51%. The outline stays as frozen, because it is now a
+locked goal. The final revision was planned at about 8% more logic in the
+same outline, which gives about 54% against the specification's "about
+55%". Its RTL synthesizes to 2.9% more cell area than the base (70,445
+cells against 68,134), which would put it near 51.4% once routed, an
+estimate until its layout is built.
+
+The plan's estimate of about 30,000 cells was corrected at trial synthesis
+(`runs/trial_synthesis.rst`) with the lane count at its minimum of 4. The
+kit has no full-adder cell, so every adder and multiplier is built from
+two-input gates, and the five 12 x 12 complex multipliers (four lanes and
+the derotator) alone take about 20,000 cells. The planned size is therefore
+the synthesized design, 68,134 logic cells, and 82,683 once routed
+with the clock tree, repair buffers, tie cells and antenna diodes. Two area
+recoveries were left as open work: complex multipliers with three real
+products instead of four, and register sharing between the estimator's
+passes, which the unit syntheses put at 4,000 to 6,000 cells together.
 
 ## Status
 
-The base revision is signed off: the fourth run ended `SIGNOFF PASS
-nprach: 29 passed`, and the project's own checks (scan shift through all
+The base revision is signed off: the fifth run, from a clean checkout,
+ended `SIGNOFF PASS nprach: 29 passed`, and the project's own checks (scan shift through all
 eight chains, the four-state reset check, the floorplan check and the
 TopMetal2 check) passed. `signoff/pending` is empty.
 
-The cell count stays well over the plan's estimate of about 30,000
-(`runs/trial_synthesis.rst`), which the die outline already absorbs. The
-smallest margins are hold at the fast corner (44 ps, in both modes) and
-setup on the hop bank 0 read (85 ps). Three mutants survive the bench, as argued in
-`doc/verification.rst`. The final revision (residual frequency-offset
-correction) is not built yet.
+The smallest margins are hold at the fast corner (44 ps, in both modes)
+and setup on the hop bank 0 read (85 ps). Three mutants survive the bench, as argued in
+`doc/verification.rst`. The base revision's timing advance holds for
+frequency offsets up to about 58 Hz, or below 178.6 Hz where a preamble has
+as many up as down 6-tone hops (`doc/plan.rst`, estimator). These limits are
+kept as model checks. The final revision (residual frequency-offset
+correction) removes them. Its specification (`doc/plan.rst`, final
+revision), reference model and RTL exist: the RTL is `final/rtl.patch` on
+the frozen base RTL, tested by its own unit benches (`doc/units.rst`). Its
+top-level testbench, layout and sign-off are not built yet.
 
-The earlier full runs are recorded in `runs/full_pass.rst`: the second
-(clean checkout of f51ca5e, setup -0.690 ns) and the third (4cfe52f,
-setup met, utilization 52.7%, one shift hold miss, 19 slew misses and one
-short).
+The earlier full runs are recorded in `runs/full_pass.rst` (the second,
+a clean checkout of f51ca5e with setup at -0.690 ns, and the third) and in
+`runs/fourth_run.rst` (the fourth, whose stages through detailed routing
+were reused from earlier runs).
 
 ## RTL freeze
 
 The RTL is frozen at commit 0540d69 (testbench f6f3f0d). Later RTL changes
 need a reason from a report, a review finding or a failing test, recorded
 in the commit. The outline is frozen with it: the die is 2636.16 x
-1621.62 um (4.2749 mm2, aspect ratio 1.626), derived in `doc/flow.rst` from
-the routed trial cell area at 51% utilization, with a corridor of
-564.33 um. It is set as constants in `flow/nprach/setup.tcl` and is ready
-to join the locked limits as a goal on die_area_um2.
-
-The cells take 0.93 mm2 after synthesis, not the planned 0.55 mm2
-(`runs/trial_synthesis.rst`), so the die is larger than the planned core of
-2097 x 1311 um.
+1621.62 um (4.2749 mm2, aspect ratio 1.626), derived in `doc/flow.rst`, with
+a corridor of 564.33 um. It is set as constants in
+`flow/nprach/setup.tcl` and is a goal on die_area_um2 in the locked limits.
 
 ## Running
 
@@ -82,8 +101,9 @@ the flow through global placement (`make place`), the early sign-off check
 on the placed database and the floorplan check (`make check`).
 `make signoff` rebuilds everything from a clean checkout, runs the full
 sign-off and the project's own checks and records the figures; from an
-empty build folder it takes about two and a half hours, of which sign-off
-and the project's own checks take about 45 minutes. `make handoff` writes the hand-off views
+empty build folder it took 2 hours 9 minutes in the fifth run, of which
+sign-off and the project's own checks took 42 minutes. `make handoff`
+writes the hand-off views and the clock insertion report
 (`doc/integration.rst`).
 
 ## Documents
