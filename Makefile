@@ -12,11 +12,11 @@ STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
 BLOCK := $(FLOW_DIR)/$(DESIGN)
 SETUP := $(BLOCK)/setup.tcl
-SDC := $(BLOCK)/$(DESIGN)_func.sdc $(BLOCK)/$(DESIGN)_shift.sdc
+SDC := $(wildcard $(BLOCK)/*_func.sdc) $(wildcard $(BLOCK)/*_shift.sdc)
 COMMON := $(FLOW_DIR)/lib/common.tcl $(SETUP)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route fix final gds handoff check early signoff clean FORCE
+.PHONY: all synth floorplan place cts grt route fix final gds handoff check early signoff clean final-rtl FORCE
 
 all: gds handoff
 
@@ -29,6 +29,21 @@ route: $(BUILD_DIR)/5_route.odb
 fix: $(BUILD_DIR)/5_3_fix.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
+
+# The final revision's RTL is the frozen base RTL with final/rtl.patch applied to a copy. Its block
+# folder flow/nprach_final links to flow/nprach, so both revisions share the floorplan, pins,
+# constraints and settings.
+FINAL_RTL := build/nprach_final/rtl
+$(FINAL_RTL)/.patched: final/rtl.patch $(wildcard rtl/*.sv)
+	rm -rf $(FINAL_RTL)
+	mkdir -p $(FINAL_RTL)
+	cp rtl/*.sv $(FINAL_RTL)/
+	cd $(FINAL_RTL) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/final/rtl.patch
+	touch $@
+
+$(FINAL_RTL)/%.sv: $(FINAL_RTL)/.patched ;
+
+final-rtl: $(FINAL_RTL)/.patched
 
 # Stage inputs by content: a stamp is rewritten, and its stage redone, only when the hash of its inputs changes
 define content_stamp

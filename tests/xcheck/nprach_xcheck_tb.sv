@@ -2,7 +2,9 @@
 
 `timescale 1ns / 1ps
 
-module nprach_xcheck_tb;
+module nprach_xcheck_tb #(
+  parameter logic [31:0] EXPECTED_ID = 32'h4E500001
+);
 
   localparam real CLK_HALF = 8.333 / 2.0;
   localparam real RING_HALF = 20.0;
@@ -239,8 +241,8 @@ module nprach_xcheck_tb;
                      control_unknown));
     result("data outputs known while valid", data_unknown == 0,
            $sformatf("%0d unknown samples of rpt_data or ring_out_data", data_unknown));
-    result("ring read of ID", id_reply === 32'h4E500001,
-           $sformatf("read %h, expected 4e500001", id_reply));
+    result("ring read of ID", id_reply === EXPECTED_ID,
+           $sformatf("read %h, expected %h", id_reply, EXPECTED_ID));
     result("sample link accepts", samples_accepted > 0, "no sample accepted");
     $finish;
   end
