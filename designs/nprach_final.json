@@ -58,17 +58,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 60,
     "plusargs": [
-      "+test=workload",
-      "+test=delay_sweep +ready=late",
-      "+test=noise_only +ready=random +seed=3",
-      "+test=burst +case=full_scale +ready=random +seed=5",
-      "+test=leakage +send=gaps +ready=late +seed=6",
-      "+test=repetitions +seed=8",
-      "+test=ring +seed=9",
-      "+test=resets +case=offsets +ready=random +verilator+rand+reset+2 +verilator+noassert +verilator+seed+11 +seed=11",
-      "+test=backpressure +case=delay_sweep +seed=12"
+      "+test=workload +revision=final",
+      "+test=delay_sweep +ready=late +revision=final",
+      "+test=noise_only +ready=random +seed=3 +revision=final",
+      "+test=burst +case=full_scale +ready=random +seed=5 +revision=final",
+      "+test=leakage +send=gaps +ready=late +seed=6 +revision=final",
+      "+test=repetitions +seed=8 +revision=final",
+      "+test=ring +seed=9 +revision=final",
+      "+test=resets +case=offsets +ready=random +verilator+rand+reset+2 +verilator+noassert +verilator+seed+11 +seed=11 +revision=final",
+      "+test=backpressure +case=delay_sweep +seed=12 +revision=final",
+      "+test=final_offsets_r2 +ready=late +seed=13 +revision=final",
+      "+test=final_offsets_r4 +send=gaps +ready=random +seed=14 +revision=final",
+      "+test=offset_writes +case=final_limit +next=final_offsets_r1 +ready=random +seed=15 +revision=final"
     ]
   },
   "spec": "doc/plan.rst",

@@ -247,4 +247,6 @@ or run that covers it. Bench runs are named by their plusargs
        start the handshake when written, and an occasion uses the copy taken
        at its strobe. The table of requests that meet in the NPRACH
        detector interface gains the case.
-     - bench test to be written with the final revision's testbench
+     - ``test=offset_writes`` of the final revision, which fails on a copy
+       of the RTL whose estimator takes the enable and limit from the
+       configuration copy instead of the occasion's

@@ -37,7 +37,7 @@ The plusargs select the test and its traffic:
      - Effect
    * - ``+test=``
      - ``workload``, ``delay_sweep``, ``burst``, ``resets``,
-       ``backpressure``, ``ring``, or a case name
+       ``backpressure``, ``ring``, ``offset_writes``, or a case name
      - the test, or a case that runs alone
    * - ``+case=``
      - a folder of ``tests/cases/``
@@ -56,6 +56,13 @@ The plusargs select the test and its traffic:
    * - ``+cases=``
      - a folder
      - where the cases are, ``tests/cases`` by default
+   * - ``+revision=``
+     - ``base``, ``final``
+     - the revision that the block is, ``base`` by default (see Final
+       revision)
+   * - ``+next=``
+     - a folder of ``tests/cases/``
+     - the case of the second occasion of ``offset_writes``
 
 Runs
 ----
@@ -156,7 +163,8 @@ These monitors run throughout and report the run, the time and both values:
   hop count decremented above zero, done set by the executing node and read
   data replaced. It checks every read reply that a test expects.
 - Once rpt_valid is high without a transfer, rpt_valid and rpt_data must
-  hold until the transfer. The reserved field of every report is zero.
+  hold until the transfer. In the base revision the reserved field of
+  every report is zero.
 - After the third clk edge of a core reset, smp_ready and rpt_valid must be
   low. After the third ring_clk edge of a ring reset, ring_out_valid must be
   low. smp_ready must be high 6 clk cycles after rst_n rises.
@@ -180,7 +188,118 @@ configuration copy is taken to have settled 16 ring_clk cycles after the
 last write. A strobe in the first cycle of smp_ready after a core reset is
 taken to arrive before the new copy, because the ring domain needs two
 ring_clk edges to see the reset end and the bench releases rst_n just after
-one.
+one. ``$readmemh`` only warns about a missing file, so the bench opens each
+case file first and fails the run if it cannot.
+
+Final revision
+--------------
+
+The final revision's RTL is the base RTL with the final patch applied to a
+copy in ``build/nprach_final/rtl``. You build it and run its bench with:
+
+.. code-block:: sh
+
+   make final-rtl
+   signoff run signoff/nprach_final.toml --only design,bench
+
+With ``+revision=final`` the testbench expects ID 0x4E500002 and leaves bits
+5:0 of each report to the comparison of whole words, because they carry the
+offset. A base case, whose ``config.hex`` has four lines, is compared with
+its ``expected_final.hex``, the model's words at the reset values of
+OFFSET_ENABLE and OFFSET_LIMIT. These equal the words of ``expected.hex`` but
+for bits 5:0, so every such run also shows that the timing advance at reset
+is the base revision's, bit for bit. A case of the final revision has six
+lines. Its offset registers are written and read back with the other four,
+and its reports are compared with ``expected.hex``. In the base revision
+such a case fails at once.
+
+The nine runs above are repeated with ``+revision=final`` and check the same
+things. In addition, ``test=ring`` reads OFFSET_ENABLE and OFFSET_LIMIT at 0
+and 0x20 after reset and at 1 and 0x3F after the write of ones. It then
+writes 0xFFFFFFEA and 0x55555555 to OFFSET_LIMIT, which must read 0x2A and
+0x15, writes 0xFFFFFFFE to OFFSET_ENABLE, which must read 0, and leaves
+OFFSET_ENABLE at 1 and OFFSET_LIMIT at 0 for the ring reset, after which
+both must read their reset values again. ``test=resets`` reads both reset
+values after the power-on reset. Three runs are added to the nine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Run
+     - Checks
+     - Covers
+   * - the nine runs above, each with ``+revision=final``
+     - As in the base revision, with the words of ``expected_final.hex``.
+       The offsets case carries fields of -18 to +18. Its preamble 30, at
+       -200 Hz and reported 116 samples late, reads 15, about half a turn
+       from -18.
+     - F-2, R2-4, the base TA at reset, register map
+   * - ``+test=final_offsets_r2 +ready=late``
+     - Reports exact at R = 2 with the correction on, eight UEs at -8 dB
+       with offsets from -300 to +300 Hz.
+     - F-1, F-2, F-3 (equal hop counts above 178.6 Hz), R2-4
+   * - ``+test=final_offsets_r4 +send=gaps +ready=random``
+     - Reports exact at R = 4, the same UEs, with gaps in smp_valid.
+     - F-1, F-2, F-3 (unequal hop counts), R2-4
+   * - ``+test=offset_writes +case=final_limit +next=final_offsets_r1
+       +ready=random``
+     - Two occasions. The writes during the first must leave its reports
+       those of final_limit, and the second must give the reports of
+       final_offsets_r1 with the values written (see below).
+     - F-5, OFFSET_LIMIT below the offset, F-1 and F-2 at R = 1
+
+The run ``offset_writes`` configures final_limit (OFFSET_ENABLE 1,
+OFFSET_LIMIT 0x10) and strobes. A third of the way into its samples it
+writes CELL_ID, REPETITION, THRESHOLD and LEAKAGE of final_offsets_r1,
+OFFSET_ENABLE 0 and OFFSET_LIMIT 0x1F, and STATUS must still show the
+correlation. When the first report has arrived it writes OFFSET_LIMIT 0x20
+and OFFSET_ENABLE 1, and the copy must settle before the second report
+arrives. The three reports must be those of final_limit. The six registers
+are then read back, and the next strobe must take them, so that the eight
+reports are those of final_offsets_r1.
+
+The model shows that the data can tell the configurations apart.
+final_limit gives other words for reports 0 and 1 at every other
+OFFSET_LIMIT with the correction on, and for all three reports with it off.
+An estimator that read the registers while they change would therefore
+send report 0 as with the correction off and report 1 as with the limit
+0x20. final_offsets_r1 gives other words with the correction off or with
+OFFSET_LIMIT below 0x1B. A copy of OFFSET_LIMIT torn between 0x1F and 0x20
+is therefore seen when it reads below 0x1B, and a value from 0x1B to 0x3F is
+not told apart from 0x20.
+
+The model's fault injections show which review cases the expected words can
+catch. Each row gives the number of words that change when the fault is
+applied to the cases of the final revision's runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Review case
+     - Injection
+     - Words that change
+   * - F-1
+     - ``rotation_sense``
+     - 8, 7, 8 and 3 of final_offsets_r1, r2, r4 and final_limit
+   * - F-1
+     - ``rotation_range``
+     - 4, 2 and 4 of final_offsets_r1, r2 and r4
+   * - F-1
+     - ``half_turn``
+     - 7, 7, 6 and 1 of final_offsets_r1, r2, r4 and final_limit
+   * - F-2
+     - ``field_floor``
+     - 5 of workload, 7 of delay_sweep, 4 of full_scale, 1 each of leakage
+       and repetitions, and 5, 5, 4 and 2 of final_offsets_r1, r2, r4 and
+       final_limit
+   * - R2-4
+     - ``half_sum``
+     - 1 of delay_sweep, 6 of full_scale, 2 of offsets, and 3, 1, 2 and 2
+       of final_offsets_r1, r2, r4 and final_limit
+   * - F-4
+     - ``rotated_width``
+     - none
 
 Four-state reset check
 ----------------------
@@ -261,6 +380,90 @@ at but with little to spare, and the sign-off command, which runs three at
 a time, counted 38 to 44 s over four runs. Each R = 1 occasion takes about 530,000 clk
 cycles and 4 s. The skewed streams of the resets run add 232 us of
 simulated time, about 0.2 s.
+
+Final revision
+~~~~~~~~~~~~~~
+
+Every run of the final revision passes on the RTL of ``make final-rtl``.
+The CPU times are those of one sign-off run with four jobs. The base
+revision's nine runs, run after it with the same testbench, also passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (each with ``+revision=final``)
+     - Result
+     - CPU time (s)
+   * - ``+test=workload``
+     - pass, 10.003 Msps
+     - 3.1
+   * - ``+test=delay_sweep +ready=late``
+     - pass, 22 reports
+     - 3.1
+   * - ``+test=noise_only +ready=random``
+     - pass
+     - 3.1
+   * - ``+test=burst +case=full_scale``
+     - pass, 9 reports
+     - 4.1
+   * - ``+test=leakage +send=gaps``
+     - pass
+     - 3.1
+   * - ``+test=repetitions``
+     - pass
+     - 5.8
+   * - ``+test=ring``
+     - pass, 5869 ring bytes checked
+     - 0.1
+   * - ``+test=resets +case=offsets``
+     - pass, with assertions off
+     - 3.6
+   * - ``+test=backpressure +case=delay_sweep``
+     - pass, 1 report dropped
+     - 3.1
+   * - ``+test=final_offsets_r2 +ready=late``
+     - pass, 8 reports
+     - 5.8
+   * - ``+test=final_offsets_r4 +send=gaps``
+     - pass, 8 reports
+     - 11.4
+   * - ``+test=offset_writes``
+     - pass, 3 and 8 reports
+     - 6.2
+
+The twelve runs took 52 s of CPU time together, and 62 s in a second
+sign-off run on a busier machine, in which the base revision's nine took
+34 s against 29 s. That is more than the 40 s that the sign-off command aims
+at for its gate-level and mutant runs, and it notes this. The R = 4
+occasion alone takes 11 to 13 s. With four jobs the design and bench checks
+took 40 to 45 s, the build included. The sign-off command allows twelve
+runs, so ``final_offsets_r1`` and ``final_limit`` have no run of their own
+and are checked in ``offset_writes``.
+
+Each new check was seen to fail on a faulty input outside the repository:
+
+- The base RTL with ``+revision=final``. ``test=ring`` gives ``ring read of
+  0x00 returned 0x4e500001, expected 0x4e500002`` and reads OFFSET_LIMIT as
+  0 instead of 0x20, and ``test=offsets`` gives ``report 0 at 4599.914 us
+  is 0x180b5e00, expected 0x180b5e11``.
+- A copy of ``ring_regs.sv`` with OFFSET_LIMIT reset to 0x1F and bit 1 of
+  OFFSET_ENABLE reading bit 0. ``test=ring`` gives ``ring read of 0x0a
+  returned 0x0000001f, expected 0x00000020``, the same after the ring reset,
+  and ``OFFSET_ENABLE write: register 0x09 reads 0x00000003, expected
+  0x00000001``.
+- A copy of ``nprach.sv`` whose estimator takes the enable and limit from
+  the configuration copy instead of the occasion's. ``offset_writes`` gives
+  ``report 0 at 4611.148 us is 0x281b6297, expected 0x2815e297`` and
+  ``report 1 at 4668.469 us is 0x883be2ea, expected 0x8839e2ea``. These are
+  the model's words for the correction off and for OFFSET_LIMIT 0x20, and
+  the second occasion still matches.
+- Copies of case folders. A changed word of workload's
+  ``expected_final.hex`` gives ``report 2 at 4655.418 us is 0x74315e85,
+  expected 0x74209c4a``, a missing one of noise_only gives ``cannot read
+  .../noise_only/expected_final.hex``, and final_limit with OFFSET_LIMIT
+  0x20 in ``config.hex`` puts its reports 0 and 1 off.
+- A final case in the base revision gives ``case final_limit sets
+  OFFSET_ENABLE and OFFSET_LIMIT of the final revision``.
 
 Mutants
 -------
@@ -345,9 +548,20 @@ Not covered
   longer. The model covers it.
 - The 16-bit counters are not driven to saturation.
 - The time that a written value takes to reach the configuration copy is
-  not checked, because the interface gives no bound for it.
+  not checked, because the interface gives no bound for it. This holds for
+  OFFSET_ENABLE and OFFSET_LIMIT as well, so no strobe is aimed at a copy
+  in transfer.
 - A strobe in the same cycle as the last report of an occasion is queued
   is not aimed at, because that cycle is not visible at the ports.
 - A sample taken in the first cycle of smp_ready after a core reset always
   falls outside an occasion, because the configuration copy is not yet
   valid, so the bench sees its transfer but not its use.
+- F-4 is not reached at the ports. The turned sums need more than 24 bits
+  only for accumulators above 5.09 M. Those of the final cases stay below
+  49,000, and full_scale, which reaches 9.4 M, runs with the correction
+  off. The estimator's unit test of the final revision
+  (``tests/unit/estimator_final_tb.sv``) and the model check of F-4 cover
+  it.
+- With the correction on, only OFFSET_LIMIT 0x10 and 0x20 are run at the
+  ports. The model covers 0x00, 0x08 and 0x3F.
+- The coverage and mutant checks have not been run on the final revision.

@@ -147,7 +147,7 @@ def final_limit():
                 ues, Config(cell_id=0, final=True, offset_enable=1, offset_limit=0x10), seed=8908)
 
 
-# Cases of the final revision, kept out of CASES until its RTL and testbench exist
+# Cases of the final revision, with OFFSET_ENABLE and OFFSET_LIMIT in config.hex
 FINAL_CASES = [functools.partial(final_offsets, 0), functools.partial(final_offsets, 1),
                functools.partial(final_offsets, 2), final_limit]
 
@@ -194,7 +194,7 @@ def describe(case, result):
             else:
                 reported = f"{'yes':>6} {found.timing_advance:>5} {error:>+6.1f}"
             lines.append(f"{ue.preamble:>8} {ue.carrier:>7} {ue.delay:>8.2f} {ue.offset:>+7.0f} "
-                         f"{ue.snr_db():>6.1f} {truth:>7.1f} {reported}")
+                         f"{round(ue.snr_db(), 1) + 0.0:>6.1f} {truth:>7.1f} {reported}")
         lines.append("")
     corrected = case.config.final and case.config.offset_enable
     if any(row[3] is not None and abs(row[3]) > 4 for row in rows) and corrected:
@@ -224,6 +224,12 @@ def build(case, root=CASE_ROOT, verbose=True):
     casefile.write_samples(os.path.join(folder, "samples.hex"), samples_i, samples_q)
     casefile.write_config(os.path.join(folder, "config.hex"), case.config)
     casefile.write_reports(os.path.join(folder, "expected.hex"), result.reports)
+
+    # Write the final revision's words, which differ only in the offset field
+    if not case.config.final:
+        final = run(samples_i, samples_q, casefile.final_at_reset(case.config))
+        casefile.write_reports(os.path.join(folder, "expected_final.hex"), final.reports)
+
     text = describe(case, result)
     with open(os.path.join(folder, "case.txt"), "w") as handle:
         handle.write(text)
@@ -237,12 +243,12 @@ def build(case, root=CASE_ROOT, verbose=True):
 def main(argv=None):
     parser = argparse.ArgumentParser(prog=COMMAND, description="Write the case folders.")
     parser.add_argument("names", nargs="*",
-                        help="cases to build, all of the base revision if none")
+                        help="cases to build, all of them if none")
     parser.add_argument("--root", default=CASE_ROOT, help="folder that receives the cases")
     parser.add_argument("--show", action="store_true", help="print case.txt of each case")
     args = parser.parse_args(argv)
     known = {make().name: make for make in CASES + FINAL_CASES}
-    names = args.names or [make().name for make in CASES]
+    names = args.names or list(known)
     for name in names:
         if name not in known:
             parser.error(f"unknown case {name}, known: {', '.join(known)}")

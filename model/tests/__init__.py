@@ -131,7 +131,7 @@ def check_cases():
     root = cases.CASE_ROOT
     problems = []
     built = 0
-    for make in cases.CASES:
+    for make in cases.CASES + cases.FINAL_CASES:
         case = make()
         folder = os.path.join(root, case.name)
         if not os.path.isdir(folder):
@@ -146,10 +146,20 @@ def check_cases():
         result = run(samples_i, samples_q, config, options())
         if result.reports != expected:
             problems.append(f"{case.name} reports differ from expected.hex")
+
+        # Rebuild the final revision's words of a base case
+        if not config.final:
+            final = run(samples_i, samples_q, casefile.final_at_reset(config), options())
+            expected_final = casefile.load_expected_final(folder)
+            if expected_final is None:
+                problems.append(f"{case.name} has no expected_final.hex")
+            elif final.reports != expected_final:
+                problems.append(f"{case.name} reports differ from expected_final.hex")
         built += 1
     if problems:
         return False, "; ".join(problems)
-    return True, f"{built} case folders rebuild exactly and match expected.hex"
+    return True, (f"{built} case folders rebuild exactly and match expected.hex, and the "
+                  f"{len(cases.CASES)} of the base revision match expected_final.hex")
 
 
 def check_leakage():
