@@ -164,6 +164,17 @@ shape on that layer, the kit's spacing rule for wide TopMetal2 lines
 on any GDS as ``$PYTHON_EXE scripts/check_topmetal2.py FILE.gds``, where
 ``PYTHON_EXE`` is a Python with the ``klayout`` module.
 
+Final revision
+--------------
+
+The final revision is built with ``make DESIGN=nprach_final`` into
+``build/nprach_final/``. Its RTL is a copy of ``rtl/`` with
+``final/rtl.patch`` applied (``make final-rtl``), listed in
+``designs/nprach_final.json``. ``flow/nprach_final`` is a link to
+``flow/nprach``, so the outline, macro rows, pins, grid, constraints and
+every setting are the base revision's, and a change to one revision's block
+files changes both. The top module keeps its name and ports.
+
 Outline
 -------
 

@@ -76,8 +76,9 @@ as many up as down 6-tone hops (`doc/plan.rst`, estimator). These limits are
 kept as model checks. The final revision (residual frequency-offset
 correction) removes them. Its specification (`doc/plan.rst`, final
 revision), reference model and RTL exist: the RTL is `final/rtl.patch` on
-the frozen base RTL, tested by its own unit benches (`doc/units.rst`). Its
-top-level testbench, layout and sign-off are not built yet.
+the frozen base RTL, tested by its own unit benches (`doc/units.rst`) and by
+the top-level testbench with `+revision=final` (`doc/verification.rst`),
+whose 12 runs pass. Its layout and sign-off are not complete yet.
 
 The earlier full runs are recorded in `runs/full_pass.rst` (the second,
 a clean checkout of f51ca5e with setup at -0.690 ns, and the third) and in
@@ -99,12 +100,19 @@ The test command that CI runs is `bash .ci/run`. It runs
 `signoff run signoff/nprach.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement (`make place`), the early sign-off check
 on the placed database and the floorplan check (`make check`).
-`make signoff` rebuilds everything from a clean checkout, runs the full
+`make signoff` rebuilds the base revision from a clean checkout, runs the full
 sign-off and the project's own checks and records the figures; from an
 empty build folder it took 2 hours 9 minutes in the fifth run, of which
 sign-off and the project's own checks took 42 minutes. `make handoff`
 writes the hand-off views and the clock insertion report
 (`doc/integration.rst`).
+
+The final revision is built with `DESIGN=nprach_final` on the same
+targets (`make DESIGN=nprach_final signoff`). Its RTL is the base RTL with
+`final/rtl.patch` applied to a copy in `build/nprach_final/rtl`
+(`make final-rtl`), and it shares the base revision's floorplan, pins,
+constraints and flow settings. Its sign-off configuration is
+`signoff/nprach_final.toml`.
 
 ## Documents
 
