@@ -98,8 +98,11 @@ a corridor of 564.33 um. It is set as constants in
 
 The test command that CI runs is `bash .ci/run`. It runs
 `signoff run signoff/nprach.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement (`make place`), the early sign-off check
-on the placed database and the floorplan check (`make check`).
+the same items for the final revision on its patched RTL, the base
+revision's flow through global placement (`make place`), the early sign-off
+check on the placed database and the floorplan check (`make check`). The
+final revision's flow through placement is not in CI, because it shares
+every flow file with the base and differs only in the RTL.
 `make signoff` rebuilds the base revision from a clean checkout, runs the full
 sign-off and the project's own checks and records the figures; from an
 empty build folder it took 2 hours 9 minutes in the fifth run, of which
