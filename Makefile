@@ -1,6 +1,8 @@
 # NPRACH detector build
 
 DESIGN ?= nprach
+# Top module of both revisions, named as in the block setup
+TOP := nprach
 BUILD_DIR ?= build/$(DESIGN)
 FLOW_DIR := flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(DESIGN).json"))["files"]))')
@@ -93,9 +95,9 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
 	$(OPENROAD) -log $(LOGS)/6_gds.log $(FLOW_DIR)/lib/gds.tcl
 
 # Hand-off views: abstract, timing views per corner, netlists, parasitics, resolved constraints and GDS
-handoff: $(BUILD_DIR)/handoff/$(DESIGN).lef
+handoff: $(BUILD_DIR)/handoff/$(TOP).lef
 
-$(BUILD_DIR)/handoff/$(DESIGN).lef: $(BUILD_DIR)/6_final.gds $(FLOW_DIR)/lib/handoff.tcl
+$(BUILD_DIR)/handoff/$(TOP).lef: $(BUILD_DIR)/6_final.gds $(FLOW_DIR)/lib/handoff.tcl
 	HANDOFF_CORNER=slow HANDOFF_MODE=model $(OPENROAD) -log $(LOGS)/7_handoff_model_slow.log $(FLOW_DIR)/lib/handoff.tcl
 	HANDOFF_CORNER=fast HANDOFF_MODE=model $(OPENROAD) -log $(LOGS)/7_handoff_model_fast.log $(FLOW_DIR)/lib/handoff.tcl
 	HANDOFF_CORNER=slow HANDOFF_MODE=func $(OPENROAD) -log $(LOGS)/7_handoff_slow.log $(FLOW_DIR)/lib/handoff.tcl
@@ -113,7 +115,7 @@ early: $(BUILD_DIR)/3_place.odb
 # Sign-off and the project's own checks on the final layout; every check runs, and any failure fails the target.
 # The sign-off figures are recorded in runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(DESIGN).lef
+signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(TOP).lef
 	@status=0; \
 	echo "signoff: sign-off command into $(SIGNOFF_OUT)"; \
 	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) --record || status=1; \
