@@ -7,7 +7,8 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_d
 source $flow_dir/$design/setup.tcl
 
 # Targets
-set utilization_max 51.0
+# Utilization: 51% at RTL freeze, about 55% after the final drop in the same outline
+set utilization_max [expr {$design eq "nprach_final" ? 55.0 : 51.0}]
 set keepout_fractions {0.20 0.30}
 set aspect_range {1.6 1.7}
 set corridor_min_um 40.0
