@@ -17,8 +17,11 @@ SETUP := $(BLOCK)/setup.tcl
 SDC := $(wildcard $(BLOCK)/*_func.sdc) $(wildcard $(BLOCK)/*_shift.sdc)
 COMMON := $(FLOW_DIR)/lib/common.tcl $(SETUP)
 
+# The final revision's pin script reads the base's and a list of the base's pins
+PINS := $(sort $(FLOW_DIR)/nprach/pins.tcl $(BLOCK)/pins.tcl) $(wildcard $(BLOCK)/base_pins.tcl)
+
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route fix final gds handoff check early signoff clean final-rtl FORCE
+.PHONY: all synth floorplan place cts grt route fix final gds handoff check early signoff clean final-rtl compare FORCE
 
 all: gds handoff
 
@@ -56,8 +59,8 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 endef
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(FLOW_DIR)/lib/synth.tcl $(SETUP)))
-$(eval $(call content_stamp,floorplan,$(BUILD_DIR)/1_synth.v $(COMMON) $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/scan.tcl $(BLOCK)/floorplan.tcl $(BLOCK)/pins.tcl $(BLOCK)/pdn.tcl $(SDC)))
-$(eval $(call content_stamp,place,$(BUILD_DIR)/2_floorplan.odb $(COMMON) $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/scan.tcl $(BLOCK)/pins.tcl $(BLOCK)/regions.tcl $(FLOW_DIR)/lib/image.py $(SDC)))
+$(eval $(call content_stamp,floorplan,$(BUILD_DIR)/1_synth.v $(COMMON) $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/scan.tcl $(BLOCK)/floorplan.tcl $(PINS) $(BLOCK)/pdn.tcl $(SDC)))
+$(eval $(call content_stamp,place,$(BUILD_DIR)/2_floorplan.odb $(COMMON) $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/scan.tcl $(PINS) $(BLOCK)/regions.tcl $(FLOW_DIR)/lib/image.py $(SDC)))
 $(eval $(call content_stamp,cts,$(BUILD_DIR)/3_place.odb $(COMMON) $(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/lib/hold_shift.tcl $(BLOCK)/clock.tcl $(SDC)))
 $(eval $(call content_stamp,grt,$(BUILD_DIR)/4_cts.odb $(COMMON) $(FLOW_DIR)/lib/global_route.tcl $(SDC)))
 $(eval $(call content_stamp,route,$(BUILD_DIR)/5_1_grt.odb $(COMMON) $(FLOW_DIR)/lib/route.tcl))
@@ -107,6 +110,11 @@ $(BUILD_DIR)/handoff/$(TOP).lef: $(BUILD_DIR)/6_final.gds $(FLOW_DIR)/lib/handof
 # Floorplan and scan targets on the placed database
 check: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# Outline, macros, pins and grid of the two revisions, on a stage both have built
+COMPARE_STAGE ?= 3_place
+compare:
+	scripts/compare_revisions/run.sh $(COMPARE_STAGE)
 
 # Constraints and taps before routing
 early: $(BUILD_DIR)/3_place.odb

@@ -1,0 +1,1 @@
+../nprach/nprach_shift.sdc

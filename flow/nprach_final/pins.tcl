@@ -1,0 +1,42 @@
+# NPRACH final revision pin placement
+
+# The final revision must keep the base revision's pins, so it places them from the base's list and
+# slides its port registers to face them, where the base slides the pins to its registers.
+source $flow_dir/nprach/pins.tcl
+source $flow_dir/nprach_final/base_pins.tcl
+
+proc place_port_pins {} {
+  global base_pins
+  foreach {name layer x y width height} $base_pins {
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -force_to_die_boundary
+  }
+  puts "pins: placed [expr {[llength $base_pins] / 6}] pins of the base revision"
+}
+
+proc align_port_pins {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set aligned 0
+  foreach bterm [$block getBTerms] {
+    set register [port_register $bterm]
+    if {$register eq ""} {
+      continue
+    }
+
+    # Move the register along the pin's edge, leaving its distance from the edge
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set box [$register getBBox]
+    lassign [$register getLocation] x y
+    if {[$pin yMin] == [$die yMin]} {
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2 - ([$box xMax] - [$box xMin]) / 2}]
+    } else {
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2 - ([$box yMax] - [$box yMin]) / 2}]
+    }
+    $register setLocation $x $y
+    foreach buffer [port_buffers $bterm] {
+      $buffer setLocation $x $y
+    }
+    incr aligned
+  }
+  puts "pins: $aligned port registers moved to face their pins"
+}

@@ -1,0 +1,1 @@
+../nprach/setup.tcl
