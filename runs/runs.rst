@@ -210,12 +210,32 @@ decided something are listed below the table.
      - 0 (DRC, router, LVS, antennas)
      - 82,683
      - 49.96%
+   * - final revision, first run (a8beabb): own pins
+     - sign-off complete, SIGNOFF PASS; pins differ from the base's
+     - +0.127 (sign-off)
+     - 0
+     - +0.033 (func and shift)
+     - 0
+     - 0 (DRC, router, LVS, antennas)
+     - 85,323
+     - 51.29%
+   * - final revision, second attempt (cb42462): the base's pins
+     - ``5_1_grt``, stopped by GRT-0229 in the repair
+     - -2.149 before the repair at global route
+     - -25.3
+     - not reached
+     - not reached
+     - not routed
+     - not reached
+     - 49.70% after the tree
 
 Records
 -------
 
 - ``full_pass.rst``: the misses of the first full run, their fixes, the
   frozen outline, and the second and third full runs.
+- ``final_first_run.rst``: the final revision's first run, its pins and
+  the second attempt that stopped in global routing.
 - ``fifth_run.rst``: the clean-checkout run that signed off the base
   revision, with the outline as a goal in the limits.
 - ``fourth_run.rst``: the clock tree buffers and SRAM tie groups that

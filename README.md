@@ -66,19 +66,35 @@ passes, which the unit syntheses put at 4,000 to 6,000 cells together.
 The base revision is signed off: the fifth run, from a clean checkout,
 ended `SIGNOFF PASS nprach: 29 passed`, and the project's own checks (scan shift through all
 eight chains, the four-state reset check, the floorplan check and the
-TopMetal2 check) passed. `signoff/pending` is empty.
+TopMetal2 check) passed. `signoff/pending` holds no row for the base.
 
 The smallest margins are hold at the fast corner (44 ps, in both modes)
 and setup on the hop bank 0 read (85 ps). Three mutants survive the bench, as argued in
 `doc/verification.rst`. The base revision's timing advance holds for
 frequency offsets up to about 58 Hz, or below 178.6 Hz where a preamble has
 as many up as down 6-tone hops (`doc/plan.rst`, estimator). These limits are
-kept as model checks. The final revision (residual frequency-offset
-correction) removes them. Its specification (`doc/plan.rst`, final
-revision), reference model and RTL exist: the RTL is `final/rtl.patch` on
-the frozen base RTL, tested by its own unit benches (`doc/units.rst`) and by
-the top-level testbench with `+revision=final` (`doc/verification.rst`),
-whose 12 runs pass. Its layout and sign-off are not complete yet.
+kept as model checks. The final revision removes them.
+
+## Final revision
+
+The final revision adds residual frequency-offset correction
+(`doc/plan.rst`, final revision). Its RTL is `final/rtl.patch` on the frozen
+base RTL, tested by its own unit benches (`doc/units.rst`) and by the
+top-level testbench with `+revision=final` (`doc/verification.rst`), whose
+12 runs pass with 99.8% line and 99.1% branch coverage. The same three
+mutants survive as in the base.
+
+It is not closed. Its first run (commit a8beabb, `runs/final_first_run.rst`)
+ended `SIGNOFF PASS nprach_final: 29 passed` in the base outline at 51.29%
+utilization, with setup +0.127 ns, hold +0.033 ns, IR drop 0.073% and
+79.3 mW, but it placed its own pins: 98 of its 106 pins differ from the
+base's, which the comparison of the two revisions (`make compare`) reports.
+The flow now places the final revision's pins from the base's list. That
+placement matches the base in die, rows, macros, pins and grid, but its
+second attempt stopped in global routing (GRT-0229, a usage count of the
+incremental router that went below zero), after setup before the repair had
+read -2.149 ns. `signoff/pending` lists the miss. The layout picture of the
+first run is `runs/final_revision_6_final.png`.
 
 The earlier full runs are recorded in `runs/full_pass.rst` (the second,
 a clean checkout of f51ca5e with setup at -0.690 ns, and the third) and in
