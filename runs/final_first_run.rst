@@ -93,6 +93,12 @@ stopped:
    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (52, 162) usage=65534 limit=2800
 
 A usage of 65534 is a 16-bit count that went below zero, a fault of the
-incremental router. Neither the worse setup before the repair nor a way
-round the fault has been worked out yet, so the final revision with the
-base's pins has no routed layout.
+incremental router. On the clock tree's database with the placement
+estimate, the path into ``u_sample_input.claimed[5]`` has +0.301 ns. It
+starts at ``u_sample_input.align_tag[4]``, whose output drives 0.136 pF
+(0.934 ns) through four placement buffers. The worst path there is the
+``rst_n`` input into the first stage of the core reset synchronizer, at
+-0.439 ns, because the pin now sits at x = 1386.24 um, away from the
+synchronizer, and only a drive-1 input buffer drives its 0.104 pF. Neither
+has been repaired, and no way round the router fault has been tried, so the
+final revision with the base's pins has no routed layout yet.
