@@ -170,10 +170,20 @@ Final revision
 The final revision is built with ``make DESIGN=nprach_final`` into
 ``build/nprach_final/``. Its RTL is a copy of ``rtl/`` with
 ``final/rtl.patch`` applied (``make final-rtl``), listed in
-``designs/nprach_final.json``. ``flow/nprach_final`` is a link to
-``flow/nprach``, so the outline, macro rows, pins, grid, constraints and
-every setting are the base revision's, and a change to one revision's block
-files changes both. The top module keeps its name and ports.
+``designs/nprach_final.json``. Every file in ``flow/nprach_final`` except
+``pins.tcl`` and ``base_pins.tcl`` is a link to the file of the same name in
+``flow/nprach``, so the outline, macro rows, grid, constraints and every
+setting are the base revision's, and a change to one of them changes both.
+The top module keeps its name and ports.
+
+The final revision must keep the base revision's pins. The base's pin script
+places the pins after global placement and slides each to its port
+register, so its pins follow the placement. The final revision's
+``pins.tcl`` instead places every pin from ``base_pins.tcl``, a list that
+``scripts/write_base_pins.tcl`` writes from the base's placed database, and
+slides each port register to face its pin. ``make compare`` dumps the die,
+core, rows, macros, pin shapes and supply straps of both revisions' databases
+(``COMPARE_STAGE``, by default ``3_place``) and fails on any difference.
 
 Outline
 -------

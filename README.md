@@ -75,6 +75,11 @@ frequency offsets up to about 58 Hz, or below 178.6 Hz where a preamble has
 as many up as down 6-tone hops (`doc/plan.rst`, estimator). These limits are
 kept as model checks. The final revision removes them.
 
+The earlier full runs are recorded in `runs/full_pass.rst` (the second,
+a clean checkout of f51ca5e with setup at -0.690 ns, and the third) and in
+`runs/fourth_run.rst` (the fourth, whose stages through detailed routing
+were reused from earlier runs).
+
 ## Final revision
 
 The final revision adds residual frequency-offset correction
@@ -96,11 +101,6 @@ incremental router that went below zero), after setup before the repair had
 read -2.149 ns. `signoff/pending` lists the miss. The layout picture of the
 first run is `runs/final_revision_6_final.png`.
 
-The earlier full runs are recorded in `runs/full_pass.rst` (the second,
-a clean checkout of f51ca5e with setup at -0.690 ns, and the third) and in
-`runs/fourth_run.rst` (the fourth, whose stages through detailed routing
-were reused from earlier runs).
-
 ## RTL freeze
 
 The RTL is frozen at commit 0540d69 (testbench f6f3f0d). Later RTL changes
@@ -117,8 +117,8 @@ The test command that CI runs is `bash .ci/run`. It runs
 the same items for the final revision on its patched RTL, the base
 revision's flow through global placement (`make place`), the early sign-off
 check on the placed database and the floorplan check (`make check`). The
-final revision's flow through placement is not in CI, because it shares
-every flow file with the base and differs only in the RTL.
+final revision's flow through placement is not in CI. It shares every flow
+file with the base except its pin script.
 `make signoff` rebuilds the base revision from a clean checkout, runs the full
 sign-off and the project's own checks and records the figures; from an
 empty build folder it took 2 hours 9 minutes in the fifth run, of which
@@ -129,9 +129,12 @@ writes the hand-off views and the clock insertion report
 The final revision is built with `DESIGN=nprach_final` on the same
 targets (`make DESIGN=nprach_final signoff`). Its RTL is the base RTL with
 `final/rtl.patch` applied to a copy in `build/nprach_final/rtl`
-(`make final-rtl`), and it shares the base revision's floorplan, pins,
-constraints and flow settings. Its sign-off configuration is
-`signoff/nprach_final.toml`.
+(`make final-rtl`). It shares the base revision's floorplan, grid,
+constraints and flow settings, and places its pins from a list of the base
+revision's (`flow/nprach_final/base_pins.tcl`, written by
+`scripts/write_base_pins.tcl`). Its sign-off configuration is
+`signoff/nprach_final.toml`. `make compare` compares the die, rows, macros,
+pins and supply straps of the two revisions' databases.
 
 ## Documents
 
