@@ -102,3 +102,10 @@ starts at ``u_sample_input.align_tag[4]``, whose output drives 0.136 pF
 synchronizer, and only a drive-1 input buffer drives its 0.104 pF. Neither
 has been repaired, and no way round the router fault has been tried, so the
 final revision with the base's pins has no routed layout yet.
+
+A placement trial without the register slide, leaving the port registers
+where global placement put them against the fixed pins, gave the same setup
+at placement (-0.003 ns) but failed the floorplan check with 38 of 80 port
+registers more than 40 um from their pins (``occ_strobe`` first, at
+41.4 um). The slide stays, and it is not the cause of the worse setup at
+global route.
