@@ -15,15 +15,20 @@ LOGS := $(BUILD_DIR)/logs
 BLOCK := $(FLOW_DIR)/$(DESIGN)
 SETUP := $(BLOCK)/setup.tcl
 SDC := $(wildcard $(BLOCK)/*_func.sdc) $(wildcard $(BLOCK)/*_shift.sdc)
-COMMON := $(FLOW_DIR)/lib/common.tcl $(SETUP)
+# The final revision's setup, floorplan and clock scripts source the base's
+COMMON := $(FLOW_DIR)/lib/common.tcl $(sort $(FLOW_DIR)/nprach/setup.tcl $(SETUP))
+FLOORPLAN := $(sort $(FLOW_DIR)/nprach/floorplan.tcl $(BLOCK)/floorplan.tcl)
+CLOCK := $(sort $(FLOW_DIR)/nprach/clock.tcl $(BLOCK)/clock.tcl)
 
-# The final revision's pin script reads the base's and a list of the base's pins
-PINS := $(sort $(FLOW_DIR)/nprach/pins.tcl $(BLOCK)/pins.tcl) $(wildcard $(BLOCK)/base_pins.tcl)
+# The final revision takes its die, core, macros and pins from the base revision's placed database
+BASE_DB := build/nprach/3_place.odb
+BASE_LAYOUT := $(if $(filter nprach_final,$(DESIGN)),$(BUILD_DIR)/base_layout.tcl)
+PINS := $(sort $(FLOW_DIR)/nprach/pins.tcl $(BLOCK)/pins.tcl) $(BASE_LAYOUT)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route fix final gds handoff check early signoff clean final-rtl compare FORCE
+.PHONY: all synth floorplan place cts grt route fix final gds handoff level-handoff check cordic early signoff level-signoff clean final-rtl compare FORCE
 
-all: gds handoff
+all: gds level-handoff
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -35,20 +40,26 @@ fix: $(BUILD_DIR)/5_3_fix.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
-# The final revision's RTL is the frozen base RTL with final/rtl.patch applied to a copy. Its block
-# folder flow/nprach_final links to flow/nprach, so both revisions share the floorplan, pins,
-# constraints and settings.
-FINAL_RTL := build/nprach_final/rtl
-$(FINAL_RTL)/.patched: final/rtl.patch $(wildcard rtl/*.sv)
-	rm -rf $(FINAL_RTL)
-	mkdir -p $(FINAL_RTL)
-	cp rtl/*.sv $(FINAL_RTL)/
-	cd $(FINAL_RTL) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/final/rtl.patch
+# The final revision's RTL, model and testbench are the frozen base files with the patches in eco/
+# applied to a copy of rtl, model, tb and tests, so the base files stay as they were signed off
+FINAL_SRC := build/nprach_final/src
+FINAL_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+FINAL_SOURCES := $(shell find rtl model tb tests -type f ! -path '*/__pycache__/*')
+
+$(FINAL_SRC)/.patched: $(FINAL_PATCHES) $(FINAL_SOURCES)
+	rm -rf $(FINAL_SRC)
+	mkdir -p $(FINAL_SRC)
+	tar -c --exclude=__pycache__ rtl model tb tests | tar -x -C $(FINAL_SRC)
+	patch -d $(FINAL_SRC) -p1 --quiet --no-backup-if-mismatch < eco/rtl.patch
+	patch -d $(FINAL_SRC) -p1 --quiet --no-backup-if-mismatch < eco/model.patch
+	patch -d $(FINAL_SRC) -p1 --quiet --no-backup-if-mismatch < eco/tb.patch
 	touch $@
 
-$(FINAL_RTL)/%.sv: $(FINAL_RTL)/.patched ;
+$(FINAL_SRC)/rtl/%.sv: $(FINAL_SRC)/.patched ;
+$(FINAL_SRC)/tb/%.sv: $(FINAL_SRC)/.patched ;
 
-final-rtl: $(FINAL_RTL)/.patched
+.PHONY: final-src
+final-rtl final-src: $(FINAL_SRC)/.patched
 
 # Stage inputs by content: a stamp is rewritten, and its stage redone, only when the hash of its inputs changes
 define content_stamp
@@ -59,14 +70,18 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 endef
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(FLOW_DIR)/lib/synth.tcl $(SETUP)))
-$(eval $(call content_stamp,floorplan,$(BUILD_DIR)/1_synth.v $(COMMON) $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/scan.tcl $(BLOCK)/floorplan.tcl $(PINS) $(BLOCK)/pdn.tcl $(SDC)))
+$(eval $(call content_stamp,floorplan,$(BUILD_DIR)/1_synth.v $(COMMON) $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/scan.tcl $(FLOORPLAN) $(PINS) $(BLOCK)/pdn.tcl $(SDC)))
 $(eval $(call content_stamp,place,$(BUILD_DIR)/2_floorplan.odb $(COMMON) $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/scan.tcl $(PINS) $(BLOCK)/regions.tcl $(FLOW_DIR)/lib/image.py $(SDC)))
-$(eval $(call content_stamp,cts,$(BUILD_DIR)/3_place.odb $(COMMON) $(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/lib/hold_shift.tcl $(BLOCK)/clock.tcl $(SDC)))
+$(eval $(call content_stamp,cts,$(BUILD_DIR)/3_place.odb $(COMMON) $(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/lib/hold_shift.tcl $(CLOCK) $(SDC)))
 $(eval $(call content_stamp,grt,$(BUILD_DIR)/4_cts.odb $(COMMON) $(FLOW_DIR)/lib/global_route.tcl $(SDC)))
 $(eval $(call content_stamp,route,$(BUILD_DIR)/5_1_grt.odb $(COMMON) $(FLOW_DIR)/lib/route.tcl))
 $(eval $(call content_stamp,fix,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/lib/route_fix.tcl $(FLOW_DIR)/lib/route_hold_shift.tcl $(FLOW_DIR)/lib/extract.tcl $(SDC)))
 $(eval $(call content_stamp,final,$(BUILD_DIR)/5_3_fix.odb $(COMMON) $(FLOW_DIR)/lib/final.tcl $(FLOW_DIR)/lib/extract.tcl $(FLOW_DIR)/lib/image.py $(SDC)))
 $(eval $(call content_stamp,gds,$(BUILD_DIR)/6_final.odb $(COMMON) $(FLOW_DIR)/lib/gds.tcl $(FLOW_DIR)/lib/gds.py))
+
+$(BUILD_DIR)/base_layout.tcl: $(BASE_DB) scripts/write_base_layout.tcl
+	@mkdir -p $(LOGS)
+	BASE_DB=$(BASE_DB) BASE_LAYOUT=$@ $(OPENROAD) -log $(LOGS)/0_base_layout.log scripts/write_base_layout.tcl
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
 	yosys -q -l $(LOGS)/1_synth.log -c $(FLOW_DIR)/lib/synth.tcl
@@ -97,8 +112,12 @@ $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
 	$(OPENROAD) -log $(LOGS)/6_gds.log $(FLOW_DIR)/lib/gds.tcl
 
-# Hand-off views: abstract, timing views per corner, netlists, parasitics, resolved constraints and GDS
-handoff: $(BUILD_DIR)/handoff/$(TOP).lef
+# Hand-off views of both revisions: abstract, timing views per corner, netlists, parasitics, resolved constraints and GDS
+handoff:
+	$(MAKE) --no-print-directory DESIGN=nprach level-handoff
+	$(MAKE) --no-print-directory DESIGN=nprach_final level-handoff
+
+level-handoff: $(BUILD_DIR)/handoff/$(TOP).lef
 
 $(BUILD_DIR)/handoff/$(TOP).lef: $(BUILD_DIR)/6_final.gds $(FLOW_DIR)/lib/handoff.tcl
 	HANDOFF_CORNER=slow HANDOFF_MODE=model $(OPENROAD) -log $(LOGS)/7_handoff_model_slow.log $(FLOW_DIR)/lib/handoff.tcl
@@ -111,31 +130,54 @@ $(BUILD_DIR)/handoff/$(TOP).lef: $(BUILD_DIR)/6_final.gds $(FLOW_DIR)/lib/handof
 check: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# Outline, macros, pins and grid of the two revisions, on a stage both have built
+# Die, core, macros, pins and grid of the two revisions, on a stage both have built
 COMPARE_STAGE ?= 3_place
 compare:
 	scripts/compare_revisions/run.sh $(COMPARE_STAGE)
+
+# CORDIC angle loop slack at placement and on the extracted final layout
+cordic:
+	STAGE=3_place $(OPENROAD) -log $(LOGS)/cordic_3_place.log scripts/report_cordic_loop.tcl
+	STAGE=6_final $(OPENROAD) -log $(LOGS)/cordic_6_final.log scripts/report_cordic_loop.tcl
 
 # Constraints and taps before routing
 early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.odb
 
-# Sign-off and the project's own checks on the final layout; every check runs, and any failure fails the target.
-# The sign-off figures are recorded in runs/signoff.csv.
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(TOP).lef
+# Sign-off of both revisions. The base is placed first, because the final revision's floorplan reads its
+# placed database. The two levels then run side by side, and the comparison of their databases follows.
+# Every check runs, and any failure fails the target.
+signoff:
 	@status=0; \
-	echo "signoff: sign-off command into $(SIGNOFF_OUT)"; \
+	$(MAKE) --no-print-directory DESIGN=nprach place || exit 1; \
+	$(MAKE) --no-print-directory DESIGN=nprach_final final-rtl || exit 1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-nprach signoff-nprach_final || status=1; \
+	for stage in 3_place 6_final; do \
+	  echo "signoff: comparison of the two revisions at $$stage"; \
+	  scripts/compare_revisions/run.sh $$stage || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "signoff: both revisions passed"; else echo "signoff: some checks failed"; fi; \
+	exit $$status
+
+signoff-%:
+	$(MAKE) --no-print-directory DESIGN=$* level-signoff
+
+# Sign-off and the project's own checks on one level's final layout. The figures are recorded in runs/signoff.csv.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+XCHECK := $(if $(filter nprach_final,$(DESIGN)),build/nprach_final/src/tests/xcheck/run.sh,tests/xcheck/run.sh)
+level-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(TOP).lef
+	@status=0; \
+	echo "signoff: $(DESIGN): sign-off command into $(SIGNOFF_OUT)"; \
 	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) --record || status=1; \
-	echo "signoff: scan shift through every chain"; \
+	echo "signoff: $(DESIGN): scan shift through every chain"; \
 	scripts/scan_shift/run.sh $(BUILD_DIR)/6_final.odb || status=1; \
-	echo "signoff: four-state reset check"; \
-	tests/xcheck/run.sh || status=1; \
-	echo "signoff: floorplan check"; \
+	echo "signoff: $(DESIGN): four-state reset check"; \
+	$(XCHECK) || status=1; \
+	echo "signoff: $(DESIGN): floorplan check"; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	echo "signoff: TopMetal2 check"; \
+	echo "signoff: $(DESIGN): TopMetal2 check"; \
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(BUILD_DIR)/6_final.gds || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: all checks passed"; else echo "signoff: some checks failed"; fi; \
+	if [ $$status -eq 0 ]; then echo "signoff: $(DESIGN): all checks passed"; else echo "signoff: $(DESIGN): some checks failed"; fi; \
 	exit $$status
 
 clean:

@@ -1,28 +1,28 @@
 {
   "top": "nprach",
   "files": [
-    "build/nprach_final/rtl/nprach_pkg.sv",
-    "build/nprach_final/rtl/clock_gate.sv",
-    "build/nprach_final/rtl/config_sync.sv",
-    "build/nprach_final/rtl/cordic.sv",
-    "build/nprach_final/rtl/corr_lane.sv",
-    "build/nprach_final/rtl/estimator.sv",
-    "build/nprach_final/rtl/hop_bank.sv",
-    "build/nprach_final/rtl/hop_correlator.sv",
-    "build/nprach_final/rtl/hop_pattern.sv",
-    "build/nprach_final/rtl/hop_product.sv",
-    "build/nprach_final/rtl/lane_scheduler.sv",
-    "build/nprach_final/rtl/nprach.sv",
-    "build/nprach_final/rtl/report_fifo.sv",
-    "build/nprach_final/rtl/reset_sync.sv",
-    "build/nprach_final/rtl/ring_node.sv",
-    "build/nprach_final/rtl/ring_regs.sv",
-    "build/nprach_final/rtl/sample_input.sv",
-    "build/nprach_final/rtl/sram_1p_512x64.sv",
-    "build/nprach_final/rtl/sram_2p_512x32.sv",
-    "build/nprach_final/rtl/stream_bank.sv",
-    "build/nprach_final/rtl/sync_2ff.sv",
-    "build/nprach_final/rtl/twiddle_table.sv"
+    "build/nprach_final/src/rtl/nprach_pkg.sv",
+    "build/nprach_final/src/rtl/clock_gate.sv",
+    "build/nprach_final/src/rtl/config_sync.sv",
+    "build/nprach_final/src/rtl/cordic.sv",
+    "build/nprach_final/src/rtl/corr_lane.sv",
+    "build/nprach_final/src/rtl/estimator.sv",
+    "build/nprach_final/src/rtl/hop_bank.sv",
+    "build/nprach_final/src/rtl/hop_correlator.sv",
+    "build/nprach_final/src/rtl/hop_pattern.sv",
+    "build/nprach_final/src/rtl/hop_product.sv",
+    "build/nprach_final/src/rtl/lane_scheduler.sv",
+    "build/nprach_final/src/rtl/nprach.sv",
+    "build/nprach_final/src/rtl/report_fifo.sv",
+    "build/nprach_final/src/rtl/reset_sync.sv",
+    "build/nprach_final/src/rtl/ring_node.sv",
+    "build/nprach_final/src/rtl/ring_regs.sv",
+    "build/nprach_final/src/rtl/sample_input.sv",
+    "build/nprach_final/src/rtl/sram_1p_512x64.sv",
+    "build/nprach_final/src/rtl/sram_2p_512x32.sv",
+    "build/nprach_final/src/rtl/stream_bank.sv",
+    "build/nprach_final/src/rtl/sync_2ff.sv",
+    "build/nprach_final/src/rtl/twiddle_table.sv"
   ],
   "inc": [],
   "clocks": [
@@ -52,7 +52,7 @@
   "bench": {
     "top": "nprach_tb",
     "files": [
-      "tb/nprach_tb.sv"
+      "build/nprach_final/src/tb/nprach_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -75,7 +75,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/detector.py",
+  "model": "build/nprach_final/src/model/detector.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -2,14 +2,15 @@ Design review
 =============
 
 The architecture plan was reviewed against the requirements before any RTL
-was written. The reviewers worked concrete cases through the plan and
+was written. The review worked concrete cases through the plan and
 recomputed its budgets. A second review, again from the plan and the
 requirements alone, added the cases R2-1 to R2-6. The final revision's section of the
 specification was later read against the requirements in the same way, which
 gave the cases F-1 to F-5. F-3 concerns the offset range of the base
 revision, and the other four are fixed in the final revision's
 specification. The final revision's model checks run with
-``python3 -m model.tests final``. Each finding below gives
+``python3 -m model.tests final`` in ``build/nprach_final/src``, the copy
+that ``make final-rtl`` writes. Each finding below gives
 the failing case, its severity, the fix now in the specification, and the test
 or run that covers it. Bench runs are named by their plusargs
 (``doc/verification.rst``), model checks by their name in ``model/tests``.
@@ -227,7 +228,8 @@ or run that covers it. Bench runs are named by their plusargs
        revision's offset correction removes.
      - model checks ``offset_equal_hops`` and ``offset_unequal_hops``, and
        ``final_base_limits`` of the final revision with the correction
-       enabled and disabled (``python3 -m model.tests F-3``)
+       enabled and disabled (``python3 -m model.tests F-3`` in
+       ``build/nprach_final/src``)
    * - F-4
      - The rotation carries the CORDIC gain of 1.6468. U6 = (6,000,000, 0)
        turns into 9,880,561, which wraps in 24 bits and puts the TA 43 units

@@ -168,22 +168,43 @@ Final revision
 --------------
 
 The final revision is built with ``make DESIGN=nprach_final`` into
-``build/nprach_final/``. Its RTL is a copy of ``rtl/`` with
-``final/rtl.patch`` applied (``make final-rtl``), listed in
-``designs/nprach_final.json``. Every file in ``flow/nprach_final`` except
-``pins.tcl`` and ``base_pins.tcl`` is a link to the file of the same name in
-``flow/nprach``, so the outline, macro rows, grid, constraints and every
-setting are the base revision's, and a change to one of them changes both.
-The top module keeps its name and ports.
+``build/nprach_final/``. Its RTL, model and testbench are a copy of
+``rtl/``, ``model/``, ``tb/`` and ``tests/`` in ``build/nprach_final/src``
+with the patches in ``eco/`` applied (``make final-rtl``), and
+``designs/nprach_final.json`` lists the copy's RTL. Its four-state reset
+check is the copy's ``build/nprach_final/src/tests/xcheck/run.sh``, run
+from the repository root. The links in ``flow/nprach_final`` (constraints,
+grid, regions and ECO) point at the files of ``flow/nprach``, and its own
+``setup.tcl``, ``floorplan.tcl``, ``clock.tcl`` and ``pins.tcl`` each source
+the base's script and change only what is listed below. A change to a base
+file therefore changes both revisions. The top module keeps its name and
+ports.
 
-The final revision must keep the base revision's pins. The base's pin script
-places the pins after global placement and slides each to its port
-register, so its pins follow the placement. The final revision's
-``pins.tcl`` instead places every pin from ``base_pins.tcl``, a list that
-``scripts/write_base_pins.tcl`` writes from the base's placed database, and
-slides each port register to face its pin. ``make compare`` dumps the die,
-core, rows, macros, pin shapes and supply straps of both revisions' databases
+The final revision takes its die, core, macros and pins from the base
+revision's placed database, ``build/nprach/3_place.odb``, so the base must be
+placed first (``make signoff`` does so). ``scripts/write_base_layout.tcl``
+writes them into ``build/nprach_final/base_layout.tcl``. The final
+revision's ``setup.tcl`` reads the die and core from that list, its
+``floorplan.tcl`` places each macro at the base's corner and orientation and
+stops on any other die or core, and its ``pins.tcl`` places every pin at the
+base's shape. The base's pin script slides each pin to its port register
+after global placement, whereas the final revision's keeps the pins fixed and
+slides each port register to face its pin.
+
+The final revision's ``clock.tcl`` builds the base's tree and then clears the
+tree builder's non-default rule from the 153 clock nets. With the rule kept,
+the repair inside the incremental global route stopped with GRT-0229 (a
+vertical edge usage of 65534) on the final revision, because that router
+takes a non-default net's usage off at another cost than it added it.
+
+``make compare`` dumps the die, core, rows, macros (name, origin, corner and
+orientation), pin shapes and supply straps of both revisions' databases
 (``COMPARE_STAGE``, by default ``3_place``) and fails on any difference.
+``make signoff`` runs it on the placed and on the final databases, and CI on
+the placed ones. ``tests/cases/compare_bad/move_pin.tcl`` writes a copy of
+the final revision's placed database with ``rst_n`` moved by one track, on
+which the comparison must fail (``FINAL_DB=build/compare_bad/3_place.odb``),
+and CI runs that case too.
 
 Outline
 -------

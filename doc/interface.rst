@@ -1,8 +1,12 @@
 NPRACH detector interface
 =========================
 
-This document specifies what you see at the ports and registers of the block
-(level nprach). Every value and rule needed to verify the block from its
+This document specifies what you see at the ports and registers of the block.
+It covers both revisions: the base revision (level nprach) and the final
+revision (level nprach_final), which adds residual frequency-offset
+correction. Both have the same ports, pins and outline. They differ only in
+bits 5:0 of the report word and in ring registers 0x00, 0x09 and 0x0A, which
+are marked below. Every value and rule needed to verify the block from its
 ports is given here. The processing behind the ports is in the
 specification (``doc/plan.rst``).
 
@@ -208,7 +212,16 @@ rpt_valid stays high with rpt_data unchanged until the transfer.
    * - 13:6
      - metric code {exponent[4:0], mantissa[2:0]}
    * - 5:0
-     - reserved, 0
+     - base revision: reserved, 0. Final revision: offset, signed, in
+       units of 1/64 turn per group (11.16 Hz)
+
+In the final revision bits 5:0 carry the preamble's frequency offset,
+rounded to the nearest unit, from reset on and whether or not the
+correction is enabled. The field is unambiguous from -357 to +357 Hz and
+repeats every 714.3 Hz. For example 0 Hz reads 0, +100 Hz reads 9, -100 Hz
+reads -9 (0x37) and +400 Hz reads -28 (0x24). With OFFSET_ENABLE set, the
+timing advance is measured after the 6-tone sums are turned back by the
+offset, limited to OFFSET_LIMIT, so it no longer depends on the offset.
 
 Reports of one occasion come in order of carrier and then preamble. Up to 16
 reports wait in the FIFO, the one on rpt_data included. A report that finds the FIFO full is dropped and
@@ -254,8 +267,10 @@ Registers
 ~~~~~~~~~
 
 All registers are 32 bits, and bits not listed read 0 and ignore writes.
+The map below holds for both revisions. Where a row differs, the revision is
+named.
 
-.. list-table::
+.. list-table:: Ring register map
    :header-rows: 1
 
    * - Address
@@ -266,7 +281,7 @@ All registers are 32 bits, and bits not listed read 0 and ignore writes.
    * - 0x00
      - ID
      - read
-     - 0x4E500001
+     - base 0x4E500001, final 0x4E500002
      - block identity and revision
    * - 0x01
      - CELL_ID
@@ -308,16 +323,32 @@ All registers are 32 bits, and bits not listed read 0 and ignore writes.
      - read, write clears
      - 0
      - [15:0] occasions completed, saturating
-   * - 0x09, 0x0A
-     - reserved
-     - read
+   * - 0x09
+     - base: reserved. Final: OFFSET_ENABLE
+     - base: read. Final: read, write
      - 0
-     - reserved for the residual frequency-offset revision
+     - final: [0] residual offset correction enabled
+   * - 0x0A
+     - base: reserved. Final: OFFSET_LIMIT
+     - base: read. Final: read, write
+     - base 0, final 0x20
+     - final: [5:0] L, largest applied offset in units of 11.16 Hz, 32 and
+       above do not limit
    * - others
      - none
      - read
      - 0
      -
+
+In the final revision OFFSET_ENABLE and OFFSET_LIMIT are configuration
+registers like CELL_ID to LEAKAGE. A write to either starts the
+configuration handshake, and an occasion uses the values copied at its
+strobe. The applied offset saturates at plus or minus L units, while the
+reported one does not. OFFSET_LIMIT 0 still runs the rotation, by a zero
+angle, and gives nearly but not exactly the base revision's timing advance,
+so use OFFSET_ENABLE to turn the correction off. With OFFSET_ENABLE clear
+(the reset value) the timing advance equals the base revision's, bit for
+bit.
 
 STATUS and the counters are copies in the ring domain and lag the core by
 up to 10 ring_clk cycles. At a change of state a read can show both state bits
@@ -368,6 +399,11 @@ Requests that meet
    * - a ring write to a configuration register during an occasion
      - the running occasion keeps the configuration copied at its strobe,
        and the next strobe takes the new one
+   * - final revision: a ring write to OFFSET_ENABLE or OFFSET_LIMIT during
+       an occasion
+     - the running occasion keeps the enable and limit copied at its strobe
+       for every preamble, and the next strobe takes the new values, never a
+       mix of old and new bits
    * - two ring writes in quick succession
      - the configuration copy holds the last value written once the
        handshake settles, and is never a mix of two writes

@@ -173,15 +173,16 @@ Final revision
 --------------
 
 The final revision's RTL is the base RTL in ``rtl/`` with the patch
-``final/rtl.patch`` applied. It changes cordic, estimator, config_sync,
+``eco/rtl.patch`` applied. It changes cordic, estimator, config_sync,
 ring_regs, sample_input and the wiring in nprach. New ports are added only
-between units, and the block's ports stay as they are. You build it in a
-copy of ``rtl/``:
+between units, and the block's ports stay as they are. ``make final-rtl``
+copies ``rtl/``, ``model/``, ``tb/`` and ``tests/`` to
+``build/nprach_final/src`` and applies the patches in ``eco/`` there, so the
+final RTL is in ``build/nprach_final/src/rtl``:
 
 .. code-block:: sh
 
-   cp -r rtl /tmp/final_rtl
-   patch -d /tmp/final_rtl -p1 < final/rtl.patch
+   make final-rtl
 
 The behaviour is specified in the NPRACH detector specification, section
 Final revision. The sections below give what changes at the unit
@@ -312,18 +313,21 @@ more flops there (15 entries and the output register).
 Unit testbenches
 ~~~~~~~~~~~~~~~~
 
-The final revision's testbenches carry the suffix _final, and
-``tests/unit/run.sh`` runs them on the folder in RTL_DIR. Without unit
-names it runs the base revision's testbenches only.
+The final revision's testbenches carry the suffix _final and are added by
+``eco/tb.patch``, so they exist only in the copy. The copy's
+``tests/unit/run.sh`` runs them on the copy's RTL and writes to
+``build/nprach_final/src/build/unit``. Without unit names it runs the base
+revision's testbenches only.
 
 .. code-block:: sh
 
-   RTL_DIR=/tmp/final_rtl tests/unit/run.sh cordic_final estimator_final config_sync_final ring_final
-   tests/unit/model_check.py cordic_final
-   tests/unit/model_check.py estimator_final
+   make final-rtl
+   build/nprach_final/src/tests/unit/run.sh cordic_final estimator_final config_sync_final ring_final
+   python3 build/nprach_final/src/tests/unit/model_check.py cordic_final
+   python3 build/nprach_final/src/tests/unit/model_check.py estimator_final
 
-``model_check.py`` recomputes the CORDIC turns and the estimator's reports
-with the reference model's final revision. Note that the base testbenches of
-the estimator and the register ring fail on the final RTL, because they
-expect bits 5:0 of every report to be zero and the base revision's ID and
-reserved addresses.
+The copy's ``model_check.py`` recomputes the CORDIC turns and the
+estimator's reports with the reference model's final revision. Note that the
+base testbenches of the estimator and the register ring fail on the final
+RTL, because they expect bits 5:0 of every report to be zero and the base
+revision's ID and reserved addresses.

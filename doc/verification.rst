@@ -194,8 +194,9 @@ case file first and fails the run if it cannot.
 Final revision
 --------------
 
-The final revision's RTL is the base RTL with the final patch applied to a
-copy in ``build/nprach_final/rtl``. You build it and run its bench with:
+The final revision's RTL and testbench are the base files with the patches
+in ``eco/`` applied to a copy in ``build/nprach_final/src``. You build the
+copy and run its bench with:
 
 .. code-block:: sh
 
@@ -324,6 +325,15 @@ replacement files, which take the place of the RTL files of the same name:
 A copy of ``report_fifo.sv`` whose entry count has no reset gives ``FAIL
 control outputs known after both resets``, with rpt_valid unknown from
 30 ns after the release, so the check sees a missing reset.
+
+The final revision has its own script in the copy, which you run from the
+repository root after ``make final-rtl``. It reads the RTL listed in
+``designs/nprach_final.json``, expects ID 0x4E500002 and works in
+``build/nprach_final/src/build/tb/xcheck``:
+
+.. code-block:: sh
+
+   build/nprach_final/src/tests/xcheck/run.sh
 
 Results
 -------
@@ -560,8 +570,8 @@ Not covered
   only for accumulators above 5.09 M. Those of the final cases stay below
   49,000, and full_scale, which reaches 9.4 M, runs with the correction
   off. The estimator's unit test of the final revision
-  (``tests/unit/estimator_final_tb.sv``) and the model check of F-4 cover
-  it.
+  (``estimator_final_tb.sv`` in ``eco/tb.patch``) and the model check of
+  F-4 cover it.
 - With the correction on, only OFFSET_LIMIT 0x10 and 0x20 are run at the
   ports. The model covers 0x00, 0x08 and 0x3F.
 - The coverage and mutant checks have not been run on the final revision.

@@ -1,7 +1,6 @@
 """Case folder files"""
 
 import os
-from dataclasses import replace
 
 import numpy as np
 
@@ -82,10 +81,6 @@ def read_reports(path):
     return words
 
 
-def final_at_reset(config):
-    return replace(config, final=True, offset_enable=0, offset_limit=0x20)
-
-
 def load_case(folder):
     samples_i, samples_q = read_samples(os.path.join(folder, "samples.hex"))
     config = read_config(os.path.join(folder, "config.hex"))
@@ -94,14 +89,6 @@ def load_case(folder):
     if os.path.exists(expected_path):
         expected = read_reports(expected_path)
     return samples_i, samples_q, config, expected
-
-
-def load_expected_final(folder):
-    """Reports of a base case on the final revision, None where the folder has none."""
-    path = os.path.join(folder, "expected_final.hex")
-    if not os.path.exists(path):
-        return None
-    return read_reports(path)
 
 
 def decode_report(word):

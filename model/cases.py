@@ -1,7 +1,6 @@
 """Test case generator"""
 
 import argparse
-import functools
 import os
 import sys
 from dataclasses import dataclass, field
@@ -122,36 +121,6 @@ def repetitions():
 CASES = [workload, noise_only, delay_sweep, full_scale, leakage, offsets, repetitions]
 
 
-def final_offsets(log2_rep):
-    ues = [
-        UE(3, 0, 12.0, 300.0, -8.0),
-        UE(16, 0, 60.0, -250.0, -8.0),
-        UE(27, 0, 101.5, 180.0, -8.0),
-        UE(41, 0, 150.0, -100.0, -8.0),
-        UE(8, 1, 30.0, -300.0, -8.0),
-        UE(21, 1, 90.25, 200.0, -8.0),
-        UE(33, 1, 140.0, -180.0, -8.0),
-        UE(46, 1, 185.0, 60.0, -8.0),
-    ]
-    repetitions = 1 << log2_rep
-    return Case(f"final_offsets_r{repetitions}", f"Final revision, R = {repetitions}, eight UEs, one "
-                "per band, with offsets from -300 to +300 Hz, the correction enabled.",
-                ues, Config(cell_id=260 + log2_rep, log2_rep=log2_rep, final=True, offset_enable=1),
-                seed=8808 + log2_rep)
-
-
-def final_limit():
-    ues = [UE(10, 0, 40.0, 250.0, 0.0), UE(34, 0, 120.0, -250.0, 0.0), UE(5, 1, 80.0, 120.0, 0.0)]
-    return Case("final_limit", "Final revision, R = 1, OFFSET_LIMIT 0x10 (178.6 Hz), two UEs at "
-                "250 Hz of either sign whose offset is only partly removed and one at 120 Hz.",
-                ues, Config(cell_id=0, final=True, offset_enable=1, offset_limit=0x10), seed=8908)
-
-
-# Cases of the final revision, with OFFSET_ENABLE and OFFSET_LIMIT in config.hex
-FINAL_CASES = [functools.partial(final_offsets, 0), functools.partial(final_offsets, 1),
-               functools.partial(final_offsets, 2), final_limit]
-
-
 def outcome(case, result):
     """Match reports to UEs, per UE and for reports that match none."""
     rows = []
@@ -178,9 +147,6 @@ def describe(case, result):
     lines.append(f"Configuration: CELL_ID {registers[0]}, REPETITION {registers[1]} "
                  f"(R = {case.config.repetitions}), THRESHOLD 0x{registers[2]:02X}, "
                  f"LEAKAGE {registers[3]}.")
-    if case.config.final:
-        lines[-1] = (lines[-1][:-1] + f", OFFSET_ENABLE {registers[4]}, "
-                     f"OFFSET_LIMIT 0x{registers[5]:02X}, final revision.")
     lines += [f"Each stream carries {tb.samples_per_stream(case.config.repetitions)} samples.", ""]
     for note in case.notes:
         lines += [note, ""]
@@ -194,14 +160,9 @@ def describe(case, result):
             else:
                 reported = f"{'yes':>6} {found.timing_advance:>5} {error:>+6.1f}"
             lines.append(f"{ue.preamble:>8} {ue.carrier:>7} {ue.delay:>8.2f} {ue.offset:>+7.0f} "
-                         f"{round(ue.snr_db(), 1) + 0.0:>6.1f} {truth:>7.1f} {reported}")
+                         f"{ue.snr_db():>6.1f} {truth:>7.1f} {reported}")
         lines.append("")
-    corrected = case.config.final and case.config.offset_enable
-    if any(row[3] is not None and abs(row[3]) > 4 for row in rows) and corrected:
-        lines += ["An error near 256 is a 128-sample alias of the 1-tone delay. An offset beyond "
-                  "OFFSET_LIMIT biases the TA by about 0.12 units per Hz beyond the limit "
-                  "whenever U6 and D6 differ in size.", ""]
-    elif any(row[3] is not None and abs(row[3]) > 4 for row in rows):
+    if any(row[3] is not None and abs(row[3]) > 4 for row in rows):
         lines += ["An error near 256 is a 128-sample alias of the 1-tone delay, and one near 85 "
                   "a 6-tone ambiguity. A frequency offset f biases the TA by about f / 8 units "
                   "whenever U6 and D6 differ in size, as they do at R = 1, because the base "
@@ -224,12 +185,6 @@ def build(case, root=CASE_ROOT, verbose=True):
     casefile.write_samples(os.path.join(folder, "samples.hex"), samples_i, samples_q)
     casefile.write_config(os.path.join(folder, "config.hex"), case.config)
     casefile.write_reports(os.path.join(folder, "expected.hex"), result.reports)
-
-    # Write the final revision's words, which differ only in the offset field
-    if not case.config.final:
-        final = run(samples_i, samples_q, casefile.final_at_reset(case.config))
-        casefile.write_reports(os.path.join(folder, "expected_final.hex"), final.reports)
-
     text = describe(case, result)
     with open(os.path.join(folder, "case.txt"), "w") as handle:
         handle.write(text)
@@ -242,12 +197,11 @@ def build(case, root=CASE_ROOT, verbose=True):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(prog=COMMAND, description="Write the case folders.")
-    parser.add_argument("names", nargs="*",
-                        help="cases to build, all of them if none")
+    parser.add_argument("names", nargs="*", help="cases to build, all if none")
     parser.add_argument("--root", default=CASE_ROOT, help="folder that receives the cases")
     parser.add_argument("--show", action="store_true", help="print case.txt of each case")
     args = parser.parse_args(argv)
-    known = {make().name: make for make in CASES + FINAL_CASES}
+    known = {make().name: make for make in CASES}
     names = args.names or list(known)
     for name in names:
         if name not in known:

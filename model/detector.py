@@ -13,40 +13,23 @@ class Config:
     log2_rep: int = 0
     threshold: int = 0x40
     leak_shift: int = 5
-    final: bool = False
-    offset_enable: int = 0
-    offset_limit: int = 0x20
 
     @property
     def repetitions(self):
         return 1 << self.log2_rep
 
     def registers(self):
-        values = [self.cell_id & 0x1FF, self.log2_rep & 0x7, self.threshold & 0xFF, self.leak_shift & 0x7]
-        if self.final:
-            values += [self.offset_enable & 0x1, self.offset_limit & 0x3F]
-        return values
+        return [self.cell_id & 0x1FF, self.log2_rep & 0x7, self.threshold & 0xFF, self.leak_shift & 0x7]
 
     @classmethod
     def from_registers(cls, values):
-        config = cls(values[0] & 0x1FF, values[1] & 0x7, values[2] & 0xFF, values[3] & 0x7)
-        if len(values) > 4:
-            config.final = True
-            config.offset_enable = values[4] & 0x1
-            config.offset_limit = values[5] & 0x3F
-        return config
+        return cls(values[0] & 0x1FF, values[1] & 0x7, values[2] & 0xFF, values[3] & 0x7)
 
 
 @dataclass
 class Options:
     """Test-only switches that break the datapath on purpose."""
     hop_rotation: bool = True
-    rotation_sense: bool = True
-    rotation_fold: bool = True
-    rotation_half_turn: bool = False
-    offset_candidate: bool = True
-    offset_rounding: bool = True
-    rotated_bits: int = 26
 
 
 @dataclass
@@ -58,7 +41,6 @@ class Detection:
     delay: int
     timing_advance: int
     word: int
-    offset: int = 0
 
 
 @dataclass
@@ -258,71 +240,6 @@ def cordic(x, y):
     return x, z % 65536
 
 
-def cordic_rotate(x, y, angle, options=None):
-    """(x, y) turned by angle in 2^-16 turn, gain left in, scalar 28-bit integers."""
-    options = options or Options()
-    x = int(x)
-    y = int(y)
-    check_width(np.array([x, y]), 28)
-    z = angle % 65536
-
-    # fold the left half-plane into the right one, so that |z| <= 16384
-    if options.rotation_half_turn:
-        if x < 0:
-            x, y = -x, -y
-    elif options.rotation_fold and (z >> 15) != ((z >> 14) & 1):
-        x, y = -x, -y
-        z ^= 0x8000
-
-    for i, step in enumerate(tb.CORDIC_ANGLES):
-        if z >= 32768:
-            x, y = x + (y >> i), y - (x >> i)
-            z = (z + step) % 65536
-        else:
-            x, y = x - (y >> i), y + (x >> i)
-            z = (z - step) % 65536
-        check_width(np.array([x, y]), 28)
-    return x, y
-
-
-def wrap(value, bits):
-    value &= (1 << bits) - 1
-    return value - (1 << bits) if value >> (bits - 1) else value
-
-
-def signed16(value):
-    return value - 65536 if value >= 32768 else value
-
-
-def offset_angle(a_u, a_d, candidate, window, options):
-    """Offset per group in 2^-16 turn, resolved with the winning delay candidate."""
-    if not options.offset_candidate:
-        return ((signed16(a_u) + signed16(a_d)) >> 1) % 65536
-    return (a_u + ((candidate - 32768 * window) >> 1)) % 65536
-
-
-def offset_field(phi, options):
-    if not options.offset_rounding:
-        return phi >> 10
-    return ((phi + 512) % 65536) >> 10
-
-
-def corrected_angle6(acc_i, acc_q, v, p, applied, options):
-    """Angle of U6 + conj(D6) after turning U6 and D6 of window v by -applied."""
-    turn = -applied if options.rotation_sense else applied
-    u6 = list(cordic_rotate(acc_i[v, p, tb.U6], acc_q[v, p, tb.U6], turn, options))
-    d6 = list(cordic_rotate(acc_i[v, p, tb.D6], acc_q[v, p, tb.D6], turn, options))
-    check_width(np.array(u6 + d6), 26)
-    if options.rotated_bits < 26:
-        u6 = [wrap(value, options.rotated_bits) for value in u6]
-        d6 = [wrap(value, options.rotated_bits) for value in d6]
-    c6_i = u6[0] + d6[0]
-    c6_q = u6[1] - d6[1]
-    check_width(np.array([c6_i, c6_q]), 27)
-    _, angle6 = cordic(c6_i, c6_q)
-    return int(angle6), u6, d6
-
-
 def metric_code(metric):
     if metric == 0:
         return 0
@@ -334,8 +251,8 @@ def metric_code(metric):
     return (exponent << 3) | mantissa
 
 
-def report_word(preamble, carrier, timing_advance, code, offset=0):
-    return (preamble << 26) | (carrier << 25) | (timing_advance << 14) | (code << 6) | offset
+def report_word(preamble, carrier, timing_advance, code):
+    return (preamble << 26) | (carrier << 25) | (timing_advance << 14) | (code << 6)
 
 
 DELAY_LOW = -4096
@@ -362,8 +279,7 @@ def choose_candidate(coarse, metrics):
 NOISE_WEIGHT = 2112
 
 
-def estimate(acc_i, acc_q, config, stages=None, options=None):
-    options = options or Options()
+def estimate(acc_i, acc_q, config, stages=None):
     detections = []
     for carrier in range(tb.CARRIERS):
         magnitude, angle = cordic(acc_i[carrier], acc_q[carrier])
@@ -412,22 +328,8 @@ def estimate(acc_i, acc_q, config, stages=None, options=None):
             coarse = (32768 * best + d) % 65536
             candidate, v = choose_candidate(coarse, metrics)
 
-            # offset and its correction, final revision only
-            field = 0
-            if config.final:
-                a_u = int(angle[best, p, tb.U1])
-                a_d = int(angle[best, p, tb.D1])
-                phi = offset_angle(a_u, a_d, candidate, best, options)
-                field = offset_field(phi, options)
-                decision.update(phi=phi, offset=field)
-
             # 6-tone refinement
             a6 = int(angle6[v, p])
-            if config.final and config.offset_enable:
-                bound = config.offset_limit << 10
-                applied = min(max(signed16(phi), -bound), bound)
-                a6, u6, d6 = corrected_angle6(acc_i[carrier], acc_q[carrier], v, p, applied, options)
-                decision.update(applied=applied, u6=u6, d6=d6)
             error = (a6 + 3 * (candidate - 32768 * v)) % 65536
             if error >= 32768:
                 error -= 65536
@@ -435,11 +337,10 @@ def estimate(acc_i, acc_q, config, stages=None, options=None):
             timing_advance = min(max((fine + 128) >> 8, 0), 2047)
 
             code = metric_code(metrics[best])
-            word = report_word(p, carrier, timing_advance, code, field)
+            word = report_word(p, carrier, timing_advance, code)
             decision.update(d=d, coarse=coarse, candidate=candidate, v=v, a6=a6, error=error,
                             fine=fine, timing_advance=timing_advance, word=word)
-            detections.append(Detection(carrier, p, best, metrics[best], fine, timing_advance, word,
-                                        field))
+            detections.append(Detection(carrier, p, best, metrics[best], fine, timing_advance, word))
         if stages is not None:
             stages.setdefault("estimator", []).append(carrier_stage)
     return detections
@@ -487,5 +388,5 @@ def run(samples_i, samples_q, config, options=None, keep=False):
         stages["types"] = types
         stages["accumulators"] = (acc_i, acc_q)
 
-    detections = estimate(acc_i, acc_q, config, stages, options)
+    detections = estimate(acc_i, acc_q, config, stages)
     return Result(reports=[d.word for d in detections], detections=detections, stages=stages or {})

@@ -15,7 +15,8 @@ reset, and they stay unknown because neither later reset clears ``stored``.
 
 ``build/scan_bad/netlist.v`` is written by
 ``tests/cases/scan_bad/break_chain.py`` from the netlist that the good scan
-run wrote (``build/scan/6_final/netlist.v``) and its chain listing. The
+run wrote and its chain listing (now under ``build/scan/nprach/6_final``, so
+give the script ``--netlist`` and ``--members``). The
 script ties the SCD pin of the flop at position 500 of chain 3
 (``cfg_threshold[3]$_DFFE_PP_``) to ``1'b0``. Its scan input was
 ``u_hop_correlator.u_pattern.x2[7]``, the flop at position 499. The netlist

@@ -12,6 +12,12 @@ synth = "build/nprach_final/1_synth.v"
 odb = "build/nprach_final/$stage.odb"
 gds = "build/nprach_final/6_final.gds"
 
+# The final revision is built in the base revision's outline, with its pins
+[frozen]
+start = "build/nprach/3_place.odb"
+keep = ["pins", "pin_order", "outline"]
+reason = "The final revision drops into the base revision's place on the chip. Pins: the chip routes to every pin's layer and shape as the base revision has it. Pin order: the chip's bus routing follows the base's order of the pins along each edge. Outline: the die and core are the base's, which the chip's floorplan reserves."
+
 # Both SRAMs from the kit's SRAM library, whose 1P Liberty states the read-data load limit in pF
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

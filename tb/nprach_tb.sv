@@ -22,16 +22,8 @@ module nprach_tb;
   localparam logic [7:0] REG_DROPPED = 8'h06;
   localparam logic [7:0] REG_IGNORED = 8'h07;
   localparam logic [7:0] REG_OCCASIONS = 8'h08;
-  localparam logic [7:0] REG_OFFSET_ENABLE = 8'h09;
-  localparam logic [7:0] REG_OFFSET_LIMIT = 8'h0A;
-  localparam logic [31:0] ID_BASE = 32'h4E500001;
-  localparam logic [31:0] ID_FINAL = 32'h4E500002;
+  localparam logic [31:0] ID_VALUE = 32'h4E500001;
   localparam logic [31:0] THRESHOLD_RESET = 32'h40;
-  localparam logic [31:0] OFFSET_LIMIT_RESET = 32'h20;
-
-  // config.hex lines: four registers, or six with the offset registers of the final revision
-  localparam int BASE_REGISTERS = 4;
-  localparam int FINAL_REGISTERS = 6;
 
   // A byte captured at ring edge k leaves the node at edge k + 1 and is seen here at k + 2.
   localparam int RING_DELAY = 2;
@@ -62,11 +54,7 @@ module nprach_tb;
   string case_root = "tests/cases";
   string ready_option = "high";
   string send_option = "full";
-  string revision = "base";
-  string next_case = "";
   int seed = 1;
-  bit final_revision = 1'b0;
-  logic [31:0] id_value = ID_BASE;
 
   // Errors and progress
   int error_count = 0;
@@ -189,27 +177,15 @@ module nprach_tb;
   // Case files
   logic [27:0] sample_mem [SAMPLE_DEPTH];
   logic [27:0] send_mem [SAMPLE_DEPTH];
-  logic [31:0] config_mem [FINAL_REGISTERS];
+  logic [31:0] config_mem [4];
   logic [31:0] expected_mem [REPORT_DEPTH];
-  int config_count = 0;
   int sample_total = 0;
   int expected_total = 0;
   int occasion_length = 0;
   int case_repetitions = 1;
 
-  // A missing file only warns in $readmemh, so look for it first
-  function automatic void require_file(string path);
-    int handle;
-    handle = $fopen(path, "r");
-    if (handle == 0)
-      fail($sformatf("cannot read %s", path));
-    else
-      $fclose(handle);
-  endfunction
-
   task automatic load_case(string name);
     string directory;
-    string expected_file;
     int stream_count [STREAMS];
     directory = {case_root, "/", name};
     note($sformatf("loading case %s", directory));
@@ -219,21 +195,11 @@ module nprach_tb;
       sample_mem[index] = SAMPLE_END;
     for (int index = 0; index < REPORT_DEPTH; index++)
       expected_mem[index] = REPORT_END;
-    for (int index = 0; index < FINAL_REGISTERS; index++)
+    for (int index = 0; index < 4; index++)
       config_mem[index] = REPORT_END;
-    require_file({directory, "/config.hex"});
-    $readmemh({directory, "/config.hex"}, config_mem);
-    config_count = 0;
-    while (config_count < FINAL_REGISTERS && config_mem[config_count] != REPORT_END)
-      config_count++;
-
-    // The final revision reports the offset, so a base case has words of its own for it
-    expected_file = final_revision && config_count == BASE_REGISTERS ? "expected_final.hex"
-                                                                     : "expected.hex";
-    require_file({directory, "/samples.hex"});
-    require_file({directory, "/", expected_file});
     $readmemh({directory, "/samples.hex"}, sample_mem);
-    $readmemh({directory, "/", expected_file}, expected_mem);
+    $readmemh({directory, "/config.hex"}, config_mem);
+    $readmemh({directory, "/expected.hex"}, expected_mem);
 
     // Count samples and reports up to their end markers
     sample_total = 0;
@@ -245,11 +211,10 @@ module nprach_tb;
     if (sample_total == 0 || sample_total == SAMPLE_DEPTH)
       fail($sformatf("case %s: samples.hex missing, empty or unterminated", name));
     if (expected_total == REPORT_DEPTH)
-      fail($sformatf("case %s: %s unterminated", name, expected_file));
-    if (config_count != BASE_REGISTERS && config_count != FINAL_REGISTERS)
-      fail($sformatf("case %s: config.hex has %0d registers, expected 4 or 6", name, config_count));
-    if (config_count == FINAL_REGISTERS && !final_revision)
-      fail($sformatf("case %s sets OFFSET_ENABLE and OFFSET_LIMIT of the final revision", name));
+      fail($sformatf("case %s: expected.hex missing or unterminated", name));
+    for (int index = 0; index < 4; index++)
+      if (config_mem[index] == REPORT_END)
+        fail($sformatf("case %s: config.hex missing or short", name));
 
     // Derive the occasion length from the repetition register
     case_repetitions = 1 << config_mem[1][2:0];
@@ -265,13 +230,9 @@ module nprach_tb;
       if (stream_count[stream] < occasion_length)
         fail($sformatf("case %s: stream %0d has %0d samples, the occasion needs %0d",
                        name, stream, stream_count[stream], occasion_length));
-    note($sformatf("case %s: %0d samples, %0d reports in %s", name, sample_total, expected_total,
-                   expected_file));
-    note($sformatf("case %s: R = %0d, cell %0d, threshold %0d, leakage %0d", name, case_repetitions,
-                   config_mem[0], config_mem[2], config_mem[3]));
-    if (config_count == FINAL_REGISTERS)
-      note($sformatf("case %s: OFFSET_ENABLE %0d, OFFSET_LIMIT 0x%02h", name, config_mem[4],
-                     config_mem[5]));
+    note($sformatf("case %s: %0d samples, %0d reports, R = %0d, cell %0d, threshold %0d, leakage %0d",
+                   name, sample_total, expected_total, case_repetitions, config_mem[0],
+                   config_mem[2], config_mem[3]));
 
     for (int index = 0; index < sample_total; index++)
       send_mem[index] = sample_mem[index];
@@ -578,11 +539,10 @@ module nprach_tb;
         received_mem[received_total] = rpt_data;
         received_time[received_total] = $realtime;
       end
-      note($sformatf("report %0d: 0x%08h (preamble %0d, carrier %0d, TA %0d, metric 0x%02h%s)",
+      note($sformatf("report %0d: 0x%08h (preamble %0d, carrier %0d, TA %0d, metric 0x%02h)",
                      received_total, rpt_data, rpt_data[31:26], rpt_data[25], rpt_data[24:14],
-                     rpt_data[13:6],
-                     final_revision ? $sformatf(", offset %0d", $signed(rpt_data[5:0])) : ""));
-      if (!final_revision && rpt_data[5:0] != 6'd0)
+                     rpt_data[13:6]));
+      if (rpt_data[5:0] != 6'd0)
         fail($sformatf("report 0x%08h has a nonzero reserved field", rpt_data));
       received_total++;
     end
@@ -977,31 +937,26 @@ module nprach_tb;
     forever begin
       @(posedge ring_clk);
       if (ring_busy && ring_queue.size() == 0)
-        void'(ring_push_read(REG_ID, id_value, 1'b1));
+        void'(ring_push_read(REG_ID, ID_VALUE, 1'b1));
     end
   end
 
-  // Configuration, in the order of config.hex
-  logic [31:0] config_mask [FINAL_REGISTERS] = '{32'h1FF, 32'h7, 32'hFF, 32'h7, 32'h1, 32'h3F};
-
-  function automatic logic [7:0] config_address(int index);
-    return index < BASE_REGISTERS ? 8'(REG_CELL_ID + index)
-                                  : 8'(REG_OFFSET_ENABLE + index - BASE_REGISTERS);
-  endfunction
+  // Configuration
+  logic [31:0] config_mask [4] = '{32'h1FF, 32'h7, 32'hFF, 32'h7};
 
   // Write each register twice back to back, a different value first
   task automatic configure_writes();
     int id;
-    for (int index = 0; index < config_count; index++) begin
-      void'(ring_push(packet(8'd0, 8'h01, config_address(index), ~config_mem[index]), 0, 1'b1));
-      id = ring_push(packet(8'd0, 8'h01, config_address(index), config_mem[index]), 0, 1'b1);
+    for (int index = 0; index < 4; index++) begin
+      void'(ring_push(packet(8'd0, 8'h01, 8'(REG_CELL_ID + index), ~config_mem[index]), 0, 1'b1));
+      id = ring_push(packet(8'd0, 8'h01, 8'(REG_CELL_ID + index), config_mem[index]), 0, 1'b1);
     end
     ring_wait(id);
   endtask
 
   task automatic configure_check();
-    for (int index = 0; index < config_count; index++)
-      check_register(config_address(index), config_mem[index], config_mask[index],
+    for (int index = 0; index < 4; index++)
+      check_register(8'(REG_CELL_ID + index), config_mem[index], config_mask[index],
                      "configuration");
   endtask
 
@@ -1297,12 +1252,10 @@ module nprach_tb;
     // Read every address back to back
     foreach (reset_value[address])
       reset_value[address] = 32'h0;
-    reset_value[REG_ID] = id_value;
+    reset_value[REG_ID] = ID_VALUE;
     reset_value[REG_THRESHOLD] = THRESHOLD_RESET;
     reset_value[REG_LEAKAGE] = 32'h5;
     reset_value[REG_STATUS] = 32'h4;
-    if (final_revision)
-      reset_value[REG_OFFSET_LIMIT] = OFFSET_LIMIT_RESET;
     for (int address = 0; address < 256; address++)
       last_id = ring_push_read(8'(address), reset_value[address], 1'b1);
     ring_wait(last_id);
@@ -1315,14 +1268,12 @@ module nprach_tb;
     ring_cycles(16);
     for (int address = 0; address < 256; address++) begin
       case (8'(address))
-        REG_ID: value = id_value;
+        REG_ID: value = ID_VALUE;
         REG_CELL_ID: value = 32'h1FF;
         REG_REPETITION: value = 32'h7;
         REG_THRESHOLD: value = 32'hFF;
         REG_LEAKAGE: value = 32'h7;
         REG_STATUS: value = 32'h4;
-        REG_OFFSET_ENABLE: value = final_revision ? 32'h1 : 32'h0;
-        REG_OFFSET_LIMIT: value = final_revision ? 32'h3F : 32'h0;
         default: value = 32'h0;
       endcase
       last_id = ring_push_read(8'(address), value, 1'b1);
@@ -1333,21 +1284,6 @@ module nprach_tb;
       ring_write(8'(address), 32'h0);
     for (int address = 1; address <= 4; address++)
       check_register(8'(address), 32'h0, 32'hFFFFFFFF, "write of zero");
-
-    // Offset registers: alternate bits, zero, and an enable that the ring reset must clear
-    if (final_revision) begin
-      ring_write(REG_OFFSET_LIMIT, 32'hFFFFFFEA);
-      check_register(REG_OFFSET_LIMIT, 32'h2A, 32'hFFFFFFFF, "OFFSET_LIMIT write");
-      ring_write(REG_OFFSET_LIMIT, 32'h55555555);
-      check_register(REG_OFFSET_LIMIT, 32'h15, 32'hFFFFFFFF, "OFFSET_LIMIT write");
-      ring_write(REG_OFFSET_LIMIT, 32'h0);
-      check_register(REG_OFFSET_LIMIT, 32'h0, 32'hFFFFFFFF, "OFFSET_LIMIT write of zero");
-      ring_write(REG_OFFSET_ENABLE, 32'hFFFFFFFE);
-      check_register(REG_OFFSET_ENABLE, 32'h0, 32'hFFFFFFFF, "OFFSET_ENABLE write");
-      ring_write(REG_OFFSET_ENABLE, 32'h1);
-      check_register(REG_OFFSET_ENABLE, 32'h1, 32'hFFFFFFFF, "OFFSET_ENABLE write");
-      note("OFFSET_ENABLE and OFFSET_LIMIT keep their own bits and read zero elsewhere");
-    end
     ring_write(REG_CELL_ID, 32'h0A5);
 
     // Hop counts above zero are decremented and not executed
@@ -1412,10 +1348,6 @@ module nprach_tb;
     ring_pulse_request = 4;
     ring_wait(ring_push_read(REG_CELL_ID, 32'h0, 1'b1));
     check_register(REG_REPETITION, 32'h0, 32'hFFFFFFFF, "after the ring reset");
-    if (final_revision) begin
-      check_register(REG_OFFSET_ENABLE, 32'h0, 32'hFFFFFFFF, "after the ring reset");
-      check_register(REG_OFFSET_LIMIT, OFFSET_LIMIT_RESET, 32'hFFFFFFFF, "after the ring reset");
-    end
     note("ring reset during a write: bytes without a start after the release dropped");
     settle_configuration();
     check_status(3'b100, "after the ring reset");
@@ -1433,15 +1365,11 @@ module nprach_tb;
     // Both resets together at their minimum length
     power_on(32, 4);
     ring_cycles(8);
-    check_register(REG_ID, id_value, 32'hFFFFFFFF, "after reset");
+    check_register(REG_ID, ID_VALUE, 32'hFFFFFFFF, "after reset");
     check_register(REG_CELL_ID, 32'h0, 32'hFFFFFFFF, "after reset");
     check_register(REG_REPETITION, 32'h0, 32'hFFFFFFFF, "after reset");
     check_register(REG_THRESHOLD, THRESHOLD_RESET, 32'hFFFFFFFF, "after reset");
     check_register(REG_LEAKAGE, 32'h5, 32'hFFFFFFFF, "after reset");
-    if (final_revision) begin
-      check_register(REG_OFFSET_ENABLE, 32'h0, 32'hFFFFFFFF, "after reset");
-      check_register(REG_OFFSET_LIMIT, OFFSET_LIMIT_RESET, 32'hFFFFFFFF, "after reset");
-    end
     check_counters(0, 0, 0, "after reset");
     settle_configuration();
     check_status(3'b100, "after reset");
@@ -1468,8 +1396,8 @@ module nprach_tb;
       fail("no sample transferred in the first cycle of smp_ready after the core reset");
     settle_configuration();
     check_status(3'b100, "after the core reset");
-    for (int index = 0; index < config_count; index++)
-      check_register(config_address(index), config_mem[index], config_mask[index],
+    for (int index = 0; index < 4; index++)
+      check_register(8'(REG_CELL_ID + index), config_mem[index], config_mask[index],
                      "after the core reset");
     check_counters(0, 0, 0, "after the core reset");
 
@@ -1515,7 +1443,7 @@ module nprach_tb;
         ring_queue.delete();
         ring_cycles(3);
         @(negedge ring_clk);
-        id = ring_push_read(REG_ID, id_value, 1'b1);
+        id = ring_push_read(REG_ID, ID_VALUE, 1'b1);
       end
     join
     ring_wait(id);
@@ -1693,73 +1621,6 @@ module nprach_tb;
     check_register(REG_DROPPED, 32'h0, 32'hFFFFFFFF, "after a write to DROPPED_REPORTS");
   endtask
 
-  // Test: offset register writes during an occasion, then an occasion with the new values
-  task automatic test_offset_writes();
-    logic [31:0] next_config [FINAL_REGISTERS];
-    logic [31:0] other_enable;
-    logic [31:0] other_limit;
-    bit seen;
-    if (!final_revision || next_case == "") begin
-      fail("the offset_writes test needs +revision=final and +next=CASE");
-      return;
-    end
-    load_case(next_case);
-    if (config_count != FINAL_REGISTERS)
-      fail($sformatf("case %s does not set the offset registers", next_case));
-    foreach (next_config[index])
-      next_config[index] = config_mem[index];
-    load_case(case_name);
-    if (config_count != FINAL_REGISTERS)
-      fail($sformatf("case %s does not set the offset registers", case_name));
-    set_deadline(sample_total * 0.3 + 6000.0);
-    power_on(64, 8);
-    apply_options();
-    clear_reports();
-    configure();
-    settle_configuration();
-    check_status(3'b100, "before the first occasion");
-    launch(1'b0, 1'b0);
-
-    // Write the next case's registers during correlation, the offset registers to other values
-    while (source_index < sample_total / 3)
-      @(posedge clk);
-    other_enable = ~next_config[4] & 32'h1;
-    other_limit = (next_config[5] - 32'd1) & 32'h3F;
-    for (int index = 0; index < BASE_REGISTERS; index++)
-      ring_write(config_address(index), next_config[index]);
-    ring_write(REG_OFFSET_ENABLE, other_enable);
-    ring_write(REG_OFFSET_LIMIT, other_limit);
-    ring_cycles(16);
-    check_status(3'b101, "after the writes during correlation");
-    note($sformatf("written during correlation: %s registers, OFFSET_ENABLE %0d, OFFSET_LIMIT 0x%02h",
-                   next_case, other_enable, other_limit));
-
-    // Give the offset registers their new values between the first two reports
-    wait_first_report(1, 4000.0, seen);
-    if (!seen)
-      fail("the occasion ended without a report, so no write hit the estimation");
-    ring_write(REG_OFFSET_LIMIT, next_config[5]);
-    ring_write(REG_OFFSET_ENABLE, next_config[4]);
-    ring_cycles(16);
-    if (received_total > 1)
-      fail($sformatf("%0d reports arrived before the writes after the first report had settled",
-                     received_total));
-    note($sformatf("after the first report: OFFSET_LIMIT 0x%02h, OFFSET_ENABLE %0d",
-                   next_config[5], next_config[4]));
-    finish_case($sformatf("%s with the offset registers written", case_name), 0);
-
-    // Strobe again, which must take the values written during the first occasion
-    load_case(next_case);
-    set_deadline(sample_total * 0.3 + 6000.0);
-    clear_reports();
-    configure_check();
-    settle_configuration();
-    check_status(3'b100, "before the second occasion");
-    launch(1'b0, 1'b0);
-    finish_case($sformatf("%s with the values written during %s", next_case, case_name), 1);
-    check_counters(0, 0, 2, "after both occasions");
-  endtask
-
   // Run selection: the case takes the test's name unless +case gives it
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1768,28 +1629,18 @@ module nprach_tb;
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("ready=%s", ready_option));
     void'($value$plusargs("send=%s", send_option));
-    void'($value$plusargs("next=%s", next_case));
-    void'($value$plusargs("revision=%s", revision));
-    case (revision)
-      "base": final_revision = 1'b0;
-      "final": final_revision = 1'b1;
-      default: fail($sformatf("unknown revision %s", revision));
-    endcase
-    id_value = final_revision ? ID_FINAL : ID_BASE;
     if (test_name == "burst")
       send_option = "burst";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     note($sformatf("test %s, case %s, ready %s, send %s, seed %0d, clk period %0.3f ns", test_name,
                    case_name, ready_option, send_option, seed, clk_period));
-    note($sformatf("%s revision, ID 0x%08h", revision, id_value));
     case (test_name)
       "workload": test_workload();
       "delay_sweep": test_strobes();
       "ring": test_ring();
       "resets": test_resets();
       "backpressure": test_backpressure();
-      "offset_writes": test_offset_writes();
       default: test_case();
     endcase
     finish_run();

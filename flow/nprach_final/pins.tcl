@@ -1,9 +1,11 @@
 # NPRACH final revision pin placement
 
-# The final revision must keep the base revision's pins, so it places them from the base's list and
-# slides its port registers to face them, where the base slides the pins to its registers.
+# The final revision keeps the base revision's pins, so it places them from the base's placed database
+# and slides its port registers to face them, where the base slides the pins to its registers.
 source $flow_dir/nprach/pins.tcl
-source $flow_dir/nprach_final/base_pins.tcl
+if {![info exists base_pins]} {
+  utl::error FLW 64 "$base_layout not found, place the base revision first"
+}
 
 proc place_port_pins {} {
   global base_pins

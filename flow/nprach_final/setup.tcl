@@ -1,1 +1,11 @@
-../nprach/setup.tcl
+# NPRACH final revision settings
+
+source $flow_dir/nprach/setup.tcl
+
+# Die and core of the base revision's placed database
+set base_layout $build_dir/base_layout.tcl
+if {[file exists $base_layout]} {
+  source $base_layout
+  lassign $base_die - - die_width die_height
+  lassign $base_core core_margin_x core_margin_y
+}

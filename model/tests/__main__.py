@@ -4,13 +4,13 @@ import argparse
 import sys
 import time
 
-from . import CHECKS, INJECT, INJECTIONS
+from . import CHECKS, INJECT
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.tests")
     parser.add_argument("names", nargs="*", help="run only checks whose name contains one of these")
-    parser.add_argument("--inject", action="append", default=[], choices=INJECTIONS,
+    parser.add_argument("--inject", action="append", default=[], choices=["rotation"],
                         help="break the model on purpose to see a check fail")
     args = parser.parse_args(argv)
     INJECT.update(args.inject)

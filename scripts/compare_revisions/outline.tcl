@@ -23,7 +23,8 @@ set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend macros "macro [$inst getName] [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient] [$inst getPlacementStatus]"
+    lassign [$inst getOrigin] x y
+    lappend macros "macro [$inst getName] [[$inst getMaster] getName] origin $x $y box [$box xMin] [$box yMin] [$inst getOrient] [$inst getPlacementStatus]"
   }
 }
 puts $out [join [lsort $macros] \n]

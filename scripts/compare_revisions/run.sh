@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Outline, macro, pin and grid comparison of the two revisions
 # Usage: scripts/compare_revisions/run.sh [stage] (default 3_place)
+# FINAL_DB names another database to compare with the base's, such as a deliberately broken copy.
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -13,6 +14,9 @@ status=0
 # Dump both databases
 for design in nprach nprach_final; do
   database=build/$design/$stage.odb
+  if [ "$design" = nprach_final ] && [ -n "${FINAL_DB:-}" ]; then
+    database=$FINAL_DB
+  fi
   if [ ! -f "$database" ]; then
     echo "compare: FAIL $database not found"
     exit 1

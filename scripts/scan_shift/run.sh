@@ -60,11 +60,11 @@ case "${1:-}" in
       fail "no stage database in $build_dir"
       finish
     fi
-    work=build/scan/$(basename "$database" .odb)
+    work=build/scan/$(basename "$(dirname "$database")")/$(basename "$database" .odb)
     ;;
   *)
     database=$1
-    work=build/scan/$(basename "$database" .odb)
+    work=build/scan/$(basename "$(dirname "$database")")/$(basename "$database" .odb)
     ;;
 esac
 mkdir -p "$work"

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Unit bench results against the reference model
 
-Usage: tests/unit/model_check.py cordic|estimator|cordic_final|estimator_final
+Usage: tests/unit/model_check.py cordic|estimator
 
 Reads what tests/unit/<unit>_tb.sv wrote under build/unit/<unit>/ and
 recomputes it with model.detector. Exits non-zero on any difference.
@@ -18,10 +18,10 @@ sys.path.insert(0, str(root))
 from model import detector  # noqa: E402
 
 
-def check_cordic(unit="cordic"):
-    path = root / f"build/unit/{unit}/vectors.txt"
+def check_cordic():
+    path = root / "build/unit/cordic/vectors.txt"
     rows = np.loadtxt(path, dtype=np.int64, ndmin=2)
-    print(f"{unit}: {len(rows)} vectors from {path.relative_to(root)}")
+    print(f"cordic: {len(rows)} vectors from {path.relative_to(root)}")
     magnitude, angle = detector.cordic(rows[:, 0], rows[:, 1])
     wrong = np.flatnonzero((magnitude != rows[:, 2]) | (angle != rows[:, 3]))
     for index in wrong[:10]:
@@ -32,39 +32,19 @@ def check_cordic(unit="cordic"):
     return len(wrong) == 0
 
 
-def check_turns():
-    path = root / "build/unit/cordic_final/turns.txt"
-    rows = np.loadtxt(path, dtype=np.int64, ndmin=2)
-    print(f"cordic_final: {len(rows)} turns from {path.relative_to(root)}")
-    wrong = 0
-    for x, y, applied, got_x, got_y in rows:
-        want_x, want_y = detector.cordic_rotate(x, y, -applied)
-        if (want_x, want_y) != (got_x, got_y):
-            if wrong < 10:
-                print(f"FAIL ({x}, {y}) by {-applied}: bench ({got_x}, {got_y}), model ({want_x}, {want_y})")
-            wrong += 1
-    print(f"- {len(rows) - wrong} agree, {wrong} differ")
-    return wrong == 0
-
-
-def check_cordic_final():
-    vectors = check_cordic("cordic_final")
-    return check_turns() and vectors
-
-
 def signed24(value):
     value &= 0xFFFFFF
     return value - (1 << 24) if value & 0x800000 else value
 
 
 def read_runs(path):
-    """Runs as (registers, words[2][432], events), registers as the run line lists them."""
+    """Runs as (threshold, leak_shift, words[2][432], events)."""
     runs = []
     lines = iter(path.read_text().split("\n"))
     for line in lines:
         if not line.startswith("run "):
             continue
-        registers = [int(value) for value in line.split()[1:]]
+        _, threshold, leak_shift = line.split()
         words = [[int(next(lines), 16) for _ in range(432)] for _ in range(2)]
         events = []
         for event in lines:
@@ -72,7 +52,7 @@ def read_runs(path):
                 break
             kind, value = event.split()
             events.append((kind, int(value, 16)))
-        runs.append((registers, words, events))
+        runs.append((int(threshold), int(leak_shift), words, events))
     return runs
 
 
@@ -92,20 +72,14 @@ def accumulators(words):
     return acc_i, acc_q
 
 
-def check_estimator(unit="estimator"):
-    path = root / f"build/unit/{unit}/runs.txt"
+def check_estimator():
+    path = root / "build/unit/estimator/runs.txt"
     runs = read_runs(path)
-    print(f"{unit}: {len(runs)} runs from {path.relative_to(root)}")
+    print(f"estimator: {len(runs)} runs from {path.relative_to(root)}")
     failures = 0
-    for number, (registers, words, events) in enumerate(runs):
+    for number, (threshold, leak_shift, words, events) in enumerate(runs):
         acc_i, acc_q = accumulators(words)
-        config = detector.Config(threshold=registers[0], leak_shift=registers[1])
-        label = f"T {config.threshold} L {config.leak_shift}"
-        if len(registers) > 2:
-            config.final = True
-            config.offset_enable = registers[2]
-            config.offset_limit = registers[3]
-            label += f" enable {config.offset_enable} limit {config.offset_limit:#04x}"
+        config = detector.Config(threshold=threshold, leak_shift=leak_shift)
         expected = [d.word for d in detector.estimate(acc_i, acc_q, config)]
         agree = len(expected) == len(events)
         if agree:
@@ -114,7 +88,7 @@ def check_estimator(unit="estimator"):
                     agree = False
         pushed = sum(1 for kind, _ in events if kind == "push")
         status = "ok  " if agree else "FAIL"
-        print(f"{status} run {number}: {label}, model {len(expected)} reports, "
+        print(f"{status} run {number}: T {threshold} L {leak_shift}, model {len(expected)} reports, "
               f"bench {pushed} pushed and {len(events) - pushed} dropped")
         if not agree:
             failures += 1
@@ -125,9 +99,7 @@ def check_estimator(unit="estimator"):
 
 
 if __name__ == "__main__":
-    checks = {"cordic": check_cordic, "estimator": check_estimator,
-              "cordic_final": check_cordic_final,
-              "estimator_final": lambda: check_estimator("estimator_final")}
+    checks = {"cordic": check_cordic, "estimator": check_estimator}
     if len(sys.argv) != 2 or sys.argv[1] not in checks:
         sys.exit(__doc__)
     sys.exit(0 if checks[sys.argv[1]]() else 1)

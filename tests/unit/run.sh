@@ -1,8 +1,6 @@
 #!/usr/bin/env bash
 # Unit testbench runner
-# Usage: [RTL_DIR=folder] tests/unit/run.sh [unit ...]
-# Without units it runs every bench of the base revision, leaving out the final revision's (*_final).
-# RTL_DIR is the RTL folder, rtl by default, and a relative one is taken from the repository root.
+# Usage: tests/unit/run.sh [unit ...] (every bench in tests/unit/ when none is given)
 
 set -u
 
@@ -13,7 +11,6 @@ cd "$root"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 jobs=${JOBS:-2}
-rtl_dir=${RTL_DIR:-rtl}
 
 # Collect the units
 if [ $# -gt 0 ]; then
@@ -22,19 +19,14 @@ else
   units=()
   for bench in tests/unit/*_tb.sv; do
     name=$(basename "$bench" _tb.sv)
-    [ "${name%_final}" = "$name" ] && units+=("$name")
+    units+=("$name")
   done
 fi
 
 # Package first, then the rest of the RTL
-if [ ! -f "$rtl_dir/nprach_pkg.sv" ]; then
-  echo "run.sh: no RTL in $rtl_dir"
-  exit 1
-fi
-echo "== RTL from $rtl_dir"
-rtl=("$rtl_dir/nprach_pkg.sv")
-for file in "$rtl_dir"/*.sv; do
-  [ "$file" = "$rtl_dir/nprach_pkg.sv" ] || rtl+=("$file")
+rtl=(rtl/nprach_pkg.sv)
+for file in rtl/*.sv; do
+  [ "$file" = rtl/nprach_pkg.sv ] || rtl+=("$file")
 done
 
 # Kit models: the UDP file must precede the cells that use it

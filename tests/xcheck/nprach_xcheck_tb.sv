@@ -2,9 +2,7 @@
 
 `timescale 1ns / 1ps
 
-module nprach_xcheck_tb #(
-  parameter logic [31:0] EXPECTED_ID = 32'h4E500001
-);
+module nprach_xcheck_tb;
 
   localparam real CLK_HALF = 8.333 / 2.0;
   localparam real RING_HALF = 20.0;
@@ -241,8 +239,8 @@ module nprach_xcheck_tb #(
                      control_unknown));
     result("data outputs known while valid", data_unknown == 0,
            $sformatf("%0d unknown samples of rpt_data or ring_out_data", data_unknown));
-    result("ring read of ID", id_reply === EXPECTED_ID,
-           $sformatf("read %h, expected %h", id_reply, EXPECTED_ID));
+    result("ring read of ID", id_reply === 32'h4E500001,
+           $sformatf("read %h, expected 4e500001", id_reply));
     result("sample link accepts", samples_accepted > 0, "no sample accepted");
     $finish;
   end

@@ -11,16 +11,7 @@ cd "$root"
 : "${PDK_ROOT:?PDK_ROOT must point at the installed PDK}"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-design=${DESIGN:-nprach}
 folder=build/tb/xcheck
-expected_id=32\'h4E500001
-
-# The final revision reads its own ID
-if [ "$design" = nprach_final ]; then
-  make --no-print-directory final-rtl >/dev/null || exit 1
-  folder=build/tb/xcheck_final
-  expected_id=32\'h4E500002
-fi
 passed=0
 failed=0
 
@@ -30,7 +21,7 @@ mkdir -p "$folder/rtl"
 # Copy the RTL, with replacements, in the order of the design file
 echo "xcheck: preparing the RTL in $folder/rtl"
 sources=()
-for file in $(python3 -c "import json; print(' '.join(json.load(open('designs/$design.json'))['files']))"); do
+for file in $(python3 -c "import json; print(' '.join(json.load(open('designs/nprach.json'))['files']))"); do
   name=$(basename "$file")
   source=$file
   for replacement in "$@"; do
@@ -53,7 +44,6 @@ done
 # Build with the kit's behavioural models from their installed place
 echo "xcheck: building with iverilog"
 if iverilog -g2012 -gno-specify -gno-assertions -o "$folder/xcheck.vvp" -s nprach_xcheck_tb \
-    -P "nprach_xcheck_tb.EXPECTED_ID=$expected_id" \
     "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
     "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \

@@ -1,6 +1,5 @@
-diff -ruN a/config_sync.sv b/config_sync.sv
---- a/config_sync.sv	2026-12-25 17:37:45.882486968 +0000
-+++ b/config_sync.sv	2026-12-25 17:38:46.909814654 +0000
+--- a/rtl/config_sync.sv
++++ b/rtl/config_sync.sv
 @@ -13,6 +13,8 @@
    input  logic [2:0] ring_log2_rep,
    input  logic [7:0] ring_threshold,
@@ -48,9 +47,8 @@ diff -ruN a/config_sync.sv b/config_sync.sv
      end
    end
  
-diff -ruN a/cordic.sv b/cordic.sv
---- a/cordic.sv	2026-12-25 17:37:45.882508147 +0000
-+++ b/cordic.sv	2026-12-25 18:03:19.230126393 +0000
+--- a/rtl/cordic.sv
++++ b/rtl/cordic.sv
 @@ -1,13 +1,16 @@
 -// Iterative vectoring CORDIC
 +// Iterative vectoring and rotation CORDIC
@@ -131,9 +129,8 @@ diff -ruN a/cordic.sv b/cordic.sv
    assign angle = z;
  
  endmodule
-diff -ruN a/estimator.sv b/estimator.sv
---- a/estimator.sv	2026-12-25 17:37:45.882587426 +0000
-+++ b/estimator.sv	2026-12-25 18:00:05.028293551 +0000
+--- a/rtl/estimator.sv
++++ b/rtl/estimator.sv
 @@ -11,6 +11,8 @@
    output logic             est_done,
    input  logic [7:0]       occ_threshold,
@@ -340,9 +337,8 @@ diff -ruN a/estimator.sv b/estimator.sv
              default: begin
                phase_error <= error_sum;
              end
-diff -ruN a/nprach.sv b/nprach.sv
---- a/nprach.sv	2026-12-25 17:37:45.882899441 +0000
-+++ b/nprach.sv	2026-12-25 17:38:31.354901009 +0000
+--- a/rtl/nprach.sv
++++ b/rtl/nprach.sv
 @@ -64,12 +64,16 @@
    logic [2:0]  cfg_log2_rep;
    logic [7:0]  cfg_threshold;
@@ -421,9 +417,8 @@ diff -ruN a/nprach.sv b/nprach.sv
      .ev_strobe_busy              (ev_strobe_busy),
      .ev_strobe_unconfigured      (ev_strobe_unconfigured),
      .ev_report_dropped           (ev_report_dropped),
-diff -ruN a/ring_regs.sv b/ring_regs.sv
---- a/ring_regs.sv	2026-12-25 17:37:45.882994219 +0000
-+++ b/ring_regs.sv	2026-12-25 17:38:31.354722263 +0000
+--- a/rtl/ring_regs.sv
++++ b/rtl/ring_regs.sv
 @@ -16,6 +16,8 @@
    output logic [2:0]  log2_rep,
    output logic [7:0]  threshold,
@@ -499,9 +494,8 @@ diff -ruN a/ring_regs.sv b/ring_regs.sv
        default:                 reg_read_data = '0;
      endcase
    end
-diff -ruN a/sample_input.sv b/sample_input.sv
---- a/sample_input.sv	2026-12-25 17:37:45.883014197 +0000
-+++ b/sample_input.sv	2026-12-25 17:38:31.354400791 +0000
+--- a/rtl/sample_input.sv
++++ b/rtl/sample_input.sv
 @@ -24,12 +24,16 @@
    input  logic [2:0]                            cfg_log2_rep,
    input  logic [7:0]                            cfg_threshold,

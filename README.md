@@ -83,23 +83,25 @@ were reused from earlier runs).
 ## Final revision
 
 The final revision adds residual frequency-offset correction
-(`doc/plan.rst`, final revision). Its RTL is `final/rtl.patch` on the frozen
-base RTL, tested by its own unit benches (`doc/units.rst`) and by the
-top-level testbench with `+revision=final` (`doc/verification.rst`), whose
-12 runs pass with 99.8% line and 99.1% branch coverage. The same three
-mutants survive as in the base.
+(`doc/plan.rst`, final revision). Its RTL, model and testbench changes are
+the patches in `eco/`, which `make final-rtl` applies to a copy of `rtl/`,
+`model/`, `tb/` and `tests/` in `build/nprach_final/src`, so the base files
+stay as they were signed off. It is tested by its own unit benches
+(`doc/units.rst`), by 23 model checks and by the top-level testbench with
+`+revision=final` (`doc/verification.rst`), whose 12 runs pass with 99.8%
+line and 99.1% branch coverage. The same three mutants survive as in the
+base.
 
 It is not closed. Its first run (commit a8beabb, `runs/final_first_run.rst`)
-ended `SIGNOFF PASS nprach_final: 29 passed` in the base outline at 51.29%
-utilization, with setup +0.127 ns, hold +0.033 ns, IR drop 0.073% and
-79.3 mW, but it placed its own pins: 98 of its 106 pins differ from the
-base's, which the comparison of the two revisions (`make compare`) reports.
-The flow now places the final revision's pins from the base's list. That
-placement matches the base in die, rows, macros, pins and grid, but its
-second attempt stopped in global routing (GRT-0229, a usage count of the
-incremental router that went below zero), after setup before the repair had
-read -2.149 ns. `signoff/pending` lists the miss. The layout picture of the
-first run is `runs/final_revision_6_final.png`.
+ended `SIGNOFF PASS nprach_final: 29 passed`, but it placed its own pins: 98
+of its 106 pins differ from the base's. The flow now takes the die, core,
+macros and pins from the base revision's placed database, and the placement
+matches the base in die, rows, macros, pins and grid. A second attempt then
+stopped in global routing (GRT-0229, a usage count of the incremental router
+that went below zero). The cause was the tree builder's non-default rule on
+the clock nets, which the final revision's clock script now clears
+(`doc/flow.rst`). `signoff/pending` lists the open comparison until a routed
+layout of the final revision passes it.
 
 ## RTL freeze
 
@@ -112,29 +114,29 @@ a corridor of 564.33 um. It is set as constants in
 
 ## Running
 
-The test command that CI runs is `bash .ci/run`. It runs
-`signoff run signoff/nprach.toml --only lock,design,bench,coverage,mutants`,
-the same items for the final revision on its patched RTL, the base
-revision's flow through global placement (`make place`), the early sign-off
-check on the placed database and the floorplan check (`make check`). The
-final revision's flow through placement is not in CI. It shares every flow
-file with the base except its pin script.
-`make signoff` rebuilds the base revision from a clean checkout, runs the full
-sign-off and the project's own checks and records the figures; from an
-empty build folder it took 2 hours 9 minutes in the fifth run, of which
-sign-off and the project's own checks took 42 minutes. `make handoff`
-writes the hand-off views and the clock insertion report
-(`doc/integration.rst`).
+The test command that CI runs is `bash .ci/run`. For each revision it runs
+`signoff run ... --only lock,design,bench,coverage,mutants`, the flow through
+global placement (`make place`), the early sign-off check on the placed
+database and the floorplan check (`make check`). It then compares the two
+revisions' placed databases (`make compare`) and checks that the comparison
+fails on a copy with one pin moved. It takes about 20 minutes.
 
-The final revision is built with `DESIGN=nprach_final` on the same
-targets (`make DESIGN=nprach_final signoff`). Its RTL is the base RTL with
-`final/rtl.patch` applied to a copy in `build/nprach_final/rtl`
-(`make final-rtl`). It shares the base revision's floorplan, grid,
-constraints and flow settings, and places its pins from a list of the base
-revision's (`flow/nprach_final/base_pins.tcl`, written by
-`scripts/write_base_pins.tcl`). Its sign-off configuration is
-`signoff/nprach_final.toml`. `make compare` compares the die, rows, macros,
-pins and supply straps of the two revisions' databases.
+`make signoff` builds both revisions from a clean checkout. It places the
+base first, because the final revision's floorplan reads the base's placed
+database, then runs the two levels side by side (8 threads each), each
+through routing, the hand-off views, `signoff run` and the project's own
+checks (scan shift through every chain, the four-state reset check, the
+floorplan check and the TopMetal2 check), and ends with the comparison of
+the two revisions at placement and on the final layout. Any failure fails
+the target. A single level is built with `make DESIGN=nprach_final gds`
+and checked with `make DESIGN=nprach_final level-signoff`.
+
+`make handoff` writes both revisions' views into `build/nprach/handoff` and
+`build/nprach_final/handoff` (`doc/integration.rst`). `make cordic
+DESIGN=nprach_final` reports the CORDIC angle loop's slack at placement and
+on the extracted final layout. The final revision's sign-off configuration
+is `signoff/nprach_final.toml`, whose frozen pins, pin order and outline are
+judged against the base revision's placed database.
 
 ## Documents
 
