@@ -113,9 +113,12 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
 	$(OPENROAD) -log $(LOGS)/6_gds.log $(FLOW_DIR)/lib/gds.tcl
 
 # Hand-off views of both revisions: abstract, timing views per corner, netlists, parasitics, resolved constraints and GDS
+# A level's make must work out its own build folder and RTL list, which this make has exported for its own level
+LEVEL_MAKE = env -u BUILD_DIR -u RTL_FILES $(MAKE) --no-print-directory
+
 handoff:
-	$(MAKE) --no-print-directory DESIGN=nprach level-handoff
-	$(MAKE) --no-print-directory DESIGN=nprach_final level-handoff
+	+$(LEVEL_MAKE) DESIGN=nprach level-handoff
+	+$(LEVEL_MAKE) DESIGN=nprach_final level-handoff
 
 level-handoff: $(BUILD_DIR)/handoff/$(TOP).lef
 
@@ -149,8 +152,8 @@ early: $(BUILD_DIR)/3_place.odb
 # Every check runs, and any failure fails the target.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory DESIGN=nprach place || exit 1; \
-	$(MAKE) --no-print-directory DESIGN=nprach_final final-rtl || exit 1; \
+	$(LEVEL_MAKE) DESIGN=nprach place || exit 1; \
+	$(LEVEL_MAKE) DESIGN=nprach_final final-rtl || exit 1; \
 	$(MAKE) --no-print-directory -k -j2 signoff-nprach signoff-nprach_final || status=1; \
 	for stage in 3_place 6_final; do \
 	  echo "signoff: comparison of the two revisions at $$stage"; \
@@ -160,7 +163,7 @@ signoff:
 	exit $$status
 
 signoff-%:
-	$(MAKE) --no-print-directory DESIGN=$* level-signoff
+	+$(LEVEL_MAKE) DESIGN=$* level-signoff
 
 # Sign-off and the project's own checks on one level's final layout. The figures are recorded in runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)

@@ -1,9 +1,13 @@
 Integration notes
 =================
 
-The detector is delivered as one hard block (level nprach) with its own
-power grid, clock trees and scan chains. These notes tell you what the chip
-must provide around it. The ports, their protocols and the ring register map
+The detector is delivered as one hard block with its own power grid, clock
+trees and scan chains, in two revisions: the base revision (level nprach)
+and the final revision (level nprach_final), which adds residual
+frequency-offset correction. Both have the same die, pins, pin order, macro
+placement and power grid, so either drops into the same place on the chip.
+Where a figure below differs between them, both are given. These notes tell
+you what the chip must provide around the block. The ports, their protocols and the ring register map
 are in ``doc/interface.rst``.
 
 Outline and pins
@@ -189,7 +193,10 @@ no helper script.
 Hand-off views
 --------------
 
-``make handoff`` writes into ``build/nprach/handoff/``:
+``make handoff`` writes the views of both revisions, the base's into
+``build/nprach/handoff/`` and the final revision's into
+``build/nprach_final/handoff/``. The top module is ``nprach`` in both, so the
+file names are the same:
 
 .. list-table::
    :header-rows: 1
