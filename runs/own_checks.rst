@@ -1,9 +1,10 @@
 Own checks on bad inputs
 ========================
 
-The four-state reset check and the scan shift simulation were each run once
-on a deliberately broken input and once on the design as it stands. Both
-fail on the broken input and pass on the good one.
+The four-state reset check, the scan shift simulation and the comparison of
+the two revisions' databases were each run once on a deliberately broken
+input and once on the design as it stands. Each fails on the broken input
+and passes on the good one.
 
 Bad inputs
 ----------
@@ -21,6 +22,11 @@ script ties the SCD pin of the flop at position 500 of chain 3
 (``cfg_threshold[3]$_DFFE_PP_``) to ``1'b0``. Its scan input was
 ``u_hop_correlator.u_pattern.x2[7]``, the flop at position 499. The netlist
 is not kept in the repository.
+
+``build/compare_bad/3_place.odb`` is written by
+``tests/cases/compare_bad/move_pin.tcl`` from the final revision's placed
+database. It moves the ``rst_n`` pin one Metal2 track (0.48 um) east along
+the south edge. CI writes it and runs the comparison on it at every landing.
 
 Results
 -------
@@ -53,6 +59,18 @@ Results
      - ``scripts/scan_shift/run.sh build/nprach/6_final.odb`` exits 0,
        33 passed, 0 failed, with every chain returning its pattern
        (lengths 1129, 1128, 1154, 1130, 1101, 1128, 1128, 214)
+   * - Comparison of the two revisions
+     - ``rst_n`` moved by 0.48 um in the final revision's placed database
+     - ``FINAL_DB=build/compare_bad/3_place.odb scripts/compare_revisions/run.sh 3_place``
+     - Exit 1. ``compare: FAIL pin differs, 2 lines in
+       build/compare/pin.diff``, the diff giving ``pin rst_n Metal2 1386140
+       0 1386340 720`` against ``1386620 0 1386820 720``. Die, core, rows,
+       macros and straps pass.
+     - ``scripts/compare_revisions/run.sh 3_place`` exits 0 with all seven
+       kinds the same (10 macros, 175 pin shapes, 60,776 strap shapes)
+
+The comparison runs above used the final revision's placement of commit
+cb42462, whose pins, die and macros equal those of the later flow.
 
 In the broken scan run the trace of chain 3 stops after 500 flops, and the
 630 flops behind the break are reported as on no chain. The simulation then
