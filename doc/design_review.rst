@@ -174,8 +174,8 @@ or run that covers it. Bench runs are named by their plusargs
      - The offset is resolved together with the delay candidate, as the
        final revision's section of the specification states. Built in the
        final revision only.
-     - model check ``offset_resolution`` of the final revision, which fails
-       with ``--inject half_sum``
+     - model checks ``offset_resolution`` and ``final_matrix`` of the final
+       revision, which fail with ``--inject half_sum``
    * - R2-5
      - The registered ready fell one cycle late, so the fifth sample of a
        burst of one stream was lost.
@@ -203,16 +203,17 @@ or run that covers it. Bench runs are named by their plusargs
        turn, so that z stays within a quarter turn, and the x < 0 half-turn
        is not used. The loaded angle is formed in the offset's own register
        stage.
-     - model checks ``final_rotation``, ``offset_limit`` and
-       ``offset_sweep``, which fail with each of ``--inject rotation_sense``,
-       ``rotation_range`` and ``half_turn``
+     - model checks ``final_rotation``, ``offset_limit``, ``offset_sweep``
+       and ``final_matrix``, which fail with each of
+       ``--inject rotation_sense``, ``rotation_range`` and ``half_turn``
    * - F-2
      - The offset field phi[15:10] truncates. +100 Hz reads 8, -100 Hz reads
        -9, 0 Hz toggles between 0 and -1, and +400 Hz reads -29.
      - minor
      - The field is ((phi + 512) mod 65536)[15:10], signed, in units of
        11.16 Hz and unambiguous within +-357 Hz (modulo 714.3 Hz).
-     - model check ``final_field``, which fails with
+     - model checks ``final_field`` and ``final_matrix`` (every field of the
+       matrix of offsets up to +-400 Hz), which fail with
        ``--inject field_floor``
    * - F-3
      - The specification let U6 + conj(D6) cancel the offset whenever both
@@ -229,7 +230,9 @@ or run that covers it. Bench runs are named by their plusargs
      - model checks ``offset_equal_hops`` and ``offset_unequal_hops``, and
        ``final_base_limits`` of the final revision with the correction
        enabled and disabled (``python3 -m model.tests F-3`` in
-       ``build/nprach_final/src``)
+       ``build/nprach_final/src``). ``final_matrix`` covers unequal hop
+       counts at R = 1, 2 and 4 from 0 to +-400 Hz, with the correction
+       enabled, disabled and at OFFSET_LIMIT 0.
    * - F-4
      - The rotation carries the CORDIC gain of 1.6468. U6 = (6,000,000, 0)
        turns into 9,880,561, which wraps in 24 bits and puts the TA 43 units

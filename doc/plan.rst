@@ -367,7 +367,7 @@ z += a(i), otherwise x -= y >>> i, y += x >>> i and z -= a(i), where both
 updates use the values from before the step and >>> is an arithmetic shift.
 The angle table a(i) = round(65536 atan(2^-i) / (2 pi)) is 8192, 4836, 2555,
 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0. The result is the
-magnitude |v| = x (the CORDIC gain 1.6468 is left in) and the angle z,
+magnitude \|v\| = x (the CORDIC gain 1.6468 is left in) and the angle z,
 modulo 65536. The angle register has a load multiplexer and a direction
 multiplexer, and the loop keeps at least 1.0 ns of placed slack at the slow
 corner.
@@ -377,7 +377,7 @@ Metric and noise floor
 
 The metric of preamble p in window w is the sum of the four magnitudes,
 
-   M(p, w) = |U1| + |D1| + |U6| + |D6|
+   M(p, w) = \|U1\| + \|D1\| + \|U6\| + \|D6\|
 
 Pass 1 visits the preambles in ascending order and, for each, its three
 windows. It computes M for all 144 preamble-window pairs and sums them. For
@@ -816,7 +816,18 @@ Offset range
 With the correction enabled and OFFSET_LIMIT at its reset value, the limits
 of the base revision listed under Delay are removed. Equal hop counts above
 178.6 Hz, unequal counts and R = 1 all give the timing advance within the
-tolerance. The model checks cover offsets from -330 to +330 Hz.
+tolerance. The model checks cover offsets from -330 to +330 Hz, and the
+case matrix of the check ``final_matrix`` covers every pair of the offsets
+0, +-100, +-200, +-300 and +-400 Hz with the delays 0, 10, 60, 127, 128 and
+196 samples at R = 1, 2 and 4.
+
+Beyond 357 Hz the correction does not hold the tolerance. The offset field
+wraps (+400 Hz reads -28), and the window choice of delay step 2 then
+usually takes the candidate 128 samples away, because the truncated window
+has the larger metric there. The offset estimate is then half a turn off,
+and the timing advance is off by about 213 to 299 units, as in the base
+revision, which picks the same candidates. In the matrix, 24 of the 36
+preambles at +-400 Hz are aliased so.
 
 What remains is the window choice of delay step 2. The window metrics of
 candidates 128 samples apart differ by about 5% at 0 Hz, and by less as the
