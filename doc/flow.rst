@@ -197,6 +197,18 @@ the repair inside the incremental global route stopped with GRT-0229 (a
 vertical edge usage of 65534) on the final revision, because that router
 takes a non-default net's usage off at another cost than it added it.
 
+After the post-route repair, the final revision's fix stage runs
+``flow/nprach_final/route_slew.tcl`` on the routed database. It extracts
+the parasitics, gives the driver of every pin over its slew limit a
+``sg13g2_buf_8`` (a ``sg13g2_buf_16`` where it has a ``buf_8``), reroutes the
+changed nets, extracts again and stops if any pin is still over its limit.
+The post-route repair times the nets of its new buffers on the platform's
+wire capacitance, which is below the extracted one. In the final
+revision's trial run it placed a ``sg13g2_buf_1`` that drove 0.098 pF to the
+address pin ``A_ADDR[6]`` of hop bank 1, and sign-off read 0.833 ns of slew
+there against 0.595 ns. The base revision has no such pin and runs no such
+step.
+
 ``make compare`` dumps the die, core, rows, macros (name, origin, corner and
 orientation), pin shapes and supply straps of both revisions' databases
 (``COMPARE_STAGE``, by default ``3_place``) and fails on any difference.

@@ -803,8 +803,12 @@ Datapath
 phi, o, phi_a, q and the choice of pre-rotation are formed from a_u, c_v and w*
 in one register stage of their own, ahead of the CORDIC. The angle register's
 load multiplexer gains the prepared angle and its direction multiplexer gains
-z[15], so the angle loop keeps the base's structure and its 1.0 ns of placed
-slack. The negated sums for the x and y load multiplexers are formed before
+z[15]. In rotation the direction of each step follows z[15], so the angle
+loop runs from z through the direction multiplexer and the adder back to z,
+where the base takes the direction from y. At the slow corner the angle
+loop has 1.27 ns of slack at placement and 1.31 ns on the extracted final
+layout, against 3.65 ns and 3.47 ns in the base (``make cordic``, figures in
+``runs/release_run.rst``). The negated sums for the x and y load multiplexers are formed before
 the load, outside the loop. A 26-bit I/Q register holds U6' while D6 turns.
 Every detected preamble costs two more CORDIC passes of 16 micro-rotations,
 under 40 cycles with their loads, so the 96 preambles that an occasion can

@@ -16,17 +16,25 @@ if {[file exists $spef]} {
   set parasitics "placement estimate"
 }
 
-# Report the worst path round the angle register, and into it from the step angle and the loaded value
+# Find the angle register, the step angle and, in the final revision, the offset angle that is loaded
 set angle [get_cells -quiet {u_estimator.angle[*}]
 set step [get_cells -quiet {u_estimator.u_cordic.step_angle[*}]
-set load [get_cells -quiet {u_estimator.turn_angle[*}]
-foreach {kind cells} [list "angle register" $angle "step angle" $step "loaded angle" $load] {
+set kinds [list "angle register" $angle "step angle" $step]
+set paths [list "angle loop" $angle "step angle into the angle" $step]
+if {$::env(DESIGN) eq "nprach_final"} {
+  set load [get_cells -quiet {u_estimator.turn_angle[*}]
+  lappend kinds "loaded angle" $load
+  lappend paths "loaded angle into the angle" $load
+}
+foreach {kind cells} $kinds {
   if {![llength $cells]} {
     puts "cordic: FAIL no $kind registers found"
     exit 1
   }
 }
-foreach {path from} [list "angle loop" $angle "step angle into the angle" $step "loaded angle into the angle" $load] {
+
+# Report the worst path of each kind into the angle register
+foreach {path from} $paths {
   set paths [find_timing_paths -from $from -to $angle -path_delay max -group_path_count 1]
   if {![llength $paths]} {
     puts "cordic: FAIL no timed path for the $path"
