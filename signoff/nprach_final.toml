@@ -67,6 +67,11 @@ scheme = "qualified"
 from = ["u_config_sync.held_config"]
 reason = "the configuration word is held from request to acknowledge and captured only when the synchronized request rises"
 
+# Synthesis merges these with address_lane
+[[retimed]]
+registers = ["g_bank[6].u_bank.address_lane_select", "g_bank[7].u_bank.address_lane_select"]
+reason = "banks 6 and 7 are served by the pool of one lane, where address_lane_select always equals address_lane, and synthesis merges the two registers into address_lane"
+
 # Report bits that are constant by construction
 [[allow]]
 what = "constant_output"

@@ -1,0 +1,74 @@
+Closing note, base revision
+===========================
+
+The base revision (level nprach) is the NPRACH detector without residual
+frequency-offset correction. It is signed off, and it is the revision that
+tapes out first.
+
+Sign-off
+--------
+
+The release run, a ``make signoff`` of commit RELEASE_COMMIT from a clean
+checkout with an empty build folder, ended with
+``SIGNOFF PASS nprach: 29 passed``. The project's own checks passed: scan
+shift through all eight chains, the four-state reset check, the floorplan
+check and the TopMetal2 check. ``signoff run signoff/nprach.toml --release``
+then passed on the same build. Every figure of this revision equals the
+fifth run's (commit 188b3e7, ``runs/fifth_run.rst``), because the base's
+RTL and flow files have not changed since, and the flow is deterministic at
+its pinned thread count. The run is recorded in ``runs/release_run.rst``.
+
+.. list-table:: Smallest margins
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - hold, fast corner, func and shift
+     - 0 ns
+     - +0.044 ns (``g_bank[3]`` fold to request group)
+   * - setup, func, slow corner
+     - 0 ns
+     - +0.085 ns (hop bank 0 read into ``est_rd_data[9]``)
+   * - SRAM read data load
+     - 64 fF
+     - 63.6 fF
+   * - clock-pin slew, typical corner
+     - 150 ps
+     - 126 ps
+   * - port skew, ``clk``
+     - as judged by sign-off
+     - 0.254 ns over 76 port registers
+   * - static IR drop
+     - 2% per rail
+     - 0.056% VDD, 0.050% VSS
+   * - utilization
+     - 51% at RTL freeze
+     - 49.96%, one point under
+
+Not run
+-------
+
+- The SRAMs are black boxes in LVS and DRC, and the sign-off DRC does not
+  check density.
+- The stricter antenna deck for the SRAM pins was not run. The flow puts a
+  diode beside every SRAM input and every gate an SRAM drives instead.
+- Power is at the typical corner on the workload run only (78.0 mW).
+- IR drop assumes TopMetal2 crossings of the chip's grid as the supply
+  points.
+
+Open items
+----------
+
+- Utilization is 49.96% against the specification's 51%, because the
+  outline was frozen on the trial layout, and the clock tree's smaller
+  buffers then took about a point off.
+- The design has 82,683 cells as routed (68,134 synthesized) against the
+  planned 30,000. Two area recoveries are left: complex multipliers with
+  three real products instead of four, and register sharing between the
+  estimator's passes (4,000 to 6,000 cells together).
+- The timing advance holds for frequency offsets up to about 58 Hz, or
+  below 178.6 Hz where a preamble has as many up as down 6-tone hops
+  (``doc/plan.rst``, estimator). The final revision removes this limit.
+- Three mutants survive the bench (``doc/verification.rst``).
+- ``signoff/pending`` holds no row for this revision.
