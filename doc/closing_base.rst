@@ -8,12 +8,11 @@ tapes out first.
 Sign-off
 --------
 
-The release run, a ``make signoff`` of commit RELEASE_COMMIT from a clean
+The release run, a ``make signoff`` of commit 9be1450 from a clean
 checkout with an empty build folder, ended with
 ``SIGNOFF PASS nprach: 29 passed``. The project's own checks passed: scan
 shift through all eight chains, the four-state reset check, the floorplan
-check and the TopMetal2 check. ``signoff run signoff/nprach.toml --release``
-then passed on the same build. Every figure of this revision equals the
+check and the TopMetal2 check. Every figure of this revision equals the
 fifth run's (commit 188b3e7, ``runs/fifth_run.rst``), because the base's
 RTL and flow files have not changed since, and the flow is deterministic at
 its pinned thread count. The run is recorded in ``runs/release_run.rst``.
@@ -51,8 +50,6 @@ Not run
 
 - The SRAMs are black boxes in LVS and DRC, and the sign-off DRC does not
   check density.
-- The stricter antenna deck for the SRAM pins was not run. The flow puts a
-  diode beside every SRAM input and every gate an SRAM drives instead.
 - Power is at the typical corner on the workload run only (78.0 mW).
 - IR drop assumes TopMetal2 crossings of the chip's grid as the supply
   points.
@@ -70,5 +67,8 @@ Open items
 - The timing advance holds for frequency offsets up to about 58 Hz, or
   below 178.6 Hz where a preamble has as many up as down 6-tone hops
   (``doc/plan.rst``, estimator). The final revision removes this limit.
+- A stricter copy of the kit's antenna deck, which sign-off does not run,
+  finds one net whose six gates reach a cumulative ratio of 201.2 against
+  200 (``runs/release_run.rst``). It is left as signed off.
 - Three mutants survive the bench (``doc/verification.rst``).
 - ``signoff/pending`` holds no row for this revision.

@@ -167,6 +167,63 @@ counts its own set of 76 port registers against their mean arrival of
 3.407 ns, read 0.254 ns for ``clk`` and 0.201 ns for ``ring_clk`` at the
 slow corner in the same run.
 
+The final revision's tree is built the same way, but its clock nets are
+routed under the default rule, and its registers sit where its own
+placement put them. Its arrivals are a little later, so balance the chip's
+clock against the revision that it carries.
+
+.. list-table:: Clock insertion delay of the final revision in ns (release run)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Corner
+     - Early mean
+     - Late minimum
+     - Late mean
+     - Late maximum
+     - Spread
+   * - ``clk``
+     - registers
+     - slow
+     - 3.321
+     - 3.098
+     - 3.670
+     - 4.423
+     - 1.325
+   * - ``clk``
+     - registers
+     - fast
+     - 1.392
+     - 1.284
+     - 1.539
+     - 1.780
+     - 0.496
+   * - ``clk``
+     - SRAMs
+     - slow
+     - 3.084
+     - 3.182
+     - 3.409
+     - 3.675
+     - 0.492
+   * - ``clk``
+     - port registers
+     - slow
+     - 3.278
+     - 3.551
+     - 3.623
+     - 3.989
+     - 0.438
+   * - ``ring_clk``
+     - registers
+     - slow
+     - 1.495
+     - 1.375
+     - 1.653
+     - 1.873
+     - 0.498
+
 The port registers are the registers whose data input is driven from an
 input pin, or whose output drives an output pin, through buffers, hold
 delay cells and load-enable multiplexers only. The spread over all ``clk``

@@ -228,6 +228,35 @@ decided something are listed below the table.
      - not routed
      - not reached
      - 49.70% after the tree
+   * - final revision, trial: clock nets under the default rule
+     - sign-off complete, SIGNOFF FAIL (slew at a hop bank address pin,
+       rtl matching, record)
+     - +0.009 (sign-off)
+     - 0
+     - +0.030 (func and shift)
+     - 0
+     - 0 (DRC, router, LVS, antennas)
+     - 85,729
+     - 51.66%
+   * - release run: clean checkout of 9be1450, base
+     - sign-off complete, SIGNOFF PASS, the same as the fifth run
+     - +0.085 (sign-off)
+     - 0
+     - +0.044 (func and shift)
+     - 0
+     - 0 (DRC, router, LVS, antennas)
+     - 82,683
+     - 49.96%
+   * - release run: clean checkout of 9be1450, final revision
+     - sign-off complete, SIGNOFF PASS, database the same as the base's in
+       die, pins and macros
+     - +0.009 (sign-off)
+     - 0
+     - +0.030 (func and shift)
+     - 0
+     - 0 (DRC, router, LVS, antennas)
+     - 85,729
+     - 51.66%
 
 Records
 -------
@@ -236,6 +265,9 @@ Records
   frozen outline, and the second and third full runs.
 - ``final_first_run.rst``: the final revision's first run, its pins and
   the second attempt that stopped in global routing.
+- ``release_run.rst``: the clean-checkout run that signed off both
+  revisions, the final revision's trial and its fixes, and the CORDIC angle
+  loop.
 - ``fifth_run.rst``: the clean-checkout run that signed off the base
   revision, with the outline as a goal in the limits.
 - ``fourth_run.rst``: the clock tree buffers and SRAM tie groups that

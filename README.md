@@ -11,97 +11,98 @@ scan and two clocks.
 
 ![Routed layout](runs/6_final.png)
 
-The picture shows the fifth run's routed design: four rows of SRAM macros (grey), the
-logic channels between them, the corridor that joins the channels and the
-north-east keep-out (hatched).
+The picture shows the base revision's routed design: four rows of SRAM
+macros (grey), the logic channels between them, the corridor that joins the
+channels and the north-east keep-out (hatched). The final revision's layout
+(`runs/final_revision_6_final.png`) has the same die, pins, macros and grid.
+
+The block comes in two revisions. The base revision (level `nprach`) tapes
+out first. The final revision (level `nprach_final`) adds residual
+frequency-offset correction: it reports each preamble's offset in bits 5:0
+of the report word and, with OFFSET_ENABLE set, turns the 6-tone sums back
+by it, so that the timing advance no longer depends on the offset
+(`doc/plan.rst`, final revision). Both are signed off in the same outline,
+with the same pins, pin order, macro placement and power grid.
+
+## Status
+
+Both revisions are signed off by one clean-checkout `make signoff` of
+commit 9be1450, the release run (`runs/release_run.rst`), which ended:
+
+    SIGNOFF PASS nprach: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS nprach_final: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff: both revisions passed
+
+The project's own checks passed on both: scan shift through all eight
+chains, the four-state reset check, the floorplan check and the TopMetal2
+check, and the comparison of the two revisions' databases found the die,
+core, rows, macros, all pin shapes and all supply straps the same at
+placement and on the final layout. `signoff/pending` is empty. The figures
+below come from that run and are recorded in `runs/signoff.csv`. The
+release itself is declared below once `signoff run --release` has passed on
+both levels.
 
 ## Targets
 
-The figures come from the fifth full run, a `make signoff` of commit
-188b3e7 from a clean checkout with an empty build folder. The run record is
-`runs/fifth_run.rst` and the figures are in `runs/signoff.csv`.
-
-| Target | Limit | Measured | Met |
-|---|---|---|---|
-| core clock, setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | WNS +0.085 ns (func) | yes |
-| hold, slow and fast corners, 50 ps uncertainty | 0 | +0.044 ns in both modes (fast corner) | yes |
-| ring clock | 40 ns, asynchronous | all ring_clk paths met | yes |
-| scan shift | 40 ns | setup +18.1 ns, hold as above | yes |
-| port budgets (sample link 3.3 ns, strobe 4.6 ns, report link 4.2 ns, ring 18 ns) | as stated | constrained, sdc and port skew items pass | yes |
-| die area, the outline frozen at RTL freeze | 2636.16 x 1621.62 um | 4,274,850 um2 | yes |
-| utilization | 51% at RTL freeze | outline set at 51.0% of the trial cell area, 49.96% routed | one point under |
-| static IR drop | 2% per rail | 0.056% VDD, 0.050% VSS, fed at the assumed TopMetal2 crossings | yes |
-| clock-pin slew, typical corner | 150 ps | 126 ps | yes |
-| slew, capacitance and fanout | Liberty limits | met at every corner and mode | yes |
-| DRC, LVS, antennas, routing | clean | 0 DRC (862 rules), LVS clean, 0 antenna nets, 0 router violations | yes |
-| sustained sample rate | 7.68 Msps | 10.003 Msps, run `test=workload` | yes |
-| coverage | 90% of lines and branches | 99.82% of lines, 99.03% of branches | yes |
-| power, typical corner, workload run | none set | 78.0 mW | |
-| cells | about 30,000 as placed, corrected at trial synthesis | 68,134 after synthesis, 82,683 routed | see below |
+| Target | Limit | Base revision | Final revision | Met |
+|---|---|---|---|---|
+| core clock, setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | WNS +0.085 ns (func) | WNS +0.009 ns (func, `rst_n` input) | yes |
+| hold, slow, typical and fast corners, 50 ps uncertainty | 0 | +0.044 ns in both modes | +0.030 ns in both modes | yes |
+| ring clock | 40 ns, asynchronous | all ring_clk paths met | all ring_clk paths met | yes |
+| scan shift | 40 ns | setup +18.1 ns | setup +18.5 ns | yes |
+| port budgets (sample link 3.3 ns, strobe 4.6 ns, report link 4.2 ns, ring 18 ns) | as stated | constrained, sdc and port skew pass (clk 0.254 ns) | constrained, sdc and port skew pass (clk 0.318 ns) | yes |
+| die area, the outline frozen at RTL freeze | 2636.16 x 1621.62 um | 4,274,850 um2 | 4,274,850 um2, pins, pin order and outline frozen to the base's | yes |
+| utilization | 51% (base), about 55% (final) | 49.96% | 51.66% | one point under, 3.3 points under |
+| static IR drop | 2% per rail | 0.056% VDD, 0.050% VSS | 0.067% VDD, 0.051% VSS | yes |
+| clock-pin slew, typical corner | 150 ps | 126 ps | 110 ps | yes |
+| slew, capacitance and fanout | Liberty limits | met at every corner and mode | met at every corner and mode | yes |
+| DRC, LVS, antennas, routing | clean | 0 DRC (862 rules), LVS clean, 0 antenna nets, 0 router violations | the same, 212,299 instances compared | yes |
+| sustained sample rate | 7.68 Msps | 10.003 Msps | 10.003 Msps | yes |
+| coverage | 90% of lines and branches | 99.82%, 99.03% | 99.83%, 99.07% | yes |
+| mutants | 85% caught, 70% in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | yes |
+| power, typical corner, workload run | none set | 78.0 mW | 79.8 mW | |
+| cells | about 30,000 as placed, corrected at trial synthesis | 68,134 synthesized, 82,683 routed | 70,445 synthesized, 85,729 routed | see below |
 
 The outline was fixed at RTL freeze for 51.0% utilization of the routed
-cell area of the trial layout (1,251,998 um2, `doc/flow.rst`). The third
-run measured 52.7%, before the clock tree's buffers were made smaller, and
-the fourth 49.96%. The signed-off figure, 49.96%, is one point under the
-specification's 51%. The outline stays as frozen, because it is now a
-locked goal. The final revision was planned at about 8% more logic in the
-same outline, which gives about 54% against the specification's "about
-55%". Its RTL synthesizes to 2.9% more cell area than the base (70,445
-cells against 68,134), which would put it near 51.4% once routed, an
-estimate until its layout is built.
+cell area of the trial layout (1,251,998 um2, `doc/flow.rst`). The base
+measures 49.96%, one point under the specification's 51%, because the
+clock tree's buffers were made smaller after the freeze. The final
+revision was planned at about 8% more logic in the same outline, "about
+55%". It synthesizes to 3.4% more cells, and measures 51.66%.
 
 The plan's estimate of about 30,000 cells was corrected at trial synthesis
 (`runs/trial_synthesis.rst`) with the lane count at its minimum of 4. The
 kit has no full-adder cell, so every adder and multiplier is built from
 two-input gates, and the five 12 x 12 complex multipliers (four lanes and
 the derotator) alone take about 20,000 cells. The planned size is therefore
-the synthesized design, 68,134 logic cells, and 82,683 once routed
-with the clock tree, repair buffers, tie cells and antenna diodes. Two area
-recoveries were left as open work: complex multipliers with three real
-products instead of four, and register sharing between the estimator's
-passes, which the unit syntheses put at 4,000 to 6,000 cells together.
+the synthesized design. Two area recoveries were left as open work: complex
+multipliers with three real products instead of four, and register sharing
+between the estimator's passes, which the unit syntheses put at 4,000 to
+6,000 cells together.
 
-## Status
+## What is open
 
-The base revision is signed off: the fifth run, from a clean checkout,
-ended `SIGNOFF PASS nprach: 29 passed`, and the project's own checks (scan shift through all
-eight chains, the four-state reset check, the floorplan check and the
-TopMetal2 check) passed. `signoff/pending` holds no row for the base.
+- The final revision's setup margin is 9 ps, on the `rst_n` input into the
+  core reset synchronizer, whose pin stays where the base put it.
+- The base's timing advance holds for frequency offsets up to about 58 Hz,
+  or below 178.6 Hz where a preamble has as many up as down 6-tone hops.
+  The final revision removes that limit up to 357 Hz. Beyond 357 Hz the
+  offset field wraps and the window choice usually takes the candidate
+  128 samples away, in both revisions (`doc/plan.rst`, offset range).
+- The final revision's case matrix of offsets and delays (`final_matrix_*`,
+  162 preambles) is checked on the reference model only, because the
+  testbench already has the twelve runs that sign-off takes. F-4 (a turned
+  6-tone sum above 5.09 M) is not reached at the ports.
+- Three mutants survive the bench in both revisions (`doc/verification.rst`).
+- A stricter copy of the kit's antenna deck, which sign-off does not run,
+  finds one net of the base with six gates at a ratio of 201.2 against 200,
+  and nothing in the final revision (`runs/release_run.rst`).
+- The SRAMs are black boxes in LVS and DRC, and density is not checked.
+- Utilization is under its targets, and the cell count is over the plan's,
+  as explained above.
 
-The smallest margins are hold at the fast corner (44 ps, in both modes)
-and setup on the hop bank 0 read (85 ps). Three mutants survive the bench, as argued in
-`doc/verification.rst`. The base revision's timing advance holds for
-frequency offsets up to about 58 Hz, or below 178.6 Hz where a preamble has
-as many up as down 6-tone hops (`doc/plan.rst`, estimator). These limits are
-kept as model checks. The final revision removes them.
-
-The earlier full runs are recorded in `runs/full_pass.rst` (the second,
-a clean checkout of f51ca5e with setup at -0.690 ns, and the third) and in
-`runs/fourth_run.rst` (the fourth, whose stages through detailed routing
-were reused from earlier runs).
-
-## Final revision
-
-The final revision adds residual frequency-offset correction
-(`doc/plan.rst`, final revision). Its RTL, model and testbench changes are
-the patches in `eco/`, which `make final-rtl` applies to a copy of `rtl/`,
-`model/`, `tb/` and `tests/` in `build/nprach_final/src`, so the base files
-stay as they were signed off. It is tested by its own unit benches
-(`doc/units.rst`), by 23 model checks and by the top-level testbench with
-`+revision=final` (`doc/verification.rst`), whose 12 runs pass with 99.8%
-line and 99.1% branch coverage. The same three mutants survive as in the
-base.
-
-It is not closed. Its first run (commit a8beabb, `runs/final_first_run.rst`)
-ended `SIGNOFF PASS nprach_final: 29 passed`, but it placed its own pins: 98
-of its 106 pins differ from the base's. The flow now takes the die, core,
-macros and pins from the base revision's placed database, and the placement
-matches the base in die, rows, macros, pins and grid. A second attempt then
-stopped in global routing (GRT-0229, a usage count of the incremental router
-that went below zero). The cause was the tree builder's non-default rule on
-the clock nets, which the final revision's clock script now clears
-(`doc/flow.rst`). `signoff/pending` lists the open comparison until a routed
-layout of the final revision passes it.
+The closing notes of the two revisions are `doc/closing_base.rst` and
+`doc/closing_final.rst`. The earlier runs are listed in `runs/runs.rst`.
 
 ## RTL freeze
 
@@ -119,7 +120,9 @@ The test command that CI runs is `bash .ci/run`. For each revision it runs
 global placement (`make place`), the early sign-off check on the placed
 database and the floorplan check (`make check`). It then compares the two
 revisions' placed databases (`make compare`) and checks that the comparison
-fails on a copy with one pin moved. It takes about 20 minutes.
+fails on a copy with one pin moved. It passed 11 of 11 steps on commit
+9be1450 in a fresh clone with an empty HOME, in 30 minutes while two full
+runs shared the machine (about 20 minutes alone).
 
 `make signoff` builds both revisions from a clean checkout. It places the
 base first, because the final revision's floorplan reads the base's placed
@@ -128,8 +131,15 @@ through routing, the hand-off views, `signoff run` and the project's own
 checks (scan shift through every chain, the four-state reset check, the
 floorplan check and the TopMetal2 check), and ends with the comparison of
 the two revisions at placement and on the final layout. Any failure fails
-the target. A single level is built with `make DESIGN=nprach_final gds`
-and checked with `make DESIGN=nprach_final level-signoff`.
+the target. In the release run it took 2 hours 11 minutes. A single level
+is built with `make DESIGN=nprach_final gds` and checked with
+`make DESIGN=nprach_final level-signoff`.
+
+The final revision's RTL, model and testbench changes are the patches in
+`eco/`, which `make final-rtl` applies to a copy of `rtl/`, `model/`, `tb/`
+and `tests/` in `build/nprach_final/src`, so the base files stay as they
+were signed off. Its model checks run with
+`cd build/nprach_final/src && python3 -m model.tests`.
 
 `make handoff` writes both revisions' views into `build/nprach/handoff` and
 `build/nprach_final/handoff` (`doc/integration.rst`). `make cordic
@@ -149,6 +159,8 @@ judged against the base revision's placed database.
 - `doc/verification.rst`: the testbench runs and their results.
 - `doc/flow.rst`: the flow, its stages and settings.
 - `doc/integration.rst`: outline, pins, power, clocks and hand-off views.
+- `doc/closing_base.rst`, `doc/closing_final.rst`: the closing note of
+  each revision.
 
 ## Tools
 
