@@ -16,6 +16,8 @@ check and the TopMetal2 check. Every figure of this revision equals the
 fifth run's (commit 188b3e7, ``runs/fifth_run.rst``), because the base's
 RTL and flow files have not changed since, and the flow is deterministic at
 its pinned thread count. The run is recorded in ``runs/release_run.rst``.
+``signoff run signoff/nprach.toml --release`` then passed on the same build at commit 548746b, which changes
+only documents and records (30 passed), and that commit is release 1.0.
 
 .. list-table:: Smallest margins
    :header-rows: 1

@@ -21,6 +21,8 @@ chains, the four-state reset check (ID 0x4E500002), the floorplan check
 against the final revision's "about 55%", the TopMetal2 check, and the
 comparison of the two revisions' databases at placement and on the final
 layout. The run is recorded in ``runs/release_run.rst``.
+``signoff run signoff/nprach_final.toml --release`` then passed on the same build at commit 548746b, which changes
+only documents and records (31 passed), and that commit is release 1.0.
 
 .. list-table:: Smallest margins
    :header-rows: 1

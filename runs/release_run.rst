@@ -20,6 +20,16 @@ layout.
    compare: PASS strap (60776 lines) the same in both revisions
    signoff: both revisions passed
 
+On the same build, with the working tree moved on to commit 548746b (which
+adds this record, the closing notes and the figures of ``--record``),
+``signoff run --release`` passed on both levels, its ``record`` check
+finding every main figure equal to ``runs/signoff.csv``:
+
+::
+
+   SIGNOFF PASS nprach: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS nprach_final: 31 passed; not applicable: rebuilt, levels, faults
+
 The run started at 23:32. The base was placed after 4 minutes, the base's
 hand-off views were written after 1 hour 21 minutes and the final
 revision's after 1 hour 28 minutes, and the whole target ended after

@@ -38,9 +38,20 @@ chains, the four-state reset check, the floorplan check and the TopMetal2
 check, and the comparison of the two revisions' databases found the die,
 core, rows, macros, all pin shapes and all supply straps the same at
 placement and on the final layout. `signoff/pending` is empty. The figures
-below come from that run and are recorded in `runs/signoff.csv`. The
-release itself is declared below once `signoff run --release` has passed on
-both levels.
+below come from that run and are recorded in `runs/signoff.csv`.
+
+## Release 1.0
+
+Release 1.0 is commit 548746b. On the release run's build, with the
+working tree at that commit, `signoff run --release` passed on both levels:
+
+    SIGNOFF PASS nprach: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS nprach_final: 31 passed; not applicable: rebuilt, levels, faults
+
+The commits from 9be1450 to 548746b change only documents, run records,
+`runs/signoff.csv` and `signoff/pending`, none of which is an input of the
+flow. Both revisions are closed, with the open items listed below. Their
+hand-off views are those of `make handoff` on that build.
 
 ## Targets
 
@@ -120,9 +131,9 @@ The test command that CI runs is `bash .ci/run`. For each revision it runs
 global placement (`make place`), the early sign-off check on the placed
 database and the floorplan check (`make check`). It then compares the two
 revisions' placed databases (`make compare`) and checks that the comparison
-fails on a copy with one pin moved. It passed 11 of 11 steps on commit
-9be1450 in a fresh clone with an empty HOME, in 30 minutes while two full
-runs shared the machine (about 20 minutes alone).
+fails on a copy with one pin moved. It passed 11 of 11 steps on commits
+9be1450 and 548746b in a fresh clone with an empty HOME, in 25 to 30
+minutes while full runs shared the machine (about 20 minutes alone).
 
 `make signoff` builds both revisions from a clean checkout. It places the
 base first, because the final revision's floorplan reads the base's placed
