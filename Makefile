@@ -23,6 +23,9 @@ COMMON := $(FLOW_DIR)/lib/common.tcl $(sort $(FLOW_DIR)/nprach/setup.tcl $(SETUP
 FLOORPLAN := $(sort $(FLOW_DIR)/nprach/floorplan.tcl $(BLOCK)/floorplan.tcl)
 CLOCK := $(sort $(FLOW_DIR)/nprach/clock.tcl $(BLOCK)/clock.tcl)
 
+# A block's own steps at named points of the library's stages (flow/DESIGN/hooks/NAME.tcl), where it has them
+hooks = $(wildcard $(foreach name,$(1),$(BLOCK)/hooks/$(name).tcl))
+
 # The final revision takes its die, core, macros and pins from the base revision's placed database
 BASE_DB := build/nprach/3_place.odb
 BASE_LAYOUT := $(if $(filter nprach_final,$(DESIGN)),$(BUILD_DIR)/base_layout.tcl)
@@ -74,12 +77,12 @@ endef
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(FLOW_DIR)/lib/synth.tcl $(SETUP)))
 $(eval $(call content_stamp,floorplan,$(BUILD_DIR)/1_synth.v $(COMMON) $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/scan.tcl $(FLOORPLAN) $(PINS) $(BLOCK)/pdn.tcl $(SDC)))
-$(eval $(call content_stamp,place,$(BUILD_DIR)/2_floorplan.odb $(COMMON) $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/scan.tcl $(PINS) $(BLOCK)/regions.tcl $(FLOW_DIR)/lib/image.py $(SDC)))
-$(eval $(call content_stamp,cts,$(BUILD_DIR)/3_place.odb $(COMMON) $(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/lib/hold_shift.tcl $(CLOCK) $(SDC)))
-$(eval $(call content_stamp,grt,$(BUILD_DIR)/4_cts.odb $(COMMON) $(FLOW_DIR)/lib/global_route.tcl $(SDC)))
-$(eval $(call content_stamp,route,$(BUILD_DIR)/5_1_grt.odb $(COMMON) $(FLOW_DIR)/lib/route.tcl))
-$(eval $(call content_stamp,fix,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/lib/route_fix.tcl $(FLOW_DIR)/lib/route_hold_shift.tcl $(FLOW_DIR)/lib/extract.tcl $(SDC) $(SLEW_ECO)))
-$(eval $(call content_stamp,final,$(BUILD_DIR)/5_3_fix.odb $(COMMON) $(FLOW_DIR)/lib/final.tcl $(FLOW_DIR)/lib/extract.tcl $(FLOW_DIR)/lib/image.py $(SDC)))
+$(eval $(call content_stamp,place,$(BUILD_DIR)/2_floorplan.odb $(COMMON) $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/scan.tcl $(PINS) $(BLOCK)/regions.tcl $(FLOW_DIR)/lib/image.py $(SDC) $(call hooks,wire_rc)))
+$(eval $(call content_stamp,cts,$(BUILD_DIR)/3_place.odb $(COMMON) $(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/lib/hold_shift.tcl $(CLOCK) $(SDC) $(call hooks,wire_rc)))
+$(eval $(call content_stamp,grt,$(BUILD_DIR)/4_cts.odb $(COMMON) $(FLOW_DIR)/lib/global_route.tcl $(SDC) $(call hooks,wire_rc grt_start grt_end)))
+$(eval $(call content_stamp,route,$(BUILD_DIR)/5_1_grt.odb $(COMMON) $(FLOW_DIR)/lib/route.tcl $(call hooks,wire_rc)))
+$(eval $(call content_stamp,fix,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/lib/route_fix.tcl $(FLOW_DIR)/lib/route_hold_shift.tcl $(FLOW_DIR)/lib/extract.tcl $(SDC) $(SLEW_ECO) $(call hooks,wire_rc extracted repaired)))
+$(eval $(call content_stamp,final,$(BUILD_DIR)/5_3_fix.odb $(COMMON) $(FLOW_DIR)/lib/final.tcl $(FLOW_DIR)/lib/extract.tcl $(FLOW_DIR)/lib/image.py $(SDC) $(call hooks,wire_rc extracted fill)))
 $(eval $(call content_stamp,gds,$(BUILD_DIR)/6_final.odb $(COMMON) $(FLOW_DIR)/lib/gds.tcl $(FLOW_DIR)/lib/gds.py))
 
 $(BUILD_DIR)/base_layout.tcl: $(BASE_DB) scripts/write_base_layout.tcl

@@ -25,6 +25,19 @@ proc read_views {} {
 proc set_parasitics_estimate {} {
   global platform_dir
   source $platform_dir/setRC.tcl
+  run_hook wire_rc
+}
+
+# Run a block's own step at a named point of a stage, where the block's folder has one
+proc run_hook {name} {
+  global flow_dir
+  set file $flow_dir/$::env(DESIGN)/hooks/$name.tcl
+  if {![file exists $file]} {
+    return 0
+  }
+  uplevel #0 [list source $file]
+  puts "flow: ran the $name step of $::env(DESIGN)"
+  return 1
 }
 
 # Stop at any STA warning, because a name that matches nothing is only a warning there.
@@ -363,6 +376,7 @@ proc read_extracted_parasitics {name} {
     read_spef -corner $corner $build_dir/${name}_$corner.spef
   }
   puts "flow: read the extracted parasitics of $name"
+  run_hook extracted
 }
 
 # Master and place of every cell, to find what a repair changed

@@ -5,8 +5,10 @@ source $::env(FLOW_DIR)/lib/common.tcl
 set ::clock_tree_built 1
 load_stage 5_3_fix
 
-# Fill the rows with plain fill cells, since decap cells break Metal1 spacing here
-filler_placement $fill_cells
+# Fill the rows with plain fill cells, unless the block has its own fill step
+if {![run_hook fill]} {
+  filler_placement $fill_cells
+}
 global_connect
 check_placement -verbose
 check_supplies
