@@ -84,7 +84,7 @@
   "flow": {
     "config": "flow/nprach/setup.tcl",
     "sdc": [
-      "flow/nprach/nprach_func.sdc"
+      "flow/nprach_final/nprach_func.sdc"
     ]
   },
   "goal": {

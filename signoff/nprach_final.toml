@@ -31,7 +31,7 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x
 
 [[mode]]
 name = "func"
-sdc = ["flow/nprach/nprach_func.sdc"]
+sdc = ["flow/nprach_final/nprach_func.sdc"]
 
 [[mode]]
 name = "shift"

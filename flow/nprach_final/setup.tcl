@@ -9,3 +9,6 @@ if {[file exists $base_layout]} {
   lassign $base_die - - die_width die_height
   lassign $base_core core_margin_x core_margin_y
 }
+
+# Reset budgets of the final revision's own functional constraints
+set sdc_files(func) $flow_dir/nprach_final/nprach_func.sdc
