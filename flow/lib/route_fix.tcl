@@ -88,6 +88,7 @@ global_route -start_incremental
 repair_electrical func
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin
+run_hook repaired
 
 # Place and route the changes
 legalize_changed $before
