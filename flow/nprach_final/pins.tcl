@@ -25,6 +25,12 @@ proc align_port_pins {} {
       continue
     }
 
+    # Leave each reset synchronizer where its region put it. Its pin lies west of the region, and a register
+    # slid there would send the legalizer to pack the whole region from its ends.
+    if {[$bterm getName] in {rst_n ring_rst_n}} {
+      continue
+    }
+
     # Move the register along the pin's edge, leaving its distance from the edge
     set pin [[lindex [$bterm getBPins] 0] getBBox]
     set box [$register getBBox]
