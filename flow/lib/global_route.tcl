@@ -173,6 +173,7 @@ set_routing_layers -signal $route_layers -clock $route_layers
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+run_hook grt_start
 global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
 
 # Repair slew, capacitance, setup and hold on the routed estimate at both corners. Routed nets across
@@ -207,6 +208,7 @@ detailed_placement
 global_connect
 global_route -end_incremental
 check_placement -verbose
+run_hook grt_end
 check_supplies
 estimate_parasitics -global_routing
 report_stage 5_1_grt slow
