@@ -145,6 +145,11 @@ COMPARE_STAGE ?= 3_place
 compare:
 	scripts/compare_revisions/run.sh $(COMPARE_STAGE)
 
+# The final revision's case matrix and F-4 case on the RTL, at the ports
+.PHONY: matrix
+matrix: final-rtl
+	tests/matrix/run.sh
+
 # CORDIC angle loop slack at placement and on the extracted final layout
 cordic:
 	STAGE=3_place $(OPENROAD) -log $(LOGS)/cordic_3_place.log scripts/report_cordic_loop.tcl
@@ -183,6 +188,10 @@ level-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(TOP).lef
 	scripts/scan_shift/run.sh $(BUILD_DIR)/6_final.odb || status=1; \
 	echo "signoff: $(DESIGN): four-state reset check"; \
 	$(XCHECK) || status=1; \
+	if [ "$(DESIGN)" = nprach_final ]; then \
+	  echo "signoff: $(DESIGN): case matrix at the ports"; \
+	  tests/matrix/run.sh || status=1; \
+	fi; \
 	echo "signoff: $(DESIGN): floorplan check"; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	echo "signoff: $(DESIGN): TopMetal2 check"; \
