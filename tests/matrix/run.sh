@@ -84,6 +84,10 @@ if [ "$missing" -gt 0 ]; then
 fi
 
 # Build once, as the sign-off bench is built
+case "$folder" in
+  build/?*) ;;
+  *) verdict "FAIL, $folder is not a folder under build/" 1 ;;
+esac
 rm -rf "$folder"
 mkdir -p "$folder/logs"
 echo "matrix: building the testbench in $folder/obj"
@@ -130,7 +134,7 @@ run_one() {
 
 # Run at most four at a time, reporting each as it ends
 total=$((${#names[@]} * ${#variants[@]}))
-echo "matrix: $total runs of ${#names[@]} cases from $cases_root, $jobs at a time"
+echo "matrix: $total runs from $cases_root, $jobs at a time"
 for name in "${names[@]}"; do
   for variant in "${variants[@]}"; do
     while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
