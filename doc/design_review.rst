@@ -241,7 +241,8 @@ or run that covers it. Bench runs are named by their plusargs
      - The turned U6 and D6 take 26 bits and C6 27 bits, which the 28-bit
        x of the CORDIC holds. None of them can overflow.
      - model check ``final_width``, which fails with
-       ``--inject rotated_width``
+       ``--inject rotated_width``; case final_full_scale at the ports in
+       ``make matrix``, whose words change with 24- or 25-bit turned sums
    * - F-5
      - The held configuration word carries the four base registers only. A
        write clearing the enable during the estimation corrects preambles 0

@@ -37,7 +37,8 @@ The plusargs select the test and its traffic:
      - Effect
    * - ``+test=``
      - ``workload``, ``delay_sweep``, ``burst``, ``resets``,
-       ``backpressure``, ``ring``, ``offset_writes``, or a case name
+       ``backpressure``, ``ring``, ``offset_writes``, ``matrix``, or a case
+       name
      - the test, or a case that runs alone
    * - ``+case=``
      - a folder of ``tests/cases/``
@@ -63,6 +64,10 @@ The plusargs select the test and its traffic:
    * - ``+next=``
      - a folder of ``tests/cases/``
      - the case of the second occasion of ``offset_writes``
+   * - ``+variant=``
+     - ``enabled``, ``disabled``, ``limit0``
+     - the setting of ``matrix``: the case's ``config.hex``, or it with
+       OFFSET_ENABLE 0 or with OFFSET_LIMIT 0 (see Case matrix at the ports)
 
 Runs
 ----
@@ -305,15 +310,15 @@ applied to the cases of the final revision's runs.
 The 21 matrix folders, ``final_matrix_r1_0`` to ``final_matrix_r4_6``,
 cover offsets of 0 to +-400 Hz at delays of 0 to 196 samples and R = 1, 2
 and 4, with the correction enabled and disabled and OFFSET_LIMIT at 0 and
-0x3F (``doc/model.rst``, section Matrix of offsets and delays). They are
-checked on the model only. No run of the bench uses them, and the twelve
-runs of ``designs/nprach_final.json`` are unchanged. In their
+0x3F (Reference model, section Matrix of offsets and delays). The bench
+runs them in ``make matrix`` (see Case matrix at the ports), outside the
+twelve runs of ``designs/nprach_final.json``, which are unchanged. In their
 ``expected.hex`` the faults above change 137 of the 162 words
 (``rotation_sense``), 123 (``half_turn``), 86 (``field_floor``), 51
 (``rotation_range``) and 46 (``half_sum``), and ``rotated_width`` changes
 none. The words with the correction disabled and at OFFSET_LIMIT 0 are in
-``expected_disabled.hex`` and ``expected_limit0.hex``, which the bench does
-not read.
+``expected_disabled.hex`` and ``expected_limit0.hex``, which only the runs of
+``make matrix`` read.
 
 Four-state reset check
 ----------------------
@@ -347,6 +352,131 @@ repository root after ``make final-rtl``. It reads the RTL listed in
 .. code-block:: sh
 
    build/nprach_final/src/tests/xcheck/run.sh
+
+Case matrix at the ports
+------------------------
+
+``make matrix`` runs the final revision's bench on the RTL of
+``make final-rtl`` through the 21 matrix folders and final_full_scale, the
+F-4 case, each with the correction enabled, disabled and at OFFSET_LIMIT 0.
+That is 66 runs and 164 preambles, so 492 report words are compared with the
+model's, offset field and timing advance included. The target builds
+``final-rtl`` first and then runs ``tests/matrix/run.sh``, which builds the
+bench once with Verilator as the sign-off command builds it, with the kit's
+SRAM and cell models from ``$PDK_ROOT`` as the unit benches take them, and
+runs four simulations at a time. Each run is one call of the bench:
+
+.. code-block:: sh
+
+   build/matrix/obj/bench +test=matrix +case=final_matrix_r2_3 +variant=limit0 +revision=final
+
+The test writes the case's six registers, with OFFSET_ENABLE 0 for
+``+variant=disabled`` or OFFSET_LIMIT 0 for ``+variant=limit0``, reads them
+back, and sends the samples at one per cycle with rpt_ready high. The
+reports must equal ``expected.hex``, ``expected_disabled.hex`` or
+``expected_limit0.hex`` exactly and in order, and OCCASIONS must read 1 with
+no dropped report or ignored strobe. The checks of every run apply as well.
+
+The script checks that every case file is there before it builds, and
+prints a line for each run as it ends. A run passes only when the bench
+exits within 600 s without ``BENCH FAIL`` or a Verilator error, ends with
+``BENCH PASS`` and reports all the words of its file matched, which the
+script counts itself. Its last line is the verdict, and a mismatch, a
+missing file, a crash or a time-out gives a non-zero exit. The build and
+the logs go to ``build/matrix`` (``MATRIX_DIR``). You can also name cases
+and another case folder:
+
+.. code-block:: sh
+
+   tests/matrix/run.sh --cases build/matrix_bad/cases final_matrix_r2_3
+
+``level-signoff`` of the final revision runs the script after the four-state
+reset check, so ``make signoff`` runs it and fails on its failure. CI does
+not run it.
+
+In 137 of the 164 reports the words with the correction disabled differ
+from those with it enabled, so a run that wrote the wrong setting fails.
+The words at OFFSET_LIMIT 0 equal those with the correction disabled in
+every folder, because the turn by a zero angle moves no timing advance by a
+whole unit there, but the two runs take different paths through the
+estimator.
+
+final_full_scale reaches F-4 at the ports. Its turned 6-tone sums reach
+18.7 M, which needs 26 bits, and its C6 reaches 36.1 M, which needs 27
+bits. Its ``case.txt`` shows from the model that turned sums kept in 24 or
+25 bits, or C6 in 25 or 26 bits, change both of its words (Reference model,
+section Final revision).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cases
+     - R
+     - Runs
+     - Words compared
+     - Time per run (s)
+     - Result
+   * - final_matrix_r1_0 to final_matrix_r1_6
+     - 1
+     - 21
+     - 162
+     - 3
+     - pass
+   * - final_matrix_r2_0 to final_matrix_r2_6
+     - 2
+     - 21
+     - 162
+     - 6
+     - pass
+   * - final_matrix_r4_0 to final_matrix_r4_6
+     - 4
+     - 21
+     - 162
+     - 11 to 12
+     - pass
+   * - final_full_scale
+     - 2
+     - 3
+     - 6
+     - 6
+     - pass
+   * - total
+     -
+     - 66
+     - 492
+     -
+     - no mismatch
+
+From a clean checkout ``make matrix`` took 2 min 43 s of wall time, of which
+50 s build the bench, and 8 min 27 s of CPU time, while other jobs shared
+the machine. It ends with:
+
+.. code-block:: text
+
+   matrix: PASS, 66 of 66 runs, 492 report words equal to the model's (163 s)
+
+The target was seen to fail on a copy of final_matrix_r2_3 whose report 4 of
+``expected_limit0.hex`` has the lowest TA bit flipped, which
+``tests/cases/matrix_bad/alter_word.py`` writes to ``build/matrix_bad``:
+
+.. code-block:: text
+
+   matrix: [3/3] FAIL final_matrix_r2_3 limit0: 1 failed checks
+     [  9251.061 us] BENCH FAIL: final_matrix_r2_3 limit0: report 4 at 9141.610 us is 0x2a0863c9, expected 0x2a0823c9
+   matrix: FAIL, 1 of 3 runs failed, logs in build/matrix_bad/run/logs (54 s)
+
+This command asserts that failure and can run in CI (about 1 minute):
+
+.. code-block:: sh
+
+   bash -c 'set -o pipefail; tests/cases/matrix_bad/alter_word.py &&
+     ! MATRIX_DIR=build/matrix_bad/run tests/matrix/run.sh --cases build/matrix_bad/cases final_matrix_r2_3 |
+       tee build/matrix_bad/verdict.log &&
+     grep -q "^matrix: FAIL, 1 of 3 runs failed" build/matrix_bad/verdict.log'
+
+The same copy without ``expected_disabled.hex`` ends with ``matrix: FAIL,
+case files missing: 1`` before the build, and a copy of the script with a
+run limit of 3 s ended every run with ``time-out after 3 s``.
 
 Results
 -------
@@ -579,16 +709,19 @@ Not covered
 - A sample taken in the first cycle of smp_ready after a core reset always
   falls outside an occasion, because the configuration copy is not yet
   valid, so the bench sees its transfer but not its use.
-- F-4 is not reached at the ports. The turned sums need more than 24 bits
-  only for accumulators above 5.09 M. Those of the final cases stay below
-  49,000, and full_scale, which reaches 9.4 M, runs with the correction
-  off. The estimator's unit test of the final revision
+- The twelve sign-off runs of the final revision do not reach F-4. The
+  turned sums need more than 24 bits only for accumulators above 5.09 M.
+  Those of their final cases stay below 49,000, and full_scale, which
+  reaches 9.4 M, runs with the correction off. final_full_scale reaches it
+  in ``make matrix``, and the estimator's unit test of the final revision
   (``estimator_final_tb.sv`` in ``eco/tb.patch``) and the model check of
-  F-4 cover it.
+  F-4 cover it as well.
 - With the correction on, only OFFSET_LIMIT 0x10 and 0x20 are run at the
   ports. The model covers 0x00, 0x08 and 0x3F.
-- The matrix cases of the final revision are checked on the model only, so
-  offsets of +-400 Hz and delays of 196 samples are not seen at the ports.
-  At +-400 Hz the model reports 24 of the matrix's 36 UEs with a 128-sample
-  alias, in either revision, so they miss the TA tolerance.
+- The matrix cases and final_full_scale run at the ports only in
+  ``make matrix``, with rpt_ready high and a sample offered every cycle.
+  Sign-off's coverage and mutants do not include them, and CI does not run
+  them. At +-400 Hz the model reports 24 of the matrix's 36 UEs with a
+  128-sample alias, in either revision, so they miss the TA tolerance, and
+  the RTL gives the same words.
 - The final revision's coverage and mutants are judged by ``signoff run signoff/nprach_final.toml`` as the base's are: 99.8% of lines, 99.1% of branches, and the same three mutants survive.

@@ -101,9 +101,10 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   offset field wraps and the window choice usually takes the candidate
   128 samples away, in both revisions (`doc/plan.rst`, offset range).
 - The final revision's case matrix of offsets and delays (`final_matrix_*`,
-  162 preambles) is checked on the reference model only, because the
-  testbench already has the twelve runs that sign-off takes. F-4 (a turned
-  6-tone sum above 5.09 M) is not reached at the ports.
+  162 preambles) and the F-4 case `final_full_scale` (turned 6-tone sums
+  above 5.09 M) run at the ports only in `make matrix`, which `make signoff`
+  runs, because the testbench already has the twelve runs that sign-off
+  takes. Sign-off's coverage and mutants and CI do not include them.
 - Three mutants survive the bench in both revisions (`doc/verification.rst`).
 - A stricter copy of the kit's antenna deck, which sign-off does not run,
   finds one net of the base with six gates at a ratio of 201.2 against 200,
@@ -140,7 +141,8 @@ base first, because the final revision's floorplan reads the base's placed
 database, then runs the two levels side by side (8 threads each), each
 through routing, the hand-off views, `signoff run` and the project's own
 checks (scan shift through every chain, the four-state reset check, the
-floorplan check and the TopMetal2 check), and ends with the comparison of
+floorplan check and the TopMetal2 check, and for the final revision the
+case matrix at the ports), and ends with the comparison of
 the two revisions at placement and on the final layout. Any failure fails
 the target. In the release run it took 2 hours 11 minutes. A single level
 is built with `make DESIGN=nprach_final gds` and checked with
