@@ -15,8 +15,8 @@ LOGS := $(BUILD_DIR)/logs
 BLOCK := $(FLOW_DIR)/$(DESIGN)
 SETUP := $(BLOCK)/setup.tcl
 SDC := $(wildcard $(BLOCK)/*_func.sdc) $(wildcard $(BLOCK)/*_shift.sdc)
-# The final revision repairs slew once more on its extracted routes
-SLEW_ECO := $(wildcard $(BLOCK)/route_slew.tcl)
+# The final revision sets its repair estimates against the extracted routes
+ESTIMATES := $(wildcard $(BLOCK)/route_estimates.tcl)
 
 # The final revision's setup, floorplan and clock scripts source the base's
 COMMON := $(FLOW_DIR)/lib/common.tcl $(sort $(FLOW_DIR)/nprach/setup.tcl $(SETUP))
@@ -81,7 +81,7 @@ $(eval $(call content_stamp,place,$(BUILD_DIR)/2_floorplan.odb $(COMMON) $(FLOW_
 $(eval $(call content_stamp,cts,$(BUILD_DIR)/3_place.odb $(COMMON) $(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/lib/hold_shift.tcl $(CLOCK) $(SDC) $(call hooks,wire_rc)))
 $(eval $(call content_stamp,grt,$(BUILD_DIR)/4_cts.odb $(COMMON) $(FLOW_DIR)/lib/global_route.tcl $(SDC) $(call hooks,wire_rc grt_start grt_end)))
 $(eval $(call content_stamp,route,$(BUILD_DIR)/5_1_grt.odb $(COMMON) $(FLOW_DIR)/lib/route.tcl $(call hooks,wire_rc)))
-$(eval $(call content_stamp,fix,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/lib/route_fix.tcl $(FLOW_DIR)/lib/route_hold_shift.tcl $(FLOW_DIR)/lib/extract.tcl $(SDC) $(SLEW_ECO) $(call hooks,wire_rc extracted repaired)))
+$(eval $(call content_stamp,fix,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/lib/route_fix.tcl $(FLOW_DIR)/lib/route_hold_shift.tcl $(FLOW_DIR)/lib/extract.tcl $(SDC) $(ESTIMATES) $(call hooks,wire_rc extracted repaired)))
 $(eval $(call content_stamp,final,$(BUILD_DIR)/5_3_fix.odb $(COMMON) $(FLOW_DIR)/lib/final.tcl $(FLOW_DIR)/lib/extract.tcl $(FLOW_DIR)/lib/image.py $(SDC) $(call hooks,wire_rc extracted fill)))
 $(eval $(call content_stamp,gds,$(BUILD_DIR)/6_final.odb $(COMMON) $(FLOW_DIR)/lib/gds.tcl $(FLOW_DIR)/lib/gds.py))
 
@@ -111,7 +111,7 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha
 $(BUILD_DIR)/5_3_fix.odb: $(STAMPS)/fix.sha
 	$(OPENROAD) -log $(LOGS)/5_3_fix.log $(FLOW_DIR)/lib/route_fix.tcl
 	$(OPENROAD) -log $(LOGS)/5_4_hold_shift.log $(FLOW_DIR)/lib/route_hold_shift.tcl
-	$(if $(SLEW_ECO),$(OPENROAD) -log $(LOGS)/5_5_slew.log $(SLEW_ECO))
+	$(if $(ESTIMATES),$(OPENROAD) -log $(LOGS)/5_5_estimates.log $(ESTIMATES))
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
 	$(OPENROAD) -log $(LOGS)/6_final.log $(FLOW_DIR)/lib/final.tcl
