@@ -238,6 +238,40 @@ least 32 ``clk`` cycles (267 ns) and ``ring_rst_n`` for at least 4
 any order. In scan shift they bypass the synchronizers and reach every
 register directly.
 
+Each reset is released by the chip's reset controller without any relation
+to the block's clock trees, and only the first stage of its synchronizer
+samples it. Its budget is therefore counted from the clock edge at the
+block's clock pin, with the tree's latency left out at both ends, and the
+period is shared between the chip and the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Chip's share, from the clock edge at the clock pin to the reset pin
+     - Block's share, from the reset pin to the first synchronizer stage
+   * - ``rst_n``
+     - ``clk``, 8.333 ns
+     - 3.333 ns (40% of the period)
+     - 5.0 ns less the stage's setup time
+   * - ``ring_rst_n``
+     - ``ring_clk``, 40 ns
+     - 16.0 ns (40% of the period)
+     - 24.0 ns less the stage's setup time
+
+The chip's share is the specification's budget for a port without a figure
+of its own. In the final revision's constraints the input delay of each
+reset names only its clock, and a maximum delay of one period, with clock
+latency ignored, bounds the path from the pin to the first stage. The base
+revision's constraints, with which it taped out, refer the same input delay
+to the mean clock arrival at the registers (3.58 ns at the slow corner),
+while the maximum delay ignores latency at the capture. They therefore
+leave the block only about 1.4 ns less the setup time from the pin to the
+first stage, which the base meets by 0.205 ns with its synchronizer 295 um
+from the pin. The final revision places the first two stages of each
+synchronizer within 40 um of the pin.
+
 Constraints
 -----------
 
