@@ -257,10 +257,22 @@ decided something are listed below the table.
      - 0 (DRC, router, LVS, antennas)
      - 85,729
      - 51.66%
+   * - final revision, decap fill (116ea44) on the release run's routed
+       database
+     - ``6_final``, then sign-off drc and lvs only, both PASS
+     - not timed again, the wires are the release's
+     - 0 (final report)
+     - not timed again
+     - 0
+     - 0 (DRC, router, LVS)
+     - 85,729 and 88,898 decaps
+     - 51.66%
 
 Records
 -------
 
+- ``decap_fill.rst``: decap cells in the final revision's rows after
+  routing, how they were checked, and the sign-off drc and lvs on them.
 - ``full_pass.rst``: the misses of the first full run, their fixes, the
   frozen outline, and the second and third full runs.
 - ``final_first_run.rst``: the final revision's first run, its pins and
