@@ -209,6 +209,29 @@ address pin ``A_ADDR[6]`` of hop bank 1, and sign-off read 0.833 ns of slew
 there against 0.595 ns. The base revision has no such pin and runs no such
 step.
 
+The final revision's final stage fills the rows with decap cells
+(``flow/nprach_final/hooks/fill.tcl``). It fills every gap with
+``sg13g2_decap_8`` and ``sg13g2_decap_4`` and the last one to three sites
+of each gap with ``sg13g2_fill_2`` and ``sg13g2_fill_1``. It then checks
+the whole die with the router's rules (``drt::check_drc``, report in
+``reports/6_final_decap_drc.rpt``), replaces every decap that a marker
+touches with plain fill of the same width, checks again and stops if any
+marker is left. The decaps go in after detailed routing, so their Metal1
+can come closer than 0.18 um (M1.b) to a via or pin-access shape that the
+router put beside an empty site. The router's check finds such a conflict,
+but it ignores one between the shapes of two cells, which the kit's deck
+in sign-off covers. ``filler_placement`` sorts its masters by width, which
+is why ``sg13g2_fill_8`` (8 sites) is left out of the list. It would take
+every gap ahead of ``sg13g2_decap_8`` (7 sites).
+
+On the final revision's routed database the check found no marker, so
+every gap took decaps: 73,087 ``sg13g2_decap_8`` and 15,811
+``sg13g2_decap_4`` (1,043,013 um2), with 42,011 plain fill cells
+(``runs/decap_fill.rst``). Decaps are left out of the utilization like
+fill, and the hand-off netlists list them like fill, as instances
+without signal pins. An ECO round (``flow/nprach/eco.tcl``) removes them and
+refills with plain fill.
+
 ``make compare`` dumps the die, core, rows, macros (name, origin, corner and
 orientation), pin shapes and supply straps of both revisions' databases
 (``COMPARE_STAGE``, by default ``3_place``) and fails on any difference.
@@ -420,7 +443,8 @@ All settings are in ``flow/nprach/setup.tcl``.
      - Metal2 0.65, Metal3 0.5, Metal4 0.15, Metal5 0.15
    * - fill
      - ``fill_cells``
-     - ``sg13g2_fill_8`` to ``sg13g2_fill_1``
+     - ``sg13g2_fill_8`` to ``sg13g2_fill_1`` (the final revision places
+       decap cells first)
 
 Clock tree
 ----------
@@ -587,9 +611,11 @@ checked for antennas in the same way (``flow/lib/eco.tcl``). In the third
 full run the only hold miss at sign-off was in shift mode, on ``rst_n`` to
 the first stage of the core reset synchronizer (-0.0185 ns).
 
-``flow/lib/final.tcl`` fills the rows with ``sg13g2_fill_*`` cells only,
-because decap cells break Metal1 spacing here. It saves the database and
-the picture, and then extracts the parasitics in the same way as the
+``flow/lib/final.tcl`` fills the rows with the plain fill cells of
+``fill_cells``, unless the block has its own fill step (``hooks/fill.tcl``
+in its folder). The base revision has none, and the final revision fills
+with decap cells (section Final revision). The stage then saves the
+database and the picture, extracts the parasitics in the same way as the
 repair stage and writes the final reports and ``6_final_slow.spef`` and
 ``6_final_fast.spef``.
 

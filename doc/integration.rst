@@ -304,7 +304,8 @@ file names are the same:
        without their driving cell, so that no arc includes the delay of a
        driver at the clock port (27 ps at the fast corner)
    * - ``nprach.v``, ``nprach_pg.v``
-     - the final netlist, without and with supply pins
+     - the final netlist, without and with supply pins, which lists the
+       fill and decap cells as instances without signal pins
    * - ``nprach_slow.spef``, ``nprach_fast.spef``
      - extracted parasitics with the kit's capacitance spread (1.12 and 0.88)
    * - ``nprach_func_*.sdc``, ``nprach_shift_slow.sdc``

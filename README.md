@@ -110,6 +110,11 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   finds one net of the base with six gates at a ratio of 201.2 against 200,
   and nothing in the final revision (`runs/release_run.rst`).
 - The SRAMs are black boxes in LVS and DRC, and density is not checked.
+- Since commit 116ea44 the final revision fills its rows with decap cells
+  (88,898 cells, 1,043,013 um2) wherever the router's check allows them.
+  On the release run's routed database they all went in, and sign-off's
+  DRC and LVS passed on the result (`runs/decap_fill.rst`). No full
+  `make signoff` has run with them yet.
 - Utilization is under its targets, and the cell count is over the plan's,
   as explained above.
 
