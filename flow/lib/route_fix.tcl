@@ -86,7 +86,9 @@ foreach {layer adjustment} $layer_adjustment {
 }
 global_route -start_incremental
 repair_electrical func
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+if {![run_hook route_setup]} {
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+}
 repair_timing -hold -hold_margin $route_hold_margin
 run_hook repaired
 
