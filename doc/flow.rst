@@ -173,12 +173,50 @@ The final revision is built with ``make DESIGN=nprach_final`` into
 with the patches in ``eco/`` applied (``make final-rtl``), and
 ``designs/nprach_final.json`` lists the copy's RTL. Its four-state reset
 check is the copy's ``build/nprach_final/src/tests/xcheck/run.sh``, run
-from the repository root. The links in ``flow/nprach_final`` (constraints,
-grid, regions and ECO) point at the files of ``flow/nprach``, and its own
-``setup.tcl``, ``floorplan.tcl``, ``clock.tcl`` and ``pins.tcl`` each source
-the base's script and change only what is listed below. A change to a base
-file therefore changes both revisions. The top module keeps its name and
-ports.
+from the repository root. The links in ``flow/nprach_final`` (shift
+constraints, grid, clock tree and ECO) point at the files of
+``flow/nprach``. Its own ``setup.tcl``, ``floorplan.tcl`` and ``pins.tcl``
+each source the base's script and change only what is listed below, and its
+``regions.tcl`` and ``nprach_func.sdc`` are copies of the base's with the
+changes below. A change to a linked base file therefore changes both
+revisions. The top module keeps its name and ports.
+
+The flow library runs a block's own step at a named point of a stage where
+the block has a file ``flow/DESIGN/hooks/NAME.tcl`` (``run_hook`` in
+``flow/lib/common.tcl``). The base revision has none, so its stages run
+exactly the commands that they ran at release 1.0. The final revision has
+these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Runs
+     - Does
+   * - ``wire_rc``
+     - after the platform's wire parasitics, in every stage
+     - sets the layer capacitances fitted to extraction, and their mean
+       over the routed length of each layer for placement estimates
+   * - ``extracted``
+     - after extracted parasitics are read
+     - estimates the nets that a repair changes from their placement,
+       where the resizer would otherwise time them on wire load models
+       (EST-0027)
+   * - ``grt_start``, ``grt_end``
+     - before the first global route, after the last repair at global route
+     - take the tree builder's rule off the clock nets while the repairs
+       run in the incremental router, then restore it and route every net
+       again
+   * - ``route_setup``
+     - in place of the post-route setup repair
+     - repairs setup without swapping gate inputs
+   * - ``repaired``
+     - after the post-route repair
+     - records the estimated capacitance of every net that the repair
+       changed
+   * - ``fill``
+     - in place of the plain fill
+     - fills with decaps, as described below
 
 The final revision takes its die, core, macros and pins from the base
 revision's placed database, ``build/nprach/3_place.odb``, so the base must be
@@ -191,23 +229,32 @@ base's shape. The base's pin script slides each pin to its port register
 after global placement, whereas the final revision's keeps the pins fixed and
 slides each port register to face its pin.
 
-The final revision's ``clock.tcl`` builds the base's tree and then clears the
-tree builder's non-default rule from the 153 clock nets. With the rule kept,
-the repair inside the incremental global route stopped with GRT-0229 (a
-vertical edge usage of 65534) on the final revision, because that router
-takes a non-default net's usage off at another cost than it added it.
+The final revision keeps the tree builder's rule on its clock nets, as the
+base does. With the rule kept through the repairs at global route, the
+incremental router stopped with GRT-0229 (a vertical edge usage of 65534)
+on release 1.0's placement, because it takes a non-default net's usage off
+at another cost than it added it. The rule is therefore off only while
+those repairs run, and a full global route under the rule follows them
+(``runs/clock_rule.rst``).
 
-After the post-route repair, the final revision's fix stage runs
-``flow/nprach_final/route_slew.tcl`` on the routed database. It extracts
-the parasitics, gives the driver of every pin over its slew limit a
-``sg13g2_buf_8`` (a ``sg13g2_buf_16`` where it has a ``buf_8``), reroutes the
-changed nets, extracts again and stops if any pin is still over its limit.
-The post-route repair times the nets of its new buffers on the platform's
-wire capacitance, which is below the extracted one. In the final
-revision's trial run it placed a ``sg13g2_buf_1`` that drove 0.098 pF to the
-address pin ``A_ADDR[6]`` of hop bank 1, and sign-off read 0.833 ns of slew
-there against 0.595 ns. The base revision has no such pin and runs no such
-step.
+The first two stages of each reset synchronizer join the south port region
+beside their pins. They are not slid along the edge like the other port
+registers, because the reset pins lie west of the region, and a register
+slid out of it made the legalizer pack the whole region from its ends.
+
+Every stage of the final revision times wires with the capacitances fitted
+to extraction (``hooks/wire_rc.tcl``), which global routing alone used at
+release 1.0, and the post-route repair estimates the nets that it changes
+from their placement. The repair swaps no gate inputs
+(``hooks/route_setup.tcl``): a swap reroutes a net that already has a
+route, and its placement estimate can be far below its extracted figure
+(0.068 against 0.114 pF on a net that runs round a macro row). After the
+repair, ``flow/nprach_final/route_estimates.tcl`` extracts the repaired
+database, sets each repaired net's estimate against its extracted
+capacitance in ``reports/5_5_estimates.txt``, and stops on any pin over its
+slew limit. At release 1.0 this step gave such pins a stronger buffer. With
+the fitted estimates no pin is over its limit, so that repair is gone
+(``runs/final_second_run.rst``).
 
 The final revision's final stage fills the rows with decap cells
 (``flow/nprach_final/hooks/fill.tcl``). It fills every gap with
