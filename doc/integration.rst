@@ -167,12 +167,12 @@ counts its own set of 76 port registers against their mean arrival of
 3.407 ns, read 0.254 ns for ``clk`` and 0.201 ns for ``ring_clk`` at the
 slow corner in the same run.
 
-The final revision's tree is built the same way, but its clock nets are
-routed under the default rule, and its registers sit where its own
-placement put them. Its arrivals are a little later, so balance the chip's
+The final revision's tree is built the same way, and its clock nets keep
+the tree builder's rule as the base's do, but its registers sit where its
+own placement put them. Its arrivals are a little later, so balance the chip's
 clock against the revision that it carries.
 
-.. list-table:: Clock insertion delay of the final revision in ns (release run)
+.. list-table:: Clock insertion delay of the final revision in ns (release 1.1 run)
    :header-rows: 1
 
    * - Clock
@@ -186,43 +186,43 @@ clock against the revision that it carries.
    * - ``clk``
      - registers
      - slow
-     - 3.321
-     - 3.098
-     - 3.670
-     - 4.423
-     - 1.325
+     - 3.322
+     - 3.191
+     - 3.671
+     - 4.135
+     - 0.944
    * - ``clk``
      - registers
      - fast
-     - 1.392
-     - 1.284
-     - 1.539
-     - 1.780
-     - 0.496
+     - 1.418
+     - 1.342
+     - 1.567
+     - 1.722
+     - 0.380
    * - ``clk``
      - SRAMs
      - slow
-     - 3.084
-     - 3.182
-     - 3.409
-     - 3.675
-     - 0.492
+     - 3.064
+     - 3.266
+     - 3.386
+     - 3.874
+     - 0.608
    * - ``clk``
      - port registers
      - slow
-     - 3.278
-     - 3.551
-     - 3.623
-     - 3.989
-     - 0.438
+     - 3.304
+     - 3.563
+     - 3.652
+     - 3.972
+     - 0.409
    * - ``ring_clk``
      - registers
      - slow
-     - 1.495
-     - 1.375
-     - 1.653
-     - 1.873
-     - 0.498
+     - 1.409
+     - 1.150
+     - 1.557
+     - 1.664
+     - 0.514
 
 The port registers are the registers whose data input is driven from an
 input pin, or whose output drives an output pin, through buffers, hold
@@ -277,9 +277,12 @@ Constraints
 
 The block is timed in two modes. ``flow/nprach/nprach_func.sdc`` sets the
 functional budgets of the specification. ``flow/nprach/nprach_shift.sdc``
-sets scan shift at 25 MHz on both clocks. ``make handoff`` writes both as
-resolved on the built tree (``build/nprach/handoff/``), so that they need
-no helper script.
+sets scan shift at 25 MHz on both clocks. The final revision's functional
+constraints, ``flow/nprach_final/nprach_func.sdc``, differ from the base's
+only in the reset budgets described above, and it shares the base's scan
+shift constraints. ``make handoff`` writes both modes of each revision as
+resolved on its built tree (``build/nprach/handoff/`` and
+``build/nprach_final/handoff/``), so that they need no helper script.
 
 Hand-off views
 --------------

@@ -161,8 +161,8 @@ Figures
      - 51.62%
    * - ``5_3_fix``, extracted, repair without swaps and 0.1 ns margin
      - +0.032
-     - 
-     - 
+     - 85,554 at ``6_final``
+     - 51.63%
 
 The clean-checkout run of release 1.1 (``release_1_1_run.rst``) repeats
 this flow, and its figures are the ones that are signed off.

@@ -1,9 +1,10 @@
 Own checks on bad inputs
 ========================
 
-The four-state reset check, the scan shift simulation and the comparison of
-the two revisions' databases were each run once on a deliberately broken
-input and once on the design as it stands. Each fails on the broken input
+The four-state reset check, the scan shift simulation, the comparison of
+the two revisions' databases, the final revision's case matrix at the ports
+and its estimates step were each run once on a deliberately broken input
+and once on the design as it stands. Each fails on the broken input
 and passes on the good one.
 
 Bad inputs
@@ -69,8 +70,29 @@ Results
      - ``scripts/compare_revisions/run.sh 3_place`` exits 0 with all seven
        kinds the same (10 macros, 175 pin shapes, 60,776 strap shapes)
 
+   * - Case matrix at the ports
+     - one timing-advance bit flipped in report 4 of
+       ``final_matrix_r2_3``'s ``expected_limit0.hex``
+       (``tests/cases/matrix_bad/alter_word.py``)
+     - ``MATRIX_DIR=build/matrix_bad/run tests/matrix/run.sh --cases
+       build/matrix_bad/cases final_matrix_r2_3``
+     - Exit 1. ``matrix: FAIL, 1 of 3 runs failed``, with ``report 4 at
+       9141.610 us is 0x2a0863c9, expected 0x2a0823c9``
+     - ``make matrix`` exits 0, 66 of 66 runs, 492 words
+   * - Estimates step of the final revision's fix stage
+     - every pin's slew capped at 0.3 ns in a copy of the flow
+       (``tests/cases/estimates_bad/run.sh``)
+     - the script itself, on the repaired database of the final
+       revision's second run
+     - The step stops with ``[ERROR FLW-0072] slew: 44449 pins over their
+       limit on the extracted routes``
+     - the same step in the flow passes with no pin over its limit
+
 The comparison runs above used the final revision's placement of commit
-cb42462, whose pins, die and macros equal those of the later flow.
+cb42462, whose pins, die and macros equal those of the later flow. CI runs
+the matrix case at every landing. The estimates case needs a routed
+database, which CI does not build, so it was run by hand on the build of
+the final revision's second run.
 
 In the broken scan run the trace of chain 3 stops after 500 flops, and the
 630 flops behind the break are reported as on no chain. The simulation then

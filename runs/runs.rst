@@ -267,10 +267,77 @@ decided something are listed below the table.
      - 0 (DRC, router, LVS)
      - 85,729 and 88,898 decaps
      - 51.66%
+   * - final revision, clock rule E0: release 1.0's placement and flow
+       with the rule kept
+     - ``5_1_grt``, stopped by GRT-0229 in the first setup repair
+     - -2.149 before the repair at global route
+     - -25.3
+     - not reached
+     - not reached
+     - not routed
+     - not reached
+     - not reached
+   * - final revision, clock rule E3: as E0, rule off during the
+       incremental repairs, then a full route under it
+     - ``5_1_grt``, 153 clock nets under the rule
+     - 0.000
+     - 0.000
+     - not timed
+     - 0
+     - not routed
+     - 85,675
+     - 51.63%
+   * - final revision, second run, first placement: reset synchronizers in
+       the south port region
+     - ``3_place``, floorplan check failed (9 of 80 port registers beyond
+       40 um); global route with the new clock rule sequence (E2)
+     - -0.207 (placement estimate)
+     - -0.485
+     - not timed
+     - 0 at global route
+     - not routed
+     - 77,641
+     - 46.53%
+   * - final revision, second run: reset stages not slid, fitted estimates
+     - ``6_final``, setup -0.203 after a post-route repair with gate input
+       swaps
+     - -0.203 (flow extraction)
+     - -0.203
+     - +0.018
+     - 0
+     - 0 (router)
+     - 85,552
+     - 51.62%
+   * - final revision, second run, post-route repair without swaps,
+       0.02 ns margin
+     - ``5_3_fix``
+     - -0.018 (flow extraction)
+     - -0.018
+     - +0.031
+     - 0
+     - 0 (router)
+     - 
+     - 
+   * - final revision, second run, post-route repair without swaps,
+       0.1 ns margin
+     - ``6_final`` with decaps, sign-off of this build in
+       ``release_1_1_run.rst``
+     - +0.032 (flow extraction)
+     - 0
+     - +0.031
+     - 0
+     - 0 (router)
+     - 85,554 and 88,911 decaps
+     - 51.63%
 
 Records
 -------
 
+- ``clock_rule.rst``: the final revision's clock nets under the tree
+  builder's rule, the sequences tried and GRT-0229.
+- ``final_second_run.rst``: the final revision's reset synchronizers and
+  reset budgets, the estimates against extraction, and the post-route
+  setup repair without gate input swaps.
 - ``decap_fill.rst``: decap cells in the final revision's rows after
   routing, how they were checked, and the sign-off drc and lvs on them.
 - ``full_pass.rst``: the misses of the first full run, their fixes, the
