@@ -19,6 +19,13 @@ its pinned thread count. The run is recorded in ``runs/release_run.rst``.
 ``signoff run signoff/nprach.toml --release`` then passed on the same build at commit 548746b, which changes
 only documents and records (30 passed), and that commit is release 1.0.
 
+The base revision has taped out as released. Release 1.1 changed the flow
+library only by adding named points at which a block's own steps run, and
+the base has no such steps, so its stages run the same commands. The
+release 1.1 run (commit ead5f20, ``runs/release_1_1_run.rst``) rebuilt the
+base from a clean checkout, every stage summary equal to release 1.0's,
+and signed it off again with the same figures.
+
 .. list-table:: Smallest margins
    :header-rows: 1
 

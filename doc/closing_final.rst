@@ -12,17 +12,62 @@ the base's pins, pin order, macro placement and power grid.
 Sign-off
 --------
 
-The release run, a ``make signoff`` of commit 9be1450 from a clean
-checkout with an empty build folder, ended with
+Release 1.1 reworked the final revision's flow in its own scripts, and the
+release 1.1 run, a ``make signoff`` of commit ead5f20 from a clean checkout
+with an empty build folder, signed it off again with
 ``SIGNOFF PASS nprach_final: 30 passed``, its frozen pins, pin order and
-outline judged against the base's placed database. The project's own checks
-passed: scan shift through all eight
-chains, the four-state reset check (ID 0x4E500002), the floorplan check
-against the final revision's "about 55%", the TopMetal2 check, and the
-comparison of the two revisions' databases at placement and on the final
-layout. The run is recorded in ``runs/release_run.rst``.
-``signoff run signoff/nprach_final.toml --release`` then passed on the same build at commit 548746b, which changes
-only documents and records (31 passed), and that commit is release 1.0.
+outline judged against the base's placed database. The project's own
+checks passed: scan shift through all eight chains, the four-state reset
+check, the floorplan check against the final revision's "about 55%", the
+TopMetal2 check, the case matrix at the ports (66 runs, 492 report words),
+and the comparison of the two revisions' databases at placement and on the
+final layout. The run is recorded in ``runs/release_1_1_run.rst``, and the
+changes behind it in ``runs/clock_rule.rst``, ``runs/final_second_run.rst``
+and ``runs/decap_fill.rst``.
+
+.. list-table:: Release 1.1 against release 1.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - worst setup path, func, slow corner
+     - +0.009 ns, ``rst_n`` into the first stage of the core reset
+       synchronizer, 567 um from its pin
+     - +0.032 ns, ``g_bank[5].u_bank.part_pending[0]`` into
+       ``g_lane[0].u_lane.issue_i[1]``
+   * - ``rst_n`` and ``ring_rst_n`` into their synchronizers, slow corner
+     - +0.009 ns and +20.860 ns
+     - +3.460 ns and +22.469 ns, first stages 30 um and 11 um from their
+       pins
+   * - hold, fast corner, func and shift
+     - +0.030 ns
+     - +0.031 ns
+   * - clock nets under the tree builder's rule
+     - none of 153
+     - all 147
+   * - decap cells
+     - none
+     - 88,911 (73,270 ``sg13g2_decap_8`` and 15,641 ``sg13g2_decap_4``),
+       1,044,104 um2
+   * - utilization
+     - 51.66%
+     - 51.63%
+   * - cells, fill and decaps aside
+     - 85,729
+     - 85,554
+   * - static IR drop
+     - 0.067% VDD, 0.051% VSS
+     - 0.079% VDD, 0.053% VSS
+   * - power, typical corner, workload run
+     - 79.8 mW (0.020 mW leakage)
+     - 78.8 mW (0.084 mW leakage, the decaps included)
+   * - extracted slew repair after the post-route repair
+     - one buffer resized (``A_ADDR[6]`` of hop bank 1 at 0.833 ns)
+     - removed, no pin over its limit
+   * - clock spread over the ``clk`` registers, slow corner, late
+     - 1.325 ns
+     - 0.944 ns
 
 .. list-table:: Smallest margins
    :header-rows: 1
@@ -32,35 +77,35 @@ only documents and records (31 passed), and that commit is release 1.0.
      - Measured
    * - setup, func, slow corner
      - 0 ns
-     - +0.009 ns (``rst_n`` into the first stage of the core reset
-       synchronizer, 567 um from its pin)
+     - +0.032 ns (``g_bank[5].u_bank.part_pending[0]`` into
+       ``g_lane[0].u_lane.issue_i[1]``)
    * - hold, fast corner, func and shift
      - 0 ns
-     - +0.030 ns (``buf_n[81]`` into the scan input of a bank's partial-sum
-       register)
+     - +0.031 ns (``g_lane[3].u_lane.imag_low[7]`` into the scan input of
+       ``g_hop_bank[0].u_hop_bank.first_address[6]``)
    * - slew, slow corner
      - 0.595 ns at the SRAM inputs
-     - 0.490 ns (hop bank 0 ``A_DIN[14]``)
+     - 0.481 ns (bank 4 ``A_ADDR[5]``)
    * - SRAM read data load
      - 64 fF
-     - 60.3 fF
+     - 55.8 fF
    * - clock-pin slew, typical corner
      - 150 ps
      - 110 ps
    * - port skew, ``clk``
      - 0.5 ns
-     - 0.318 ns over 83 port registers
+     - 0.300 ns over 83 port registers
    * - static IR drop
      - 2% per rail
-     - 0.067% VDD, 0.051% VSS
+     - 0.079% VDD, 0.053% VSS
    * - CORDIC angle loop, slow corner
      - 0 ns
-     - +1.271 ns placed, +1.306 ns on the final layout
+     - +1.260 ns placed, +1.119 ns on the final layout
    * - utilization
      - about 55%
-     - 51.66%
+     - 51.63%
 
-Power is 79.8 mW at the typical corner on the workload run, against 78.0 mW
+Power is 78.8 mW at the typical corner on the workload run, against 78.0 mW
 for the base.
 
 Review cases
@@ -93,8 +138,9 @@ a test that was seen to fail on a faulty copy.
        counts at R = 1, 2 and 4, correction enabled and disabled)
    * - F-4, widths of the turned sums
      - fixed: 26-bit turned sums and a 27-bit C6
-     - model check ``final_width``; unit bench ``estimator_final`` at full
-       scale. Not reached at the ports
+     - model checks ``final_width`` and the F-4 case at full scale; unit
+       bench ``estimator_final``; at the ports in ``make matrix`` with the
+       case ``final_full_scale``
    * - F-5, registers outside the configuration copy
      - fixed: both registers join the held configuration word
      - bench run ``offset_writes``
@@ -102,13 +148,15 @@ a test that was seen to fail on a faulty copy.
 Not run
 -------
 
-- The case matrix (``final_matrix_*``, 162 preambles) is checked on the
-  model only. The testbench has twelve runs, the most that sign-off takes,
-  and none of them reads the matrix.
-- F-4 (a turned sum above 5.09 M) is not reached at the ports.
+- The case matrix (``final_matrix_*``, 162 preambles) and the F-4 case run
+  at the ports in ``make matrix``, outside sign-off's bench, so sign-off's
+  coverage and mutants do not include them.
 - The SRAMs are black boxes in LVS and DRC, and the sign-off DRC does not
-  check density. A stricter copy of the kit's antenna deck found nothing in
-  the final revision's GDS (``runs/release_run.rst``).
+  check density. The stricter copy of the kit's antenna deck was not run on
+  the release 1.1 layout.
+- The decaps were checked against the routed wires with the router's rules
+  and by the kit's deck in sign-off. The router's check does not see a
+  conflict between the shapes of two cells.
 
 Open items
 ----------
@@ -117,15 +165,13 @@ Open items
   offset field wraps, and the window choice then usually takes the
   candidate 128 samples away, as in the base. In the matrix, 24 of the 36
   preambles at +-400 Hz are aliased so (``doc/plan.rst``, Offset range).
-- Utilization is 51.66% against "about 55%", because the outline was
+- Utilization is 51.63% against "about 55%", because the outline was
   frozen for the base at 51% and the final revision added 3.4% of cells
   rather than the planned 8%.
-- The clock nets are routed under the default rule, because the tree
-  builder's non-default rule stopped the incremental global router
-  (GRT-0229). Clock-pin slew and skew still pass.
-- The setup margin of the ``rst_n`` input is 9 ps. The pin is where the
-  base put it, and the final revision's placement put the core reset
-  synchronizer farther from it than the base's did.
+- The post-route repair times the nets that it changes on placement
+  estimates, and their extracted capacitance is 0.67 to 1.72 times the
+  estimate. The repair therefore keeps 0.1 ns of setup margin, and the
+  worst path ends at +0.032 ns.
 - Three mutants survive the bench, the same as in the base.
 - ``python3 -m model.show`` labels bits 5:0 of a final case's report
   "reserved".
