@@ -271,10 +271,11 @@ in sign-off covers. ``filler_placement`` sorts its masters by width, which
 is why ``sg13g2_fill_8`` (8 sites) is left out of the list. It would take
 every gap ahead of ``sg13g2_decap_8`` (7 sites).
 
-On the final revision's routed database the check found no marker, so
-every gap took decaps: 73,087 ``sg13g2_decap_8`` and 15,811
-``sg13g2_decap_4`` (1,043,013 um2), with 42,011 plain fill cells
-(``runs/decap_fill.rst``). Decaps are left out of the utilization like
+On release 1.0's routed database and again in the release 1.1 run the
+check found no marker, so every gap took decaps. In the release 1.1 run
+these are 73,270 ``sg13g2_decap_8`` and 15,641 ``sg13g2_decap_4``
+(1,044,104 um2), with 41,887 plain fill cells (``runs/decap_fill.rst``,
+``runs/release_1_1_run.rst``). Decaps are left out of the utilization like
 fill, and the hand-off netlists list them like fill, as instances
 without signal pins. An ECO round (``flow/nprach/eco.tcl``) removes them and
 refills with plain fill.

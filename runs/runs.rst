@@ -330,9 +330,32 @@ decided something are listed below the table.
      - 85,554 and 88,911 decaps
      - 51.63%
 
+   * - release 1.1 run: clean checkout of ead5f20, base
+     - sign-off complete, SIGNOFF PASS, every stage summary equal to
+       release 1.0's
+     - +0.085 (sign-off)
+     - 0
+     - +0.044 (func and shift)
+     - 0
+     - 0 (DRC, router, LVS, antennas)
+     - 82,683
+     - 49.96%
+   * - release 1.1 run: clean checkout of ead5f20, final revision
+     - sign-off complete, SIGNOFF PASS, case matrix at the ports passed,
+       database the same as the base's in die, pins and macros
+     - +0.032 (sign-off)
+     - 0
+     - +0.031 (func and shift)
+     - 0
+     - 0 (DRC, router, LVS, antennas)
+     - 85,554 and 88,911 decaps
+     - 51.63%
+
 Records
 -------
 
+- ``release_1_1_run.rst``: the clean-checkout run that signed off both
+  revisions for release 1.1, the base unchanged from release 1.0.
 - ``clock_rule.rst``: the final revision's clock nets under the tree
   builder's rule, the sequences tried and GRT-0229.
 - ``final_second_run.rst``: the final revision's reset synchronizers and

@@ -27,7 +27,8 @@ with the same pins, pin order, macro placement and power grid.
 ## Status
 
 Both revisions are signed off by one clean-checkout `make signoff` of
-commit 9be1450, the release run (`runs/release_run.rst`), which ended:
+commit ead5f20, the release 1.1 run (`runs/release_1_1_run.rst`), which
+ended:
 
     SIGNOFF PASS nprach: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS nprach_final: 30 passed; not applicable: rebuilt, levels, faults, record
@@ -35,51 +36,90 @@ commit 9be1450, the release run (`runs/release_run.rst`), which ended:
 
 The project's own checks passed on both: scan shift through all eight
 chains, the four-state reset check, the floorplan check and the TopMetal2
-check, and the comparison of the two revisions' databases found the die,
-core, rows, macros, all pin shapes and all supply straps the same at
-placement and on the final layout. `signoff/pending` is empty. The figures
-below come from that run and are recorded in `runs/signoff.csv`.
+check, the final revision's case matrix at the ports, and the comparison of
+the two revisions' databases, which found the die, core, rows, macros, all
+pin shapes and all supply straps the same at placement and on the final
+layout. `signoff/pending` is empty. The figures below come from that run
+and are recorded in `runs/signoff.csv`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 548746b. On the release run's build, with the
-working tree at that commit, `signoff run --release` passed on both levels:
+The base revision has taped out as released. The flow library gained
+named points at which a block's own steps run (`doc/flow.rst`, Final
+revision), and the base has none, so its stages run the commands of release
+1.0. In the release 1.1 run every stage summary of the base, from placement
+to the final layout, equals release 1.0's, and so do its sign-off figures
+(82,683 cells, setup +0.085 ns, hold +0.044 ns, 49.96%).
 
-    SIGNOFF PASS nprach: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS nprach_final: 31 passed; not applicable: rebuilt, levels, faults
+The final revision is ready for its own tapeout in the base's die, pins,
+pin order, macro placement and power grid. Release 1.1 changed it, in its
+own scripts and tests only:
 
-The commits from 9be1450 to 548746b change only documents, run records,
-`runs/signoff.csv` and `signoff/pending`, none of which is an input of the
-flow. Both revisions are closed, with the open items listed below. Their
-hand-off views are those of `make handoff` on that build.
+| Figure, final revision | Release 1.0 | Release 1.1 |
+|---|---|---|
+| worst setup path, func, slow corner | +0.009 ns, `rst_n` into the core reset synchronizer, 567 um from its pin | +0.032 ns, `g_bank[5].u_bank.part_pending[0]` into `g_lane[0].u_lane.issue_i[1]` |
+| `rst_n` and `ring_rst_n` into their synchronizers | +0.009 ns, +20.860 ns | +3.460 ns, +22.469 ns, first stages 30 um and 11 um from their pins |
+| hold, fast corner, func and shift | +0.030 ns | +0.031 ns |
+| clock nets under the tree builder's rule | none of 153 | all 147 |
+| decap cells | none | 88,911, 1,044,104 um2 |
+| utilization, fill and decaps aside | 51.66% | 51.63% |
+| static IR drop | 0.067% VDD, 0.051% VSS | 0.079% VDD, 0.053% VSS |
+| power, typical corner, workload run | 79.8 mW | 78.8 mW, decap leakage included |
+| extracted slew repair | one buffer resized | removed, no pin over its limit |
+| case matrix and F-4 at the ports | model only | 66 runs, 492 report words, all equal to the model's |
+
+Closed in release 1.1:
+
+- The clock nets keep the tree builder's rule. The rule is off only while
+  the repairs at global route run in the incremental router, which
+  otherwise stops with GRT-0229, as it did again on release 1.0's
+  placement (`runs/clock_rule.rst`).
+- The first two stages of each reset synchronizer sit beside their pins,
+  and each reset's budget is split between chip and block at the clock
+  pin, with latency left out at both ends (`doc/integration.rst`, Clocks
+  and resets). The specification's port budgets are unchanged.
+- The rows are filled with `sg13g2_decap_8` and `sg13g2_decap_4` wherever
+  the router's check allows them, which was every gap, and plain fill in
+  the rest. DRC (862 rules) and LVS (216,362 instances) pass
+  (`runs/decap_fill.rst`).
+- Every stage estimates wires on the capacitance fitted to extraction, and
+  the post-route repair no longer times its nets on wire load models. Its
+  estimates against extraction are in the run record, and no pin needs
+  the extracted slew repair (`runs/final_second_run.rst`).
+- `make matrix` runs the testbench on the RTL through every matrix case and
+  a new full-scale F-4 case in all three configurations, `make signoff`
+  and CI run it, and it fails on one wrong report word
+  (`doc/verification.rst`, `runs/own_checks.rst`).
+
+Release 1.0 was commit 548746b (`runs/release_run.rst`).
 
 ## Targets
 
 | Target | Limit | Base revision | Final revision | Met |
 |---|---|---|---|---|
-| core clock, setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | WNS +0.085 ns (func) | WNS +0.009 ns (func, `rst_n` input) | yes |
-| hold, slow, typical and fast corners, 50 ps uncertainty | 0 | +0.044 ns in both modes | +0.030 ns in both modes | yes |
+| core clock, setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | WNS +0.085 ns (func) | WNS +0.032 ns (func) | yes |
+| hold, slow, typical and fast corners, 50 ps uncertainty | 0 | +0.044 ns in both modes | +0.031 ns in both modes | yes |
 | ring clock | 40 ns, asynchronous | all ring_clk paths met | all ring_clk paths met | yes |
-| scan shift | 40 ns | setup +18.1 ns | setup +18.5 ns | yes |
-| port budgets (sample link 3.3 ns, strobe 4.6 ns, report link 4.2 ns, ring 18 ns) | as stated | constrained, sdc and port skew pass (clk 0.254 ns) | constrained, sdc and port skew pass (clk 0.318 ns) | yes |
+| scan shift | 40 ns | setup +18.1 ns | setup +16.6 ns | yes |
+| port budgets (sample link 3.3 ns, strobe 4.6 ns, report link 4.2 ns, ring 18 ns) | as stated | constrained, sdc and port skew pass (clk 0.254 ns) | constrained, sdc and port skew pass (clk 0.300 ns) | yes |
 | die area, the outline frozen at RTL freeze | 2636.16 x 1621.62 um | 4,274,850 um2 | 4,274,850 um2, pins, pin order and outline frozen to the base's | yes |
-| utilization | 51% (base), about 55% (final) | 49.96% | 51.66% | one point under, 3.3 points under |
-| static IR drop | 2% per rail | 0.056% VDD, 0.050% VSS | 0.067% VDD, 0.051% VSS | yes |
+| utilization | 51% (base), about 55% (final) | 49.96% | 51.63% | one point under, 3.4 points under |
+| static IR drop | 2% per rail | 0.056% VDD, 0.050% VSS | 0.079% VDD, 0.053% VSS | yes |
 | clock-pin slew, typical corner | 150 ps | 126 ps | 110 ps | yes |
 | slew, capacitance and fanout | Liberty limits | met at every corner and mode | met at every corner and mode | yes |
-| DRC, LVS, antennas, routing | clean | 0 DRC (862 rules), LVS clean, 0 antenna nets, 0 router violations | the same, 212,299 instances compared | yes |
+| DRC, LVS, antennas, routing | clean | 0 DRC (862 rules), LVS clean, 0 antenna nets, 0 router violations | the same, 216,362 instances compared, decaps included | yes |
 | sustained sample rate | 7.68 Msps | 10.003 Msps | 10.003 Msps | yes |
 | coverage | 90% of lines and branches | 99.82%, 99.03% | 99.83%, 99.07% | yes |
 | mutants | 85% caught, 70% in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | yes |
-| power, typical corner, workload run | none set | 78.0 mW | 79.8 mW | |
-| cells | about 30,000 as placed, corrected at trial synthesis | 68,134 synthesized, 82,683 routed | 70,445 synthesized, 85,729 routed | see below |
+| power, typical corner, workload run | none set | 78.0 mW | 78.8 mW | |
+| cells | about 30,000 as placed, corrected at trial synthesis | 68,134 synthesized, 82,683 routed | 70,445 synthesized, 85,554 routed | see below |
 
 The outline was fixed at RTL freeze for 51.0% utilization of the routed
 cell area of the trial layout (1,251,998 um2, `doc/flow.rst`). The base
 measures 49.96%, one point under the specification's 51%, because the
 clock tree's buffers were made smaller after the freeze. The final
 revision was planned at about 8% more logic in the same outline, "about
-55%". It synthesizes to 3.4% more cells, and measures 51.66%.
+55%". It synthesizes to 3.4% more cells, and measures 51.63%.
 
 The plan's estimate of about 30,000 cells was corrected at trial synthesis
 (`runs/trial_synthesis.rst`) with the lane count at its minimum of 4. The
@@ -93,28 +133,27 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
 
 ## What is open
 
-- The final revision's setup margin is 9 ps, on the `rst_n` input into the
-  core reset synchronizer, whose pin stays where the base put it.
+- The final revision's post-route repair times the nets that it changes on
+  placement estimates, which read 0.67 to 1.72 times below or above their
+  extracted capacitance. It keeps 0.1 ns of setup margin for that, and the
+  worst path ends at +0.032 ns.
 - The base's timing advance holds for frequency offsets up to about 58 Hz,
   or below 178.6 Hz where a preamble has as many up as down 6-tone hops.
   The final revision removes that limit up to 357 Hz. Beyond 357 Hz the
   offset field wraps and the window choice usually takes the candidate
   128 samples away, in both revisions (`doc/plan.rst`, offset range).
-- The final revision's case matrix of offsets and delays (`final_matrix_*`,
-  162 preambles) and the F-4 case `final_full_scale` (turned 6-tone sums
-  above 5.09 M) run at the ports only in `make matrix`, which `make signoff`
-  runs, because the testbench already has the twelve runs that sign-off
-  takes. Sign-off's coverage and mutants and CI do not include them.
+- The case matrix and the F-4 case run at the ports in `make matrix`,
+  outside sign-off's bench (which has its twelve runs), so sign-off's
+  coverage and mutants do not include them.
 - Three mutants survive the bench in both revisions (`doc/verification.rst`).
 - A stricter copy of the kit's antenna deck, which sign-off does not run,
-  finds one net of the base with six gates at a ratio of 201.2 against 200,
-  and nothing in the final revision (`runs/release_run.rst`).
+  finds one net of the base with six gates at a ratio of 201.2 against 200
+  (`runs/release_run.rst`). It was not run on the final revision's release
+  1.1 layout.
 - The SRAMs are black boxes in LVS and DRC, and density is not checked.
-- Since commit 116ea44 the final revision fills its rows with decap cells
-  (88,898 cells, 1,043,013 um2) wherever the router's check allows them.
-  On the release run's routed database they all went in, and sign-off's
-  DRC and LVS passed on the result (`runs/decap_fill.rst`). No full
-  `make signoff` has run with them yet.
+- The router's check of the decaps does not see a conflict between the
+  shapes of two cells. The kit's deck in sign-off covers that, and found
+  none.
 - Utilization is under its targets, and the cell count is over the plan's,
   as explained above.
 
@@ -135,11 +174,13 @@ a corridor of 564.33 um. It is set as constants in
 The test command that CI runs is `bash .ci/run`. For each revision it runs
 `signoff run ... --only lock,design,bench,coverage,mutants`, the flow through
 global placement (`make place`), the early sign-off check on the placed
-database and the floorplan check (`make check`). It then compares the two
-revisions' placed databases (`make compare`) and checks that the comparison
-fails on a copy with one pin moved. It passed 11 of 11 steps on commits
-9be1450 and 548746b in a fresh clone with an empty HOME, in 25 to 30
-minutes while full runs shared the machine (about 20 minutes alone).
+database and the floorplan check (`make check`). For the final revision it
+also runs the case matrix at the ports (`make matrix`) and checks that the
+matrix fails on one wrong report word. It then compares the two revisions'
+placed databases (`make compare`) and checks that the comparison fails on a
+copy with one pin moved. It passed 13 of 13 steps on commit f7b68e4 in a
+fresh clone with an empty HOME, in about 30 minutes at low priority while
+the release 1.1 run shared the machine.
 
 `make signoff` builds both revisions from a clean checkout. It places the
 base first, because the final revision's floorplan reads the base's placed
@@ -149,7 +190,8 @@ checks (scan shift through every chain, the four-state reset check, the
 floorplan check and the TopMetal2 check, and for the final revision the
 case matrix at the ports), and ends with the comparison of
 the two revisions at placement and on the final layout. Any failure fails
-the target. In the release run it took 2 hours 11 minutes. A single level
+the target. In the release 1.1 run it took 2 hours 26 minutes, while a CI run and a
+sign-off of another build shared the machine. A single level
 is built with `make DESIGN=nprach_final gds` and checked with
 `make DESIGN=nprach_final level-signoff`.
 
