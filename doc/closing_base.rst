@@ -24,7 +24,9 @@ library only by adding named points at which a block's own steps run, and
 the base has no such steps, so its stages run the same commands. The
 release 1.1 run (commit ead5f20, ``runs/release_1_1_run.rst``) rebuilt the
 base from a clean checkout, every stage summary equal to release 1.0's,
-and signed it off again with the same figures.
+and signed it off again with the same figures. ``signoff run
+signoff/nprach.toml --release`` passed on that build at commit a05ada9
+(30 passed), release 1.1.
 
 .. list-table:: Smallest margins
    :header-rows: 1

@@ -23,7 +23,9 @@ TopMetal2 check, the case matrix at the ports (66 runs, 492 report words),
 and the comparison of the two revisions' databases at placement and on the
 final layout. The run is recorded in ``runs/release_1_1_run.rst``, and the
 changes behind it in ``runs/clock_rule.rst``, ``runs/final_second_run.rst``
-and ``runs/decap_fill.rst``.
+and ``runs/decap_fill.rst``. ``signoff run signoff/nprach_final.toml
+--release`` then passed on the same build at commit a05ada9, which changes
+only documents and records (31 passed), and that commit is release 1.1.
 
 .. list-table:: Release 1.1 against release 1.0
    :header-rows: 1

@@ -21,6 +21,17 @@ revisions' databases at placement and on the final layout.
    compare: PASS strap (60776 lines) the same in both revisions
    signoff: both revisions passed
 
+On the same build, with the working tree moved on to commit a05ada9
+(which adds this record, the closing notes and the figures of
+``--record``), ``signoff run --release`` passed on both levels, its
+``record`` check finding every main figure within 2% of
+``runs/signoff.csv``:
+
+::
+
+   SIGNOFF PASS nprach: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS nprach_final: 31 passed; not applicable: rebuilt, levels, faults
+
 The run started at 07:16 and ended at 09:42, after 2 hours 26 minutes. A
 CI run of the project and a sign-off of the second run's build shared the
 machine with it.

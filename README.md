@@ -14,7 +14,9 @@ scan and two clocks.
 The picture shows the base revision's routed design: four rows of SRAM
 macros (grey), the logic channels between them, the corridor that joins the
 channels and the north-east keep-out (hatched). The final revision's layout
-(`runs/final_revision_6_final.png`) has the same die, pins, macros and grid.
+(`runs/final_revision_6_final.png`, release 1.1 run) has the same die,
+pins, macros and grid, and its rows are filled with decap cells (light
+blue).
 
 The block comes in two revisions. The base revision (level `nprach`) tapes
 out first. The final revision (level `nprach_final`) adds residual
@@ -43,6 +45,17 @@ layout. `signoff/pending` is empty. The figures below come from that run
 and are recorded in `runs/signoff.csv`.
 
 ## Release 1.1
+
+Release 1.1 is commit a05ada9. On the release 1.1 run's build, with the
+working tree at that commit, `signoff run --release` passed on both levels:
+
+    SIGNOFF PASS nprach: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS nprach_final: 31 passed; not applicable: rebuilt, levels, faults
+
+The commits from ead5f20 to a05ada9 change only documents, run records,
+`runs/signoff.csv` and `tests/cases/estimates_bad`, none of which is an
+input of the flow. Both revisions are closed, with the open items listed
+below. Their hand-off views are those of `make handoff` on that build.
 
 The base revision has taped out as released. The flow library gained
 named points at which a block's own steps run (`doc/flow.rst`, Final
