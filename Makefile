@@ -23,6 +23,9 @@ COMMON := $(FLOW_DIR)/lib/common.tcl $(sort $(FLOW_DIR)/nprach/setup.tcl $(SETUP
 FLOORPLAN := $(sort $(FLOW_DIR)/nprach/floorplan.tcl $(BLOCK)/floorplan.tcl)
 CLOCK := $(sort $(FLOW_DIR)/nprach/clock.tcl $(BLOCK)/clock.tcl)
 
+# The final revision's spare cell plan and its site script
+SPARES := $(wildcard $(BLOCK)/spares.tcl $(BLOCK)/spare_sites.py)
+
 # A block's own steps at named points of the library's stages (flow/DESIGN/hooks/NAME.tcl), where it has them
 hooks = $(wildcard $(foreach name,$(1),$(BLOCK)/hooks/$(name).tcl))
 
@@ -77,7 +80,7 @@ endef
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(FLOW_DIR)/lib/synth.tcl $(SETUP) $(call hooks,synth_flops)))
 $(eval $(call content_stamp,floorplan,$(BUILD_DIR)/1_synth.v $(COMMON) $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/scan.tcl $(FLOORPLAN) $(PINS) $(BLOCK)/pdn.tcl $(SDC)))
-$(eval $(call content_stamp,place,$(BUILD_DIR)/2_floorplan.odb $(COMMON) $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/scan.tcl $(PINS) $(BLOCK)/regions.tcl $(FLOW_DIR)/lib/image.py $(SDC) $(call hooks,wire_rc)))
+$(eval $(call content_stamp,place,$(BUILD_DIR)/2_floorplan.odb $(COMMON) $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/scan.tcl $(PINS) $(BLOCK)/regions.tcl $(FLOW_DIR)/lib/image.py $(SDC) $(call hooks,wire_rc spares) $(SPARES)))
 $(eval $(call content_stamp,cts,$(BUILD_DIR)/3_place.odb $(COMMON) $(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/lib/hold_shift.tcl $(CLOCK) $(SDC) $(call hooks,wire_rc)))
 $(eval $(call content_stamp,grt,$(BUILD_DIR)/4_cts.odb $(COMMON) $(FLOW_DIR)/lib/global_route.tcl $(SDC) $(call hooks,wire_rc grt_start grt_end)))
 $(eval $(call content_stamp,route,$(BUILD_DIR)/5_1_grt.odb $(COMMON) $(FLOW_DIR)/lib/route.tcl $(call hooks,wire_rc)))
@@ -179,7 +182,8 @@ signoff-%:
 
 # Sign-off and the project's own checks on one level's final layout. The figures are recorded in runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-XCHECK := $(if $(filter nprach_final,$(DESIGN)),build/nprach_final/src/tests/xcheck/run.sh,tests/xcheck/run.sh)
+# The final revision's four-state check also accounts for the layout's spare cells, which the RTL lacks
+XCHECK := $(if $(filter nprach_final,$(DESIGN)),scripts/xcheck_spares/run.sh build/nprach_final/src/tests/xcheck/run.sh $(BUILD_DIR)/handoff/$(TOP).v,tests/xcheck/run.sh)
 level-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(TOP).lef
 	@status=0; \
 	echo "signoff: $(DESIGN): sign-off command into $(SIGNOFF_OUT)"; \

@@ -6,6 +6,17 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/3_place.odb"}]
 source $flow_dir/$design/setup.tcl
 
+# Spare cells: the final revision's plan, where the design has one. Spares serve no function until a
+# metal-only change uses them, so utilization and the scan chains leave them out and say so.
+set spare_plan $flow_dir/$design/spares.tcl
+if {[file exists $spare_plan]} {
+  source $spare_plan
+} else {
+  proc is_spare {name} {
+    return [regexp {^spare_g[0-9]+_} $name]
+  }
+}
+
 # Targets
 # Utilization: 51% at RTL freeze, about 55% after the final drop in the same outline
 set utilization_max [expr {$design eq "nprach_final" ? 55.0 : 51.0}]
@@ -137,11 +148,16 @@ foreach layer $blocked_layers {
 # Utilization: cells with buffers, tree and scan, fill excluded, over core less macros and keep-out
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set spare_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[is_spare [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_cells
   } elseif {![$master isFiller] && ![regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -155,6 +171,8 @@ if {$utilization > $utilization_max} {
 } else {
   pass "utilization [format %.1f $utilization]% (cells [format %.0f $cell_area] um2, free [format %.0f $free] um2)"
 }
+puts "check: note utilization leaves out $spare_cells spare cells ([format %.0f $spare_area] um2, [format %.2f [expr {100.0 * $spare_area / $free}]]% of the free area, [format %.2f [expr {100.0 * $spare_area / $cell_area}]]% of the cell area), which serve no function until a change uses them"
+
 
 # Macro rows and orientations
 foreach inst [$block getInsts] {
@@ -436,7 +454,12 @@ proc first_stage {inst domain} {
 }
 
 set flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [is_spare [$inst getName]]} {
+    lappend spare_flops $inst
+    continue
+  }
   if {[[$inst getMaster] isSequential] && [$inst findITerm SCD] ne "NULL"} {
     dict set flops $inst [clock_source [$inst findITerm CLK]]
   }
@@ -478,11 +501,185 @@ foreach {clock chains} [list clk $scan_chains(clk) ring_clk $scan_chains(ring_cl
     }
   }
 }
+# Spare flops sit on no chain until a change uses one: each must hold its scan enable low
+set spare_enabled {}
+foreach inst $spare_flops {
+  set driver [driver_of [[$inst findITerm SCE] getNet]]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} {
+    lappend spare_enabled [$inst getName]
+  }
+}
+if {[llength $spare_enabled]} {
+  fail "[llength $spare_enabled] spare flops without their scan enable tied low, first [lindex $spare_enabled 0]"
+} else {
+  pass "chains leave out [llength $spare_flops] spare flops, each with its scan enable tied low: a spare joins a chain only when a change uses it"
+}
 set missing [expr {[dict size $flops] - [dict size $chained]}]
 if {$missing} {
   fail "$missing of [dict size $flops] flops on no chain"
 } else {
   pass "all [dict size $flops] flops on a chain of their own clock"
+}
+
+# Spare cells: complete groups, tied inputs, open outputs, clocked flops, held in place, outside the
+# barred boxes, and every logic cell within the plan's distance of a complete group
+set spares_by_group {}
+foreach inst [$block getInsts] {
+  if {[is_spare [$inst getName]]} {
+    regexp {^spare_g([0-9]+)_} [$inst getName] - group
+    dict lappend spares_by_group $group $inst
+  }
+}
+if {![info exists spare_group]} {
+  if {[dict size $spares_by_group]} {
+    fail "[dict size $spares_by_group] spare groups, but $design has no spare plan"
+  } else {
+    pass "no spare cells, as $design has no spare plan"
+  }
+} else {
+  set expected {}
+  foreach {kind master count} $spare_group {
+    dict incr expected $master $count
+  }
+  set barred {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend barred [list keep-out [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set halo [expr {round($spare_macro_halo_um * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend barred [list "halo of [$inst getName]" [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend barred [list "region [$region getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set incomplete {}
+  set loose {}
+  set unclocked {}
+  set free_spares {}
+  set misplaced {}
+  set centres {}
+  set kinds {}
+  set spare_cell_count 0
+  dict for {group insts} $spares_by_group {
+    set found {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+      incr spare_cell_count
+      set master [$inst getMaster]
+      dict incr found [$master getName]
+      dict incr kinds [$master getName]
+      set box [$inst getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      if {[$inst getPlacementStatus] ni {LOCKED FIRM FIXED}} {
+        lappend free_spares "[$inst getName] [$inst getPlacementStatus]"
+      }
+      foreach bar $barred {
+        lassign $bar what x0 y0 x1 y1
+        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+          lappend misplaced "[$inst getName] in the $what"
+          break
+        }
+      }
+      set is_tie [string match sg13g2_tie* [$master getName]]
+      if {!$is_tie && ![$master isSequential] && ![$inst isDoNotTouch]} {
+        lappend free_spares "[$inst getName] without dont_touch"
+      }
+      foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND}} {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $pin eq "CLK"} {
+          if {[clock_source $iterm] ne "clk"} {
+            lappend unclocked [$inst getName]
+          }
+        } elseif {[$iterm isInputSignal]} {
+          set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+          if {$driver eq "NULL" || ![regexp "^spare_g${group}_tie(lo|hi)_" [[$driver getInst] getName]]} {
+            lappend loose "[$inst getName]/$pin not on a tie cell of its group"
+          } elseif {[llength [$net getITerms]] - 1 > $spare_tie_loads_max} {
+            lappend loose "[$net getName] has [expr {[llength [$net getITerms]] - 1}] loads"
+          }
+        } elseif {!$is_tie && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend loose "[$inst getName]/$pin drives [$net getName]"
+        }
+      }
+    }
+    set got {}
+    dict for {master count} $found {
+      lappend got "$master $count"
+    }
+    set want {}
+    dict for {master count} $expected {
+      lappend want "$master $count"
+    }
+    if {[lsort $got] ne [lsort $want]} {
+      lappend incomplete "spare_g$group"
+    } else {
+      set n [llength $insts]
+      lappend centres [list $group [expr {$sum_x / $n}] [expr {$sum_y / $n}]]
+    }
+  }
+  set listing {}
+  dict for {master count} $kinds {
+    lappend listing "$master $count"
+  }
+  puts "check: spares: [dict size $spares_by_group] groups, $spare_cell_count cells ([join $listing {, }])"
+  if {![dict size $spares_by_group]} {
+    fail "no spare groups, against the plan"
+  }
+  foreach {items what} [list $incomplete "spare groups incomplete" $loose "spare pins not tied or outputs not open" $unclocked "spare flops not clocked from clk" $free_spares "spares free to move or resize" $misplaced "spares where the plan bars them"] {
+    if {[llength $items]} {
+      fail "[llength $items] $what, first [lindex $items 0]"
+    } else {
+      pass "no $what"
+    }
+  }
+
+  # Largest Manhattan distance from a logic cell's centre to a complete group's centre
+  set worst 0
+  set worst_cell ""
+  set logic 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [regexp {^sg13g2_(fill|decap|antenna)} [$master getName]] || [is_spare [$inst getName]]} {
+      continue
+    }
+    incr logic
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set best inf
+    foreach centre $centres {
+      lassign $centre - cx cy
+      set d [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$d < $best} {
+        set best $d
+      }
+    }
+    if {$best > $worst} {
+      set worst $best
+      set worst_cell [$inst getName]
+    }
+  }
+  set worst_um [um $worst]
+  if {$worst_um > $spare_distance_um} {
+    fail "logic cell $worst_cell lies [format %.1f $worst_um] um from the nearest complete spare group, plan $spare_distance_um um"
+  } else {
+    pass "every one of $logic logic cells within [format %.1f $worst_um] um of a complete spare group (plan $spare_distance_um um; farthest $worst_cell)"
+  }
 }
 
 if {$failures} {

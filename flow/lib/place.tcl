@@ -44,6 +44,9 @@ foreach clock $clocks {
 }
 scan_stitch $scan_twins $domains [ord::microns_to_dbu $scan_band]
 
+# A block's spare cells, after stitching and before the repairs and the clock tree
+run_hook spares
+
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports -inputs -outputs
 repair_electrical func

@@ -5,6 +5,10 @@ import argparse
 import re
 import sys
 
+# Spare flops of the final revision's spare groups, known by their names. They serve no function and
+# sit on no chain until a metal-only change uses one and stitches it into a chain.
+SPARE = re.compile(r"^spare_g[0-9]+_")
+
 CHAIN_CLOCKS = {0: "clk", 1: "clk", 2: "clk", 3: "clk", 4: "clk", 5: "clk", 6: "clk", 7: "ring_clk"}
 
 passed = 0
@@ -396,6 +400,17 @@ def main():
             flops[name] = cell
         elif cell is not None and cell.latch:
             latches.append(name)
+    spares = sorted(name for name in flops if SPARE.match(name))
+    for name in spares:
+        del flops[name]
+    held = []
+    for name in spares:
+        driver = graph.driver.get(graph.pin_net(name, "SCE"))
+        if driver is None or driver[0] == "port" or graph.netlist.instances[driver[0]][0] != "sg13g2_tielo":
+            held.append(name)
+    print(f"chains: leaves out {len(spares)} spare flops (spare_g*), which sit on no chain until a change uses one")
+    verdict(not held, f"each of the {len(spares)} spare flops holds its scan enable on a tie-low cell"
+            if not held else f"{len(held)} spare flops without their scan enable on a tie-low cell, first {held[0]}")
     plain = [name for name, cell in flops.items() if cell.scan_in is None]
     print(f"chains: {len(flops)} flops, {len(flops) - len(plain)} of them scan flops")
     verdict(len(flops) > 0, f"netlist holds {len(flops)} flops")
