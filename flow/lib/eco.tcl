@@ -101,6 +101,10 @@ proc reroute_changed {mode before before_nets report antenna_report} {
     set before [cell_snapshot]
     set before_nets [net_snapshot]
     global_route -start_incremental
+    # A block that estimates changed nets beside extraction sets its source again here: after the
+    # incremental route the resizer built this repair's nets from global routes, and stopped on a
+    # net whose route did not reach its pins (RSZ-0074)
+    run_hook extracted
     repair_electrical $mode
     legalize_changed $before
     set changed [nets_to_reroute $before $before_nets]
