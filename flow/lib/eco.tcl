@@ -112,6 +112,7 @@ proc reroute_changed {mode before before_nets report antenna_report} {
     puts "eco: rerouting [llength $changed] nets after splitting nets over the fanout limit"
     global_route -end_incremental
     route_changed $report
+    run_hook split_routed
   }
   check_antennas -report_file $antenna_report
 }
