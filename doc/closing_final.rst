@@ -12,6 +12,26 @@ the base's pins, pin order, macro placement and power grid.
 Sign-off
 --------
 
+Release 1.3 adds spare cells, ahead of the final revision's tapeout, so
+that a late logic change can be made in Metal1 and above and their vias
+alone: 85 complete groups, 1,445 cells and 22,208 um2, placed after scan
+stitching and locked, every logic cell within 185.4 um of a complete group
+against the plan's 200 um (``doc/flow.rst``, Spare cells; the metal-only
+change is written down there as a plan, and none has been made or run).
+The third release 1.3 run, a ``make signoff`` of commit 5a80519 from a
+clean checkout with an empty build folder, ended
+``SIGNOFF PASS nprach_final: 30 passed``, and the project's own checks
+passed, the spares counted apart in the scan, four-state and floorplan
+checks (``runs/release_1_3_run.rst``). Power is 65.163 mW and 322,241 nJ,
+of which the spare flops' clock pins take 0.873 mW; setup +0.096 ns, hold
++0.033 ns, ``clk`` port skew 0.416 ns, clock-pin slew 133 ps, utilization
+48.94% with the spares aside. The first two runs stopped on faults of the
+post-route repairs that the new placement exposed: RSZ-0074 in the split of
+a net that a diode took over the fanout limit, and an antenna on a net of
+that split; both are fixed in the final revision's own steps, at two hook
+points of the flow library that the base does not use. The figures against
+release 1.2 are in the README (Release 1.3).
+
 Release 1.2 cut the final revision's power on the workload run from
 78.828 mW to 63.327 mW (313,162 nJ), under its limits of 70.9 mW and
 350,800 nJ, in its own scripts only: clock gates from synthesis, a clock
@@ -170,8 +190,11 @@ Not run
   at the ports in ``make matrix``, outside sign-off's bench, so sign-off's
   coverage and mutants do not include them.
 - The SRAMs are black boxes in LVS and DRC, and the sign-off DRC does not
-  check density. The stricter copy of the kit's antenna deck was not run on
-  the release 1.1 layout.
+  check density. The stricter copy of the kit's antenna deck was run on the
+  release 1.3 layout and finds two gates inside stream bank 4's SRAM at a
+  cumulative ratio of about 250 (``runs/release_1_3_run.rst``); their pin
+  and net were not traced.
+- No metal-only change has been made or run on the spares.
 - The decaps were checked against the routed wires with the router's rules
   and by the kit's deck in sign-off. The router's check does not see a
   conflict between the shapes of two cells.
@@ -183,18 +206,24 @@ Open items
   offset field wraps, and the window choice then usually takes the
   candidate 128 samples away, as in the base. In the matrix, 24 of the 36
   preambles at +-400 Hz are aliased so (``doc/plan.rst``, Offset range).
-- Utilization is 48.81% against "about 55%", because the outline was
+- Utilization is 48.94% (spares aside) against "about 55%", because the outline was
   frozen for the base at 51%, the final revision added 3.4% of cells
   rather than the planned 8%, and release 1.2's clock gates replaced about
   10,000 enable multiplexers.
-- Release 1.2's clock tree arrives at 4.849 ns (late mean, slow corner)
-  with a spread of 1.475 ns, against 3.671 and 0.944 ns at release 1.1,
-  because the tree builder pads the early gated branches.
+- Release 1.3's clock tree arrives at 4.840 ns (late mean, slow corner)
+  with a spread of 1.362 ns, against 3.671 and 0.944 ns at release 1.1,
+  because the tree builder pads the early gated branches; the 170 spare
+  flops hang on it as free sinks.
+- The spares take 2.10% of the placed cell area at placement, a little over
+  the plan's "about 1 to 2%", and cost about 1.7 mW in their clock pins and
+  the tree.
+- The stricter antenna deck's finding above (about 250 against 200, above
+  the 220 that may stand).
 - The post-route repair times the nets that it changes on placement
-  estimates, and their extracted capacitance is 0.69 to 10.57 times the
-  estimate in the release 1.2 run (the largest on the net behind the new
-  SRAM output buffer). The repair keeps 0.1 ns of setup margin, and the
-  worst path ends at +0.136 ns.
+  estimates, and their extracted capacitance is 0.56 to 11.68 times the
+  estimate in the release 1.3 run (the largest on the nets behind the new
+  SRAM output buffers). The repair keeps 0.1 ns of setup margin, and the
+  worst path ends at +0.096 ns.
 - Three mutants survive the bench, the same as in the base.
 - ``python3 -m model.show`` labels bits 5:0 of a final case's report
   "reserved".

@@ -256,3 +256,85 @@ or run that covers it. Bench runs are named by their plusargs
      - ``test=offset_writes`` of the final revision, which fails on a copy
        of the RTL whose estimator takes the enable and limit from the
        configuration copy instead of the occasion's
+
+Spare cells
+-----------
+
+The job of adding spare cells to the final revision (release 1.3) was read
+for failure cases before it was built, against the flow library, the final
+revision's scripts and checks and the sign-off command's notes on ECOs and
+``[frozen]``; that gave the cases S-1 to S-5. The plan and the metal-only
+change are described in ``doc/flow.rst`` (Spare cells, Metal-only change).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - A spare flop with its clock pin on a tie cell is an unclocked
+       register: ``check_setup`` warns, which stops placement (FLW 2), and
+       sign-off's ``constrained`` item fails on the same warning.
+     - major
+     - The spare flops are clocked from ``clk`` as free sinks of the tree,
+       not ``dont_touch``, so the tree builder takes them into the ungated
+       branch of their place. Their cost is stated in the record.
+     - placement's ``check_setup`` (``reports/3_place_check_setup.txt``)
+       and an early sign-off run on the placed database (``constrained``
+       19 of 19 items) before the choice; sign-off's ``constrained`` item
+       in the release 1.3 run; the floorplan check's item that every spare
+       flop is clocked from ``clk``
+   * - S-2
+     - ``scan_flops`` takes every instance of a scan master, and
+       ``clock_source`` returns nothing at a tie, so a spare scan flop created
+       before stitching stops ``scan_stitch`` with FLW 21.
+     - major
+     - The spares are created after stitching (``run_hook spares`` follows
+       ``scan_stitch``). The spare flops sit on no chain, with their scan
+       enable on a tie-low cell; a change that uses one joins it to the
+       nearest chain in metal.
+     - the placement stage of the release 1.3 run; the scan check, which
+       traces all 8 chains, leaves the 170 spare flops out by name and
+       fails if one has its scan enable anywhere but on a tie-low cell; the
+       floorplan check's chain items
+   * - S-3
+     - The global-route tie split moves every load past 8 of a tie net onto
+       new tie cells, which fails on a ``dont_touch`` spare's input
+       (ODB-0370), and ``global_connect`` skips a ``dont_touch`` cell
+       (ODB-0383), leaving it without supply, so ``check_supplies`` stops.
+     - major
+     - Each group has its own tie cells with at most 8 loads, never joined
+       to a synthesis tie net, so the split leaves them alone. ``dont_touch``
+       is set only after ``global_connect``, and the step stops (FLW 91) on
+       any supply pin left unconnected.
+     - the global route stage and ``check_supplies`` in every later stage
+       of the release 1.3 run; the floorplan check's items on tied inputs
+       (at most 8 loads a tie cell, each of its own group) and on
+       ``dont_touch``; ``tests/cases/spares_bad/run.sh``
+   * - S-4
+     - ``base_layers`` holds every cell in its place, fill too, while the
+       final revision's ECO round removes and refills the fill, replaces
+       decaps where a marker appears and repairs antennas with diodes, so a
+       metal-only change made with it fails ``frozen``.
+     - minor
+     - The written procedure keeps fill and decaps as they are, repairs
+       antennas with jumpers only, clears ``dont_touch`` only on the spares
+       that it uses and leaves an emptied tie cell in place; it does not use
+       the ECO round.
+     - ``doc/flow.rst``, Metal-only change; its sign-off configuration read
+       by ``signoff validate``. No change has been made or run, so no run
+       covers it.
+   * - S-5
+     - ``--release`` judges ``record``, which holds the run's figures
+       within 2% of ``runs/signoff.csv``; spares of about 2% of the cell
+       area move ``cell_area_um2`` by about that much.
+     - minor
+     - The final revision's rows of ``runs/signoff.csv`` are renewed with
+       ``--record`` from the release 1.3 run, the base's rows are left as
+       they are, and the record says so.
+     - the ``record`` item of ``signoff run --release`` on both levels at
+       the release commit

@@ -145,7 +145,9 @@ checks on the final layout:
      - ``scripts/scan_shift/run.sh build/nprach/6_final.odb``
      - no ``FAIL`` line
    * - four-state reset check
-     - ``tests/xcheck/run.sh``
+     - ``tests/xcheck/run.sh``; for the final revision
+       ``scripts/xcheck_spares/run.sh`` with the copy's check and the
+       hand-off netlist, which also counts the spare cells that it leaves out
      - no control output is unknown after reset
    * - floorplan and scan targets
      - ``scripts/check_floorplan.tcl`` with ``CHECK_DB`` set to
@@ -202,10 +204,12 @@ these:
      - sets the layer capacitances fitted to extraction, and their mean
        over the routed length of each layer for placement estimates
    * - ``extracted``
-     - after extracted parasitics are read
+     - after extracted parasitics are read, and again before the split of
+       nets that antenna diodes took over the fanout limit
      - estimates the nets that a repair changes from their placement,
        where the resizer would otherwise time them on wire load models
-       (EST-0027)
+       (EST-0027) or, in the split, on global routes that no longer reach
+       their pins (RSZ-0074)
    * - ``grt_start``, ``grt_end``
      - before the first global route, after the last repair at global route
      - take the tree builder's rule off the clock nets while the repairs
@@ -218,6 +222,14 @@ these:
      - after the post-route repair
      - records the estimated capacitance of every net that the repair
        changed
+   * - ``split_routed``
+     - after the split of nets that antenna diodes took over the fanout
+       limit has rerouted them, in the post-route repairs
+     - repairs the antennas of the rerouted nets and routes them again
+   * - ``spares``
+     - in placement, after scan stitching and before the port buffers and
+       repairs
+     - places the spare cell groups, as described under Spare cells
    * - ``fill``
      - in place of the plain fill
      - fills with decaps, as described below
@@ -322,6 +334,298 @@ the placed ones. ``tests/cases/compare_bad/move_pin.tcl`` writes a copy of
 the final revision's placed database with ``rst_n`` moved by one track, on
 which the comparison must fail (``FINAL_DB=build/compare_bad/3_place.odb``),
 and CI runs that case too.
+
+Spare cells (final revision)
+----------------------------
+
+The final revision carries spare cells, so that a logic change found after
+its masks are made can be made in Metal1 and above and their vias alone.
+The plan below was written before the first run with spares; the figures
+that follow it come from the release 1.3 run (``runs/release_1_3_run.rst``).
+The plan's settings are in ``flow/nprach_final/spares.tcl``, which the
+placement step and the floorplan check both read.
+
+Types
+~~~~~
+
+Each group is one complete set of these cells, named
+``spare_gNNN_KIND_K``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 58
+
+   * - Kind
+     - Cell
+     - In a group
+     - Why
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - inverting a condition or a bit; two, since a change often needs a
+       true and a complemented form
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - any small gating or qualifying term, and any function at all in two
+       levels; the NOR2 is also the group's weakest output, on which the
+       distance below is budgeted
+   * - ``aoi21``, ``oai21``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an added term in an enable or a next-state equation in one cell
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - a compare bit or a flipped sign (the offset field and the rotation
+       sense are where the final drop compares and negates)
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - a register select or a hold path (the ring registers' read and write
+       selects)
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 1
+     - drive for a long new net or a larger fanout
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a new state bit or a pipeline stage, with the reset and scan pins of
+       every register in the design
+   * - ``tielo``, ``tiehi``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 2 each
+     - the group's own constants
+
+A group holds 17 cells and 261.3 um2 (15 logic cells and their four tie
+cells; the two flops are 127.0 um2 of it).
+
+Connection
+~~~~~~~~~~
+
+Every spare input is tied, at most 8 loads to a tie cell of its own group
+(``spare_ties`` in the plan lists each pin), so the global-route tie split,
+which splits only nets of more than 8 loads, leaves them alone, and no spare
+joins a synthesis tie net. Every output is open: the pin has no net. The
+gates' inputs are held low, except that the NAND2s, the OAI21 and the MUX2
+take the tie-high cells so that each tie cell has at most 8 loads.
+
+The spare flops are scan flops, the design's own ``sg13g2_sdfrbpq_1``: D
+and the scan enable SCE on tie-low, the scan input SCD and RESET_B on
+tie-high, and CLK on ``clk``. A flop whose clock pin ends at a tie is an
+unclocked register to ``check_setup``, which stops placement and fails
+sign-off's ``constrained`` item, so the spare flops are free sinks of the
+clock tree: the tree builder takes them into the ungated branch of their
+place. Their cost in the release 1.3 run is in the record (clock pins and
+the buffers of their branches). They sit on no scan chain, since the
+stitcher takes every instance of a scan master and stops (FLW 21) on a flop
+whose clock it cannot trace; they are created after stitching. A change
+that uses a spare flop joins it to the nearest chain in metal as well: the
+chain's net from one flop's Q to the next flop's SCD is cut, and the spare's
+SCD and Q take its two ends, with SCE moved from its tie to the
+``scan_en`` net of a neighbouring flop. The scan check then traces that
+chain one flop longer, and the shift simulation covers the new flop like
+every other.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+A change that uses spares runs from a logic cell to the nearest group,
+through up to three spare gates there, and back: two wires of the distance
+D and three short hops. ``scripts/spare_reach.py`` takes the slow Liberty
+and the flow's fitted Metal3 capacitance at the slow corner (0.170 fF/um)
+and drives each long wire with a spare NOR2_1 rising (the slowest arc of
+the group) into two gate inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - D (um)
+     - Wire and pins (fF)
+     - NOR2_1 delay (ns)
+     - Slew (ns)
+     - Added to the path (ns)
+   * - 100
+     - 22.7
+     - 0.327
+     - 0.316
+     - 1.183
+   * - 150
+     - 31.2
+     - 0.405
+     - 0.420
+     - 1.339
+   * - 200
+     - 39.7
+     - 0.482
+     - 0.525
+     - 1.493
+   * - 250
+     - 48.2
+     - 0.559
+     - 0.631
+     - 1.648
+
+At 120 MHz the period is 8.333 ns. The plan gives a change 1.5 ns, 18% of
+it, for the detour and its gates: the largest distance that fits is 200 um,
+with the slew a fifth of the kit's 2.5 ns limit. A changed path with less
+slack than that uses the spare buffer for its long wire, or a nearer group.
+The plan therefore keeps every placed logic cell within 200 um (Manhattan,
+from the cell's centre to the mean of its group's cell centres) of a
+complete group, and places the groups within 185 um to leave room for the
+legalizer.
+
+The groups go in two steps (``flow/nprach_final/spare_sites.py``, from the
+placed logic cells):
+
+- Coverage: group sites on the lattice of Manhattan balls of 185 um, which
+  tiles the plane, wherever a ball holds logic, each moved to the nearest
+  free site; a cell still beyond 185 um gets a group near the middle of the
+  uncovered cells around it, and groups that others make redundant are
+  taken off. Of sixteen lattice offsets, the one that needs the fewest
+  groups is kept.
+- Density: no group may be the nearest group of more than 2,000 weighted
+  logic cells. Cells of the final drop's change-prone logic weigh 4: the
+  estimator's registers (offset estimate, rotation and the CORDIC angle
+  path), the ring registers OFFSET_ENABLE and OFFSET_LIMIT in their three
+  copies, the report FIFO's offset-field bits and ``rpt_data[5:0]``, with
+  their fan-in cones six levels of logic deep (734 registers and 5,830
+  cells in all). The lanes, stream banks and hop banks weigh 1, so they get
+  groups by their logic. While a group serves more, a new group goes to the
+  centre of its farther cells.
+
+A site is one where the group's three rows of cells lie in the core's rows,
+clear of the keep-out, of every SRAM grown by 10 um (its halo), and of the
+port and capture register regions. No two footprints overlap, and all
+choices are deterministic.
+
+On the release 1.3 run this gives 85 groups (76 for coverage, 9 for
+density), 1,445 cells and 22,208 um2: 2.10% of the placed cell area at
+placement (1,055,776 um2 without the spares) and 1.81% of the routed cell
+area with them (1,223,983 um2 in sign-off). Every logic cell lies within
+184.6 um of a complete group at placement, and within 185.4 um on the
+final layout. At the typical corner on the
+workload run the spares take 0.873 mW, all of it in the spare flops' clock
+pins; their leakage is 0.3 uW of the 87.6 uW in all. The tree buffers that
+their branches gained are not counted apart; the tree as a whole rose from
+15.07 to 15.89 mW, and the register clock pins from 14.89 to 15.76 mW
+(``runs/release_1_3_run.rst``).
+
+Placement
+~~~~~~~~~
+
+``flow/nprach_final/hooks/spares.tcl`` runs in placement (``run_hook
+spares`` in ``flow/lib/place.tcl``), after global placement, port pins and
+scan stitching and before the port buffers, the repairs and the clock
+tree. It writes the plan's input (``reports/3_place_spare_plan.json``), runs
+the site script, creates the groups on the rows' site grid, locks them
+(``LOCKED``) and runs the legalizer, which moves the logic cells that they
+cover. It stops (FLW 90) if a spare lies in a barred box. Locked cells stay
+where they are through every later legalization: the flow library's ECO
+legalization locks and frees only cells that were ``PLACED``. Then
+``global_connect`` joins the supplies, and only after it the gates and tie
+cells are set ``dont_touch`` (``global_connect`` skips a dont_touch cell,
+ODB-0383, and would leave it without supply); the step stops (FLW 91) if
+any supply pin is left unconnected. The flops stay free of ``dont_touch``,
+since a dont_touch flop stops the tree builder (ODB-0370). The report is
+``reports/3_place_spares.txt``. The decaps of the final stage fill the gaps
+that are left, after the spares.
+
+Checks
+~~~~~~
+
+Spares serve no function until a change uses them, so the project's checks
+count them apart, by their names, and say what they leave out:
+
+- the floorplan check leaves them out of the utilization and prints their
+  cells and area, and checks them: every group complete, every input on a
+  tie cell of its own group with at most 8 loads, every output open, every
+  flop clocked from ``clk``, every gate and tie cell ``dont_touch`` and
+  every spare locked, none in a barred box, and every logic cell within
+  200 um of a complete group. ``tests/cases/spares_bad/run.sh`` breaks four
+  groups of the placed database (one moved into the keep-out, one missing
+  its XOR2, one with an untied input, one with its buffer driving a net)
+  and the check fails on each;
+- the scan check leaves the spare flops off the chains, says how many, and
+  checks that each holds its scan enable on a tie-low cell;
+- the four-state reset check runs on the RTL, which holds no spare cells;
+  ``scripts/xcheck_spares/run.sh`` runs it and then counts the layout
+  netlist's spare cells and flops and says that all are left out, and why.
+
+Metal-only change (final revision)
+----------------------------------
+
+This is how a logic change found after the final revision's masks are made
+is to be made on the released database with the spares, and how it is
+judged. No such change has been made or run: the steps below are the plan,
+built from the sign-off command's notes on ECOs and on ``[frozen]``, and
+only the configuration in the last step has been read by
+``signoff validate`` (it reads a file and runs nothing).
+
+1. Map the change. Synthesize the changed RTL with the release's
+   ``flow/lib/synth.tcl``. No tool computes a functional patch: compare the
+   new netlist with the released one register by register (registers keep
+   their names), and take the fan-in cone of every register or output whose
+   logic changed. Map each new gate of those cones onto a spare of the
+   nearest complete group (``reports/3_place_spares.txt`` lists each
+   group's centre), a new register onto a spare flop, and a long or heavily
+   loaded new net onto the spare buffer. Keep each new wire within the
+   plan's 200 um where the path has less than 1.5 ns of slack.
+2. Edit the connections only, in a scratch session on the released
+   ``6_final.odb``: clear ``dont_touch`` on each spare that the change uses
+   (``setDoNotTouch 0``), disconnect its inputs from their tie cells, and
+   connect its pins to the changed nets. Cells left without a load in the
+   old cones are disconnected, not removed. A tie cell whose loads have all
+   moved stays in its place with its output open. A used spare flop joins
+   the nearest chain as written under Spare cells.
+3. What may differ from the released database: Metal1 and above and their
+   vias. No cell is added, removed, moved or resized, fill and decaps
+   included, so this change keeps the fill as it is: no removal and refill
+   as the final revision's ECO round (``flow/nprach_final/eco.tcl``) does,
+   no decap replaced, and antennas repaired with jumpers only
+   (``repair_antennas -jumper_only``), never with new diodes. That ECO
+   round is therefore not used.
+4. Route: ``global_route -start_incremental``, reconnect the spares,
+   ``odb::dbWire_destroy`` on each net whose pins changed,
+   ``global_route -end_incremental``, ``detailed_route``; then
+   ``repair_antennas -jumper_only`` and ``detailed_route`` again, as often as
+   the antenna check asks. The sign-off command's notes give the limits: the
+   router also moves neighbouring wires and the clock trunks, and wire type
+   ``FIXED`` and ``dont_touch`` do not stop it; lowering the top layer on a
+   routed database stops at the old guides (DRT-0155); each plain
+   ``detailed_route`` costs about 2 minutes per 10,000 cells however small
+   the change, and an ECO's detailed route can stop with DRT-1231 on nets
+   that were not touched, whose wires must then be destroyed too. To hold
+   every other wire or whole masks, make the held nets special in a scratch
+   session from the DEF (from the ``.odb`` it crashes), route the changed
+   nets, and splice their wiring into the patched DEF.
+5. Judge the change with its own sign-off configuration: a copy of
+   ``signoff/nprach_final.toml`` with the same limits, its own design list
+   (the changed RTL), ``files.synth`` the resynthesized netlist (so that
+   ``equiv`` compares the changed layout with the changed logic), the
+   changed database and GDS, and a ``[frozen]`` table whose start is the
+   released routed database:
+
+   ::
+
+      design = "designs/nprach_final_eco1.json"
+
+      [files]
+      synth = "build/nprach_final_eco1/1_synth.v"
+      odb = "build/nprach_final_eco1/6_final.odb"
+      gds = "build/nprach_final_eco1/6_final.gds"
+
+      [frozen]
+      start = "build/nprach_final_eco1/start.odb"
+      keep = ["base_layers", "pins", "pin_order", "outline"]
+      reason = "A metal-only change of the released final revision: every cell, fill and decap in its place, pins, pin order and outline as released."
+
+   ``base_layers`` holds every cell in its place, fill and decaps too, so
+   it fails on any added, removed, moved or resized cell. The change then
+   needs ``SIGNOFF PASS`` with every target of the specification, the
+   project's own checks (the scan check traces the new chain length), and
+   ``make compare`` against the base on the changed layout.
 
 Power estimate
 --------------

@@ -427,10 +427,74 @@ decided something are listed below the table.
      - 0 (DRC, router, LVS, antennas)
      - 75,748 and 94,726 decaps
      - 48.81%
+   * - release 1.3, first run: clean checkout of e3ad499, base
+     - final layout, every stage report and the final DEF equal to
+       release 1.2's; stopped with the run in its sign-off
+     - as release 1.2 (equal reports)
+     - 0
+     - not read
+     - 0
+     - 0 (router)
+     - 82,683
+     - 49.96%
+   * - release 1.3, first run: clean checkout of e3ad499, final revision
+     - 85 spare groups placed; stopped in the post-route shift hold repair
+       with RSZ-0074 in the split of a net over the fanout limit
+     - -0.046 (after routing, before the repair)
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - 77,297 at global route, spares included
+     - 49.83% at global route, spares included
+   * - release 1.3, copy of the first run's build with a261788's repair
+     - final layout and sign-off without record: every item read passed but
+       antennas (``net18921``, 319.10 on Metal3); DRC, IR, gate-level
+       simulation, RTL and mutants stopped
+     - +0.096 (flow)
+     - 0
+     - not read
+     - 0
+     - 1 antenna net
+     - 77,378, spares included
+     - 49.85%, spares included
+   * - release 1.3, second run: clean checkout of a261788
+     - stopped in detailed routing, for the antenna fix
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+   * - release 1.3, third run: clean checkout of 5a80519, base
+     - sign-off complete, SIGNOFF PASS, every stage report and the final
+       DEF equal to release 1.2's
+     - +0.085 (sign-off)
+     - 0
+     - +0.044 (func and shift)
+     - 0
+     - 0 (DRC, router, LVS, antennas)
+     - 82,683
+     - 49.96%
+   * - release 1.3, third run: clean checkout of 5a80519, final revision
+     - sign-off complete, SIGNOFF PASS, 65.163 mW, 322,241 nJ, 85 spare
+       groups, every own check passed
+     - +0.096 (sign-off)
+     - 0
+     - +0.033 (func and shift)
+     - 0
+     - 0 (DRC, router, LVS, antennas)
+     - 75,934, 1,445 spare cells and decaps aside
+     - 48.94%, spares aside
 
 Records
 -------
 
+- ``release_1_3_run.rst``: the spare cells of release 1.3, the trials of
+  their sites, the three clean-checkout runs, the faults of the first two
+  and their fixes, the items that the spares reach, and the stricter
+  antenna deck on the final layout.
 - ``release_1_2_run.rst``: the clean-checkout runs of release 1.2, their
   misses and fixes.
 - ``clock_gating.rst``: clock gates from synthesis in the final revision,

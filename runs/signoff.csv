@@ -18,16 +18,16 @@ nprach,wire_length_um,4.48657e+06
 nprach_final,bench_sustained_msps,10.003
 nprach_final,bench_workload_end_ns,4.40773e+06
 nprach_final,bench_workload_start_ns,6071.3
-nprach_final,cell_area_um2,1.19841e+06
+nprach_final,cell_area_um2,1.22398e+06
 nprach_final,core_area_um2,4.21032e+06
 nprach_final,die_area_um2,4.27485e+06
 nprach_final,excepted_endpoints,94
 nprach_final,exceptions,12
-nprach_final,hold_slack_ns,0.031007
+nprach_final,hold_slack_ns,0.03309
 nprach_final,max_delays_ns,48.333
 nprach_final,period_ns,8.333
-nprach_final,power_mw,63.3265
-nprach_final,setup_slack_ns,0.136218
+nprach_final,power_mw,65.1625
+nprach_final,setup_slack_ns,0.095516
 nprach_final,synth_cells,60319
 nprach_final,timed_endpoints,39706
-nprach_final,wire_length_um,3.98844e+06
+nprach_final,wire_length_um,4.03172e+06

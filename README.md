@@ -14,9 +14,9 @@ scan and two clocks.
 The picture shows the base revision's routed design: four rows of SRAM
 macros (grey), the logic channels between them, the corridor that joins the
 channels and the north-east keep-out (hatched). The final revision's layout
-(`runs/final_revision_6_final.png`, release 1.2 run) has the same die,
+(`runs/final_revision_6_final.png`, release 1.3 run) has the same die,
 pins, macros and grid, and its rows are filled with decap cells (light
-blue).
+blue) around its spare cells.
 
 The block comes in two revisions. The base revision (level `nprach`) tapes
 out first. The final revision (level `nprach_final`) adds residual
@@ -29,7 +29,7 @@ with the same pins, pin order, macro placement and power grid.
 ## Status
 
 Both revisions are signed off by one clean-checkout `make signoff` of
-commit 370bcad, the second release 1.2 run (`runs/release_1_2_run.rst`),
+commit 5a80519, the third release 1.3 run (`runs/release_1_3_run.rst`),
 which ended:
 
     SIGNOFF PASS nprach: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -42,7 +42,59 @@ check, the final revision's case matrix at the ports, and the comparison of
 the two revisions' databases, which found the die, core, rows, macros, all
 pin shapes and all supply straps the same at placement and on the final
 layout. `signoff/pending` is empty. The figures below come from that run
-and are recorded in `runs/signoff.csv`.
+and are recorded in `runs/signoff.csv`, whose final-revision rows this run
+renewed; the base's rows are those of earlier releases, which this run
+equals.
+
+## Release 1.3
+
+Release 1.3 adds spare cells to the final revision ahead of its tapeout, so
+that a logic change found after its masks are made can be made in Metal1
+and above and their vias alone. The final revision carries 85 complete
+groups of spares (`doc/flow.rst`, Spare cells): each two `sg13g2_inv_1`,
+two `sg13g2_nand2_1`, two `sg13g2_nor2_1`, one `sg13g2_a21oi_1`, one
+`sg13g2_o21ai_1`, one `sg13g2_xor2_1`, one `sg13g2_mux2_1`, one
+`sg13g2_buf_4` and two spare scan flops `sg13g2_sdfrbpq_1` clocked from
+`clk`, with two tie-low and two tie-high cells of its own. Every logic cell
+lies within 200 um of a complete group, the distance at which a change of
+up to three spare gates adds at most 1.5 ns to a path at the slow corner,
+and the groups lie densest in the final drop's change-prone logic. The
+spares are created after scan stitching and locked in place; their gates
+are dont_touch. How a metal-only change is made on this database and judged
+is written in `doc/flow.rst` (Metal-only change); no such change has been
+made or run.
+
+It changes only the final revision's own flow scripts and the project's
+checks, and two hook points in the flow library's ECO procedures, which the
+base does not use. The RTL, testbench, cases, lock and workload run of both
+revisions are unchanged, and the base revision's stage summaries and final
+layout equal release 1.2's. Two clean runs were stopped on faults of the
+post-route repair that the spares' new placement exposed (RSZ-0074 in the
+split of nets over the fanout limit, and an antenna on a net of that
+split); the third signed both revisions off (`runs/release_1_3_run.rst`).
+
+`signoff run --release` on both levels at the commit that holds these
+records is what declares release 1.3; its result is added here. The spares
+are counted apart from the cells and the utilization below; the clock
+figures include the spare flops, which are sinks of the tree.
+
+| Figure, final revision | Release 1.2 | Release 1.3 |
+|---|---|---|
+| spare cells | none | 85 groups, 1,445 cells: 170 each of `sg13g2_inv_1`, `sg13g2_nand2_1`, `sg13g2_nor2_1`, `sg13g2_sdfrbpq_1`, `sg13g2_tielo`, `sg13g2_tiehi`; 85 each of `sg13g2_a21oi_1`, `sg13g2_o21ai_1`, `sg13g2_xor2_1`, `sg13g2_mux2_1`, `sg13g2_buf_4` |
+| spare area | none | 22,208 um2, 1.81% of the routed cell area with them (2.10% of the placed cell area at placement) |
+| largest distance from a logic cell to a complete group | none | 185.4 um (plan 200 um) |
+| cells, fill, decaps and spares aside | 75,748 | 75,934 (77,379 with the spares) |
+| utilization, spares aside | 48.81% | 48.94% (49.85% with the spares) |
+| power, typical corner, workload run | 63.327 mW | 65.163 mW |
+| leakage | 0.089 mW | 0.088 mW (spares 0.3 uW) |
+| spare flops' clock pins and the tree | none | 0.873 mW in the 170 spare flops' clock pins; the tree 15.89 mW against 15.07 mW |
+| workload energy | 313,162 nJ | 322,241 nJ |
+| worst setup path, func, slow corner | +0.136 ns, `g_hop_bank[0].u_hop_bank.request_type[1]` into `g_hop_bank[0].u_hop_bank.sum_field[17]` | +0.096 ns, `g_bank[7].u_bank.addend_i[0]` into `g_bank[7].u_bank.u_sram.write_data[17]` |
+| worst hold path, fast corner | +0.031 ns (shift), `g_bank[2].u_bank.hop_rd_data[6]` into `g_bank[2].u_bank.product_q[6]` | +0.033 ns (func and shift), `g_bank[6].u_bank.lane_product_q[4]` into `g_bank[7].u_bank.product_q[4]` |
+| `clk` insertion at the registers, slow corner, late mean | 4.849 ns | 4.840 ns |
+| `clk` spread over the registers, slow corner | 1.475 ns | 1.362 ns |
+| `clk` port skew (sign-off, limit 0.5 ns) | 0.432 ns | 0.416 ns |
+| static IR drop | 0.101% VDD, 0.055% VSS | 0.067% VDD, 0.045% VSS |
 
 ## Release 1.2
 
@@ -69,7 +121,8 @@ working tree at that commit, `signoff run --release` passed on both levels:
 
 The commits from 370bcad to 995bdab change only documents, run records,
 `runs/signoff.csv` and `signoff/pending`, none of which is an input of the
-flow. Release 1.2 is the final revision's tapeout database.
+flow. Release 1.2 was the final revision's tapeout database until release
+1.3.
 
 | Figure, final revision | Release 1.1 | Release 1.2 |
 |---|---|---|
@@ -160,22 +213,22 @@ Release 1.0 was commit 548746b (`runs/release_run.rst`).
 
 | Target | Limit | Base revision | Final revision | Met |
 |---|---|---|---|---|
-| core clock, setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | WNS +0.085 ns (func) | WNS +0.136 ns (func) | yes |
-| hold, slow, typical and fast corners, 50 ps uncertainty | 0 | +0.044 ns in both modes | +0.031 ns in both modes | yes |
+| core clock, setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | WNS +0.085 ns (func) | WNS +0.096 ns (func) | yes |
+| hold, slow, typical and fast corners, 50 ps uncertainty | 0 | +0.044 ns in both modes | +0.033 ns in both modes | yes |
 | ring clock | 40 ns, asynchronous | all ring_clk paths met | all ring_clk paths met | yes |
-| scan shift | 40 ns | setup +18.1 ns | setup +16.6 ns | yes |
-| port budgets (sample link 3.3 ns, strobe 4.6 ns, report link 4.2 ns, ring 18 ns) | as stated | constrained, sdc and port skew pass (clk 0.254 ns) | constrained, sdc and port skew pass (clk 0.300 ns) | yes |
+| scan shift | 40 ns | setup +18.1 ns | setup +14.7 ns | yes |
+| port budgets (sample link 3.3 ns, strobe 4.6 ns, report link 4.2 ns, ring 18 ns) | as stated | constrained, sdc and port skew pass (clk 0.254 ns) | constrained, sdc and port skew pass (clk 0.416 ns) | yes |
 | die area, the outline frozen at RTL freeze | 2636.16 x 1621.62 um | 4,274,850 um2 | 4,274,850 um2, pins, pin order and outline frozen to the base's | yes |
-| utilization | 51% (base), about 55% (final) | 49.96% | 48.81% | one point under, 6.2 points under |
-| static IR drop | 2% per rail | 0.056% VDD, 0.050% VSS | 0.101% VDD, 0.055% VSS | yes |
-| clock-pin slew, typical corner | 150 ps | 126 ps | 112 ps | yes |
+| utilization | 51% (base), about 55% (final) | 49.96% | 48.94%, spare cells aside (49.85% with them) | one point under, 6.1 points under |
+| static IR drop | 2% per rail | 0.056% VDD, 0.050% VSS | 0.067% VDD, 0.045% VSS | yes |
+| clock-pin slew, typical corner | 150 ps | 126 ps | 133 ps | yes |
 | slew, capacitance and fanout | Liberty limits | met at every corner and mode | met at every corner and mode | yes |
 | DRC, LVS, antennas, routing | clean | 0 DRC (862 rules), LVS clean, 0 antenna nets, 0 router violations | the same, 216,362 instances compared, decaps included | yes |
 | sustained sample rate | 7.68 Msps | 10.003 Msps | 10.003 Msps | yes |
 | coverage | 90% of lines and branches | 99.82%, 99.03% | 99.83%, 99.07% | yes |
 | mutants | 85% caught, 70% in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | yes |
-| power, typical corner, workload run | final revision: 70.9 mW and 350,800 nJ | 78.0 mW | 63.327 mW, 313,162 nJ | yes |
-| cells | about 30,000 as placed, corrected at trial synthesis | 68,134 synthesized, 82,683 routed | 60,319 synthesized, 75,748 routed | see below |
+| power, typical corner, workload run | final revision: 70.9 mW and 350,800 nJ | 78.0 mW | 65.163 mW, 322,241 nJ | yes |
+| cells | about 30,000 as placed, corrected at trial synthesis | 68,134 synthesized, 82,683 routed | 60,319 synthesized, 75,934 routed and 1,445 spare cells | see below |
 
 The outline was fixed at RTL freeze for 51.0% utilization of the routed
 cell area of the trial layout (1,251,998 um2, `doc/flow.rst`). The base
@@ -184,7 +237,9 @@ clock tree's buffers were made smaller after the freeze. The final
 revision was planned at about 8% more logic in the same outline, "about
 55%". Its RTL synthesizes to 3.4% more cells than the base's, and
 measured 51.63% at release 1.1. In release 1.2 the clock gates replace
-about 10,000 enable multiplexers, and it measures 48.81%.
+about 10,000 enable multiplexers, and it measured 48.81%. Release 1.3's
+spare cells serve no function until a change uses them, so they are left
+out: 48.94% without them, 49.85% with them.
 
 The plan's estimate of about 30,000 cells was corrected at trial synthesis
 (`runs/trial_synthesis.rst`) with the lane count at its minimum of 4. The
@@ -199,19 +254,29 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
 ## What is open
 
 - The final revision's clock tree arrives later and spreads more than
-  release 1.1's (late mean 4.849 against 3.671 ns, spread 1.475 against
-  0.944 ns at the slow corner), because the tree builder balances 264
-  gated branches by padding the early ones. Timing closes with it, and the
-  chip balances against the insertion delays in `doc/integration.rst`.
-  Sign-off's port skew for `clk` rose from 0.300 to 0.432 ns, against its
-  limit of 0.5 ns.
+  release 1.1's (late mean 4.840 against 3.671 ns, spread 1.362 against
+  0.944 ns at the slow corner in release 1.3), because the tree builder
+  balances 264 gated branches by padding the early ones. Timing closes
+  with it, and the chip balances against the insertion delays in
+  `doc/integration.rst`. Sign-off's port skew for `clk` is 0.416 ns
+  against its limit of 0.5 ns, and the clock-pin slew 133 ps against
+  150 ps (112 ps in release 1.2).
+- No metal-only change has been made or run on the spares. The procedure
+  in `doc/flow.rst` (Metal-only change) is a plan; only its sign-off
+  configuration was read by `signoff validate`. The spares' reach of
+  200 um is derived from the slow Liberty for a change of up to three
+  spare gates on a path with 1.5 ns of slack, not measured on a change.
+- The spares take 2.10% of the placed cell area at placement, a little
+  over the plan's "about 1 to 2%", and 1.81% of the routed cell area.
+  Their clock pins and the tree's growth cost about 1.7 mW of the
+  1.84 mW that the final revision's power rose against release 1.2.
 - The final revision's post-route repair times the nets that it changes on
-  placement estimates, which read 0.67 to 1.72 times below or above their
-  extracted capacitance (0.69 to 10.57, median 1.02, in the release 1.2
-  run). It keeps 0.1 ns of setup margin for that, and the worst path ends
-  at +0.136 ns. The 10.57 is the net behind the new SRAM output buffer,
-  estimated at 3.7 fF and extracted at 39.1 fF. The extracted slew check
-  found no pin over its limit.
+  placement estimates, whose extracted capacitance is 0.56 to 11.68 times
+  the estimate (median 1.07, 20 nets, in the release 1.3 run). It keeps
+  0.1 ns of setup margin for that, and the worst path ends at +0.096 ns.
+  The 11.68 and 9.46 are the nets behind the two new SRAM output buffers,
+  estimated at 3.7 fF and extracted at 43.2 and 35.0 fF. The extracted
+  slew check found no pin over its limit.
 - The base's timing advance holds for frequency offsets up to about 58 Hz,
   or below 178.6 Hz where a preamble has as many up as down 6-tone hops.
   The final revision removes that limit up to 357 Hz. Beyond 357 Hz the
@@ -223,8 +288,10 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
 - Three mutants survive the bench in both revisions (`doc/verification.rst`).
 - A stricter copy of the kit's antenna deck, which sign-off does not run,
   finds one net of the base with six gates at a ratio of 201.2 against 200
-  (`runs/release_run.rst`). It was not run on the final revision's release
-  1.1 layout.
+  (`runs/release_run.rst`), and on the final revision's release 1.3 layout
+  two gates inside stream bank 4's SRAM at a cumulative ratio of about
+  250, above the 220 that the sign-off command's notes let stand for that
+  deck; their pin and net were not traced (`runs/release_1_3_run.rst`).
 - The SRAMs are black boxes in LVS and DRC, and density is not checked.
 - The router's check of the decaps does not see a conflict between the
   shapes of two cells. The kit's deck in sign-off covers that, and found
@@ -251,11 +318,11 @@ The test command that CI runs is `bash .ci/run`. For each revision it runs
 global placement (`make place`), the early sign-off check on the placed
 database and the floorplan check (`make check`). For the final revision it
 also runs the case matrix at the ports (`make matrix`) and checks that the
-matrix fails on one wrong report word. It then compares the two revisions'
+matrix fails on one wrong report word, and that the floorplan check fails
+on a copy of the placed database with four broken spare groups
+(`tests/cases/spares_bad/run.sh`). It then compares the two revisions'
 placed databases (`make compare`) and checks that the comparison fails on a
-copy with one pin moved. It passed 13 of 13 steps on commit f7b68e4 in a
-fresh clone with an empty HOME, in about 30 minutes at low priority while
-the release 1.1 run shared the machine.
+copy with one pin moved. CI on this release's flow commit is added here when it has run.
 
 `make signoff` builds both revisions from a clean checkout. It places the
 base first, because the final revision's floorplan reads the base's placed
@@ -263,10 +330,12 @@ database, then runs the two levels side by side (8 threads each), each
 through routing, the hand-off views, `signoff run` and the project's own
 checks (scan shift through every chain, the four-state reset check, the
 floorplan check and the TopMetal2 check, and for the final revision the
-case matrix at the ports), and ends with the comparison of
+case matrix at the ports; in the final revision the scan, four-state and
+floorplan checks count the spare cells apart and say what they leave out),
+and ends with the comparison of
 the two revisions at placement and on the final layout. Any failure fails
-the target. In the release 1.1 run it took 2 hours 26 minutes, while a CI run and a
-sign-off of another build shared the machine. A single level
+the target. In the third release 1.3 run it took 2 hours 46 minutes, with
+a CI run sharing the machine for its last half hour. A single level
 is built with `make DESIGN=nprach_final gds` and checked with
 `make DESIGN=nprach_final level-signoff`.
 
