@@ -190,6 +190,14 @@ Sign-off items that the spares reach, as read on this run's report:
      - 0.101% VDD, 0.055% VSS
      - 0.067% VDD, 0.045% VSS
 
+``signoff run --release`` then passed on the third run's build with the
+working tree at commit d2a1e6e, which changes only documents, records and
+``runs/signoff.csv`` after 5a80519 (the final revision's rows renewed from
+this run's ``--record``, the base's left as they were)::
+
+   SIGNOFF PASS nprach: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS nprach_final: 31 passed; not applicable: rebuilt, levels, faults
+
 The worst setup path lost 40 ps. It runs inside stream bank 7 from an
 adder input register through a hold delay cell and fifteen gates to the
 SRAM write register. The logic around the spares was placed again, so the

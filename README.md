@@ -73,10 +73,19 @@ post-route repair that the spares' new placement exposed (RSZ-0074 in the
 split of nets over the fanout limit, and an antenna on a net of that
 split); the third signed both revisions off (`runs/release_1_3_run.rst`).
 
-`signoff run --release` on both levels at the commit that holds these
-records is what declares release 1.3; its result is added here. The spares
-are counted apart from the cells and the utilization below; the clock
-figures include the spare flops, which are sinks of the tree.
+Release 1.3 is commit d2a1e6e. On the third run's build, with the working
+tree at that commit, `signoff run --release` passed on both levels:
+
+    SIGNOFF PASS nprach: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS nprach_final: 31 passed; not applicable: rebuilt, levels, faults
+
+The commits from 5a80519 to d2a1e6e change only documents, run records and
+`runs/signoff.csv`, none of which is an input of the flow. In
+`runs/signoff.csv` the final revision's rows come from the third run's
+`--record` and the base's rows are left as they were; `record` passed on
+both levels. Release 1.3 is the final revision's tapeout database. The
+spares are counted apart from the cells and the utilization below; the
+clock figures include the spare flops, which are sinks of the tree.
 
 | Figure, final revision | Release 1.2 | Release 1.3 |
 |---|---|---|
@@ -322,7 +331,10 @@ matrix fails on one wrong report word, and that the floorplan check fails
 on a copy of the placed database with four broken spare groups
 (`tests/cases/spares_bad/run.sh`). It then compares the two revisions'
 placed databases (`make compare`) and checks that the comparison fails on a
-copy with one pin moved. CI on this release's flow commit is added here when it has run.
+copy with one pin moved. It passed 14 of 14 steps on commit 5a80519, the flow of release 1.3, in
+a fresh clone with an empty HOME, in about 20 minutes while the release 1.3
+run's sign-off shared the machine. The commits after it change only
+documents, run records and `runs/signoff.csv`.
 
 `make signoff` builds both revisions from a clean checkout. It places the
 base first, because the final revision's floorplan reads the base's placed
