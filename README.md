@@ -65,8 +65,8 @@ is written in `doc/flow.rst` (Metal-only change); no such change has been
 made or run.
 
 It changes only the final revision's own flow scripts and the project's
-checks, and two hook points in the flow library's ECO procedures, which the
-base does not use. The RTL, testbench, cases, lock and workload run of both
+checks, and adds three hook points to the flow library (one in placement,
+two in the ECO procedures), which the base does not use. The RTL, testbench, cases, lock and workload run of both
 revisions are unchanged, and the base revision's stage summaries and final
 layout equal release 1.2's. Two clean runs were stopped on faults of the
 post-route repair that the spares' new placement exposed (RSZ-0074 in the
