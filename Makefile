@@ -243,6 +243,11 @@ signoff-%:
 
 # Sign-off and the project's own checks on one level's final layout. The figures are recorded in runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+# Cores of each level's sign-off command. make signoff runs the three levels side by side, so three
+# commands of 5 use the machine's 15 cores without oversubscribing them. At 8 each (24 on 15 cores, with a
+# stricter-deck run and two timing sessions beside them) the release 1.4 run lost two of its sign-off
+# commands to the out-of-memory killer.
+SIGNOFF_JOBS ?= 5
 # The final revision's four-state check also accounts for the layout's spare cells, which the RTL lacks
 XCHECK := $(if $(filter nprach_final%,$(DESIGN)),scripts/xcheck_spares/run.sh build/$(DESIGN)/src/tests/xcheck/run.sh $(BUILD_DIR)/handoff/$(TOP).v,tests/xcheck/run.sh)
 # The metal-only change is judged against its resynthesized netlist, which is never placed
@@ -250,7 +255,7 @@ ECO_NETLIST := $(if $(filter nprach_final_eco1,$(DESIGN)),$(BUILD_DIR)/1_synth.v
 level-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(TOP).lef $(ECO_NETLIST)
 	@status=0; \
 	echo "signoff: $(DESIGN): sign-off command into $(SIGNOFF_OUT)"; \
-	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) --record || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record || status=1; \
 	echo "signoff: $(DESIGN): scan shift through every chain"; \
 	scripts/scan_shift/run.sh $(BUILD_DIR)/6_final.odb || status=1; \
 	echo "signoff: $(DESIGN): four-state reset check"; \

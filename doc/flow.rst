@@ -138,7 +138,7 @@ checks on the final layout:
      - Command
      - Passes when
    * - sign-off command, both modes, every corner
-     - ``signoff run signoff/nprach.toml -j 8 --out build/signoff/nprach``
+     - ``signoff run signoff/nprach.toml -j 5 --out build/signoff/nprach``
      - the last line is ``SIGNOFF PASS``, or ``SIGNOFF OPEN`` with every
        miss listed in ``signoff/pending``
    * - scan shift through every chain
