@@ -1,16 +1,95 @@
-Release 1.4 run
-===============
+Release 1.4 runs
+================
 
 Release 1.4 adds metal-only change 1 (level ``nprach_final_eco1``) to the
-base and final revisions, which stay as released in 1.3. The run below is
-one ``make signoff`` of commit 444ff38 from a clean checkout with an empty
-build folder: the base and the final revision side by side on 8 threads
-each, then the final revision's sign-off and the change's stage and
-sign-off beside the base's. Its development and the misses that stopped the
-first two clean runs (56e3672, 0595a59) are in ``runs/eco1_run.rst``.
+base and final revisions, which stay as released in 1.3. Two clean-checkout
+runs of ``make signoff`` decided it, each from an empty build folder: the
+base and the final revision side by side, then the final revision's
+sign-off and the change's stage and sign-off beside the base's.
 
-Result
-------
+- The third run, of commit 444ff38 (Result below), built all three levels,
+  but the out-of-memory killer stopped two of its three sign-off commands.
+- The fourth run, of commit 3e456aa (Fourth run below), which runs each
+  level's sign-off command on 5 cores instead of 8, gave SIGNOFF PASS on
+  all three levels in the one run. It is the release run.
+
+The development of the change and the misses that stopped the first two
+clean runs (56e3672, 0595a59) are in ``runs/eco1_run.rst``.
+
+Fourth run
+----------
+
+A clean checkout of commit 3e456aa beside the lock folder, with an empty
+build folder, ``make signoff`` with nothing else on the machine except a
+stricter-deck run during its first half hour (below). Commit 3e456aa
+differs from 444ff38 only in documents and in the ``make signoff`` target's
+sign-off command, which runs on ``SIGNOFF_JOBS`` = 5 cores instead of 8, so
+that the three levels side by side use the machine's 15 cores; no flow
+stage or check changed. It took 3 h 38 min (``real 218m26.590s``) and
+ended::
+
+   SIGNOFF PASS nprach: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: nprach: all checks passed
+   SIGNOFF PASS nprach_final: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff: nprach_final: all checks passed
+   SIGNOFF PASS nprach_final_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff: nprach_final_eco1: all checks passed
+   signoff: comparison of the two revisions at 3_place
+   signoff: comparison of the two revisions at 6_final
+   signoff: comparison of the base and the metal-only change at 6_final
+   signoff: all three levels passed
+
+``lock`` ran and passed on all three levels (the checkout had the lock
+folder beside it). A sampler of the machine's memory every 20 s found at
+least 7.7 GB of the 47 GB available throughout; the least was at 12:06,
+with the three sign-off commands running side by side.
+
+What the run built, compared with earlier runs by content:
+
+- Base and final revision: synthesis netlists, the five stage summaries
+  (placement, clock tree, global route, detailed route, final) and the
+  final DEFs are byte for byte those of release 1.3's third run (commit
+  5a80519) and of the third run below.
+- Metal-only change: the resynthesized netlist, the final DEF and
+  ``6_final.odb`` are byte for byte those of the third run. Its GDS equals
+  the third run's record for record apart from the dates in its 380
+  library and structure headers (a record comparison that blanks the GDS
+  date fields); the GDS of every level carries the date it was written.
+- ``runs/signoff.csv``: the three sign-off commands' ``--record`` wrote
+  every row of all three levels equal to the committed file, so the file is
+  unchanged.
+
+Own checks, all passed in the run:
+
+- scan shift through all eight chains: 34 passed on each level (22 chain
+  items of the tracer on each);
+- four-state reset check: 5 passed on each level, ID 0x4E500003 on the
+  change;
+- case matrix of the final revision: 66 of 66 runs, 492 report words equal
+  to the model's; of the change: 72 of 72 runs, 609 report words, 24 runs
+  at OFFSET_LIMIT 0 equal to the disabled runs in the same cycles;
+- floorplan check: base 49.9% utilization; final revision 85 complete
+  groups, every logic cell within 185.4 um of one; change: 10 spares used
+  in groups 76 and 49, 83 complete groups, largest distance 261.2 um
+  (``_102811_``), 575 logic cells beyond 200 um in the box (1975.0, 825.9)
+  to (2163.8, 1022.5) um, reported and not held;
+- TopMetal2 check: no shape on TopMetal2 on each level;
+- the change's net comparison: 10 nets added, 1 removed (``_041606_``), 19
+  rerouted, 0 of 3,441 clock nets differ, 0 other nets differ;
+- mask comparison of the change against the final revision's GDS of the
+  run: the same nine layers and areas as in the third run (Metal1 to
+  Metal5, Via1 to Via4; Via4 and Metal5 only at x = 1062.7 um, the antenna
+  jumper), no layer below Metal1;
+- comparisons of the base with the final revision at placement and on the
+  final layout, and with the change on the final layout: die, core, rows,
+  10 macros, 175 pin shapes and 60,776 strap shapes the same.
+
+Third run: result
+-----------------
+
+This and the sections below, up to Release, describe the third run, a
+clean checkout of commit 444ff38 without the lock folder beside it. The
+fourth run built the same layouts (Fourth run above).
 
 The run took 2 h 42 min (``real 162m23.950s``) and ended::
 
@@ -169,14 +248,21 @@ The full deck over the whole chip took 33 minutes on the development
 build of the change, whose jumper left only via pads on Metal4 under the
 pin, and found no marker at all (``runs/eco1_run.rst``). A full run on this
 run's GDS was started beside the sign-offs and stopped when memory ran out
-(Result above); it was not run again, so the full-chip figure for the
-jumper as released rests on the development build and the clip.
+(Third run: result above). It was run again on the same GDS (the metal-only change's
+``6_final.gds`` of this run, the jumper as released) at the start of the
+fourth run below, on 2 threads with nothing but that run's synthesis and
+placement beside it: 26 min 36 s, and the report holds no marker in any of
+its 31 categories, where the same deck found 8 on the final revision's
+release 1.3 GDS. The fourth run's GDS of the change equals this one record
+for record apart from the dates in its 380 library and structure headers
+(Fourth run).
 
 
 Release
 -------
 
-``signoff run --release`` ran on this build in the project's own checkout,
+Release 1.4 was first declared at commit 1c6675c on the third run's build.
+``signoff run --release`` ran on that build in the project's own checkout,
 with the working tree at commit 1c6675c, on the three levels side by side
 with 5 jobs each:
 

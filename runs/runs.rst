@@ -563,13 +563,45 @@ decided something are listed below the table.
      - 0 (DRC, router, LVS, antennas)
      - the final revision's, 10 spares used
      - the final revision's
+   * - release 1.4, fourth run: clean checkout of 3e456aa, base
+     - sign-off complete, SIGNOFF PASS, 29 passed (``lock`` included);
+       layout equal to release 1.3's
+     - +0.085 (sign-off)
+     - 0
+     - +0.044 (func and shift)
+     - 0
+     - 0 (DRC, router, LVS, antennas)
+     - 82,683
+     - 49.96%
+   * - release 1.4, fourth run: clean checkout of 3e456aa, final revision
+     - sign-off complete, SIGNOFF PASS, 30 passed; layout equal to release
+       1.3's; own checks passed
+     - +0.096 (sign-off)
+     - 0
+     - +0.033 (func and shift)
+     - 0
+     - 0 (DRC, router, LVS, antennas)
+     - 75,934, 1,445 spare cells and decaps aside
+     - 48.94%, spares aside
+   * - release 1.4, fourth run: clean checkout of 3e456aa, metal-only
+       change 1
+     - stage and sign-off complete, SIGNOFF PASS, 30 passed; layout equal
+       to the third run's; own checks passed; 65.163 mW, 322,244 nJ
+     - +0.096 (sign-off)
+     - 0
+     - +0.033 (func and shift)
+     - 0
+     - 0 (DRC, router, LVS, antennas)
+     - the final revision's, 10 spares used
+     - the final revision's
 
 Records
 -------
 
-- ``release_1_4_run.rst``: the clean-checkout run that signed off the three
-  levels for release 1.4, the base and final revisions unchanged from
-  release 1.3.
+- ``release_1_4_run.rst``: the clean-checkout runs of release 1.4, the third
+  (two sign-off commands killed for lack of memory) and the fourth, which
+  signed off all three levels in one run, the base and final revisions
+  unchanged from release 1.3.
 - ``eco1_run.rst``: metal-only change 1 on release 1.3's build, the map,
   the routing attempts with every other net held, the masks and the
   development sign-off's misses.
