@@ -35,11 +35,13 @@ base from a clean checkout, every stage summary and the final DEF equal to
 release 1.1's, and signed it off again with the same figures.
 
 Release 1.3 and release 1.4 changed only the final revision's own scripts,
-the metal-only change's level and the project's checks. In the release 1.4
-run (commit 444ff38, ``runs/release_1_4_run.rst``) the base's synthesis
-netlist, every stage summary and its final DEF equal release 1.3's, and it
-ended ``SIGNOFF PASS nprach: 28 passed``, ``lock`` not applicable in a
-checkout without the lock folder beside it, with every own check passed.
+the metal-only change's level, the project's checks and the number of cores
+of the ``make signoff`` target's sign-off commands. In the release run of
+release 1.4 (a clean ``make signoff`` of commit 3e456aa,
+``runs/release_1_4_run.rst``, Fourth run) the base's synthesis netlist,
+every stage summary and its final DEF equal release 1.3's, and it ended
+``SIGNOFF PASS nprach: 29 passed`` (``lock`` included), with every own
+check passed.
 
 .. list-table:: Smallest margins
    :header-rows: 1

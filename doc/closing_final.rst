@@ -14,11 +14,14 @@ Sign-off
 
 Release 1.4 leaves the final revision as released in 1.3 and adds its first
 metal-only change as a level of its own (``doc/closing_final_eco1.rst``).
-In the release 1.4 run (commit 444ff38, ``runs/release_1_4_run.rst``) the
-final revision's synthesis netlist, stage summaries and final DEF equal
-release 1.3's, and every own check passed. Its sign-off command was killed
-by the out-of-memory killer in that run and was run again on the same
-build: ``SIGNOFF PASS nprach_final: 29 passed``, ``lock`` not applicable in a checkout without the lock folder beside it.
+In the release run of release 1.4 (a clean ``make signoff`` of commit
+3e456aa, ``runs/release_1_4_run.rst``, Fourth run) the final revision's
+synthesis netlist, stage summaries and final DEF equal release 1.3's, every
+own check passed, and its sign-off ended
+``SIGNOFF PASS nprach_final: 30 passed`` in the same run as the base and the
+metal-only change. In the earlier run of 444ff38 its sign-off command had
+been killed by the out-of-memory killer and passed only when run again by
+hand on that build.
 
 Release 1.3 adds spare cells, ahead of the final revision's tapeout, so
 that a late logic change can be made in Metal1 and above and their vias

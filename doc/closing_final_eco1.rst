@@ -13,18 +13,23 @@ revision's timing advance, and the ID register reads 0x4E500003
 Sign-off
 --------
 
-The release 1.4 run, a ``make signoff`` of commit 444ff38 from a clean
-checkout with an empty build folder, built the change from the final
-revision's routed database of the same build, which equals release 1.3's,
-and every project check of the level passed in it: scan shift through all
+The release run, a ``make signoff`` of commit 3e456aa from a clean checkout
+with an empty build folder, built the change from the final revision's
+routed database of the same build, which equals release 1.3's, and signed
+off all three levels in the one run (``runs/release_1_4_run.rst``, Fourth
+run)::
+
+   SIGNOFF PASS nprach_final_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every project check of the level passed in it: scan shift through all
 eight chains, the four-state reset check with ID 0x4E500003, the case
 matrix (72 runs, 609 report words, 24 limit-0 runs equal to the disabled
 runs in the same cycles), the floorplan check, the TopMetal2 check, the
-mask comparison and the comparison with the base on the final layout. Its
-sign-off command was killed by the out-of-memory killer in that run and
-was run again on the same build, which ended
-``SIGNOFF PASS nprach_final_eco1: 29 passed`` (``lock`` not applicable in a
-checkout without the lock folder beside it; ``runs/release_1_4_run.rst``).
+mask comparison and the comparison with the base on the final layout. An
+earlier clean run of 444ff38 built the same layout, but its sign-off
+command was killed by the out-of-memory killer and passed only when run
+again by hand on that build; commit 3e456aa runs the three sign-off
+commands on 5 cores each.
 ``frozen`` found the base layers, pins, pin order and outline unchanged,
 the goals hold ``cells_added``, ``cells_removed``, ``cells_resized`` and
 ``cells_moved`` at 0, ``nets_rerouted`` is 30, ``equiv`` proved the layout
@@ -72,4 +77,5 @@ Open
   cells cannot be used without moving a clock.
 - The final revision's own release 1.3 GDS keeps the 250.8 antenna ratio
   on bank 4's ``A_ADDR[6]`` under the stricter deck; only this change's
-  layout carries the jumper.
+  layout carries the jumper, and the deck finds no marker on the whole of
+  its GDS as released.

@@ -261,6 +261,27 @@ for record apart from the dates in its 380 library and structure headers
 Release
 -------
 
+``signoff run --release`` ran on the fourth run's build in the project's
+own checkout, with the working tree at commit 316791c (the fourth run's
+records on 3e456aa; edits to the README and the closing notes were not yet
+committed), on the three levels side by side with 5 jobs each, in 29 to
+54 minutes:
+
+::
+
+   SIGNOFF PASS nprach: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS nprach_final: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS nprach_final_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+``lock`` and ``record`` passed on all three levels.
+
+CI
+--
+
+``bash .ci/run`` in a fresh clone of commit 3e456aa with an empty HOME
+passed 21 of 21 steps in 1,526 s, at a lowered priority beside the fourth
+run's last sign-off command and then the three release sign-offs.
+
 Release 1.4 was first declared at commit 1c6675c on the third run's build.
 ``signoff run --release`` ran on that build in the project's own checkout,
 with the working tree at commit 1c6675c, on the three levels side by side

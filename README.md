@@ -34,29 +34,17 @@ OFFSET_LIMIT of 0 turns the correction off, and the ID reads 0x4E500003
 
 ## Status
 
-The release 1.4 run, a clean-checkout `make signoff` of commit 444ff38
-(`runs/release_1_4_run.rst`), built the three levels in 2 hours 42 minutes.
-The base passed in it, with every own check:
+The release run of release 1.4, a clean-checkout `make signoff` of commit
+3e456aa (`runs/release_1_4_run.rst`, Fourth run), built and signed off the
+three levels in one run in 3 hours 38 minutes:
 
-    SIGNOFF PASS nprach: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS nprach: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS nprach_final: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS nprach_final_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff: all three levels passed
 
-The run itself ended `signoff: some checks failed`, because the kernel's
-out-of-memory killer stopped the sign-off command of the final revision and
-of the metal-only change while the three levels' DRC ran side by side, with
-a stricter antenna deck and two timing sessions started by hand beside
-them. Every own check of those two levels ran to the end in the same run
-and passed. The sign-off command was then run again on the same build for
-the two levels, 4 jobs each with nothing beside them:
-
-    SIGNOFF PASS nprach_final: 29 passed; not applicable: lock, rebuilt, levels, faults, record
-    SIGNOFF PASS nprach_final_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
-
-So no single `make signoff` gave SIGNOFF PASS on all three levels; each
-level passed on the one clean build. `lock` is not applicable in a
-checkout without the lock folder beside it, and passes in the project's own
-checkout, where `signoff run --release` ran (Release 1.4 below). The own
-checks that passed on all three levels in the run: scan shift through all
-eight chains, the four-state reset check, the floorplan check and the
+Every own check passed in the same run on every level: scan shift through
+all eight chains, the four-state reset check, the floorplan check and the
 TopMetal2 check, the case matrices at the ports of the final revision and
 of the metal-only change, the mask comparison of the metal-only change
 against the final revision's GDS, and the comparisons of the base with the
@@ -64,9 +52,16 @@ final revision (at placement and on the final layout) and with the
 metal-only change (on the final layout), which found the die, core, rows,
 macros, all pin shapes and all supply straps the same. `signoff/pending` is
 empty. The base and final revisions came out equal to release 1.3 (their
-synthesis netlists, stage summaries and final DEFs), and their rows of
-`runs/signoff.csv` are left as they were; the metal-only change's rows come
-from its sign-off's `--record` on that build.
+synthesis netlists, stage summaries and final DEFs), the metal-only change
+equal to the earlier release 1.4 run of 444ff38 (its final DEF and database
+byte for byte, its GDS apart from the header dates), and the sign-off
+commands' `--record` rewrote `runs/signoff.csv` unchanged.
+
+The earlier run of 444ff38 built the same layouts, but the out-of-memory
+killer stopped the sign-off commands of two levels, which ran on 8 cores
+each beside a stricter-deck run and two timing sessions; commit 3e456aa
+runs each level's sign-off command on 5 cores (`SIGNOFF_JOBS`), and the
+release run kept at least 7.7 GB of memory free throughout.
 
 ## Release 1.4
 
@@ -108,21 +103,25 @@ and Metal5 change for the antenna jumper alone, because the changed nets
 were routed on Metal1 to Metal4. Without the jumper, seven metal and via
 masks would change; the antenna fix costs the other two.
 
-Release 1.4 is commit 1c6675c. On the release 1.4 run's build, with the
-working tree at that commit, `signoff run --release` passed on all three
-levels (5 jobs each, side by side):
+Release 1.4 is commit 316791c. On the release run's build (the clean
+checkout of 3e456aa), with the working tree at 316791c (apart from
+uncommitted edits to this README and the closing notes),
+`signoff run --release` passed on all three levels (5 jobs each, side by
+side):
 
     SIGNOFF PASS nprach: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS nprach_final: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS nprach_final_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
-The commits from 444ff38 to 1c6675c change only documents, run records and
-`runs/signoff.csv`, none of which is an input of the flow. In
-`runs/signoff.csv` the metal-only change's rows come from its sign-off's
-`--record` on that build, and the base's and final revision's rows are left
-as they were; `record` passed on all three levels. Release 1.4's metal-only
-change is the final revision's tapeout database for the metal and via
-masks listed above, with the base layers of release 1.3.
+Commit 316791c adds only the release run's records to 3e456aa, and no
+document or run record is an input of the flow. `runs/signoff.csv` is as
+the release run's `--record` wrote it on all three levels, unchanged from
+the committed file. Release 1.4 was first declared at commit 1c6675c, on
+the build of the run of 444ff38 that had lost two sign-off commands; both
+runs built the same layouts (final DEFs and databases byte for byte, GDS
+apart from their header dates). Release 1.4's metal-only change is the
+final revision's tapeout database for the metal and via masks listed
+above, with the base layers of release 1.3.
 
 | Figure, final revision | Release 1.3 | Release 1.4 (metal-only change 1) |
 |---|---|---|
@@ -360,11 +359,6 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
 
 ## What is open
 
-- The release 1.4 `make signoff` did not pass as one run: the sign-off
-  commands of the final revision and the metal-only change were killed for
-  lack of memory and were run again by hand on the same build (Status).
-  `make signoff` runs the three levels' sign-offs side by side on 8 jobs
-  each and has no limit of its own on memory; it was not run again.
 - The final revision's clock tree arrives later and spreads more than
   release 1.1's (late mean 4.840 against 3.671 ns, spread 1.362 against
   0.944 ns at the slow corner in release 1.3), because the tree builder
@@ -427,10 +421,10 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   finds one net of the base with six gates at a ratio of 201.2 against 200
   (`runs/release_run.rst`). On the final revision's release 1.3 layout it
   found the two gates of stream bank 4's `A_ADDR[6]` at 250.8; the
-  metal-only change fixes that net with a jumper (on a clip around that pin of the release 1.4
-run's GDS the deck finds none of the eight markers, where the final
-revision's GDS still has them, `runs/release_1_4_run.rst`). The final
-  revision's own release 1.3 GDS keeps the 250.8.
+  metal-only change fixes that net with a jumper: on the whole GDS of the
+  change as released the deck finds no marker (`runs/release_1_4_run.rst`,
+  Stricter antenna deck). The final revision's own release 1.3 GDS keeps
+  the 250.8.
 - The SRAMs are black boxes in LVS and DRC, and density is not checked.
 - The router's check of the decaps does not see a conflict between the
   shapes of two cells. The kit's deck in sign-off covers that, and found
@@ -472,30 +466,33 @@ side, each step logged under `build/ci`:
   (`tests/cases/spares_bad/run.sh`), the comparison of the two placed
   databases (`make compare`) and the comparison failing on a moved pin.
 
-It passed 21 of 21 steps on commit 444ff38, the flow of release 1.4, in a
-fresh clone with an empty HOME, in 27 minutes (1,630 s) at the lowest
-priority beside the release 1.4 run's flows, over its aim of 20 minutes;
-the metal-only change's lane is the longest (bench, coverage and mutants
-about 10 minutes, its matrix 3). An earlier run on commit 56e3672 passed
-all 21 in 54 minutes on a machine that was also running a clean
-`make signoff` and a sign-off. The commits after 444ff38 change only
-documents, run records and `runs/signoff.csv`.
+It passed 21 of 21 steps on commit 3e456aa, the flow of release 1.4, in a
+fresh clone with an empty HOME, in 25 minutes (1,526 s) at a lowered
+priority beside the release run's last sign-off and the three
+`signoff run --release` commands, over its aim of 20 minutes; the
+metal-only change's lane is the longest (bench, coverage and mutants about
+10 minutes, synthesis, early sign-off and its matrix). On commit 444ff38 it
+had passed all 21 in 27 minutes beside the flows of a clean
+`make signoff`. Commit 316791c and the commits after it change only
+documents and run records.
 
 `make signoff` builds the three levels from a clean checkout. It places the
 base first, because the final revision's floorplan reads the base's placed
 database, then builds the base and the final revision side by side (8
 threads each). Once the final revision's GDS is built, its sign-off and the
 metal-only change's stage and sign-off run beside the base's. Each level
-goes through `signoff run` and the project's own checks (scan shift through
-every chain, the four-state reset check, the floorplan check and the
-TopMetal2 check; the case matrix for the final revision and the metal-only
-change; the mask comparison for the change), and the target ends with the
-comparison of the base with the final revision at placement and on the
-final layout, and with the metal-only change on the final layout. Any
-failure fails the target. In the release 1.4 run it took 2 hours 42
-minutes, and the sign-off commands of two levels ran out of memory
-(Status); three sign-offs side by side need the machine's memory to
-themselves. A single level is built with
+goes through `signoff run` on `SIGNOFF_JOBS` cores (5, so that the three
+side by side use the machine's 15) and the project's own checks (scan shift
+through every chain, the four-state reset check, the floorplan check and
+the TopMetal2 check; the case matrix for the final revision and the
+metal-only change; the mask comparison for the change), and the target ends
+with the comparison of the base with the final revision at placement and on
+the final layout, and with the metal-only change on the final layout. Any
+failure fails the target. In the release run it took 3 hours 38 minutes,
+with at least 7.7 GB of the machine's 47 GB free throughout; the earlier
+run at 8 cores each lost two sign-off commands for lack of memory with
+other work beside it (Status), so it needs the machine to itself. A single
+level is built with
 `make DESIGN=nprach_final gds` and checked with
 `make DESIGN=nprach_final level-signoff`.
 
