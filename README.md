@@ -378,7 +378,11 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   their output pins, and a clock net is never released, so those spares
   cannot be used without moving a clock. In the two groups that the change
   used, the OAI21s and group 76's XOR2 are covered (`runs/eco1_run.rst`).
-  No map of all 85 groups has been made.
+  No map of all 85 groups has been made. A plain geometric test would not
+  make one: in the release database, group 76's OAI21 output keeps a
+  Metal2 track 0.28 um clear of the clock wire that covers the rest of the
+  pin, yet the router could not reach it, and the database stores no pin
+  access points to test instead.
 - The metal-only change's map was made by hand from sign-off's register
   comparison and proved with sign-off's `equiv` before routing; one wrong
   map was caught that way. No tool computes the patch.
