@@ -14,20 +14,25 @@ STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
 BLOCK := $(FLOW_DIR)/$(DESIGN)
 SETUP := $(BLOCK)/setup.tcl
-SDC := $(wildcard $(BLOCK)/*_func.sdc) $(wildcard $(BLOCK)/*_shift.sdc)
+# The compact derivative sources the final revision's scripts, which count among its stages' inputs
+DERIVED := $(if $(filter nprach_compact,$(DESIGN)),$(FLOW_DIR)/nprach_final)
+derived = $(if $(DERIVED),$(wildcard $(addprefix $(DERIVED)/,$(1))))
+
+SDC := $(wildcard $(BLOCK)/*_func.sdc) $(wildcard $(BLOCK)/*_shift.sdc) $(call derived,*_func.sdc *_shift.sdc)
 # The final revision sets its repair estimates against the extracted routes
 ESTIMATES := $(wildcard $(BLOCK)/route_estimates.tcl)
+ESTIMATES_FILES := $(ESTIMATES) $(call derived,route_estimates.tcl)
 
 # The final revision's setup, floorplan and clock scripts source the base's
 COMMON := $(FLOW_DIR)/lib/common.tcl $(sort $(FLOW_DIR)/nprach/setup.tcl $(SETUP))
 FLOORPLAN := $(sort $(FLOW_DIR)/nprach/floorplan.tcl $(BLOCK)/floorplan.tcl)
-CLOCK := $(sort $(FLOW_DIR)/nprach/clock.tcl $(BLOCK)/clock.tcl)
+CLOCK := $(sort $(FLOW_DIR)/nprach/clock.tcl $(BLOCK)/clock.tcl) $(call derived,clock.tcl)
 
 # The final revision's spare cell plan and its site script
-SPARES := $(wildcard $(BLOCK)/spares.tcl $(BLOCK)/spare_sites.py)
+SPARES := $(wildcard $(BLOCK)/spares.tcl $(BLOCK)/spare_sites.py) $(call derived,spares.tcl spare_sites.py)
 
 # A block's own steps at named points of the library's stages (flow/DESIGN/hooks/NAME.tcl), where it has them
-hooks = $(wildcard $(foreach name,$(1),$(BLOCK)/hooks/$(name).tcl))
+hooks = $(wildcard $(foreach name,$(1),$(BLOCK)/hooks/$(name).tcl $(if $(DERIVED),$(DERIVED)/hooks/$(name).tcl)))
 
 # The metal-only change starts from the final revision's routed database and its DEF
 ECO_DIR := $(FLOW_DIR)/nprach_final_eco1
@@ -42,7 +47,7 @@ TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 # The final revision takes its die, core, macros and pins from the base revision's placed database
 BASE_DB := build/nprach/3_place.odb
 BASE_LAYOUT := $(if $(filter nprach_final,$(DESIGN)),$(BUILD_DIR)/base_layout.tcl)
-PINS := $(sort $(FLOW_DIR)/nprach/pins.tcl $(BLOCK)/pins.tcl) $(BASE_LAYOUT)
+PINS := $(sort $(FLOW_DIR)/nprach/pins.tcl $(BLOCK)/pins.tcl) $(BASE_LAYOUT) $(wildcard $(BLOCK)/pin_order.tcl) $(call derived,pins.tcl)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts grt route fix final gds handoff level-handoff check cordic early signoff level-signoff clean final-rtl compare FORCE
@@ -103,6 +108,28 @@ eco1-rtl: $(ECO1_SRC)/.patched
 # The metal-only change's case matrix, whose limit-0 runs must equal the disabled runs word and cycle
 ECO1_MATRIX := $(ECO1_SRC)/tests/matrix/run.sh
 
+# The compact derivative's RTL, model and testbench are the metal-only change's, patched the same way on
+# a copy of their own, with its matrix and four-state scripts pointed at this copy
+COMPACT_SRC := build/nprach_compact/src
+COMPACT_PATCH := eco/compact_tests.patch
+
+$(COMPACT_SRC)/.patched: $(FINAL_SRC)/.patched $(ECO1_PATCHES) $(COMPACT_PATCH)
+	rm -rf $(COMPACT_SRC)
+	mkdir -p $(COMPACT_SRC)
+	tar -c -C $(FINAL_SRC) --exclude=__pycache__ --exclude=.patched . | tar -x -C $(COMPACT_SRC)
+	patch -d $(COMPACT_SRC) -p1 --quiet --no-backup-if-mismatch < eco/nprach_final_eco1/rtl.patch
+	patch -d $(COMPACT_SRC) -p1 --quiet --no-backup-if-mismatch < eco/nprach_final_eco1/model.patch
+	patch -d $(COMPACT_SRC) -p1 --quiet --no-backup-if-mismatch < eco/nprach_final_eco1/tb.patch
+	patch -d $(COMPACT_SRC) -p1 --quiet --no-backup-if-mismatch < $(COMPACT_PATCH)
+	touch $@
+
+$(COMPACT_SRC)/rtl/%.sv: $(COMPACT_SRC)/.patched ;
+$(COMPACT_SRC)/tb/%.sv: $(COMPACT_SRC)/.patched ;
+
+.PHONY: compact-rtl
+compact-rtl: $(COMPACT_SRC)/.patched
+COMPACT_MATRIX := $(COMPACT_SRC)/tests/matrix/run.sh
+
 # Stage inputs by content: a stamp is rewritten, and its stage redone, only when the hash of its inputs changes
 define content_stamp
 $(STAMPS)/$(1).sha: $(2) FORCE
@@ -112,12 +139,12 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 endef
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(FLOW_DIR)/lib/synth.tcl $(SETUP) $(call hooks,synth_flops)))
-$(eval $(call content_stamp,floorplan,$(BUILD_DIR)/1_synth.v $(COMMON) $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/scan.tcl $(FLOORPLAN) $(PINS) $(BLOCK)/pdn.tcl $(SDC)))
-$(eval $(call content_stamp,place,$(BUILD_DIR)/2_floorplan.odb $(COMMON) $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/scan.tcl $(PINS) $(BLOCK)/regions.tcl $(FLOW_DIR)/lib/image.py $(SDC) $(call hooks,wire_rc spares) $(SPARES)))
+$(eval $(call content_stamp,floorplan,$(BUILD_DIR)/1_synth.v $(COMMON) $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/scan.tcl $(FLOORPLAN) $(PINS) $(BLOCK)/pdn.tcl $(call derived,pdn.tcl) $(SDC)))
+$(eval $(call content_stamp,place,$(BUILD_DIR)/2_floorplan.odb $(COMMON) $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/scan.tcl $(PINS) $(BLOCK)/regions.tcl $(call derived,regions.tcl) $(FLOW_DIR)/lib/image.py $(SDC) $(call hooks,wire_rc spares) $(SPARES)))
 $(eval $(call content_stamp,cts,$(BUILD_DIR)/3_place.odb $(COMMON) $(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/lib/hold_shift.tcl $(CLOCK) $(SDC) $(call hooks,wire_rc)))
 $(eval $(call content_stamp,grt,$(BUILD_DIR)/4_cts.odb $(COMMON) $(FLOW_DIR)/lib/global_route.tcl $(SDC) $(call hooks,wire_rc grt_start grt_end)))
 $(eval $(call content_stamp,route,$(BUILD_DIR)/5_1_grt.odb $(COMMON) $(FLOW_DIR)/lib/route.tcl $(call hooks,wire_rc)))
-$(eval $(call content_stamp,fix,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/lib/route_fix.tcl $(FLOW_DIR)/lib/route_hold_shift.tcl $(FLOW_DIR)/lib/extract.tcl $(SDC) $(ESTIMATES) $(call hooks,wire_rc extracted route_setup repaired split_routed)))
+$(eval $(call content_stamp,fix,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/lib/route_fix.tcl $(FLOW_DIR)/lib/route_hold_shift.tcl $(FLOW_DIR)/lib/extract.tcl $(SDC) $(ESTIMATES_FILES) $(call hooks,wire_rc extracted route_setup repaired split_routed)))
 ifeq ($(DESIGN),nprach_final_eco1)
 $(eval $(call content_stamp,final,$(ECO_START_DB) $(ECO_START_DEF) $(COMMON) $(ECO_SCRIPTS) $(FLOW_DIR)/lib/extract.tcl $(FLOW_DIR)/lib/image.py $(SDC) $(call hooks,wire_rc extracted)))
 else
@@ -236,7 +263,7 @@ signoff:
 final-gds:
 	+$(LEVEL_MAKE) DESIGN=nprach_final gds
 
-signoff-nprach_final signoff-nprach_final_eco1: final-gds
+signoff-nprach_final signoff-nprach_final_eco1 signoff-nprach_compact: final-gds
 
 signoff-%:
 	+$(LEVEL_MAKE) DESIGN=$* level-signoff
@@ -249,7 +276,7 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 # commands to the out-of-memory killer.
 SIGNOFF_JOBS ?= 5
 # The final revision's four-state check also accounts for the layout's spare cells, which the RTL lacks
-XCHECK := $(if $(filter nprach_final%,$(DESIGN)),scripts/xcheck_spares/run.sh build/$(DESIGN)/src/tests/xcheck/run.sh $(BUILD_DIR)/handoff/$(TOP).v,tests/xcheck/run.sh)
+XCHECK := $(if $(filter nprach_final% nprach_compact,$(DESIGN)),scripts/xcheck_spares/run.sh build/$(DESIGN)/src/tests/xcheck/run.sh $(BUILD_DIR)/handoff/$(TOP).v,tests/xcheck/run.sh)
 # The metal-only change is judged against its resynthesized netlist, which is never placed
 ECO_NETLIST := $(if $(filter nprach_final_eco1,$(DESIGN)),$(BUILD_DIR)/1_synth.v)
 level-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(TOP).lef $(ECO_NETLIST)
@@ -268,6 +295,10 @@ level-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(TOP).lef $(ECO_NE
 	  echo "signoff: $(DESIGN): case matrix at the ports"; \
 	  $(ECO1_MATRIX) || status=1; \
 	fi; \
+	if [ "$(DESIGN)" = nprach_compact ]; then \
+	  echo "signoff: $(DESIGN): case matrix at the ports"; \
+	  $(COMPACT_MATRIX) || status=1; \
+	fi; \
 	echo "signoff: $(DESIGN): floorplan check"; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	echo "signoff: $(DESIGN): TopMetal2 check"; \
@@ -275,6 +306,10 @@ level-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(TOP).lef $(ECO_NE
 	if [ "$(DESIGN)" = nprach_final_eco1 ]; then \
 	  echo "signoff: $(DESIGN): masks against the released final revision"; \
 	  $(PYTHON_EXE) scripts/compare_masks.py $(ECO_START_GDS) $(BUILD_DIR)/6_final.gds --report $(BUILD_DIR)/reports/6_final_masks.txt || status=1; \
+	fi; \
+	if [ "$(DESIGN)" = nprach_compact ]; then \
+	  echo "signoff: $(DESIGN): pins, macros and grid against the final revision"; \
+	  scripts/compare_derivative/run.sh $(ECO_START_DB) $(BUILD_DIR)/6_final.odb build/compare_derivative/$(DESIGN) || status=1; \
 	fi; \
 	if [ $$status -eq 0 ]; then echo "signoff: $(DESIGN): all checks passed"; else echo "signoff: $(DESIGN): some checks failed"; fi; \
 	exit $$status

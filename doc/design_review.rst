@@ -425,3 +425,79 @@ review. That gave the cases E-1 to E-5. The change is specified in
        bad-input case writes its own small GDS, and the levels' steps run
        side by side.
      - ``.ci/run`` and its stated duration in the README
+
+Compact derivative
+------------------
+
+The job of implementing the change's design again in a smaller die (release
+1.5, level ``nprach_compact``) was read against the requirements, the
+release 1.3 layout of the final revision, the floorplan, pin, spare and
+power-source scripts and the floorplan check. That gave the cases C-1 to
+C-5. The level is described in ``doc/flow.rst`` (Compact derivative).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - At a fixed area the aspect ratio sets the corridor and the height
+       the two channels share. At 1.6 the channels share about 714 um, so
+       the shared ``channel_a_height`` of 370 um leaves channel B at about
+       341 um and the floorplan script stops. A channel's height is lost
+       along the whole core width, its dense east end included.
+     - major
+     - The aspect (1.700) and the split (channel A 332.11 um, channel B
+       336.80 um) are chosen from the release 1.3 density and wire-use
+       figures by region and set in the level's own setup. The channel
+       check compares the channels as the rows give them, which leaves the
+       base's floorplan as it was.
+     - ``doc/flow.rst`` (Compact derivative, Outline) with
+       ``scripts/region_density.py``; the level's floorplan log; the base
+       revision's floorplan rebuilt in ``make signoff``
+   * - C-2
+     - The final revision's setup, floorplan and pin scripts read die,
+       core, macros and pins from the base's placed database, so another
+       die stops the floorplan and the east pins land outside it. The
+       base's pin script orders each edge by register position, so buses
+       would follow the new placement.
+     - major
+     - The level runs the base's floorplan script with its own outline,
+       and its pin script places the final revision's pins in their order
+       (``pin_order.tcl``, written by ``scripts/write_pin_order.tcl``) on
+       the new edge segments, then slides the port registers to them.
+     - ``scripts/compare_derivative/run.sh`` in ``make signoff`` and CI,
+       with its bad case ``tests/cases/derivative_bad/run.sh``; sign-off's
+       ``frozen`` check (ports and pin order)
+   * - C-3
+     - The floorplan check held every level but the final revision to 51%
+       and had no lower bound, so the level at 55% would fail on its final
+       layout and 53% would pass.
+     - major
+     - Each level's range is in its own setup. The check holds the upper
+       bound at every stage and the lower bound on the routed layout.
+     - the floorplan check on every level in ``make signoff``
+   * - C-4
+     - The IR feed points are generated from the base outline, and 81 of
+       the 1,104 fall on no strap of the new die.
+     - major
+     - ``scripts/power_sources.py`` takes the setup and the output file.
+       The level has its own ``signoff/power_sources_compact.toml``
+       (1,020 points), and the released file is unchanged.
+     - sign-off's ``ir`` on the level; the released file rewritten
+       byte-equal by the script without arguments
+   * - C-5
+     - The rule against clock wires over spare pins fails on the spare
+       flops' own clock pins, and with one spare flop above and one below
+       the gates, the net that clocks both crosses them on Metal2.
+     - major
+     - The rule leaves out a spare flop's ``CLK``. Both flops go in the
+       lowest row of a group, and the level's last global route puts the
+       clock nets on Metal3 to Metal5.
+     - ``scripts/clock_spares.py`` in the floorplan check on the level's
+       routed DEF, and its bad case ``tests/cases/clock_spares_bad/run.sh``
+       in CI

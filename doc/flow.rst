@@ -776,6 +776,315 @@ compare the base with another level. The dumps then go to
 The TopMetal2 check needs nothing new, since a metal-only change routes on
 Metal1 to Metal5 only. Run it on ``build/nprach_final_eco1/6_final.gds``.
 
+Compact derivative
+------------------
+
+The compact derivative (level ``nprach_compact``) is the final revision's
+design after metal-only change 1, implemented again as a full-mask design
+in a smaller die, so that the next chip of the family can place it at about
+55% utilization. Build it with ``make DESIGN=nprach_compact`` into
+``build/nprach_compact/``. Nothing of the released levels changes.
+
+Its RTL, model, testbench and cases are those of the change:
+``make compact-rtl`` copies the final revision's patched copy into
+``build/nprach_compact/src`` and applies the change's three patches to it,
+then ``eco/compact_tests.patch``, which points the copy's case matrix and
+four-state scripts at ``designs/nprach_compact.json`` and at the copy.
+The RTL and testbench are therefore byte-equal to the change's, and so is
+the synthesized netlist (``cmp build/nprach_compact/1_synth.v
+build/nprach_final_eco1/1_synth.v`` in the first run of the level). The ID
+reads 0x4E500003.
+
+The flow is the final revision's as released in 1.3. The files in
+``flow/nprach_compact`` source the final revision's scripts and hooks, and
+only these are the level's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Sets
+   * - ``setup.tcl``
+     - the outline, ``channel_a_height``, the utilization range, the
+       clock routing layers and the clock rule over spares
+   * - ``floorplan.tcl``
+     - nothing of its own: it runs the base's floorplan script in this
+       outline
+   * - ``pins.tcl`` and ``pin_order.tcl``
+     - the pins in the final revision's order on this die's edge segments
+   * - ``spares.tcl``
+     - the final revision's plan with the rows of a group rearranged
+
+Outline
+~~~~~~~
+
+The outline is derived as the base's was at RTL freeze (Outline, above).
+The final revision's routed cells as released in 1.3, spares and decaps
+aside, take 1,201,775 um2 (48.9% of the base outline's free area in the
+floorplan check). At 55% they need a free area of 2,185,045 um2. The core
+holds that, the macros (1,505,406 um2) and the keep-out, whose core part is
+about 20% of the die width by 30% of its height. The die is on the
+0.48 um site grid, the core height is a whole number of 3.78 um rows, and
+the margins are the base's (7.68 um left and right, 7.56 um top and
+bottom). At a fixed free area the aspect ratio decides how the width goes
+to the corridor and the height to the two channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core aspect
+     - Die (um)
+     - Die area (mm2)
+     - Corridor (um)
+     - Channels A and B together (um)
+   * - 1.600
+     - 2519.04 x 1580.04
+     - 3.980
+     - 447.21
+     - 714.27
+   * - 1.650
+     - 2559.84 x 1557.36
+     - 3.987
+     - 488.01
+     - 691.59
+   * - 1.700
+     - 2598.24 x 1534.68
+     - 3.987
+     - 526.41
+     - 668.91
+   * - base, 1.631
+     - 2636.16 x 1621.62
+     - 4.275
+     - 564.33
+     - 755.85
+
+The release 1.3 layout of the final revision shows where the free area can
+come from. ``scripts/region_density.py`` measures each region of its routed
+DEF (cells without spares, decaps and fill, and routed length times track
+pitch over the region's area):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Area (um2)
+     - Cells
+     - Decaps
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+   * - R1 pin gap
+     - 124,023
+     - 40.3%
+     - 53.8%
+     - 16.1%
+     - 26.8%
+     - 7.9%
+     - 4.6%
+   * - channel A west
+     - 512,322
+     - 54.1%
+     - 39.6%
+     - 19.7%
+     - 30.8%
+     - 9.9%
+     - 23.6%
+   * - channel A east
+     - 467,045
+     - 46.7%
+     - 46.4%
+     - 17.7%
+     - 29.2%
+     - 12.3%
+     - 20.5%
+   * - corridor
+     - 124,023
+     - 57.0%
+     - 37.3%
+     - 21.6%
+     - 27.5%
+     - 28.1%
+     - 5.4%
+   * - east bay
+     - 274,673
+     - 52.4%
+     - 42.3%
+     - 20.2%
+     - 26.3%
+     - 10.6%
+     - 4.0%
+   * - channel B west
+     - 523,934
+     - 51.4%
+     - 42.9%
+     - 19.0%
+     - 29.9%
+     - 6.2%
+     - 21.4%
+   * - channel B east
+     - 327,543
+     - 45.3%
+     - 46.9%
+     - 19.9%
+     - 27.7%
+     - 8.3%
+     - 6.8%
+   * - east of the hop banks
+     - 101,793
+     - 23.7%
+     - 71.3%
+     - 11.8%
+     - 13.7%
+     - 3.4%
+     - 1.3%
+
+No region is congested: the most used layer anywhere is Metal3 at 31%
+of its tracks. The decaps fill what the cells leave, so the picture's
+decap-filled west halves of the channels hold as many cells per area as
+the rest of the channel. The corridor has the densest cells (57.0%) and
+carries the vertical traffic between the channels on Metal4 (28.1%, no
+other region above 12.3%), so it should lose the least. The two channels
+hold cells at about the same density (A 50.6%, B 49.1% over their whole
+areas), so they shrink evenly.
+
+The chosen core aspect is therefore 1.700, the most that the floorplan
+check allows. The die is 2598.24 x 1534.68 um (3.987 mm2, 6.7% under the
+base's 4.275 mm2), the core 2582.88 x 1519.56 um (402 rows). The corridor
+and the R1 pin gap are 526.41 um wide (6.7% under the base), and the
+channels share 668.91 um of height (11.5% under the base). With
+``channel_a_height`` at 331.0 um the rows give channel A 332.11 um and
+channel B 336.80 um, the most even split in which B is not narrower than A.
+The strip east of the hop banks is 501.76 um wide (532.00 um in the base),
+and at 23.7% it has room to spare. The free area is 2,187,119 um2 (the
+floorplan check's figure is 2,187,594 um2, because it rounds the keep-out
+to the database unit and not to whole sites and rows), so the final
+revision's cells would be at 54.9%.
+
+The keep-out is recomputed for this die. It starts at x = 2078.40 um and
+y = 1073.52 um (80% of the die width and 70% of its height, rounded down to
+whole sites and rows), so it is 519.84 x 461.16 um of the die and
+512.16 x 453.60 um of the core. The row below it is trimmed as in the base.
+
+The floorplan script's channel check compares the two channels as the rows
+give them (332.11 and 336.80 um here, 373.69 and 382.16 um in the base),
+where it used to compare channel B with the ``channel_a_height`` setting.
+
+Pins
+~~~~
+
+Each interface keeps the edge and the order along it that the final
+revision has. ``flow/nprach_compact/pin_order.tcl`` lists the final
+revision's pins edge by edge in order, with the edge segment that the pin
+script gives each edge. It is written by ``scripts/write_pin_order.tcl``
+from the final revision's routed database:
+
+::
+
+   PIN_ORDER_DB=build/nprach_final/6_final.odb PIN_ORDER_OUT=flow/nprach_compact/pin_order.tcl \
+     openroad -no_init -no_splash -exit scripts/write_pin_order.tcl
+
+The level's pin script maps each pin's place from the final revision's
+segment onto this die's (west 232.33 to 554.44 um, east 784.21 to
+1068.52 um, south 1379.66 to 1904.07 um), keeps the pins at least four
+tracks apart and on the track grid, and hands the list to the final
+revision's pin script, which places the pins and slides each port register
+to face its pin. The floorplan check holds the pins to their edges and the
+port registers to 40 um, and the derivative comparison holds the order.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the final revision's (``pdn.tcl`` of the base): Metal1 rails,
+Metal5 straps inside the SRAMs and TopMetal1 straps at the same widths and
+pitches, and nothing on TopMetal2. The IR feed points are this die's own:
+
+::
+
+   python3 scripts/power_sources.py flow/nprach_compact/setup.tcl signoff/power_sources_compact.toml
+
+which gives 34 straps and 510 feed points on each supply. The released
+levels keep ``signoff/power_sources.toml``, which the same script writes
+with no arguments.
+
+Spare cells
+~~~~~~~~~~~
+
+The plan is the final revision's (Spare cells, above): the same group
+contents, every logic cell within 200 um of a complete group, and denser
+groups in the change-prone logic. The sites are found again on this
+level's placement. Only the rows of a group change. Both flops go in the
+lowest row, the gates in the middle row and the four tie cells in the top
+row, so a group is 17.0 um either side of its centre (the two flops are
+33.6 um wide):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Final revision
+     - Compact derivative
+   * - top
+     - ``flop_1``, ``tielo_1``, ``tiehi_1``
+     - ``tielo_0``, ``tiehi_0``, ``tielo_1``, ``tiehi_1``
+   * - middle
+     - the eleven gates
+     - the eleven gates
+   * - bottom
+     - ``flop_0``, ``tielo_0``, ``tiehi_0``
+     - ``flop_0``, ``flop_1``
+
+No clock wire may lie on Metal1 or Metal2 over a spare pin other than a
+spare flop's ``CLK``, which is on ``clk`` by design. In the final
+revision's release 1.3 layout 81 clock wires do, all on Metal2, in 56 of
+the 85 groups (41 of them over an OAI21 output), which
+``scripts/clock_spares.py`` finds on its routed DEF. With one flop above
+and one below the gates, the net that clocks both crosses the gates.
+Besides the new rows, the level's last global route, which the detailed
+router follows, puts the clock nets on Metal3 to Metal5
+(``clock_route_layers``), so that a clock wire on Metal2 is only the
+access to a sink's pin. The repairs of the global-route stage still route
+them on Metal2 to Metal5, because with the clock nets on their own layers
+the incremental router's usage of an edge wrapped below zero after the
+antenna repair (GRT-0228). The floorplan check runs ``scripts/clock_spares.py``
+on the level's routed DEF, and ``tests/cases/clock_spares_bad/run.sh``
+shows it failing on a clock wire drawn over an OAI21's output and a spare
+flop's ``Q``, and passing the same layout without it.
+
+Checks of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's utilization range is in its own setup (``utilization_range``).
+The floorplan check holds the upper bound at every stage and the lower
+bound on the routed layout, since the tree, the repairs and the hold
+buffers come after placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Range
+   * - ``nprach``
+     - 49.0% to 51.0%
+   * - ``nprach_final`` and ``nprach_final_eco1``
+     - 48.0% to 55.0%
+   * - ``nprach_compact``
+     - 54.0% to 56.0%
+
+``scripts/compare_derivative/run.sh`` compares the level's final layout
+with the final revision's: the signal pins of each edge in order, the macro
+masters and their count, and for each grid layer the direction, strap
+widths and pitch, and the grid's via layers:
+
+::
+
+   scripts/compare_derivative/run.sh build/nprach_final/6_final.odb build/nprach_compact/6_final.odb
+
+``tests/cases/derivative_bad/run.sh`` swaps two neighbouring ``rpt_data``
+pins on the east edge of a copy and expects the comparison to fail there.
+Sign-off's ``frozen`` check also holds the ports and the pin order against
+the final revision's routed database.
+
 Power estimate
 --------------
 

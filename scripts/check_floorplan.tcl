@@ -24,9 +24,8 @@ if {[file exists $spare_plan]} {
   }
 }
 
-# Targets
-# Utilization: 51% at RTL freeze, about 55% after the final drop in the same outline
-set utilization_max [expr {$released eq "nprach_final" ? 55.0 : 51.0}]
+# Targets, with each level's utilization range from its own setup
+lassign $utilization_range utilization_min utilization_max
 set keepout_fractions {0.20 0.30}
 set aspect_range {1.6 1.7}
 set corridor_min_um 40.0
@@ -239,12 +238,26 @@ lassign $keepout x0 y0 x1 y1
 set keepout_area [expr {[um [expr {min($x1, [$core xMax]) - max($x0, [$core xMin])}]] * [um [expr {min($y1, [$core yMax]) - max($y0, [$core yMin])}]]}]
 set free [expr {[um [$core dx]] * [um [$core dy]] - $macro_area - $keepout_area}]
 set utilization [expr {100.0 * $cell_area / $free}]
-if {$utilization > $utilization_max} {
-  fail "utilization [format %.1f $utilization]% above $utilization_max%"
-} else {
-  pass "utilization [format %.1f $utilization]% (cells [format %.0f $cell_area] um2, free [format %.0f $free] um2)"
+
+# Hold the lower bound on the routed layout only, since the tree, repairs and hold buffers come later
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
 }
-puts "check: note utilization leaves out $spare_cells spare cells ([format %.0f $spare_area] um2, [format %.2f [expr {100.0 * $spare_area / $free}]]% of the free area, [format %.2f [expr {100.0 * $spare_area / $cell_area}]]% of the cell area), which serve no function until a change uses them"
+set figures "cells [format %.0f $cell_area] um2, free [format %.0f $free] um2"
+if {$utilization > $utilization_max} {
+  fail "utilization [format %.2f $utilization]% above $utilization_max% ($figures)"
+} elseif {$routed && $utilization < $utilization_min} {
+  fail "utilization [format %.2f $utilization]% below $utilization_min% ($figures)"
+} elseif {$routed} {
+  pass "utilization [format %.2f $utilization]% within $utilization_min to $utilization_max% ($figures)"
+} else {
+  pass "utilization [format %.2f $utilization]% at most $utilization_max% ($figures); the lower bound of $utilization_min% is held on the routed layout"
+}
+puts "check: note utilization leaves out $spare_cells spare cells ([format %.0f $spare_area] um2, [format %.2f [expr {100.0 * $spare_area / $free}]]% of the free area, [format %.2f [expr {100.0 * $spare_area / $cell_area}]]% of the cell area), which serve no function until a change uses them; with them it is [format %.2f [expr {100.0 * ($cell_area + $spare_area) / $free}]]%"
 if {$metal_only} {
   puts "check: note of these, [dict size $used_spares] cells ([format %.1f $used_area] um2) are used by the change and [expr {$spare_cells - [dict size $used_spares]}] ([format %.0f [expr {$spare_area - $used_area}]] um2) remain spare"
 }
@@ -872,6 +885,20 @@ if {![info exists spare_group]} {
     fail "logic cell [$worst_cell getName] lies [format %.1f $worst_um] um from the nearest complete spare group, plan $spare_distance_um um"
   } else {
     pass "every one of $logic logic cells within [format %.1f $worst_um] um of a complete spare group (plan $spare_distance_um um; farthest [$worst_cell getName])"
+  }
+}
+
+# No clock wire on Metal1 or Metal2 over a spare pin but a spare flop's clock, on the routed DEF
+if {[info exists spare_clock_free] && $spare_clock_free} {
+  set routed_def [file rootname $database].def
+  if {!$routed} {
+    puts "check: note clock wires over spare pins are measured on the routed DEF, and $database is not routed"
+  } elseif {![file exists $routed_def]} {
+    fail "no routed DEF $routed_def for the clock wires over spare pins"
+  } elseif {[catch {exec python3 scripts/clock_spares.py $tech_lef $cell_lef $routed_def --report $build_dir/reports/clock_spares.txt} text]} {
+    fail "clock wires over spare pins: [lindex [split [string trim $text] \n] end]"
+  } else {
+    pass "clock wires over spare pins: [lindex [split [string trim $text] \n] end]"
   }
 }
 

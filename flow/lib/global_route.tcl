@@ -169,7 +169,7 @@ detailed_placement
 check_placement -verbose
 
 # Global route with the layer adjustments that keep Metal2 free for pin access
-set_routing_layers -signal $route_layers -clock $route_layers
+set_routing_layers -signal $route_layers -clock $clock_route_layers
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -17,7 +17,7 @@ if {$wns eq "" || $wns < $route_wns_floor} {
 puts "route: setup WNS $wns ns at global route"
 
 # Detailed route on the global-route layers, with Metal1 for pin access only
-set_routing_layers -signal $route_layers -clock $route_layers
+set_routing_layers -signal $route_layers -clock $clock_route_layers
 detailed_route -droute_end_iter $route_iterations -output_drc $build_dir/reports/5_2_route_drc.rpt -verbose 1
 
 # Repair the antennas that detailed routing leaves, then route the new diodes in

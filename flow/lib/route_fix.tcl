@@ -80,7 +80,7 @@ global_connect
 puts "fix: gave $sram_ties SRAM inputs a tie cell of their own, removed $unloaded_ties tie cells left without a load"
 
 # Repair inside an incremental global route, so every changed net gets a new guide
-set_routing_layers -signal $route_layers -clock $route_layers
+set_routing_layers -signal $route_layers -clock $clock_route_layers
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -19,7 +19,7 @@ report_to 5_3_fix_shift_hold.txt {
 # Repair hold inside an incremental global route
 set before [cell_snapshot]
 set before_nets [net_snapshot]
-set_routing_layers -signal $route_layers -clock $route_layers
+set_routing_layers -signal $route_layers -clock $clock_route_layers
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }

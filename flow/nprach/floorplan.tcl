@@ -61,8 +61,10 @@ set row_y(R2) [snap_up [expr {$core_y0 + $stream_height + $channel_a_height}] $c
 set row_y(R3) [expr {$row_y(R2) + $stream_height}]
 set row_y(R4) [expr {$core_y1 - $hop_height}]
 set channel_b_y0 [expr {$row_y(R3) + $stream_height}]
-if {$row_y(R4) - $channel_b_y0 < $channel_a_height} {
-  utl::error FLW 12 "channel B of [format %.2f [expr {$row_y(R4) - $channel_b_y0}]] um is narrower than channel A"
+set channel_a [expr {$row_y(R2) - $row_y(R1) - $stream_height}]
+set channel_b [expr {$row_y(R4) - $channel_b_y0}]
+if {$channel_b < $channel_a} {
+  utl::error FLW 12 "channel B of [format %.2f $channel_b] um is narrower than channel A of [format %.2f $channel_a] um"
 }
 
 set placements {}

@@ -45,6 +45,9 @@ set die_height 1621.62
 set core_margin_x 7.68
 set core_margin_y 7.56
 
+# Utilization of the routed layout: 51% at RTL freeze, which the routed base reached at 49.96%
+set utilization_range {49.0 51.0}
+
 # Floorplan rows and channels
 set channel_a_height 370.0
 set corridor_min 40.0
@@ -122,6 +125,7 @@ set corner_capacitance(fast) 0.88
 # Routing
 set signal_layers Metal1-Metal5
 set route_layers Metal2-Metal5
+set clock_route_layers $route_layers
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_iterations 64
 set fix_route_iterations 20

@@ -12,3 +12,7 @@ if {[file exists $base_layout]} {
 
 # Reset budgets of the final revision's own functional constraints
 set sdc_files(func) $flow_dir/nprach_final/nprach_func.sdc
+
+# Utilization of the routed layout: about 55% planned in the base's outline, which the final revision
+# reached at 48.94%, spares aside
+set utilization_range {48.0 55.0}

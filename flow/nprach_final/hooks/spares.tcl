@@ -5,7 +5,7 @@
 # stage moves them; the gates and tie cells are dont_touch, set after global_connect, and the flops stay
 # free for the tree builder.
 
-source $flow_dir/nprach_final/spares.tcl
+source $flow_dir/$::env(DESIGN)/spares.tcl
 set block [ord::get_db_block]
 set row_height_um 3.78
 

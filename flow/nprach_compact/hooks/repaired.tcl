@@ -1,0 +1,3 @@
+# Repaired nets as in the final revision
+
+source $flow_dir/nprach_final/hooks/repaired.tcl

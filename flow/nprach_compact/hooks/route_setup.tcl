@@ -1,0 +1,3 @@
+# Post-route setup repair as in the final revision
+
+source $flow_dir/nprach_final/hooks/route_setup.tcl

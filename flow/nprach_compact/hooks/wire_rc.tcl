@@ -1,0 +1,3 @@
+# Wire parasitics as in the final revision
+
+source $flow_dir/nprach_final/hooks/wire_rc.tcl

@@ -1,0 +1,3 @@
+# NPRACH compact derivative power grid
+
+source $flow_dir/nprach_final/pdn.tcl

@@ -1,0 +1,3 @@
+# NPRACH compact derivative placement regions
+
+source $flow_dir/nprach_final/regions.tcl
