@@ -239,43 +239,59 @@ cordic:
 early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.odb
 
-# Sign-off of the three levels. The base is placed first, because the final revision's floorplan reads its
-# placed database. The final revision's layout is then built alongside the base, and the metal-only change
-# starts from it, so the final revision's sign-off and the change run side by side once it is done. The
-# comparisons of the revisions' databases follow. Every check runs, and any failure fails the target.
+# Sign-off of the four levels. The base is placed first, because the final revision's floorplan reads its
+# placed database. The final revision's layout is then built alongside the base's and the compact
+# derivative's, and the metal-only change starts from it. Each level's sign-off starts once its layout is
+# built, except the compact derivative's, which also needs the final revision's layout and waits for the
+# base's sign-off to end, so that at most three sign-offs run side by side (three took up to 40.7 GB of
+# the machine's 47 GB). Each level's verdict is kept in build/signoff/LEVEL.status, so one failing level
+# holds up no other. The comparisons of the revisions' databases follow. Any failure fails the target.
+SIGNOFF_LEVELS := nprach nprach_final nprach_final_eco1 nprach_compact
 signoff:
 	@status=0; \
 	$(LEVEL_MAKE) DESIGN=nprach place || exit 1; \
 	$(LEVEL_MAKE) DESIGN=nprach_final final-rtl || exit 1; \
 	$(LEVEL_MAKE) DESIGN=nprach_final_eco1 eco1-rtl || exit 1; \
-	$(MAKE) --no-print-directory -k -j3 signoff-nprach signoff-nprach_final signoff-nprach_final_eco1 || status=1; \
+	$(LEVEL_MAKE) DESIGN=nprach_compact compact-rtl || exit 1; \
+	mkdir -p build/signoff; \
+	rm -f $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).status); \
+	$(MAKE) --no-print-directory -k -j4 $(addprefix signoff-,$(SIGNOFF_LEVELS)) || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  if [ "$$(cat build/signoff/$$level.status 2>/dev/null)" != 0 ]; then echo "signoff: $$level failed"; status=1; fi; \
+	done; \
 	for stage in 3_place 6_final; do \
 	  echo "signoff: comparison of the two revisions at $$stage"; \
 	  scripts/compare_revisions/run.sh $$stage || status=1; \
 	done; \
 	echo "signoff: comparison of the base and the metal-only change at 6_final"; \
 	LEVEL=nprach_final_eco1 scripts/compare_revisions/run.sh 6_final || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: all three levels passed"; else echo "signoff: some checks failed"; fi; \
+	if [ $$status -eq 0 ]; then echo "signoff: all four levels passed"; else echo "signoff: some checks failed"; fi; \
 	exit $$status
 
-# The metal-only change starts from the final revision's GDS and database, which its own make only reads
-.PHONY: final-gds
+# The metal-only change and the compact derivative read the final revision's GDS and database, which
+# their own makes only read
+.PHONY: final-gds compact-layout
 final-gds:
 	+$(LEVEL_MAKE) DESIGN=nprach_final gds
 
+compact-layout:
+	+$(LEVEL_MAKE) DESIGN=nprach_compact gds level-handoff
+
 signoff-nprach_final signoff-nprach_final_eco1 signoff-nprach_compact: final-gds
+signoff-nprach_compact: compact-layout signoff-nprach
 
 signoff-%:
-	+$(LEVEL_MAKE) DESIGN=$* level-signoff
+	+@$(LEVEL_MAKE) DESIGN=$* level-signoff; status=$$?; echo $$status > build/signoff/$*.status; \
+	echo "signoff: $*: level-signoff exited with $$status"
 
 # Sign-off and the project's own checks on one level's final layout. The figures are recorded in runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-# Cores of each level's sign-off command. make signoff runs the three levels side by side, so three
+# Cores of each level's sign-off command. make signoff runs up to three levels side by side, so three
 # commands of 5 use the machine's 15 cores without oversubscribing them. At 8 each (24 on 15 cores, with a
 # stricter-deck run and two timing sessions beside them) the release 1.4 run lost two of its sign-off
 # commands to the out-of-memory killer.
 SIGNOFF_JOBS ?= 5
-# The final revision's four-state check also accounts for the layout's spare cells, which the RTL lacks
+# The four-state check of a level with spare cells also accounts for them, since the RTL lacks them
 XCHECK := $(if $(filter nprach_final% nprach_compact,$(DESIGN)),scripts/xcheck_spares/run.sh build/$(DESIGN)/src/tests/xcheck/run.sh $(BUILD_DIR)/handoff/$(TOP).v,tests/xcheck/run.sh)
 # The metal-only change is judged against its resynthesized netlist, which is never placed
 ECO_NETLIST := $(if $(filter nprach_final_eco1,$(DESIGN)),$(BUILD_DIR)/1_synth.v)

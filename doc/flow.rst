@@ -806,7 +806,8 @@ only these are the level's own:
      - Sets
    * - ``setup.tcl``
      - the outline, ``channel_a_height``, the utilization range, the
-       clock routing layers and the clock rule over spares
+       placement density, the clock routing layers and the clock rule
+       over spares
    * - ``floorplan.tcl``
      - nothing of its own: it runs the base's floorplan script in this
        outline
@@ -969,6 +970,13 @@ whole sites and rows), so it is 519.84 x 461.16 um of the die and
 The floorplan script's channel check compares the two channels as the rows
 give them (332.11 and 336.80 um here, 373.69 and 382.16 um in the base),
 where it used to compare channel B with the ``channel_a_height`` setting.
+
+The global placement's target density is 0.66, the final revision's 0.60
+scaled by the utilization (55 / 49.85), because the die has 10% more cells
+per free area. At 0.60 the placer spread 112 of the sample input's 160
+``sample_count`` registers from channel A into channel B, and their paths
+round the macro rows failed setup by up to 3.2 ns at global route
+(``runs/compact_run.rst``).
 
 Pins
 ~~~~

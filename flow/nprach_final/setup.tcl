@@ -14,5 +14,5 @@ if {[file exists $base_layout]} {
 set sdc_files(func) $flow_dir/nprach_final/nprach_func.sdc
 
 # Utilization of the routed layout: about 55% planned in the base's outline, which the final revision
-# reached at 48.94%, spares aside
+# reached at 48.9%, spares aside
 set utilization_range {48.0 55.0}
