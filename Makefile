@@ -23,6 +23,11 @@ SDC := $(wildcard $(BLOCK)/*_func.sdc) $(wildcard $(BLOCK)/*_shift.sdc) $(call d
 ESTIMATES := $(wildcard $(BLOCK)/route_estimates.tcl)
 ESTIMATES_FILES := $(ESTIMATES) $(call derived,route_estimates.tcl)
 
+# The compact derivative reroutes the clock nets that run over spare pins at the end of the fix stage
+CLOCK_ECO := $(if $(filter nprach_compact,$(DESIGN)),$(BLOCK)/clock_eco/run.sh)
+CLOCK_ECO_FILES := $(if $(CLOCK_ECO),$(wildcard $(BLOCK)/clock_eco/*) scripts/clock_spares.py $(ECO_DIR)/hold_nets.py \
+  $(FLOW_DIR)/lib/wires.tcl)
+
 # The final revision's setup, floorplan and clock scripts source the base's
 COMMON := $(FLOW_DIR)/lib/common.tcl $(sort $(FLOW_DIR)/nprach/setup.tcl $(SETUP))
 FLOORPLAN := $(sort $(FLOW_DIR)/nprach/floorplan.tcl $(BLOCK)/floorplan.tcl)
@@ -40,7 +45,7 @@ ECO_START_DB := build/nprach_final/6_final.odb
 ECO_START_DEF := build/nprach_final/6_final.def
 ECO_START_GDS := build/nprach_final/6_final.gds
 ECO_SCRIPTS := $(ECO_DIR)/edit.tcl $(ECO_DIR)/hold_nets.py $(ECO_DIR)/route_changed.tcl $(ECO_DIR)/splice.tcl \
-  $(ECO_DIR)/antenna_jumper.tcl $(ECO_DIR)/compare_nets.py $(ECO_DIR)/report.tcl
+  $(ECO_DIR)/antenna_jumper.tcl $(ECO_DIR)/compare_nets.py $(ECO_DIR)/report.tcl $(FLOW_DIR)/lib/wires.tcl
 ECO_JUMPER_NETS := net18097
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
@@ -144,7 +149,7 @@ $(eval $(call content_stamp,place,$(BUILD_DIR)/2_floorplan.odb $(COMMON) $(FLOW_
 $(eval $(call content_stamp,cts,$(BUILD_DIR)/3_place.odb $(COMMON) $(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/lib/hold_shift.tcl $(CLOCK) $(SDC) $(call hooks,wire_rc)))
 $(eval $(call content_stamp,grt,$(BUILD_DIR)/4_cts.odb $(COMMON) $(FLOW_DIR)/lib/global_route.tcl $(SDC) $(call hooks,wire_rc grt_start grt_end)))
 $(eval $(call content_stamp,route,$(BUILD_DIR)/5_1_grt.odb $(COMMON) $(FLOW_DIR)/lib/route.tcl $(call hooks,wire_rc)))
-$(eval $(call content_stamp,fix,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/lib/route_fix.tcl $(FLOW_DIR)/lib/route_hold_shift.tcl $(FLOW_DIR)/lib/extract.tcl $(SDC) $(ESTIMATES_FILES) $(call hooks,wire_rc extracted route_setup repaired split_routed)))
+$(eval $(call content_stamp,fix,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/lib/route_fix.tcl $(FLOW_DIR)/lib/route_hold_shift.tcl $(FLOW_DIR)/lib/extract.tcl $(SDC) $(ESTIMATES_FILES) $(CLOCK_ECO_FILES) $(call hooks,wire_rc extracted route_setup repaired split_routed)))
 ifeq ($(DESIGN),nprach_final_eco1)
 $(eval $(call content_stamp,final,$(ECO_START_DB) $(ECO_START_DEF) $(COMMON) $(ECO_SCRIPTS) $(FLOW_DIR)/lib/extract.tcl $(FLOW_DIR)/lib/image.py $(SDC) $(call hooks,wire_rc extracted)))
 else
@@ -179,6 +184,7 @@ $(BUILD_DIR)/5_3_fix.odb: $(STAMPS)/fix.sha
 	$(OPENROAD) -log $(LOGS)/5_3_fix.log $(FLOW_DIR)/lib/route_fix.tcl
 	$(OPENROAD) -log $(LOGS)/5_4_hold_shift.log $(FLOW_DIR)/lib/route_hold_shift.tcl
 	$(if $(ESTIMATES),$(OPENROAD) -log $(LOGS)/5_5_estimates.log $(ESTIMATES))
+	$(if $(CLOCK_ECO),$(CLOCK_ECO))
 
 # The metal-only change is a scripted stage on the final revision's routed database: connect the spares,
 # route the changed nets with every other net held, splice their wires in, and report

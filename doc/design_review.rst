@@ -496,8 +496,9 @@ C-5. The level is described in ``doc/flow.rst`` (Compact derivative).
        the gates, the net that clocks both crosses them on Metal2.
      - major
      - The rule leaves out a spare flop's ``CLK``. Both flops go in the
-       lowest row of a group, and the level's last global route puts the
-       clock nets on Metal3 to Metal5.
-     - ``scripts/clock_spares.py`` in the floorplan check on the level's
-       routed DEF, and its bad case ``tests/cases/clock_spares_bad/run.sh``
-       in CI
+       lowest row of a group, the level's last global route puts the
+       clock nets on Metal3 to Metal5, and the fix stage reroutes the clock
+       nets that still run over a spare pin with Metal2 blocked there.
+     - ``scripts/clock_spares.py`` in the fix stage and in the floorplan
+       check on the level's routed DEF, and its bad case
+       ``tests/cases/clock_spares_bad/run.sh`` in CI

@@ -809,8 +809,8 @@ only these are the level's own:
        placement density, the clock routing layers and the clock rule
        over spares
    * - ``floorplan.tcl``
-     - nothing of its own: it runs the base's floorplan script in this
-       outline
+     - the base's floorplan script in this outline, then the rows whose
+       n-well faces an SRAM edge trimmed
    * - ``pins.tcl`` and ``pin_order.tcl``
      - the pins in the final revision's order on this die's edge segments
    * - ``spares.tcl``
@@ -962,6 +962,15 @@ floorplan check's figure is 2,187,594 um2, because it rounds the keep-out
 to the database unit and not to whole sites and rows), so the final
 revision's cells would be at 54.9%.
 
+The core has 402 rows, where the base has 425, so the rows alternate the
+other way up under the hop banks: the top row of channel B is an R0 row,
+whose n-well lies 1.44 um under the SRAMs' bottom edge (the base's is an MX
+row, with its p-well up). Sign-off's DRC found one NW.b1 marker there, at
+the lower left corner of hop bank 1. The level's floorplan script therefore
+trims every row whose n-well faces an SRAM's top or bottom edge closer
+than 1.8 um, over the SRAM's width and the side halo. That takes the top
+row of channel B under the hop banks, 1573.44 um of one row.
+
 The keep-out is recomputed for this die. It starts at x = 2078.40 um and
 y = 1073.52 um (80% of the die width and 70% of its height, rounded down to
 whole sites and rows), so it is 519.84 x 461.16 um of the die and
@@ -1050,14 +1059,43 @@ the 85 groups (41 of them over an OAI21 output), which
 and one below the gates, the net that clocks both crosses the gates.
 Besides the new rows, the level's last global route, which the detailed
 router follows, puts the clock nets on Metal3 to Metal5
-(``clock_route_layers``), so that a clock wire on Metal2 is only the
-access to a sink's pin. The repairs of the global-route stage still route
-them on Metal2 to Metal5, because with the clock nets on their own layers
-the incremental router's usage of an edge wrapped below zero after the
-antenna repair (GRT-0228). The floorplan check runs ``scripts/clock_spares.py``
+(``clock_route_layers``). The repairs of the global-route stage still
+route them on Metal2 to Metal5, because with the clock nets on their own
+layers the incremental router's usage of an edge wrapped below zero after
+the antenna repair (GRT-0228). Neither step is enough alone: in the first
+routed run the detailed router still left 32.8 mm of clock wire on Metal2,
+mostly where a net drops to a sink, and 52 clock wires over spare pins in
+39 of the 77 groups, 16 of them on the net that clocks the group's own flops
+(``runs/compact_run.rst``).
+
+The fix stage therefore ends with a scripted reroute,
+``flow/nprach_compact/clock_eco/run.sh``. It writes the routed database as
+DEF, lists with ``scripts/clock_spares.py`` the clock nets that run over a
+spare pin, holds every other net as a special net (the metal-only change's
+``hold_nets.py``), blocks Metal2 over every spare pin that the rule covers,
+and routes the listed nets again in a router session of their own. A
+signal net that the router finds in a violation with a rerouted net is
+released and routed with them, for up to three rounds. The new wires are
+spliced into ``5_3_fix.odb``, and the stage fails unless the rule then
+holds, the router reports no violation, ``check_antennas`` finds none, and
+every other net is as it was routed. The final stage then places the
+decaps and extracts the layout as usual. The floorplan check runs ``scripts/clock_spares.py``
 on the level's routed DEF, and ``tests/cases/clock_spares_bad/run.sh``
 shows it failing on a clock wire drawn over an OAI21's output and a spare
 flop's ``Q``, and passing the same layout without it.
+
+Scan chain ends
+~~~~~~~~~~~~~~~
+
+Sign-off counts the first and last flop of each scan chain among the
+registers on port paths, whose clock arrivals must lie within 0.5 ns of
+their mean in the functional mode. The stitching by location can end a
+chain on a gated branch, which the tree builder pads or leaves early, and
+in the first routed run a chain head behind lane 3's clock gate arrived
+0.684 ns before the mean. The level's spares step therefore first moves,
+in each chain of ``clk``, the nearest flop clocked from the free tree (and,
+for the tail, not a synchronizer's first stage) to the chain's head and
+tail, and connects the chain again.
 
 Checks of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,6 +8,49 @@ database gives the pin order and the region figures of ``doc/flow.rst``
 on 8 threads. The synthesized netlist came out byte-equal to the metal-only
 change's (``cmp`` of the two ``1_synth.v``, 36 s).
 
+Shared files
+------------
+
+The level changed these files that the released levels also read, each so
+that the released levels' results stay as they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+     - Released levels
+   * - ``flow/lib/global_route.tcl``, ``route.tcl``, ``route_fix.tcl``,
+       ``route_hold_shift.tcl``
+     - clock nets routed on ``clock_route_layers``
+     - ``flow/nprach/setup.tcl`` sets it to ``route_layers``, as before
+   * - ``flow/nprach/floorplan.tcl``
+     - channel check on the channels as the rows give them
+     - base channels 373.69 and 382.16 um, so the check passes as before
+   * - ``flow/nprach/setup.tcl``, ``flow/nprach_final/setup.tcl``
+     - ``utilization_range`` and ``clock_route_layers``
+     - read by the floorplan check and the routing stages only
+   * - ``flow/nprach_final/hooks/spares.tcl``
+     - reads the level's own spare plan
+     - the final revision's plan is its own
+   * - ``flow/nprach_final_eco1/splice.tcl``
+     - its DEF wire encoder moved to ``flow/lib/wires.tcl``
+     - the same procedure, sourced
+   * - ``scripts/check_floorplan.tcl``
+     - each level's utilization range, the clock rule over spares
+     - ranges 49 to 51% (base) and 48 to 55% (final revision and change)
+   * - ``scripts/power_sources.py``
+     - setup and output as arguments
+     - without arguments it writes ``signoff/power_sources.toml``
+       byte-equal to the committed file
+
+On the development build, ``make place`` of the base and of the final
+revision in build folders of their own gave ``1_synth.v``,
+``2_floorplan_area.txt``, ``3_place_summary.txt``, ``3_place_timing.txt``
+and ``3_place.odb`` byte-equal to the release 1.4 build, and the floorplan
+check passed on the three released final layouts with their utilization
+in range (49.95%, 48.93% and 48.93%).
+
 First run: placement density 0.60
 ----------------------------------
 
@@ -86,3 +129,105 @@ channels west of the corridor):
 
 The level sets ``place_density`` to 0.66, the final revision's 0.60 scaled
 by the utilization (55 / 49.85).
+
+Second run: routed
+------------------
+
+With the density at 0.66 the global-route stage finished with no
+overflow, and the first repair started from -0.961 ns (against -3.231 ns)::
+
+   [INFO GRT-0018] Total wirelength: 5399560 um
+   wns_ns                 -0.019
+   tns_ns                 -0.019
+
+The router's use of its capacity by region (``scripts/route_use/run.sh`` on
+each ``5_1_grt.odb``, demand over capacity after the layer adjustments,
+gcells of 7.2 um wholly inside a region) is a little above the final
+revision's everywhere, with no region near full:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Horizontal mean, final revision
+     - Horizontal mean, compact
+     - Vertical mean, final revision
+     - Vertical mean, compact
+   * - channel A west
+     - 0.64
+     - 0.67
+     - 0.63
+     - 0.64
+   * - channel A east
+     - 0.61
+     - 0.64
+     - 0.64
+     - 0.66
+   * - corridor
+     - 0.53
+     - 0.56
+     - 0.73
+     - 0.76
+   * - east bay
+     - 0.52
+     - 0.54
+     - 0.64
+     - 0.66
+   * - channel B west
+     - 0.62
+     - 0.66
+     - 0.61
+     - 0.62
+   * - channel B east
+     - 0.55
+     - 0.57
+     - 0.63
+     - 0.64
+
+Detailed routing converged to no violation in the same number of rounds as
+the final revision's, and the final layout met setup and hold on the
+extracted parasitics (``6_final_summary.txt``: 76,913 cells with the 1,309
+spares, 55.67% with them). Its picture is ``runs/compact_6_final.png``.
+
+Two checks failed on it. The clock rule over spares found 52 clock wires
+over spare pins, all on Metal2, in 39 of the 77 groups, and none over an
+OAI21 (41 in the final revision's release 1.3 layout)::
+
+   clock_spares: buf X on Metal2: 18
+   clock_spares: flop SCD on Metal2: 3
+   clock_spares: inv Y on Metal2: 9
+   clock_spares: mux2 A1 on Metal2: 2
+   clock_spares: mux2 X on Metal2: 2
+   clock_spares: nand2 Y on Metal2: 4
+   clock_spares: nor2 Y on Metal2: 4
+   clock_spares: xor2 B on Metal2: 5
+   clock_spares: xor2 X on Metal2: 5
+   clock_spares: FAIL 52 clock wires over spare pins (1309 spare cells, 3400 clock nets, 3.2 s)
+
+16 of them are on the net that clocks the group's own flops, which in
+group 8 came down on Metal2 from 14.7 um north of the flops through the
+gate row. The clock nets still had 32.8 mm of wire on Metal2 against
+88.0 mm on Metal3, mostly where they drop to a sink. The reroute of the
+fix stage (``doc/flow.rst``, Spare cells of the compact derivative) was
+first run on this layout's ``5_3_fix.odb``: the router left one Metal2
+spacing violation between a rerouted clock net and the held
+``g_lane[2].u_lane.upd_valid``, the second round released that net, and
+the result passed the rule with every other net unchanged, in 4 min 41 s::
+
+   clock_eco: releasing 1 neighbours: g_lane\[2\].u_lane.upd_valid
+   clock_eco: spliced 49 nets, 5965.7 um of wire
+   clock_spares: PASS no clock wire on Metal1 or Metal2 over a spare pin (1309 spare cells, 3400 clock nets, 2.6 s)
+   clock_eco: rerouted: 49, of them clock nets: 48
+
+Sign-off's ``clocks`` failed on the port skew of ``clk``::
+
+   fail port_skew/func/slow_1p08V_125C/clk: 0.68437 ns (at most 0.5), g_lane[3].u_lane.cosine_high[5]$_SDFF_PN0_/CLK at 3.812, mean 4.496; 3 of 82 port registers over
+
+The three are scan chain ends: the head of chain 6 and the tails of chains
+5 and 6, two behind lane 3's clock gate and one behind a synthesized gate of
+the estimator, while the port registers of the sample, report and ring
+links all hang on the free tree. The level's spares step now moves a flop
+of the free tree to each end of every chain of ``clk`` (``doc/flow.rst``,
+Scan chain ends), which changed the ends of chains 0, 1, 2, 5 and 6. Every
+other item of the sign-off run on this layout passed, ``frozen`` (ports and
+pin order against the final revision) among them.

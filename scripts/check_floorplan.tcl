@@ -895,10 +895,15 @@ if {[info exists spare_clock_free] && $spare_clock_free} {
     puts "check: note clock wires over spare pins are measured on the routed DEF, and $database is not routed"
   } elseif {![file exists $routed_def]} {
     fail "no routed DEF $routed_def for the clock wires over spare pins"
-  } elseif {[catch {exec python3 scripts/clock_spares.py $tech_lef $cell_lef $routed_def --report $build_dir/reports/clock_spares.txt} text]} {
-    fail "clock wires over spare pins: [lindex [split [string trim $text] \n] end]"
   } else {
-    pass "clock wires over spare pins: [lindex [split [string trim $text] \n] end]"
+    file mkdir $build_dir/reports
+    set status [catch {exec python3 scripts/clock_spares.py $tech_lef $cell_lef $routed_def --report $build_dir/reports/clock_spares.txt} text]
+    set verdict [lindex [regexp -all -inline -line {^clock_spares: (?:PASS|FAIL).*$} $text] end]
+    if {$status || ![string match "clock_spares: PASS*" $verdict]} {
+      fail "clock wires over spare pins, [expr {$verdict eq "" ? "no verdict from scripts/clock_spares.py" : $verdict}]"
+    } else {
+      pass "clock wires over spare pins, $verdict"
+    }
   }
 }
 

@@ -626,6 +626,8 @@ def main():
     parser.add_argument("cell_lef")
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--report")
+    parser.add_argument("--nets", help="write the clock nets that run over spare pins, one a line")
+    parser.add_argument("--blockages", help="write a Metal2 DEF blockage over each spare pin that the rule covers")
     arguments = parser.parse_args()
     started = time.time()
     path = arguments.def_file
@@ -707,6 +709,16 @@ def main():
                 ys = [point[1] for point in polygon]
                 pins.append((name, pin, (min(xs), min(ys), max(xs), max(ys)), polygon))
     say(f"{len(pins)} signal pin shapes on {len(spares)} spare cells of {len(masters)} masters")
+    if arguments.blockages:
+        covered = [box for name, pin, box, polygon in pins
+                   if not (pin == "CLK" and SPARE_KIND.match(name).group(1) == "flop")]
+        try:
+            with open(arguments.blockages, "w") as handle:
+                handle.writelines(f"    - LAYER {CHECKED_LAYERS[1]} RECT ( {box[0]} {box[1]} ) ( {box[2]} {box[3]} ) ;\n"
+                                  for box in covered)
+        except OSError as error:
+            raise CheckError(f"cannot write {arguments.blockages}: {error.strerror}")
+        say(f"wrote {len(covered)} {CHECKED_LAYERS[1]} blockages over spare pins to {arguments.blockages}")
 
     # Read the vias and rules of the DEF
     count, body = def_section(text, "VIAS", path)
@@ -804,6 +816,12 @@ def main():
                 handle.write(f"clock_spares: {verdict}\n")
         except OSError as error:
             raise CheckError(f"cannot write {arguments.report}: {error.strerror}")
+    if arguments.nets:
+        try:
+            with open(arguments.nets, "w") as handle:
+                handle.writelines(f"{net}\n" for net in sorted({key[2] for key in violations}))
+        except OSError as error:
+            raise CheckError(f"cannot write {arguments.nets}: {error.strerror}")
     say(verdict)
     return 1 if violations else 0
 

@@ -30,9 +30,26 @@ with the same pins, pin order, macro placement and power grid. Metal-only
 change 1 (level `nprach_final_eco1`) is the final revision's first late
 change, made on its released layout in the metal and via layers alone: an
 OFFSET_LIMIT of 0 turns the correction off, and the ID reads 0x4E500003
-(`doc/plan.rst`, Metal-only change 1).
+(`doc/plan.rst`, Metal-only change 1). The compact derivative (level
+`nprach_compact`) implements the change's design again as a new full-mask
+design in a smaller die, 2598.24 x 1534.68 um (3.987 mm2, 6.7% under the
+base outline), so that the next chip of the family can take the block at
+about 55% utilization; its RTL, testbench and synthesized netlist are the
+change's (`doc/flow.rst`, Compact derivative).
 
 ## Status
+
+Release 1.5 (the compact derivative) is in progress and not yet declared.
+The released levels are unchanged: `make signoff` rebuilt the base and
+final revisions' placed databases byte for byte (base and final `3_place.odb`
+on the development build), and no released file of theirs changed beyond
+the shared scripts listed in `runs/compact_run.rst`. The compact
+derivative has been placed, routed and signed off on the development build
+only, and its flow has changed since (`runs/compact_run.rst`, and What is
+open). No clean-checkout `make signoff` of the four levels has run yet.
+CI passed 32 of 32 steps on commit e338d8e in 1,322 s.
+
+Release 1.4 below is the last declared release.
 
 The release run of release 1.4, a clean-checkout `make signoff` of commit
 3e456aa (`runs/release_1_4_run.rst`, Fourth run), built and signed off the
