@@ -376,6 +376,21 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
 
 ## What is open
 
+- Release 1.5 is not declared. The compact derivative needs one
+  clean-checkout `make signoff` with SIGNOFF PASS on all four levels and
+  every own check, `signoff run --release` on all four, and its table
+  against the metal-only change. On the development build its first routed
+  layout failed sign-off's `drc` (one NW.b1 marker under hop bank 1) and
+  `clocks` (`clk` port skew 0.684 against 0.5 ns, on three scan chain
+  ends behind clock gates), and the floorplan check's clock rule (52 clock
+  wires over spare pins); every other sign-off item passed, power among
+  them at 64.074 mW against release 1.4's 65.163 mW. The flow now trims
+  the rows concerned, moves the chain ends onto the free tree and reroutes
+  those clock nets in the fix stage (`runs/compact_run.rst`); its second
+  routed run has not been signed off yet.
+- The die-area goal of the compact derivative is still the locked "at most
+  4,000,000 um2"; the outline that the placed and globally routed runs fixed
+  is 2598.24 x 1534.68 um (3,987,467 um2).
 - The final revision's clock tree arrives later and spreads more than
   release 1.1's (late mean 4.840 against 3.671 ns, spread 1.362 against
   0.944 ns at the slow corner in release 1.3), because the tree builder
@@ -468,7 +483,7 @@ a corridor of 564.33 um. It is set as constants in
 
 ## Running
 
-The test command that CI runs is `bash .ci/run`. It runs four lanes side by
+The test command that CI runs is `bash .ci/run`. It runs five lanes side by
 side, each step logged under `build/ci`:
 
 - the base revision's `signoff run ... --only lock,design,bench,coverage,mutants`;
@@ -481,13 +496,34 @@ side, each step logged under `build/ci`:
   (`tests/cases/masks_bad/run.sh`, which writes its own small GDS pair), its
   case matrix, and a check that the matrix fails on the final revision's
   RTL;
+- the compact derivative's RTL, model and testbench shown byte-equal to
+  the metal-only change's (so that the change's bench, coverage and mutants
+  stand for it), its sign-off lock and design check, its flow through
+  global placement with `signoff run --early` on the placed database, its
+  floorplan check, the floorplan check failing on a routed layout below the
+  level's utilization range (`tests/cases/utilization_bad/run.sh`) and the
+  clock rule over spares failing on a clock wire drawn over a spare OAI21's
+  output and a spare flop's `Q` (`tests/cases/clock_spares_bad/run.sh`);
 - both revisions' flows through global placement (`make place`) with the
   early sign-off check on each placed database, the floorplan checks
   (`make check`), the floorplan check failing on four broken spare groups
   (`tests/cases/spares_bad/run.sh`), the comparison of the two placed
-  databases (`make compare`) and the comparison failing on a moved pin.
+  databases (`make compare`) and the comparison failing on a moved pin,
+  then the compact derivative's synthesized netlist compared with the
+  change's (`cmp`), its placed database compared with the final
+  revision's (`scripts/compare_derivative/run.sh`: pins of each edge in
+  order, macro masters, grid layers, widths and pitches) and that
+  comparison failing on two swapped pins
+  (`tests/cases/derivative_bad/run.sh`).
 
-It passed 21 of 21 steps on commit 3e456aa, the flow of release 1.4, in a
+It passed 32 of 32 steps on commit e338d8e in a fresh clone with an empty
+HOME in 22 minutes (1,322 s), beside the compact derivative's routing on
+the same machine, within its aim of 25 minutes. The commits after it add
+the compact derivative's fix-stage reroute, chain-end step and row trim,
+which CI does not reach (the chain-end step runs in placement, which CI
+does reach, and has not been run in CI yet).
+
+Release 1.4's CI passed 21 of 21 steps on commit 3e456aa, in a
 fresh clone with an empty HOME, in 25 minutes (1,526 s) at a lowered
 priority beside the release run's last sign-off and the three
 `signoff run --release` commands, over its aim of 20 minutes; the
@@ -497,22 +533,27 @@ had passed all 21 in 27 minutes beside the flows of a clean
 `make signoff`. Commit 316791c and the commits after it change only
 documents and run records.
 
-`make signoff` builds the three levels from a clean checkout. It places the
+`make signoff` builds the four levels from a clean checkout. It places the
 base first, because the final revision's floorplan reads the base's placed
-database, then builds the base and the final revision side by side (8
-threads each). Once the final revision's GDS is built, its sign-off and the
-metal-only change's stage and sign-off run beside the base's. Each level
-goes through `signoff run` on `SIGNOFF_JOBS` cores (5, so that the three
+database, then builds the base, the final revision and the compact
+derivative side by side (8 threads each). Once the final revision's GDS is
+built, its sign-off and the metal-only change's stage and sign-off run
+beside the base's. The compact derivative's sign-off also reads the final
+revision's routed database, and it waits for the base's sign-off to end, so
+that at most three sign-offs run side by side; each level's verdict is kept
+in `build/signoff/LEVEL.status`, so a failing level holds up no other. Each
+level goes through `signoff run` on `SIGNOFF_JOBS` cores (5, so that three
 side by side use the machine's 15) and the project's own checks (scan shift
 through every chain, the four-state reset check, the floorplan check and
-the TopMetal2 check; the case matrix for the final revision and the
-metal-only change; the mask comparison for the change), and the target ends
-with the comparison of the base with the final revision at placement and on
-the final layout, and with the metal-only change on the final layout. Any
-failure fails the target. In the release run it took 3 hours 38 minutes,
-with at least 7.7 GB of the machine's 47 GB free throughout; the earlier
-run at 8 cores each lost two sign-off commands for lack of memory with
-other work beside it (Status), so it needs the machine to itself. A single
+the TopMetal2 check; the case matrix for the final revision, the metal-only
+change and the compact derivative; the mask comparison for the change; the
+derivative comparison for the compact derivative), and the target ends with
+the comparison of the base with the final revision at placement and on the
+final layout, and with the metal-only change on the final layout. Any
+failure fails the target. Release 1.4's run of the three levels took 3
+hours 38 minutes with at least 7.7 GB of the machine's 47 GB free; the four
+levels have not yet been run together, so their duration and peak memory
+are not known. It needs the machine to itself. A single
 level is built with
 `make DESIGN=nprach_final gds` and checked with
 `make DESIGN=nprach_final level-signoff`.
@@ -527,6 +568,18 @@ applies to a copy of the final revision's sources in
 `build/nprach_final_eco1/src`; its stage is
 `make DESIGN=nprach_final_eco1 final`, on the final revision's
 `6_final.odb` of the same build.
+
+The compact derivative's sources are the metal-only change's patches
+applied the same way to a copy of its own in `build/nprach_compact/src`
+(`make compact-rtl`), with `eco/compact_tests.patch` pointing its matrix and
+four-state scripts at that copy. It is built with
+`make DESIGN=nprach_compact gds level-handoff` and checked with
+`make DESIGN=nprach_compact level-signoff`, which also compares its final
+layout with the final revision's (`scripts/compare_derivative/run.sh`).
+Its sign-off configuration is `signoff/nprach_compact.toml`, whose
+`[frozen]` table keeps the ports and the pin order of the final revision's
+routed database, and its IR feed points are
+`signoff/power_sources_compact.toml`.
 
 `make handoff` writes the base and final revisions' views into
 `build/nprach/handoff` and `build/nprach_final/handoff`, and
