@@ -47,7 +47,7 @@ the shared scripts listed in `runs/compact_run.rst`. The compact
 derivative has been placed, routed and signed off on the development build
 only, and its flow has changed since (`runs/compact_run.rst`, and What is
 open). No clean-checkout `make signoff` of the four levels has run yet.
-CI passed 32 of 32 steps on commit e338d8e in 1,322 s.
+CI passed 32 of 32 steps on commit c97cf7c in 1,036 s.
 
 Release 1.4 below is the last declared release.
 
@@ -516,12 +516,12 @@ side, each step logged under `build/ci`:
   comparison failing on two swapped pins
   (`tests/cases/derivative_bad/run.sh`).
 
-It passed 32 of 32 steps on commit e338d8e in a fresh clone with an empty
-HOME in 22 minutes (1,322 s), beside the compact derivative's routing on
-the same machine, within its aim of 25 minutes. The commits after it add
-the compact derivative's fix-stage reroute, chain-end step and row trim,
-which CI does not reach (the chain-end step runs in placement, which CI
-does reach, and has not been run in CI yet).
+It passed 32 of 32 steps on commit c97cf7c in a fresh clone with an empty
+HOME in 17 minutes (1,036 s), at a lowered priority beside the compact
+derivative's routing, within its aim of 25 minutes; on commit e338d8e it
+had passed the same 32 in 1,322 s. CI reaches the compact derivative's
+placement, so it runs the chain-end step, but not its row trim's effect on
+routing or the fix stage's clock reroute.
 
 Release 1.4's CI passed 21 of 21 steps on commit 3e456aa, in a
 fresh clone with an empty HOME, in 25 minutes (1,526 s) at a lowered
