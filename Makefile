@@ -25,7 +25,7 @@ ESTIMATES_FILES := $(ESTIMATES) $(call derived,route_estimates.tcl)
 
 # The compact derivative reroutes the clock nets that run over spare pins at the end of the fix stage
 CLOCK_ECO := $(if $(filter nprach_compact,$(DESIGN)),$(BLOCK)/clock_eco/run.sh)
-CLOCK_ECO_FILES := $(if $(CLOCK_ECO),$(wildcard $(BLOCK)/clock_eco/*) scripts/clock_spares.py $(ECO_DIR)/hold_nets.py \
+CLOCK_ECO_FILES := $(if $(CLOCK_ECO),$(wildcard $(BLOCK)/clock_eco/*) scripts/clock_spares.py $(FLOW_DIR)/nprach_final_eco1/hold_nets.py \
   $(FLOW_DIR)/lib/wires.tcl)
 
 # The final revision's setup, floorplan and clock scripts source the base's

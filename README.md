@@ -520,8 +520,8 @@ It passed 32 of 32 steps on commit c97cf7c in a fresh clone with an empty
 HOME in 17 minutes (1,036 s), at a lowered priority beside the compact
 derivative's routing, within its aim of 25 minutes; on commit e338d8e it
 had passed the same 32 in 1,322 s. CI reaches the compact derivative's
-placement, so it runs the chain-end step, but not its row trim's effect on
-routing or the fix stage's clock reroute.
+placement, so it runs the row trim and the chain-end step, but not the fix
+stage's clock reroute.
 
 Release 1.4's CI passed 21 of 21 steps on commit 3e456aa, in a
 fresh clone with an empty HOME, in 25 minutes (1,526 s) at a lowered
