@@ -231,3 +231,20 @@ of the free tree to each end of every chain of ``clk`` (``doc/flow.rst``,
 Scan chain ends), which changed the ends of chains 0, 1, 2, 5 and 6. Every
 other item of the sign-off run on this layout passed, ``frozen`` (ports and
 pin order against the final revision) among them.
+
+Third run: rows trimmed, chain ends on the free tree
+----------------------------------------------------
+
+The row trim took the top row of channel B under the hop banks (``floorplan:
+trimmed 1 rows whose n-well faces an SRAM edge within 1.8 um``), and
+placement put 78 spare groups. The chain-end step changed the ends of
+chains 5 and 6, whose stitched ends lay behind lane 3's clock gate::
+
+   scan: chain 6, 1196 flops, ends g_hop_bank\[0\].u_hop_bank.read_pending$_DFF_PN0_ and g_hop_bank\[0\].u_hop_bank.memory_write_data\[20\]$_SDFFE_PP0P_, were g_lane\[3\].u_lane.cosine_high\[0\]$_DFF_P_ ...
+
+Global routing ended with no overflow at -0.028 ns, and detailed routing
+converged to no violation. The first attempt at the fix stage stopped in
+make before it ran, because the fix stamp named the metal-only change's
+``hold_nets.py`` through a variable that is set further down the Makefile
+(``No rule to make target '/hold_nets.py'``); the stamp now names the file by
+its path. CI does not reach the fix stage, so it could not show this.

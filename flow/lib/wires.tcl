@@ -1,7 +1,8 @@
 # DEF wires
 
-# Encode a DEF routing statement into a wire, as the DEF reader does
-proc encode_statement {encoder statement} {
+# Encode a DEF routing statement into a wire, as the DEF reader does. A net under a non-default rule
+# takes the rule's width on each path that is not marked TAPER.
+proc encode_statement {encoder statement {rule NULL}} {
   global tech block
   regsub -all {([()])} $statement { \1 } statement
   set words [regexp -all -inline {\S+} $statement]
@@ -9,7 +10,17 @@ proc encode_statement {encoder statement} {
   if {$layer eq "NULL"} {
     utl::error FLW 121 "unknown layer in: $statement"
   }
-  $encoder newPath $layer ROUTED
+  set layer_rule NULL
+  if {[lindex $words 1] eq "TAPER"} {
+    set words [lreplace $words 1 1]
+  } elseif {$rule ne "NULL"} {
+    set layer_rule [$rule getLayerRule $layer]
+  }
+  if {$layer_rule eq "NULL"} {
+    $encoder newPath $layer ROUTED
+  } else {
+    $encoder newPath $layer ROUTED $layer_rule
+  }
   set x ""
   set y ""
   set length 0

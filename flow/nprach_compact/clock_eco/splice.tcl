@@ -47,8 +47,9 @@ foreach name $rerouted {
   }
   set encoder [odb::dbWireEncoder]
   $encoder begin [odb::dbWire_create $net]
+  set rule [$net getNonDefaultRule]
   foreach statement [split [regsub -all {\s+NEW\s+} [string trim $routing] \n] \n] {
-    incr total [encode_statement $encoder $statement]
+    incr total [encode_statement $encoder $statement $rule]
   }
   $encoder end
 }
