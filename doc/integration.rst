@@ -346,3 +346,45 @@ file names are the same:
    * - ``nprach_clocks_slow.txt``, ``nprach_clocks_fast.txt``
      - the clock arrivals at the sinks of each clock, which the table
        above gives
+
+Compact derivative
+------------------
+
+The compact derivative (level ``nprach_compact``) has the metal-only
+change's function, ports and register map in a smaller die, for a chip
+that places the block at about 55% utilization. What the sections above
+say of the final revision holds for it, except for what follows.
+
+The die is 2598.24 x 1534.68 um (3.9875 mm2), the core 2582.88 x
+1519.56 um from (7.68, 7.56) um. The keep-out in the north-east corner
+starts at x = 2078.40 um and y = 1073.52 um, 519.84 x 461.16 um of the die,
+and is kept as in the base. Each pin lies on the edge of the final revision and in
+the same order along it, on these segments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Segment (um)
+     - Layer
+   * - west
+     - sample link, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+       (47 pins)
+     - y = 232.68 to 554.82
+     - Metal3
+   * - east, below the keep-out
+     - report link, ``occ_strobe`` (35 pins)
+     - y = 784.98 to 1000.44
+     - Metal3
+   * - south, in the gap of the lowest macro row
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ring ports
+       (24 pins)
+     - x = 1386.24 to 1904.16
+     - Metal2
+
+The exact pin shapes are in the level's abstract
+(``build/nprach_compact/handoff/nprach.lef``). The supply pins are the same
+TopMetal1 straps, 3.6 um wide, one pair every 75.6 um, 34 of each supply.
+The IR analysis assumes the same chip TopMetal2 straps, and its feed points
+are in ``signoff/power_sources_compact.toml`` (510 per supply).

@@ -248,3 +248,17 @@ make before it ran, because the fix stamp named the metal-only change's
 ``hold_nets.py`` through a variable that is set further down the Makefile
 (``No rule to make target '/hold_nets.py'``); the stamp now names the file by
 its path. CI does not reach the fix stage, so it could not show this.
+
+The reroute's first attempt in the stage stopped in the splice on a
+``TAPER`` path of ``delaynet_206_clk``, a tree net under the tree builder's
+non-default rule, which the DEF wire encoder did not read; make's
+``.DELETE_ON_ERROR`` then removed the stage's ``5_3_fix.odb``. The encoder
+now gives a net under a rule the rule's width on each path not marked
+``TAPER`` (the metal-only change's stage rebuilt byte-equal with it, its
+``6_final.odb`` against release 1.4's), and the fix stage ran again whole.
+The reroute then took one round::
+
+   clock_spares: FAIL 32 clock wires over spare pins (1326 spare cells, 3379 clock nets, 2.5 s)
+   clock_eco: round 1, 30 nets to route
+   clock_eco: spliced 30 nets, 3442.4 um of wire
+   clock_spares: PASS no clock wire on Metal1 or Metal2 over a spare pin (1326 spare cells, 3379 clock nets, 2.6 s)
