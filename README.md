@@ -378,16 +378,17 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
 
 - Release 1.5 is not declared. The compact derivative needs one
   clean-checkout `make signoff` with SIGNOFF PASS on all four levels and
-  every own check, `signoff run --release` on all four, and its table
-  against the metal-only change. On the development build its first routed
-  layout failed sign-off's `drc` (one NW.b1 marker under hop bank 1) and
-  `clocks` (`clk` port skew 0.684 against 0.5 ns, on three scan chain
-  ends behind clock gates), and the floorplan check's clock rule (52 clock
-  wires over spare pins); every other sign-off item passed, power among
-  them at 64.074 mW against release 1.4's 65.163 mW. The flow now trims
-  the rows concerned, moves the chain ends onto the free tree and reroutes
-  those clock nets in the fix stage (`runs/compact_run.rst`); its second
-  routed run has not been signed off yet.
+  every own check, `signoff run --release` on all four, its closing note
+  and its table against the metal-only change. On the development build its
+  first routed layout failed sign-off's `drc` (one NW.b1 marker under hop
+  bank 1) and `clocks` (`clk` port skew 0.684 against 0.5 ns, on three scan
+  chain ends behind clock gates), and the floorplan check's clock rule (52
+  clock wires over spare pins); every other sign-off item passed, power
+  among them at 64.074 mW against release 1.4's 65.163 mW. The flow now
+  trims the rows concerned, moves the chain ends onto the free tree and
+  reroutes those clock nets in the fix stage. In its third run the reroute
+  took 30 clock nets and the clock rule passed; that layout's sign-off had
+  not finished when this was written (`runs/compact_run.rst`).
 - The die-area goal of the compact derivative is still the locked "at most
   4,000,000 um2"; the outline that the placed and globally routed runs fixed
   is 2598.24 x 1534.68 um (3,987,467 um2).
