@@ -388,3 +388,105 @@ The exact pin shapes are in the level's abstract
 TopMetal1 straps, 3.6 um wide, one pair every 75.6 um, 34 of each supply.
 The IR analysis assumes the same chip TopMetal2 straps, and its feed points
 are in ``signoff/power_sources_compact.toml`` (510 per supply).
+
+Its clock tree is built as the final revision's, and every scan chain of
+``clk`` begins and ends on a flop of the free tree. The arrivals on the
+extracted layout of its third development run (``runs/compact_run.rst``)
+are:
+
+.. list-table:: Clock insertion delay of the compact derivative in ns (third development run)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Corner
+     - Early mean
+     - Late minimum
+     - Late mean
+     - Late maximum
+     - Spread
+   * - ``clk``
+     - registers
+     - slow
+     - 4.216
+     - 4.105
+     - 4.660
+     - 5.366
+     - 1.261
+   * - ``clk``
+     - registers
+     - fast
+     - 1.723
+     - 1.651
+     - 1.904
+     - 2.183
+     - 0.532
+   * - ``clk``
+     - SRAMs
+     - slow
+     - 3.997
+     - 3.990
+     - 4.417
+     - 4.885
+     - 0.895
+   * - ``clk``
+     - SRAMs
+     - fast
+     - 1.653
+     - 1.626
+     - 1.827
+     - 2.008
+     - 0.382
+   * - ``clk``
+     - port registers
+     - slow
+     - 4.170
+     - 4.544
+     - 4.608
+     - 4.950
+     - 0.406
+   * - ``clk``
+     - port registers
+     - fast
+     - 1.741
+     - 1.891
+     - 1.925
+     - 2.030
+     - 0.139
+   * - ``ring_clk``
+     - registers
+     - slow
+     - 1.554
+     - 1.585
+     - 1.718
+     - 1.870
+     - 0.286
+   * - ``ring_clk``
+     - registers
+     - fast
+     - 0.642
+     - 0.662
+     - 0.709
+     - 0.792
+     - 0.130
+   * - ``ring_clk``
+     - port registers
+     - slow
+     - 1.487
+     - 1.585
+     - 1.643
+     - 1.774
+     - 0.190
+   * - ``ring_clk``
+     - port registers
+     - fast
+     - 0.620
+     - 0.662
+     - 0.685
+     - 0.732
+     - 0.070
+
+``make DESIGN=nprach_compact level-handoff`` writes its views into
+``build/nprach_compact/handoff/``, under the same names as the other
+levels'. These figures come from a development build and will be replaced
+by the release run's.
