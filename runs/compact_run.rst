@@ -262,3 +262,25 @@ The reroute then took one round::
    clock_eco: round 1, 30 nets to route
    clock_eco: spliced 30 nets, 3442.4 um of wire
    clock_spares: PASS no clock wire on Metal1 or Metal2 over a spare pin (1326 spare cells, 3379 clock nets, 2.6 s)
+
+The final layout has 77,030 cells with the 1,326 spares (75,704 without,
+against the final revision's 75,934), at 55.72% with the spares and 54.79%
+without, and met setup and hold on the extracted parasitics. The floorplan
+check's clock rule passed on it. Sign-off on the development build (12
+jobs) passed every item up to the decks but two::
+
+   FAIL  parasitics   0 of 3 items passed, 119 s
+           fail slow_1p08V_125C: 1 of 74877 loaded nets have no or partial parasitics (unrouted or open?): sg13g2_tielo_net_986
+   FAIL  clocks       14 of 16 items passed, 207 s
+           fail slew/func/typ_1p20V_25C: 154.14 ps (at most 150), g_lane[1].u_lane.work_n[16]$_DFFE_PP_/CLK; 6 of 8454 pins over
+
+The port skew now passes (port registers of ``clk`` spread over 0.406 ns
+late at the slow corner in the level's own clock report, against 1.179 ns
+in the first routed run). ``sg13g2_tielo_net_986`` ties eight BIST and data
+inputs of stream bank 4's SRAM; in the extracted network its pin
+``B_BIST_DIN[23]`` hangs on a node that no resistor joins to the rest,
+although the router's check finds the net routed and closed. The net was not
+rerouted by the fix stage's clock reroute. The six pins over the clock slew
+limit are the sinks of ``clknet_3_1__leaf__050965_``, a leaf of one of
+the synthesized clock gates, which the reroute did not touch either. Both
+are open; the first routed run had neither.

@@ -387,8 +387,14 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   among them at 64.074 mW against release 1.4's 65.163 mW. The flow now
   trims the rows concerned, moves the chain ends onto the free tree and
   reroutes those clock nets in the fix stage. In its third run the reroute
-  took 30 clock nets and the clock rule passed; that layout's sign-off had
-  not finished when this was written (`runs/compact_run.rst`).
+  took 30 clock nets, the clock rule and the port skew passed, and sign-off
+  failed two items (`runs/compact_run.rst`, Third run):
+  `parasitics`, because the extracted network of `sg13g2_tielo_net_986`
+  (a tie net of stream bank 4's SRAM inputs) leaves the pin
+  `B_BIST_DIN[23]` on a node of its own although the router finds the net
+  closed, and `clocks`, because the six sinks of one gated leaf net
+  (`clknet_3_1__leaf__050965_`) reach 154.14 ps of clock-pin slew at the
+  typical corner against 150 ps. Neither net was touched by the reroute.
 - The die-area goal of the compact derivative is still the locked "at most
   4,000,000 um2"; the outline that the placed and globally routed runs fixed
   is 2598.24 x 1534.68 um (3,987,467 um2).
