@@ -284,3 +284,56 @@ rerouted by the fix stage's clock reroute. The six pins over the clock slew
 limit are the sinks of ``clknet_3_1__leaf__050965_``, a leaf of one of
 the synthesized clock gates, which the reroute did not touch either. Both
 are open; the first routed run had neither.
+
+The decks then passed (``drc`` 3 of 3, so the row trim removed the NW.b1
+marker), and the run ended::
+
+   SIGNOFF FAIL nprach_compact (not signed off): 28 passed; failed: parasitics, clocks; not applicable: rebuilt, levels, faults, record
+
+with power 64.061 mW on the workload run, setup +0.153 ns and hold
++0.029 ns. Every own check of the level passed on the same layout: scan
+shift through all eight chains (34 passed), the four-state reset check
+(ID 0x4E500003, 1,326 spares accounted for), the case matrix (72 of 72
+runs, 24 limit-0 runs equal to the disabled runs in the same cycles), the
+floorplan check (utilization 54.78%, every logic cell within 185.8 um of a
+complete group, no clock wire over a spare pin), the TopMetal2 check and the
+derivative comparison against the final revision (8 of 8 items). The
+development sign-off's ``--record`` rows were taken back out of
+``runs/signoff.csv``, whose rows for the level come from the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First routed run
+     - Third run
+   * - cells, spares aside
+     - 75,604
+     - 75,704
+   * - utilization, spares aside and with them
+     - 54.74%, 55.66%
+     - 54.78%, 55.72%
+   * - spare groups, largest distance to one
+     - 77, 185.4 um (placement)
+     - 78, 185.8 um
+   * - global route, overflow and wire length
+     - 0, 5,399,560 um
+     - 0, 5,366,433 um
+   * - setup, hold (sign-off)
+     - +0.087 ns, +0.034 ns
+     - +0.153 ns, +0.029 ns
+   * - power, workload run
+     - 64.074 mW
+     - 64.061 mW
+   * - ``clk`` late mean and spread, slow corner
+     - 4.721 ns, 1.528 ns
+     - 4.660 ns, 1.261 ns
+   * - ``clk`` port registers, late spread (level's report)
+     - 1.179 ns
+     - 0.406 ns
+   * - sign-off
+     - FAIL: drc, clocks (port skew)
+     - FAIL: parasitics, clocks (clock-pin slew)
+   * - clock wires over spare pins
+     - 52
+     - 0

@@ -594,9 +594,47 @@ decided something are listed below the table.
      - 0 (DRC, router, LVS, antennas)
      - the final revision's, 10 spares used
      - the final revision's
+   * - compact derivative, first run on release 1.4's build, placement
+       density 0.60
+     - global route stopped in its last setup repair (GRT-0228, then
+       GRT-0232): sample_count registers spread into channel B
+     - -1.064 (repair, global route)
+     - not reported
+     - not reached
+     - 0 after the first route, 43 at one place in the repair
+     - not routed
+     - not reached
+     - 48.28% at placement, spares aside
+   * - compact derivative, second run, density 0.66
+     - routed and signed off on the development build, SIGNOFF FAIL:
+       drc (NW.b1, 1), clocks (``clk`` port skew 0.684 ns); 52 clock wires
+       over spare pins
+     - +0.087 (sign-off)
+     - 0
+     - +0.034
+     - 0
+     - 1 (DRC deck), 0 (router, LVS, antennas)
+     - 75,604, 1,309 spare cells and decaps aside
+     - 54.74%, spares aside
+   * - compact derivative, third run: rows trimmed, chain ends on the free
+       tree, clock reroute in the fix stage
+     - routed and signed off on the development build, SIGNOFF FAIL:
+       parasitics (one tie net), clocks (clock-pin slew 154.14 ps); own
+       checks passed; 64.061 mW
+     - +0.153 (sign-off)
+     - 0
+     - +0.029
+     - 0
+     - 0 (DRC, router, LVS, antennas)
+     - 75,704, 1,326 spare cells and decaps aside
+     - 54.78%, spares aside
 
 Records
 -------
+
+- ``compact_run.rst``: the compact derivative's development runs, the
+  placement density, the clock reroute over spares, the chain ends, the
+  row trim, and what its third run's sign-off left open.
 
 - ``release_1_4_run.rst``: the clean-checkout runs of release 1.4, the third
   (two sign-off commands killed for lack of memory) and the fourth, which
