@@ -40,14 +40,15 @@ change's (`doc/flow.rst`, Compact derivative).
 ## Status
 
 Release 1.5 (the compact derivative) is in progress and not yet declared.
-The released levels are unchanged: `make signoff` rebuilt the base and
-final revisions' placed databases byte for byte (base and final `3_place.odb`
-on the development build), and no released file of theirs changed beyond
-the shared scripts listed in `runs/compact_run.rst`. The compact
-derivative has been placed, routed and signed off on the development build
-only, and its flow has changed since (`runs/compact_run.rst`, and What is
-open). No clean-checkout `make signoff` of the four levels has run yet.
-CI passed 32 of 32 steps on commit c97cf7c in 1,036 s.
+The released levels are unchanged: on the development build, `make place`
+of the base and the final revision in build folders of their own gave
+placed databases byte-equal to release 1.4's, and the metal-only change's
+stage rebuilt its `6_final.odb` byte-equal with the shared DEF wire encoder
+(`runs/compact_run.rst`, Shared files). The compact derivative's third
+development run (commit 5039caa's flow) built a layout on which every own
+check passes and sign-off passes 28 items and fails two, `parasitics` and
+`clocks` (What is open). No clean-checkout `make signoff` of the four
+levels has run yet. CI passed 32 of 32 steps on commit c97cf7c in 1,036 s.
 
 Release 1.4 below is the last declared release.
 
@@ -387,8 +388,9 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   among them at 64.074 mW against release 1.4's 65.163 mW. The flow now
   trims the rows concerned, moves the chain ends onto the free tree and
   reroutes those clock nets in the fix stage. In its third run the reroute
-  took 30 clock nets, the clock rule and the port skew passed, and sign-off
-  failed two items (`runs/compact_run.rst`, Third run):
+  took 30 clock nets, the clock rule, the port skew and the decks passed,
+  every own check passed, power was 64.061 mW, and sign-off failed two
+  items (`runs/compact_run.rst`, Third run):
   `parasitics`, because the extracted network of `sg13g2_tielo_net_986`
   (a tie net of stream bank 4's SRAM inputs) leaves the pin
   `B_BIST_DIN[23]` on a node of its own although the router finds the net
