@@ -45,7 +45,7 @@ of the base and the final revision in build folders of their own gave
 placed databases byte-equal to release 1.4's, and the metal-only change's
 stage rebuilt its `6_final.odb` byte-equal with the shared DEF wire encoder
 (`runs/compact_run.rst`, Shared files). The compact derivative's third
-development run (commit 5039caa's flow) built a layout on which every own
+development run (the flow as of commit f566aa7, which later commits leave as it is) built a layout on which every own
 check passes and sign-off passes 28 items and fails two, `parasitics` and
 `clocks` (What is open). No clean-checkout `make signoff` of the four
 levels has run yet. CI passed 32 of 32 steps on commit c97cf7c in 1,036 s.
