@@ -1084,6 +1084,20 @@ on the level's routed DEF, and ``tests/cases/clock_spares_bad/run.sh``
 shows it failing on a clock wire drawn over an OAI21's output and a spare
 flop's ``Q``, and passing the same layout without it.
 
+Clock-pin slew
+~~~~~~~~~~~~~~
+
+After the final revision's tree steps, the level's ``clock.tcl`` replaces
+the ``sg13g2_buf_4`` driving a clock net by an ``sg13g2_buf_8`` wherever
+the net's sinks reach 0.17 ns of slew on the placement estimate at the slow
+corner. Routed leaves come out about a quarter slower than their estimate,
+and sign-off's limit of 150 ps at the typical corner is about 0.248 ns at
+the slow corner. In the third development run one gated leaf of lane 1 (six
+sinks on 620 um of wire) read 0.205 ns on the estimate and 154.14 ps at
+sign-off. On that run's placement the step replaces five drivers, that
+leaf's among them, and leaves no register's clock pin above 0.166 ns on the
+estimate. It has not yet been run through routing.
+
 Scan chain ends
 ~~~~~~~~~~~~~~~
 

@@ -337,3 +337,24 @@ development sign-off's ``--record`` rows were taken back out of
    * - clock wires over spare pins
      - 52
      - 0
+
+After the run
+-------------
+
+The clock step of the level now replaces a clock net's ``sg13g2_buf_4`` by
+an ``sg13g2_buf_8`` where its sinks reach 0.17 ns of slew on the placement
+estimate at the slow corner (``doc/flow.rst``, Clock-pin slew). The six
+sinks of ``clknet_3_1__leaf__050965_`` read 0.205 ns on the third run's
+estimate, 0.255 ns extracted at the slow corner and 154.14 ps at sign-off's
+typical corner. Run on the third run's ``3_place.odb`` in a build folder of
+its own, the clock tree stage replaced five drivers and left no register's
+clock pin above 0.166 ns on the estimate, with setup and hold met at that
+stage; it has not been routed.
+
+The extracted network of ``sg13g2_tielo_net_986`` joins its route to the
+pin ``B_BIST_DIN[23]`` of stream bank 4's SRAM (at x = 1226.10 to
+1226.36 um on the macro's lower edge) through a Metal2 jog of 0.48 um from
+the via at (1225.68, 559.02) um. In the SPEF the pin's node has no resistor
+to the rest of the net, so the jog, or the via's patch beside it, is lost in
+extraction. This is not yet fixed.
+
