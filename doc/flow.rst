@@ -1078,7 +1078,12 @@ signal net that the router finds in a violation with a rerouted net is
 released and routed with them, for up to three rounds. The new wires are
 spliced into ``5_3_fix.odb``, and the stage fails unless the rule then
 holds, the router reports no violation, ``check_antennas`` finds none, and
-every other net is as it was routed. The final stage then places the
+every other net is as it was routed. The same reroute takes every net
+whose extracted network leaves a pin apart from the rest
+(``flow/nprach_compact/clock_eco/split_nets.py`` on the stage's SPEF),
+because the router's own check takes such a net as closed and sign-off's
+``parasitics`` fails it, and the stage extracts the result again and fails
+if any net is still split. The final stage then places the
 decaps and extracts the layout as usual. The floorplan check runs ``scripts/clock_spares.py``
 on the level's routed DEF, and ``tests/cases/clock_spares_bad/run.sh``
 shows it failing on a clock wire drawn over an OAI21's output and a spare

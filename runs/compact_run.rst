@@ -356,5 +356,10 @@ pin ``B_BIST_DIN[23]`` of stream bank 4's SRAM (at x = 1226.10 to
 1226.36 um on the macro's lower edge) through a Metal2 jog of 0.48 um from
 the via at (1225.68, 559.02) um. In the SPEF the pin's node has no resistor
 to the rest of the net, so the jog, or the via's patch beside it, is lost in
-extraction. This is not yet fixed.
+extraction. The fix stage's reroute now also takes every net whose
+extracted network is split (``split_nets.py`` on the stage's SPEF). Tried on
+the third run's routed database with its final SPEF, it found exactly this
+net, rerouted it alone (75.7 um) with every other net unchanged, and the
+extraction after it found no split net, in 63 s. It has not yet run in a
+whole flow.
 

@@ -2,7 +2,8 @@
 # Compact derivative: reroute the clock nets that run over spare pins
 # Usage: flow/nprach_compact/clock_eco/run.sh, from the repository root, with BUILD_DIR set
 # Every other net is held while the listed nets are routed again with Metal2 blocked over the spare
-# pins. A signal net that the router finds in a violation with a rerouted net is released and routed
+# pins. Nets whose extracted network leaves a pin apart from the rest, which the router's check takes
+# as closed, are routed again with them. A signal net that the router finds in a violation with a rerouted net is released and routed
 # too, for up to three rounds. The stage's database 5_3_fix.odb is then saved with the new wires.
 
 set -uo pipefail
@@ -20,11 +21,15 @@ export CLOCK_ECO_START=$folder/start.def CLOCK_ECO_END=$folder/end.def CLOCK_ECO
 python3 scripts/clock_spares.py "$lef/sg13g2_tech.lef" "$lef/sg13g2_stdcell.lef" "$CLOCK_ECO_START" \
   --report "$build/reports/5_6_clock_spares_before.txt" --nets "$folder/clock_nets.txt" --blockages "$folder/spare_pins.def"
 case $? in
-  0) echo "clock_eco: no clock wire over a spare pin, nothing to reroute"; exit 0 ;;
-  1) ;;
+  0|1) ;;
   *) echo "clock_eco: FAIL, the clock rule could not be checked"; exit 1 ;;
 esac
-cp "$folder/clock_nets.txt" "$CLOCK_ECO_NETS"
+python3 $eco/split_nets.py "$build/5_3_fix.spef" "$folder/split_nets.txt" || exit 1
+cat "$folder/clock_nets.txt" "$folder/split_nets.txt" | sort -u > "$CLOCK_ECO_NETS"
+if [ ! -s "$CLOCK_ECO_NETS" ]; then
+  echo "clock_eco: no clock wire over a spare pin and no split net, nothing to reroute"
+  exit 0
+fi
 
 # Route the listed nets with every other net held, releasing the router's held neighbours
 routed=0
@@ -60,3 +65,11 @@ CLOCK_ECO_ROUTED=$folder/routed.def "${openroad[@]}" -log "$build/logs/5_6_clock
 python3 scripts/clock_spares.py "$lef/sg13g2_tech.lef" "$lef/sg13g2_stdcell.lef" "$CLOCK_ECO_END" \
   --report "$build/reports/5_6_clock_spares_after.txt" || exit 1
 python3 $eco/compare.py "$CLOCK_ECO_START" "$CLOCK_ECO_END" "$CLOCK_ECO_NETS" "$build/reports/5_6_clock_nets.txt" || exit 1
+
+# Extract the result and hold every net to one piece
+EXTRACT_STAGE=5_3_fix "${openroad[@]}" -log "$build/logs/5_6_clock_extract.log" flow/lib/extract.tcl || exit 1
+python3 $eco/split_nets.py "$build/5_3_fix.spef" "$folder/split_after.txt" || exit 1
+if [ -s "$folder/split_after.txt" ]; then
+  echo "clock_eco: FAIL, extracted nets still leave a pin apart: $(cat "$folder/split_after.txt" | tr '\n' ' ')"
+  exit 1
+fi

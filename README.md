@@ -398,8 +398,11 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   (`clknet_3_1__leaf__050965_`) reach 154.14 ps of clock-pin slew at the
   typical corner against 150 ps. Neither net was touched by the reroute.
   The level's clock step now drives such leaves with a buf_8 (tried at the
-  clock tree stage only, where it replaced five drivers); the tie net's
-  extraction is not yet understood or fixed.
+  clock tree stage only, where it replaced five drivers), and the fix
+  stage's reroute now also takes every net whose extracted network is
+  split (tried on the third run's database, where it rerouted the tie net
+  alone and left no split net). Neither change has run through a whole
+  flow yet.
 - The die-area goal of the compact derivative is still the locked "at most
   4,000,000 um2"; the outline that the placed and globally routed runs fixed
   is 2598.24 x 1534.68 um (3,987,467 um2).
