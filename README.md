@@ -48,7 +48,7 @@ stage rebuilt its `6_final.odb` byte-equal with the shared DEF wire encoder
 development run (the flow as of commit f566aa7, which later commits leave as it is) built a layout on which every own
 check passes and sign-off passes 28 items and fails two, `parasitics` and
 `clocks` (What is open). No clean-checkout `make signoff` of the four
-levels has run yet. CI passed 32 of 32 steps on commit c97cf7c in 1,036 s.
+levels has run yet. CI passed 32 of 32 steps on commit 66c93c3 in 1,394 s.
 
 Release 1.4 below is the last declared release.
 
@@ -531,12 +531,12 @@ side, each step logged under `build/ci`:
   comparison failing on two swapped pins
   (`tests/cases/derivative_bad/run.sh`).
 
-It passed 32 of 32 steps on commit c97cf7c in a fresh clone with an empty
-HOME in 17 minutes (1,036 s), at a lowered priority beside the compact
-derivative's routing, within its aim of 25 minutes; on commit e338d8e it
-had passed the same 32 in 1,322 s. CI reaches the compact derivative's
-placement, so it runs the row trim and the chain-end step, but not the fix
-stage's clock reroute.
+It passed 32 of 32 steps on commit 66c93c3 in a fresh clone with an empty
+HOME in 23 minutes (1,394 s), at a lowered priority beside the compact
+derivative's fourth development run, within its aim of 25 minutes; on
+commit c97cf7c it had passed the same 32 in 1,036 s. CI reaches the compact
+derivative's placement, so it runs the row trim and the chain-end step, but
+not its clock step's buffer sizing or the fix stage's reroute.
 
 Release 1.4's CI passed 21 of 21 steps on commit 3e456aa, in a
 fresh clone with an empty HOME, in 25 minutes (1,526 s) at a lowered
