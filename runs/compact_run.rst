@@ -363,3 +363,12 @@ net, rerouted it alone (75.7 um) with every other net unchanged, and the
 extraction after it found no split net, in 63 s. It has not yet run in a
 whole flow.
 
+
+Fourth run: clock step and split-net reroute (not finished)
+-----------------------------------------------------------
+
+A fourth development run started from the clock tree stage with both
+changes. The clock step replaced the same five drivers, global routing
+ended with no overflow at -0.035 ns, and detailed routing converged to no
+violation. The run did not reach the fix stage's end within the session, so
+neither change has been seen through sign-off.
