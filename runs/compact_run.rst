@@ -364,11 +364,47 @@ extraction after it found no split net, in 63 s. It has not yet run in a
 whole flow.
 
 
-Fourth run: clock step and split-net reroute (not finished)
------------------------------------------------------------
+Fourth run: clock step and split-net reroute
+--------------------------------------------
 
-A fourth development run started from the clock tree stage with both
-changes. The clock step replaced the same five drivers, global routing
-ended with no overflow at -0.035 ns, and detailed routing converged to no
-violation. The run did not reach the fix stage's end within the session, so
-neither change has been seen through sign-off.
+The fourth development run (the flow of commit 66c93c3, which commit
+736fa9b leaves as it is) started from the clock tree stage of the third
+run's placement and, after a session end, resumed from its saved detailed
+route. The clock step replaced five drivers::
+
+   clock: 0.206 ns on clknet_3_1__leaf__050965_, its driver clkbuf_3_1__f__050965_ now a buf_8
+   clock: 5 clock buffers upsized for slew
+
+Global routing ended with no overflow (5,365,418 um) at -0.035 ns, and
+detailed routing converged to no violation. In the fix stage the clock rule
+found 33 clock wires over spare pins, and ``split_nets.py`` found no split
+net in this routing (0 of 74,849). The reroute took two rounds: the first
+left three shorts and a spacing marker on Metal2 beside a spare, so the
+second also released the neighbouring tie net ``sg13g2_tiehi_net_387``::
+
+   clock_eco: round 2, 32 nets to route
+   clock_eco: spliced 32 nets, 3708.5 um of wire
+   clock_spares: PASS no clock wire on Metal1 or Metal2 over a spare pin (1326 spare cells, 3379 clock nets, 2.7 s)
+   clock_eco: rerouted: 32, of them clock nets: 31
+   clock_eco: differ without being rerouted: 0
+   split_nets: 0 of 74849 extracted nets leave a pin apart
+
+Sign-off on the development build (5 jobs, beside the clean-checkout run of
+the release) passed every item::
+
+   PASS  parasitics   3 of 3 items passed, 468 s
+   PASS  clocks       16 of 16 items passed, 1636 s
+   SIGNOFF PASS nprach_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The clock-pin slew is now 102.13 ps at the typical corner (154.14 ps in the
+third run), the port skew of ``clk`` 0.279 ns at the slow corner, setup
++0.179 ns, hold +0.029 ns, power 64.032 mW and 316,648 nJ on the workload
+run, static IR drop 0.069% (VDD) and 0.067% (VSS). Every own check passed:
+scan shift through all eight chains, the four-state reset check
+(ID 0x4E500003), the case matrix (72 of 72 runs, 609 report words, 24
+limit-0 runs equal to the disabled runs), the floorplan check (utilization
+54.76%, 55.69% with the 1,326 spares; 78 complete groups, every logic cell
+within 185.8 um of one; no clock wire over a spare pin), the TopMetal2 check
+and the derivative comparison. The layout has 76,994 cells with the spares
+(75,668 without). The release's figures are those of the clean-checkout run
+(``runs/release_1_5_run.rst``), not of this one.

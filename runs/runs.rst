@@ -628,13 +628,25 @@ decided something are listed below the table.
      - 0 (DRC, router, LVS, antennas)
      - 75,704, 1,326 spare cells and decaps aside
      - 54.78%, spares aside
+   * - compact derivative, fourth run: clock drivers upsized for slew,
+       split-net reroute in the fix stage
+     - routed and signed off on the development build, SIGNOFF PASS
+       (30 passed); own checks passed; 64.032 mW
+     - +0.179 (sign-off)
+     - 0
+     - +0.029
+     - 0
+     - 0 (DRC, router, LVS, antennas)
+     - 75,668, 1,326 spare cells and decaps aside
+     - 54.76%, spares aside
 
 Records
 -------
 
 - ``compact_run.rst``: the compact derivative's development runs, the
   placement density, the clock reroute over spares, the chain ends, the
-  row trim, and what its third run's sign-off left open.
+  row trim, what the third run's sign-off left open and the fourth run
+  that passed it.
 
 - ``release_1_4_run.rst``: the clean-checkout runs of release 1.4, the third
   (two sign-off commands killed for lack of memory) and the fourth, which
