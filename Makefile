@@ -247,11 +247,13 @@ early: $(BUILD_DIR)/3_place.odb
 
 # Sign-off of the four levels. The base is placed first, because the final revision's floorplan reads its
 # placed database. The final revision's layout is then built alongside the base's and the compact
-# derivative's, and the metal-only change starts from it. Each level's sign-off starts once its layout is
-# built, except the compact derivative's, which also needs the final revision's layout and waits for the
-# base's sign-off to end, so that at most three sign-offs run side by side (three took up to 40.7 GB of
-# the machine's 47 GB). Each level's verdict is kept in build/signoff/LEVEL.status, so one failing level
-# holds up no other. The comparisons of the revisions' databases follow. Any failure fails the target.
+# derivative's, and the metal-only change's stage starts from it. At most two sign-offs run side by side:
+# the base's and the final revision's start once their layouts are built, the compact derivative's (which
+# also reads the final revision's layout) when the base's ends, and the metal-only change's when the final
+# revision's ends. Three side by side took up to 40.7 GB of the machine's 47 GB in release 1.4, and in the
+# first release 1.5 run the compact derivative's, the final revision's and the change's ran out of memory
+# (runs/release_1_5_run.rst). Each level's verdict is kept in build/signoff/LEVEL.status, so one failing
+# level holds up no other. The comparisons of the revisions' databases follow. Any failure fails the target.
 SIGNOFF_LEVELS := nprach nprach_final nprach_final_eco1 nprach_compact
 signoff:
 	@status=0; \
@@ -275,16 +277,21 @@ signoff:
 	exit $$status
 
 # The metal-only change and the compact derivative read the final revision's GDS and database, which
-# their own makes only read
-.PHONY: final-gds compact-layout
+# their own makes only read. The change's stage and views are built as soon as the final revision's
+# layout is, so that its sign-off need not wait for them.
+.PHONY: final-gds compact-layout eco1-layout
 final-gds:
 	+$(LEVEL_MAKE) DESIGN=nprach_final gds
 
 compact-layout:
 	+$(LEVEL_MAKE) DESIGN=nprach_compact gds level-handoff
 
+eco1-layout: final-gds
+	+$(LEVEL_MAKE) DESIGN=nprach_final_eco1 synth gds level-handoff
+
 signoff-nprach_final signoff-nprach_final_eco1 signoff-nprach_compact: final-gds
 signoff-nprach_compact: compact-layout signoff-nprach
+signoff-nprach_final_eco1: eco1-layout signoff-nprach_final
 
 signoff-%:
 	+@$(LEVEL_MAKE) DESIGN=$* level-signoff; status=$$?; echo $$status > build/signoff/$*.status; \
@@ -292,11 +299,12 @@ signoff-%:
 
 # Sign-off and the project's own checks on one level's final layout. The figures are recorded in runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-# Cores of each level's sign-off command. make signoff runs up to three levels side by side, so three
-# commands of 5 use the machine's 15 cores without oversubscribing them. At 8 each (24 on 15 cores, with a
-# stricter-deck run and two timing sessions beside them) the release 1.4 run lost two of its sign-off
-# commands to the out-of-memory killer.
-SIGNOFF_JOBS ?= 5
+# Cores of each level's sign-off command. make signoff runs up to two levels side by side, so two commands
+# of 6 leave three of the machine's 15 cores to the flows that still run beside them. Each command holds
+# about 7 GB in its own process besides its tools, whatever its cores. At 8 each and three side by side
+# (with a stricter-deck run and two timing sessions beside them) the release 1.4 run lost two of its
+# sign-off commands to the out-of-memory killer.
+SIGNOFF_JOBS ?= 6
 # The four-state check of a level with spare cells also accounts for them, since the RTL lacks them
 XCHECK := $(if $(filter nprach_final% nprach_compact,$(DESIGN)),scripts/xcheck_spares/run.sh build/$(DESIGN)/src/tests/xcheck/run.sh $(BUILD_DIR)/handoff/$(TOP).v,tests/xcheck/run.sh)
 # The metal-only change is judged against its resynthesized netlist, which is never placed

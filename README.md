@@ -551,24 +551,29 @@ documents and run records.
 `make signoff` builds the four levels from a clean checkout. It places the
 base first, because the final revision's floorplan reads the base's placed
 database, then builds the base, the final revision and the compact
-derivative side by side (8 threads each). Once the final revision's GDS is
-built, its sign-off and the metal-only change's stage and sign-off run
-beside the base's. The compact derivative's sign-off also reads the final
-revision's routed database, and it waits for the base's sign-off to end, so
-that at most three sign-offs run side by side; each level's verdict is kept
-in `build/signoff/LEVEL.status`, so a failing level holds up no other. Each
-level goes through `signoff run` on `SIGNOFF_JOBS` cores (5, so that three
-side by side use the machine's 15) and the project's own checks (scan shift
-through every chain, the four-state reset check, the floorplan check and
-the TopMetal2 check; the case matrix for the final revision, the metal-only
-change and the compact derivative; the mask comparison for the change; the
-derivative comparison for the compact derivative), and the target ends with
-the comparison of the base with the final revision at placement and on the
-final layout, and with the metal-only change on the final layout. Any
-failure fails the target. Release 1.4's run of the three levels took 3
-hours 38 minutes with at least 7.7 GB of the machine's 47 GB free; the four
-levels have not yet been run together, so their duration and peak memory
-are not known. It needs the machine to itself. A single
+derivative side by side (8 threads each), and the metal-only change's
+stage once the final revision's layout is built. At most two sign-offs run
+side by side: the base's and the final revision's start once their layouts
+are built, the compact derivative's (which also reads the final revision's
+routed database) when the base's ends, and the metal-only change's when the
+final revision's ends. In the first release 1.5 run three sign-offs side by
+side (the compact derivative's, the final revision's and the change's) took
+the machine's 47 GB and the out-of-memory killer stopped the compact
+derivative's (`runs/release_1_5_run.rst`). Each level's verdict is kept in
+`build/signoff/LEVEL.status`, so a failing level holds up no other. Each
+level goes through `signoff run` on `SIGNOFF_JOBS` cores (6, so that two
+side by side leave three cores to the flows beside them) and the project's
+own checks (scan shift through every chain, the four-state reset check, the
+floorplan check and the TopMetal2 check; the case matrix for the final
+revision, the metal-only change and the compact derivative; the mask
+comparison for the change; the derivative comparison for the compact
+derivative), and the target ends with the comparison of the base with the
+final revision at placement and on the final layout, and with the
+metal-only change on the final layout. Any failure fails the target.
+Release 1.4's run of the three levels took 3 hours 38 minutes with at least
+7.7 GB of the machine's 47 GB free; a run of the four levels in this order
+has not yet ended, so its duration and peak memory are not known. It needs
+the machine to itself. A single
 level is built with
 `make DESIGN=nprach_final gds` and checked with
 `make DESIGN=nprach_final level-signoff`.
