@@ -1101,7 +1101,9 @@ the slow corner. In the third development run one gated leaf of lane 1 (six
 sinks on 620 um of wire) read 0.205 ns on the estimate and 154.14 ps at
 sign-off. On that run's placement the step replaces five drivers, that
 leaf's among them, and leaves no register's clock pin above 0.166 ns on the
-estimate. It has not yet been run through routing.
+estimate. Through routing (the fourth development run and the release
+run, which rebuilt it) the clock-pin slew at sign-off is 102.13 ps
+(``runs/compact_run.rst``, Fourth run).
 
 Scan chain ends
 ~~~~~~~~~~~~~~~
@@ -1248,7 +1250,8 @@ corner. Keeping the trial height of 1621.62 um (425 rows, so the rows,
 channels and macro rows stay as they were), the smallest width on the
 0.48 um site grid that gives that free area is 2636.16 um. The die is
 therefore 2636.16 x 1621.62 um (4.2749 mm2, aspect ratio 1.626), the core
-2620.80 x 1606.50 um, the keep-out 522.24 x 480.06 um and the free area
+2620.80 x 1606.50 um, the keep-out 527.52 x 487.62 um of the die from (2108.64, 1134.00) um
+(519.84 x 480.06 um of the core) and the free area
 2,455,355 um2 (51.0% for the trial cell area). The widening goes to the
 corridor, which grows from 519.69 to 564.33 um. The die adds 7.68 um left
 and right and 7.56 um top and bottom to the core, which keeps the core

@@ -391,10 +391,11 @@ are in ``signoff/power_sources_compact.toml`` (510 per supply).
 
 Its clock tree is built as the final revision's, and every scan chain of
 ``clk`` begins and ends on a flop of the free tree. The arrivals on the
-extracted layout of its third development run (``runs/compact_run.rst``)
-are:
+extracted layout of the release 1.5 run (``runs/release_1_5_run.rst``),
+from the level's clock reports (``nprach_clocks_slow.txt`` and
+``nprach_clocks_fast.txt`` among its views), are:
 
-.. list-table:: Clock insertion delay of the compact derivative in ns (third development run)
+.. list-table:: Clock insertion delay of the compact derivative in ns (release 1.5 run)
    :header-rows: 1
 
    * - Clock
@@ -408,85 +409,84 @@ are:
    * - ``clk``
      - registers
      - slow
-     - 4.216
-     - 4.105
-     - 4.660
-     - 5.366
-     - 1.261
+     - 4.162
+     - 4.061
+     - 4.600
+     - 5.271
+     - 1.210
    * - ``clk``
      - registers
      - fast
-     - 1.723
-     - 1.651
-     - 1.904
-     - 2.183
-     - 0.532
+     - 1.699
+     - 1.627
+     - 1.878
+     - 2.162
+     - 0.535
    * - ``clk``
      - SRAMs
      - slow
-     - 3.997
-     - 3.990
-     - 4.417
-     - 4.885
-     - 0.895
+     - 3.927
+     - 3.916
+     - 4.340
+     - 4.818
+     - 0.902
    * - ``clk``
      - SRAMs
      - fast
-     - 1.653
-     - 1.626
-     - 1.827
-     - 2.008
-     - 0.382
+     - 1.620
+     - 1.599
+     - 1.791
+     - 1.983
+     - 0.384
    * - ``clk``
      - port registers
      - slow
-     - 4.170
-     - 4.544
-     - 4.608
-     - 4.950
-     - 0.406
+     - 4.120
+     - 4.459
+     - 4.553
+     - 4.893
+     - 0.434
    * - ``clk``
      - port registers
      - fast
-     - 1.741
-     - 1.891
-     - 1.925
-     - 2.030
-     - 0.139
+     - 1.719
+     - 1.849
+     - 1.899
+     - 2.009
+     - 0.161
    * - ``ring_clk``
      - registers
      - slow
-     - 1.554
-     - 1.585
-     - 1.718
-     - 1.870
-     - 0.286
+     - 1.540
+     - 1.574
+     - 1.703
+     - 1.865
+     - 0.292
    * - ``ring_clk``
      - registers
      - fast
-     - 0.642
-     - 0.662
-     - 0.709
-     - 0.792
-     - 0.130
+     - 0.636
+     - 0.658
+     - 0.703
+     - 0.793
+     - 0.135
    * - ``ring_clk``
      - port registers
      - slow
-     - 1.487
-     - 1.585
-     - 1.643
-     - 1.774
-     - 0.190
+     - 1.472
+     - 1.574
+     - 1.627
+     - 1.743
+     - 0.170
    * - ``ring_clk``
      - port registers
      - fast
-     - 0.620
-     - 0.662
-     - 0.685
-     - 0.732
-     - 0.070
+     - 0.614
+     - 0.658
+     - 0.679
+     - 0.719
+     - 0.061
 
 ``make DESIGN=nprach_compact level-handoff`` writes its views into
 ``build/nprach_compact/handoff/``, under the same names as the other
-levels'. These figures come from a development build and will be replaced
-by the release run's.
+levels'.

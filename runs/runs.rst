@@ -639,6 +639,18 @@ decided something are listed below the table.
      - 0 (DRC, router, LVS, antennas)
      - 75,668, 1,326 spare cells and decaps aside
      - 54.76%, spares aside
+   * - release 1.5, first run: clean checkout of 736fa9b, four levels
+     - all four layouts built (the released levels equal to release 1.4's,
+       the compact derivative equal to its fourth run); base SIGNOFF PASS,
+       29 passed; the compact derivative's sign-off command stopped by the
+       out-of-memory killer with three sign-offs side by side; run stopped
+     - compact: +0.179 (the fourth run's sign-off; same layout)
+     - 0
+     - +0.029
+     - 0
+     - not reached on this build (compact)
+     - 75,668, 1,326 spare cells and decaps aside
+     - 54.76%, spares aside
 
 Records
 -------
@@ -647,6 +659,10 @@ Records
   placement density, the clock reroute over spares, the chain ends, the
   row trim, what the third run's sign-off left open and the fourth run
   that passed it.
+
+- ``release_1_5_run.rst``: the clean-checkout runs of release 1.5, the
+  first (the compact derivative's sign-off command killed for lack of
+  memory) and the second, of af1d41c.
 
 - ``release_1_4_run.rst``: the clean-checkout runs of release 1.4, the third
   (two sign-off commands killed for lack of memory) and the fourth, which

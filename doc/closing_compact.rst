@@ -1,0 +1,98 @@
+Closing note, compact derivative
+================================
+
+The compact derivative (level nprach_compact) implements metal-only
+change 1's design again as a new full-mask design in a smaller outline, so
+that the next chip of the family can take the block at about 55%
+utilization. Its RTL, model, testbench, cases and matrix are the change's,
+applied as the change's patches on a copy of the final revision's sources,
+and its synthesized netlist is byte-equal to the change's resynthesized
+netlist; the ID reads 0x4E500003. Floorplan, pins, grid, clock tree, spares
+and routing are new (``doc/flow.rst``, Compact derivative). The released
+levels did not change.
+
+Sign-off
+--------
+
+The level is not yet released. Its fourth development run signed off on
+the development build (``runs/compact_run.rst``, Fourth run)::
+
+   SIGNOFF PASS nprach_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every project check of the level passed on the same layout: scan shift
+through all eight chains, the four-state reset check with ID 0x4E500003,
+the case matrix (72 runs, 609 report words, 24 limit-0 runs equal to the
+disabled runs in the same cycles), the floorplan check (utilization, pins,
+port registers, macros, keep-out, spares and their reach, the clock rule
+over spares), the TopMetal2 check and the derivative comparison against
+the final revision's final layout.
+
+The first clean-checkout ``make signoff`` of the four levels (commit
+736fa9b) rebuilt that layout byte for byte (synthesis netlist, routed
+databases, final DEF, netlist view and clock reports), and the level's own
+checks passed in it, but the out-of-memory killer stopped its sign-off
+command, with three sign-offs side by side (``runs/release_1_5_run.rst``).
+``make signoff`` now runs at most two side by side; the release run and
+``signoff run --release`` on the level are still to come. The figures
+below are the fourth development run's.
+
+Outline and figures
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Compact derivative
+     - Metal-only change 1 (release 1.4)
+   * - die
+     - 2598.24 x 1534.68 um, 3,987,467 um2
+     - 2636.16 x 1621.62 um, 4,274,850 um2
+   * - core, aspect
+     - 2582.88 x 1519.56 um, 1.700
+     - 2620.80 x 1606.50 um, 1.631
+   * - utilization, spares aside and with them
+     - 54.76%, 55.69%
+     - 48.93%, 49.83%
+   * - cells, spares aside
+     - 75,668
+     - 75,934
+   * - worst setup, hold (sign-off)
+     - +0.179 ns, +0.029 ns
+     - +0.096 ns, +0.033 ns
+   * - power, workload energy
+     - 64.032 mW, 316,648 nJ
+     - 65.163 mW, 322,244 nJ
+
+The full comparison is the README's table (Status).
+
+Smallest margins
+----------------
+
+- Hold: +0.029 ns at the typical corner in shift mode, ``acc_q[11]`` into
+  the scan input of hop bank 1's ``request_i[24]``; +0.031 ns at the fast
+  corner.
+- Setup: +0.179 ns at the slow corner, ``g_lane[0].u_lane.work_i[11]`` into
+  ``real_high[17]``.
+- Clock-pin slew 102.13 ps against 150 ps, after the level's clock step
+  drove five clock nets with ``sg13g2_buf_8`` (the third development run
+  had 154.14 ps on the sinks of one gated leaf).
+- ``clk`` port skew 0.279 ns against 0.5 ns (slow corner).
+- Utilization 54.76% in the range 54 to 56%.
+
+Open
+----
+
+- Release: one clean-checkout ``make signoff`` with SIGNOFF PASS on all
+  four levels and ``signoff run --release`` on all four.
+- The die-area goal is still the locked at most 4,000,000 um2; the outline
+  is 3,987,467 um2 (README, What is open).
+- CI reaches the level's placement, not its clock step's buffer sizing or
+  the fix stage's clock reroute, which only ``make signoff`` runs.
+- The clock reroute releases the nets that the router names in a
+  violation with a rerouted net, for up to three rounds (one tie net in the
+  fourth development run), and stops the stage if violations remain or name no other
+  net. It has run on the third and fourth development runs' layouts and in
+  the first clean-checkout run, which rebuilt the fourth's.
+- Make removes a stage's database when a later step of the same recipe
+  fails, so a failure in the clock reroute costs the whole fix stage.

@@ -40,15 +40,60 @@ change's (`doc/flow.rst`, Compact derivative).
 ## Status
 
 Release 1.5 (the compact derivative) is in progress and not yet declared.
-The released levels are unchanged: on the development build, `make place`
-of the base and the final revision in build folders of their own gave
-placed databases byte-equal to release 1.4's, and the metal-only change's
-stage rebuilt its `6_final.odb` byte-equal with the shared DEF wire encoder
-(`runs/compact_run.rst`, Shared files). The compact derivative's third
-development run (the flow as of commit f566aa7, which later commits leave as it is) built a layout on which every own
-check passes and sign-off passes 28 items and fails two, `parasitics` and
-`clocks` (What is open). No clean-checkout `make signoff` of the four
-levels has run yet. CI passed 32 of 32 steps on commit 66c93c3 in 1,394 s.
+
+The compact derivative's fourth development run (the flow of commit
+66c93c3, which later commits leave as it is) signed off on the development
+build, `SIGNOFF PASS nprach_compact: 30 passed`, and every own check passed
+on it: scan shift through all eight chains, the four-state reset check
+(ID 0x4E500003), the case matrix (72 of 72 runs), the floorplan check with
+the clock rule over spares, the TopMetal2 check and the derivative
+comparison (`runs/compact_run.rst`, Fourth run). The two items that the
+third run had failed now pass: the clock step drives five clock nets with
+`sg13g2_buf_8` (clock-pin slew 102.13 ps against 150 ps), and the fix
+stage's reroute moved 31 clock nets off spare pins and left no split net.
+
+The first clean-checkout `make signoff` of the four levels (commit 736fa9b,
+`runs/release_1_5_run.rst`) rebuilt the base, the final revision and the
+metal-only change byte for byte as released in 1.4, and the compact
+derivative byte for byte as its fourth development run; the base passed
+sign-off and every own check. With three sign-offs side by side the
+machine ran out of memory, and the kernel stopped the compact derivative's
+sign-off command, so the run was stopped. Commit af1d41c runs at most two
+sign-offs side by side, and a second clean-checkout run of it was started;
+it had not ended when this README was written. `signoff run --release` has
+not run on the compact derivative. CI passed on commit 736fa9b in 914 s;
+commit af1d41c changes the `signoff` target, which CI does not run.
+
+The compact derivative against metal-only change 1, sign-off figures
+unless a report is named:
+
+| Figure | Metal-only change 1 (release 1.4 run) | Compact derivative (fourth development run) |
+|---|---|---|
+| die | 2636.16 x 1621.62 um, 4,274,850 um2 | 2598.24 x 1534.68 um, 3,987,467 um2 (6.7% less) |
+| core, aspect | 2620.80 x 1606.50 um, 1.631 (425 rows) | 2582.88 x 1519.56 um, 1.700 (402 rows) |
+| keep-out, north-east: die part from its lower left corner (core part) | 527.52 x 487.62 um from (2108.64, 1134.00) um (519.84 x 480.06 um) | 519.84 x 461.16 um from (2078.40, 1073.52) um (512.16 x 453.60 um) |
+| corridor, channel A, channel B | 564.33, 373.69, 382.16 um | 526.41, 332.11, 336.80 um |
+| utilization, spares aside, with them (floorplan check) | 48.93%, 49.83% | 54.76%, 55.69% (range 54 to 56%) |
+| cells, spares aside (with them) | 75,934 (77,379), final revision's | 75,668 (76,994) |
+| spare groups, largest distance to a complete group | 85 placed, 83 complete after the change, 261.2 um | 78, all complete, 185.8 um (`_066820_`) |
+| global route: overflow, wire length | 0, 5,424,804 um (final revision's) | 0, 5,365,418 um |
+| routed wire length | 4,033,951 um | 3,973,655 um |
+| worst setup, func, slow corner | +0.096 ns, `g_bank[7].u_bank.addend_i[0]` into `g_bank[7].u_bank.u_sram.write_data[17]` | +0.179 ns, `g_lane[0].u_lane.work_i[11]` into `g_lane[0].u_lane.real_high[17]` |
+| worst hold | +0.033 ns, fast corner (func and shift), `g_bank[6].u_bank.lane_product_q[4]` into `g_bank[7].u_bank.product_q[4]` | +0.029 ns, typical corner (func and shift), `acc_q[11]` into the scan input of `g_hop_bank[1].u_hop_bank.request_i[24]`; +0.031 ns at the fast corner |
+| power, typical corner, workload run | 65.163 mW (clock 16.247, sequential 19.923, combinational 11.539, macros 17.454) | 64.032 mW (clock 15.547, sequential 19.859, combinational 11.174, macros 17.452) |
+| workload energy | 322,244 nJ | 316,648 nJ |
+| `clk` insertion at the registers, slow corner, late mean (level's clock report) | 4.841 ns | 4.600 ns |
+| `clk` spread over the registers, slow corner | 1.362 ns | 1.210 ns |
+| `clk` port skew, slow corner (limit 0.5 ns) | 0.416 ns | 0.279 ns |
+| clock-pin slew, typical corner (limit 150 ps) | 132.94 ps | 102.13 ps |
+| static IR drop (limit 2%) | 0.067% VDD, 0.045% VSS | 0.069% VDD, 0.067% VSS |
+
+Power is 1.131 mW lower: by group, 0.700 mW in the clock network, 0.364 mW
+in the combinational cells and 0.064 mW in the sequential cells; by kind,
+0.818 mW of internal and 0.298 mW of switching power. The routed wire is
+1.5% shorter; the clock network's share was not broken down further. The
+hold margin is 0.004 ns smaller, on a scan path at the typical corner, and
+every other margin in the table is larger.
 
 Release 1.4 below is the last declared release.
 
@@ -377,32 +422,17 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
 
 ## What is open
 
-- Release 1.5 is not declared. The compact derivative needs one
-  clean-checkout `make signoff` with SIGNOFF PASS on all four levels and
-  every own check, `signoff run --release` on all four, its closing note
-  and its table against the metal-only change. On the development build its
-  first routed layout failed sign-off's `drc` (one NW.b1 marker under hop
-  bank 1) and `clocks` (`clk` port skew 0.684 against 0.5 ns, on three scan
-  chain ends behind clock gates), and the floorplan check's clock rule (52
-  clock wires over spare pins); every other sign-off item passed, power
-  among them at 64.074 mW against release 1.4's 65.163 mW. The flow now
-  trims the rows concerned, moves the chain ends onto the free tree and
-  reroutes those clock nets in the fix stage. In its third run the reroute
-  took 30 clock nets, the clock rule, the port skew and the decks passed,
-  every own check passed, power was 64.061 mW, and sign-off failed two
-  items (`runs/compact_run.rst`, Third run):
-  `parasitics`, because the extracted network of `sg13g2_tielo_net_986`
-  (a tie net of stream bank 4's SRAM inputs) leaves the pin
-  `B_BIST_DIN[23]` on a node of its own although the router finds the net
-  closed, and `clocks`, because the six sinks of one gated leaf net
-  (`clknet_3_1__leaf__050965_`) reach 154.14 ps of clock-pin slew at the
-  typical corner against 150 ps. Neither net was touched by the reroute.
-  The level's clock step now drives such leaves with a buf_8 (tried at the
-  clock tree stage only, where it replaced five drivers), and the fix
-  stage's reroute now also takes every net whose extracted network is
-  split (tried on the third run's database, where it rerouted the tie net
-  alone and left no split net). Neither change has run through a whole
-  flow yet.
+- Release 1.5 is not declared. It needs one clean-checkout `make signoff`
+  with SIGNOFF PASS and every own check on all four levels, and
+  `signoff run --release` on all four. The first run (736fa9b) lost the
+  compact derivative's sign-off command to the out-of-memory killer with
+  three sign-offs side by side; the second (af1d41c, at most two side by
+  side) had not ended when this README was written. The compact
+  derivative's figures above come from its development build, whose layout
+  the first clean run rebuilt byte for byte (`runs/release_1_5_run.rst`).
+- CI reaches the compact derivative's placement, not its clock step's
+  buffer sizing or the fix stage's clock reroute, which only its full flow
+  runs.
 - The die-area goal of the compact derivative is still the locked "at most
   4,000,000 um2"; the outline that the placed and globally routed runs fixed
   is 2598.24 x 1534.68 um (3,987,467 um2).
@@ -483,8 +513,9 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
 - Utilization is under its targets, and the cell count is over the plan's,
   as explained above.
 
-The closing notes are `doc/closing_base.rst`, `doc/closing_final.rst` and
-`doc/closing_final_eco1.rst`. The earlier runs are listed in
+The closing notes are `doc/closing_base.rst`, `doc/closing_final.rst`,
+`doc/closing_final_eco1.rst` and, for the compact derivative as it stands,
+`doc/closing_compact.rst`. The earlier runs are listed in
 `runs/runs.rst`.
 
 ## RTL freeze
@@ -626,7 +657,8 @@ database.
   change as run.
 - `doc/integration.rst`: outline, pins, power, clocks and hand-off views.
 - `doc/closing_base.rst`, `doc/closing_final.rst`,
-  `doc/closing_final_eco1.rst`: the closing note of each level.
+  `doc/closing_final_eco1.rst`, `doc/closing_compact.rst`: the closing note
+  of each level (the compact derivative's as it stands before its release).
 
 ## Tools
 
