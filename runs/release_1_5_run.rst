@@ -72,5 +72,15 @@ Second run
 ----------
 
 A clean checkout of commit af1d41c beside the lock folder, with an empty
-build folder, ``make signoff`` from 01:26 with nothing else on the machine.
-It had not ended when this record was written.
+build folder, ``make signoff`` from 01:26 with nothing else on the machine
+(a sampler wrote its memory every 20 s). By 03:59 it had built all four
+layouts, each byte for byte as in the first run (synthesis netlists, final
+DEFs and ``6_final.odb``), and the base had passed::
+
+   SIGNOFF PASS nprach: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: nprach: all checks passed
+
+The base's sign-off ended at 03:46. The final revision's sign-off had
+started while the base's ran, and the compact derivative's started when the
+base's ended; the metal-only change's waits for the final revision's. The run had not ended when this record was
+written.

@@ -59,8 +59,9 @@ derivative byte for byte as its fourth development run; the base passed
 sign-off and every own check. With three sign-offs side by side the
 machine ran out of memory, and the kernel stopped the compact derivative's
 sign-off command, so the run was stopped. Commit af1d41c runs at most two
-sign-offs side by side, and a second clean-checkout run of it was started;
-it had not ended when this README was written. `signoff run --release` has
+sign-offs side by side. Its clean-checkout run had, by 03:59, rebuilt all
+four layouts byte for byte as the first run had, and the base had passed
+sign-off again; it had not ended when this README was written. `signoff run --release` has
 not run on the compact derivative. CI passed on commit 736fa9b in 914 s;
 commit af1d41c changes the `signoff` target, which CI does not run.
 
