@@ -14,8 +14,7 @@ levels did not change.
 Sign-off
 --------
 
-The level is not yet released. Its fourth development run signed off on
-the development build (``runs/compact_run.rst``, Fourth run)::
+Its fourth development run signed off on the development build (``runs/compact_run.rst``, Fourth run)::
 
    SIGNOFF PASS nprach_compact: 30 passed; not applicable: rebuilt, levels, faults, record
 
@@ -27,14 +26,19 @@ port registers, macros, keep-out, spares and their reach, the clock rule
 over spares), the TopMetal2 check and the derivative comparison against
 the final revision's final layout.
 
-The first clean-checkout ``make signoff`` of the four levels (commit
-736fa9b) rebuilt that layout byte for byte (synthesis netlist, routed
-databases, final DEF, netlist view and clock reports), and the level's own
-checks passed in it, but the out-of-memory killer stopped its sign-off
-command, with three sign-offs side by side (``runs/release_1_5_run.rst``).
-``make signoff`` now runs at most two side by side; the release run and
-``signoff run --release`` on the level are still to come. The figures
-below are the fourth development run's.
+The release run, a clean-checkout ``make signoff`` of commit af1d41c with an
+empty build folder, rebuilt that layout byte for byte (synthesis netlist,
+final DEF and database) and signed off all four levels in one run, every
+project check passing on each (``runs/release_1_5_run.rst``, Second run)::
+
+   SIGNOFF PASS nprach_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+
+An earlier clean run of 736fa9b lost the level's sign-off command to the
+out-of-memory killer, with three sign-offs side by side; ``make signoff``
+now runs at most two. ``signoff run --release`` on the level had been
+started on the release run's build when this note was written, and the
+release is not yet declared. The figures below are the fourth development
+run's, which the release run repeated.
 
 Outline and figures
 -------------------
@@ -83,8 +87,8 @@ Smallest margins
 Open
 ----
 
-- Release: one clean-checkout ``make signoff`` with SIGNOFF PASS on all
-  four levels and ``signoff run --release`` on all four.
+- Release: ``signoff run --release`` on all four levels on the release
+  run's build.
 - The die-area goal is still the locked at most 4,000,000 um2; the outline
   is 3,987,467 um2 (README, What is open).
 - CI reaches the level's placement, not its clock step's buffer sizing or
@@ -93,6 +97,6 @@ Open
   violation with a rerouted net, for up to three rounds (one tie net in the
   fourth development run), and stops the stage if violations remain or name no other
   net. It has run on the third and fourth development runs' layouts and in
-  the first clean-checkout run, which rebuilt the fourth's.
+  both clean-checkout runs, which rebuilt the fourth's.
 - Make removes a stage's database when a later step of the same recipe
   fails, so a failure in the clock reroute costs the whole fix stage.

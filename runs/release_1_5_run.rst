@@ -11,8 +11,9 @@ with SIGNOFF PASS and every own check on all four levels, then
   derivative's sign-off command, with three sign-offs side by side. The run
   was stopped there.
 - Commit af1d41c runs at most two sign-offs side by side (``Makefile``,
-  ``signoff``). The second run, of af1d41c, started at 01:26 (Second run
-  below).
+  ``signoff``). The second run, of af1d41c, gave SIGNOFF PASS and every
+  own check on all four levels in the one run (Second run below). It is
+  the release run.
 
 First run
 ---------
@@ -73,14 +74,58 @@ Second run
 
 A clean checkout of commit af1d41c beside the lock folder, with an empty
 build folder, ``make signoff`` from 01:26 with nothing else on the machine
-(a sampler wrote its memory every 20 s). By 03:59 it had built all four
-layouts, each byte for byte as in the first run (synthesis netlists, final
-DEFs and ``6_final.odb``), and the base had passed::
+until its last sign-off (a sampler wrote its memory every 20 s; the
+compact derivative's ``signoff run --release`` started beside the metal-only
+change's sign-off at 04:53, below). It took 3 h 52 min
+(``real 232m11.661s``) and ended::
 
    SIGNOFF PASS nprach: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    signoff: nprach: all checks passed
+   SIGNOFF PASS nprach_final: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff: nprach_final: all checks passed
+   SIGNOFF PASS nprach_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff: nprach_compact: all checks passed
+   SIGNOFF PASS nprach_final_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff: nprach_final_eco1: all checks passed
+   signoff: comparison of the two revisions at 3_place
+   signoff: comparison of the two revisions at 6_final
+   signoff: comparison of the base and the metal-only change at 6_final
+   signoff: all four levels passed
 
-The base's sign-off ended at 03:46. The final revision's sign-off had
-started while the base's ran, and the compact derivative's started when the
-base's ended; the metal-only change's waits for the final revision's. The run had not ended when this record was
-written.
+``lock`` ran and passed on all four levels. The least memory available was
+13,263 MB (35,064 MB in use) at 04:03, with the final revision's and the
+compact derivative's sign-offs side by side; the base's sign-off ended at
+03:46.
+
+What it built, compared by content with the first run and the development
+build: the synthesis netlists, final DEFs and ``6_final.odb`` of all four
+levels byte for byte those of the first run, so the base, the final
+revision and the metal-only change as released in 1.4 and the compact
+derivative as its fourth development run. ``runs/signoff.csv``: the
+``--record`` of the base, the final revision and the change wrote their rows
+equal to the committed file, and the compact derivative's wrote its 16
+rows, equal to those of its fourth development run.
+
+Own checks, all passed in the run:
+
+- scan shift through all eight chains: 34 passed on each level;
+- four-state reset check: 5 passed on each level, ID 0x4E500003 on the
+  change and the compact derivative;
+- case matrix of the final revision: 66 of 66 runs, 492 report words; of
+  the change and of the compact derivative: 72 of 72 runs, 609 report
+  words, 24 runs at OFFSET_LIMIT 0 equal to the disabled runs in the same
+  cycles;
+- floorplan check: base 49.95%; final revision 48.93%, every logic cell
+  within 185.4 um of a complete group; change 48.93%, 83 complete groups,
+  261.2 um (reported, not held on a metal-only change); compact derivative
+  54.76% in its range of 54 to 56% (55.69% with the spares), every logic
+  cell within 185.8 um of one of its 78 complete groups, no clock wire on
+  Metal1 or Metal2 over a spare pin;
+- TopMetal2 check: no shape on TopMetal2 on each level;
+- the change's mask comparison: no layer below Metal1 differs;
+- the compact derivative against the final revision's final layout: pins
+  of each edge in order, macro masters, grid layers, widths and pitches,
+  8 of 8 items the same;
+- comparisons of the base with the final revision at placement and on the
+  final layout, and with the change on the final layout: die, core, rows,
+  10 macros, 175 pin shapes and 60,776 strap shapes the same.

@@ -651,6 +651,17 @@ decided something are listed below the table.
      - not reached on this build (compact)
      - 75,668, 1,326 spare cells and decaps aside
      - 54.76%, spares aside
+   * - release 1.5, second run: clean checkout of af1d41c, four levels
+     - all four layouts equal to the first run's; SIGNOFF PASS on all four
+       (base 29 passed, the others 30); own checks passed; compact
+       derivative 64.032 mW, 316,648 nJ
+     - compact: +0.179 (sign-off)
+     - 0
+     - +0.029
+     - 0
+     - 0 (DRC, router, LVS, antennas)
+     - 75,668, 1,326 spare cells and decaps aside
+     - 54.76%, spares aside
 
 Records
 -------
@@ -662,7 +673,7 @@ Records
 
 - ``release_1_5_run.rst``: the clean-checkout runs of release 1.5, the
   first (the compact derivative's sign-off command killed for lack of
-  memory) and the second, of af1d41c.
+  memory) and the second, of af1d41c, which signed off all four levels.
 
 - ``release_1_4_run.rst``: the clean-checkout runs of release 1.4, the third
   (two sign-off commands killed for lack of memory) and the fourth, which

@@ -15,6 +15,22 @@ nprach,setup_slack_ns,0.085165
 nprach,synth_cells,68134
 nprach,timed_endpoints,38356
 nprach,wire_length_um,4.48657e+06
+nprach_compact,bench_sustained_msps,10.003
+nprach_compact,bench_workload_end_ns,4.40773e+06
+nprach_compact,bench_workload_start_ns,6071.3
+nprach_compact,cell_area_um2,1.21827e+06
+nprach_compact,core_area_um2,3.92484e+06
+nprach_compact,die_area_um2,3.98747e+06
+nprach_compact,excepted_endpoints,94
+nprach_compact,exceptions,12
+nprach_compact,hold_slack_ns,0.029424
+nprach_compact,max_delays_ns,48.333
+nprach_compact,period_ns,8.333
+nprach_compact,power_mw,64.0316
+nprach_compact,setup_slack_ns,0.178857
+nprach_compact,synth_cells,60300
+nprach_compact,timed_endpoints,39706
+nprach_compact,wire_length_um,3.97366e+06
 nprach_final,bench_sustained_msps,10.003
 nprach_final,bench_workload_end_ns,4.40773e+06
 nprach_final,bench_workload_start_ns,6071.3

@@ -52,23 +52,38 @@ third run had failed now pass: the clock step drives five clock nets with
 `sg13g2_buf_8` (clock-pin slew 102.13 ps against 150 ps), and the fix
 stage's reroute moved 31 clock nets off spare pins and left no split net.
 
-The first clean-checkout `make signoff` of the four levels (commit 736fa9b,
-`runs/release_1_5_run.rst`) rebuilt the base, the final revision and the
-metal-only change byte for byte as released in 1.4, and the compact
-derivative byte for byte as its fourth development run; the base passed
-sign-off and every own check. With three sign-offs side by side the
-machine ran out of memory, and the kernel stopped the compact derivative's
-sign-off command, so the run was stopped. Commit af1d41c runs at most two
-sign-offs side by side. Its clean-checkout run had, by 03:59, rebuilt all
-four layouts byte for byte as the first run had, and the base had passed
-sign-off again; it had not ended when this README was written. `signoff run --release` has
-not run on the compact derivative. CI passed on commit 736fa9b in 914 s;
-commit af1d41c changes the `signoff` target, which CI does not run.
+The release run, a clean-checkout `make signoff` of commit af1d41c
+(`runs/release_1_5_run.rst`, Second run), built and signed off the four
+levels in one run in 3 hours 52 minutes, and every own check passed in it
+on every level:
+
+    SIGNOFF PASS nprach: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS nprach_final: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS nprach_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS nprach_final_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff: all four levels passed
+
+It rebuilt the base, the final revision and the metal-only change byte for
+byte as released in 1.4, and the compact derivative byte for byte as its
+fourth development run, so the table below holds for the release run's
+layout. The compact derivative's rows of `runs/signoff.csv` are as that
+run's `--record` wrote them; the other levels' rows were rewritten
+unchanged. An earlier clean run of 736fa9b built the same layouts, but the
+out-of-memory killer stopped the compact derivative's sign-off command
+with three sign-offs side by side; af1d41c runs at most two.
+
+Release 1.5 is not yet declared: `signoff run --release` had been started
+on the release run's build for the compact derivative and the base when
+this README was written, and has not run on the final revision and the
+metal-only change. CI passed on commit 736fa9b in 914 s; commit af1d41c
+changes only the `signoff` target, which CI does not run.
 
 The compact derivative against metal-only change 1, sign-off figures
-unless a report is named:
+unless a report is named (the compact derivative's from its fourth
+development run's sign-off and reports, whose layout and sign-off figures
+the release run repeated):
 
-| Figure | Metal-only change 1 (release 1.4 run) | Compact derivative (fourth development run) |
+| Figure | Metal-only change 1 (release 1.4 run) | Compact derivative (release 1.5 run, layout of the fourth development run) |
 |---|---|---|
 | die | 2636.16 x 1621.62 um, 4,274,850 um2 | 2598.24 x 1534.68 um, 3,987,467 um2 (6.7% less) |
 | core, aspect | 2620.80 x 1606.50 um, 1.631 (425 rows) | 2582.88 x 1519.56 um, 1.700 (402 rows) |
@@ -423,14 +438,10 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
 
 ## What is open
 
-- Release 1.5 is not declared. It needs one clean-checkout `make signoff`
-  with SIGNOFF PASS and every own check on all four levels, and
-  `signoff run --release` on all four. The first run (736fa9b) lost the
-  compact derivative's sign-off command to the out-of-memory killer with
-  three sign-offs side by side; the second (af1d41c, at most two side by
-  side) had not ended when this README was written. The compact
-  derivative's figures above come from its development build, whose layout
-  the first clean run rebuilt byte for byte (`runs/release_1_5_run.rst`).
+- Release 1.5 is not declared. Its release run (af1d41c) gave SIGNOFF PASS
+  and every own check on all four levels; `signoff run --release` still has
+  to pass on all four on that build (started on the compact derivative and
+  the base only), and then the README's release section names the commit.
 - CI reaches the compact derivative's placement, not its clock step's
   buffer sizing or the fix stage's clock reroute, which only its full flow
   runs.
@@ -602,10 +613,12 @@ comparison for the change; the derivative comparison for the compact
 derivative), and the target ends with the comparison of the base with the
 final revision at placement and on the final layout, and with the
 metal-only change on the final layout. Any failure fails the target.
-Release 1.4's run of the three levels took 3 hours 38 minutes with at least
-7.7 GB of the machine's 47 GB free; a run of the four levels in this order
-has not yet ended, so its duration and peak memory are not known. It needs
-the machine to itself. A single
+The release 1.5 run of the four levels took 3 hours 52 minutes
+(`real 232m11.661s`), with at least 13.3 GB of the machine's 47 GB free
+(35.1 GB in use at the most, with the final revision's and the compact
+derivative's sign-offs side by side); release 1.4's run of three levels,
+three sign-offs side by side, took 3 hours 38 minutes with 7.7 GB free at
+the least. It needs the machine to itself. A single
 level is built with
 `make DESIGN=nprach_final gds` and checked with
 `make DESIGN=nprach_final level-signoff`.
