@@ -35,9 +35,10 @@ project check passing on each (``runs/release_1_5_run.rst``, Second run)::
 
 An earlier clean run of 736fa9b lost the level's sign-off command to the
 out-of-memory killer, with three sign-offs side by side; ``make signoff``
-now runs at most two. ``signoff run --release`` on the level had been
-started on the release run's build when this note was written, and the
-release is not yet declared. The figures below are the fourth development
+now runs at most two. ``signoff run --release`` then passed on the level on
+the release run's build (31 passed; not applicable: rebuilt, levels,
+faults). The release is not yet declared, because ``--release`` has not
+yet passed on the other three levels. The figures below are the fourth development
 run's, which the release run repeated.
 
 Outline and figures
@@ -87,8 +88,8 @@ Smallest margins
 Open
 ----
 
-- Release: ``signoff run --release`` on all four levels on the release
-  run's build.
+- Release: ``signoff run --release`` on the base, the final revision and
+  the metal-only change on the release run's build.
 - The die-area goal is still the locked at most 4,000,000 um2; the outline
   is 3,987,467 um2 (README, What is open).
 - CI reaches the level's placement, not its clock step's buffer sizing or

@@ -129,3 +129,19 @@ Own checks, all passed in the run:
 - comparisons of the base with the final revision at placement and on the
   final layout, and with the change on the final layout: die, core, rows,
   10 macros, 175 pin shapes and 60,776 strap shapes the same.
+
+Release checks
+--------------
+
+On the release run's build, with the working tree at af1d41c and the
+compact derivative's rows of ``runs/signoff.csv`` as its ``--record`` wrote
+them (the rows committed in bd6d628), ``signoff run --release`` on 6 cores
+(own output folders under ``build/release``):
+
+::
+
+   SIGNOFF PASS nprach_compact: 31 passed; not applicable: rebuilt, levels, faults      (35 min, from 04:53)
+
+``record`` passed 18 of 18 items against the recorded rows. The base's
+started at 05:18 and the final revision's at 05:34; the metal-only change's
+has not run. Their results are not in this record.
