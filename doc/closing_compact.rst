@@ -38,7 +38,7 @@ out-of-memory killer, with three sign-offs side by side; ``make signoff``
 now runs at most two. ``signoff run --release`` then passed on the level on
 the release run's build (31 passed; not applicable: rebuilt, levels,
 faults). The release is not yet declared, because ``--release`` has not
-yet passed on the other three levels. The figures below are the fourth development
+yet passed on the final revision and the metal-only change. The figures below are the fourth development
 run's, which the release run repeated.
 
 Outline and figures
@@ -88,8 +88,8 @@ Smallest margins
 Open
 ----
 
-- Release: ``signoff run --release`` on the base, the final revision and
-  the metal-only change on the release run's build.
+- Release: ``signoff run --release`` on the final revision and the
+  metal-only change on the release run's build.
 - The die-area goal is still the locked at most 4,000,000 um2; the outline
   is 3,987,467 um2 (README, What is open).
 - CI reaches the level's placement, not its clock step's buffer sizing or

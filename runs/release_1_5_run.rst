@@ -141,7 +141,8 @@ them (the rows committed in bd6d628), ``signoff run --release`` on 6 cores
 ::
 
    SIGNOFF PASS nprach_compact: 31 passed; not applicable: rebuilt, levels, faults      (35 min, from 04:53)
+   SIGNOFF PASS nprach: 30 passed; not applicable: frozen, rebuilt, levels, faults      (19 min, from 05:18)
 
-``record`` passed 18 of 18 items against the recorded rows. The base's
-started at 05:18 and the final revision's at 05:34; the metal-only change's
-has not run. Their results are not in this record.
+``record`` passed 18 of 18 items on the compact derivative against the
+recorded rows. The final revision's started at 05:34 and had not ended
+when this record was written; the metal-only change's has not run.

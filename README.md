@@ -73,10 +73,13 @@ out-of-memory killer stopped the compact derivative's sign-off command
 with three sign-offs side by side; af1d41c runs at most two.
 
 Release 1.5 is not yet declared. On the release run's build,
-`signoff run --release` passed on the compact derivative
-(`SIGNOFF PASS nprach_compact: 31 passed; not applicable: rebuilt, levels, faults`);
-on the base and the final revision it had been started and had not ended
-when this README was written, and it has not run on the metal-only change. CI passed on commit 736fa9b in 914 s; commit af1d41c
+`signoff run --release` passed on the compact derivative and the base:
+
+    SIGNOFF PASS nprach_compact: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS nprach: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+On the final revision it had been started and had not ended when this
+README was written, and it has not run on the metal-only change. CI passed on commit 736fa9b in 914 s; commit af1d41c
 changes only the `signoff` target, which CI does not run.
 
 The compact derivative against metal-only change 1, sign-off figures
@@ -441,8 +444,8 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
 
 - Release 1.5 is not declared. Its release run (af1d41c) gave SIGNOFF PASS
   and every own check on all four levels; `signoff run --release` passed on
-  the compact derivative on that build and still has to pass on the base,
-  the final revision and the metal-only change, and then the README's
+  the compact derivative and the base on that build and still has to pass
+  on the final revision and the metal-only change, and then the README's
   release section names the commit.
 - CI reaches the compact derivative's placement, not its clock step's
   buffer sizing or the fix stage's clock reroute, which only its full flow
