@@ -67,7 +67,7 @@
       "+test=leakage +send=gaps +ready=late +seed=6",
       "+test=repetitions +seed=8",
       "+test=ring +seed=9",
-      "+test=resets +case=offsets +ready=random +verilator+rand+reset+2 +verilator+noassert +verilator+seed+11 +seed=11",
+      "+test=resets +case=offsets +ready=random +verilator+rand+reset+2 +verilator+seed+11 +seed=11",
       "+test=backpressure +case=delay_sweep +seed=12"
     ]
   },

@@ -67,7 +67,7 @@
       "+test=leakage +send=gaps +ready=late +seed=6 +revision=final",
       "+test=repetitions +seed=8 +revision=final",
       "+test=ring +seed=9 +revision=final",
-      "+test=resets +case=offsets +ready=random +verilator+rand+reset+2 +verilator+noassert +verilator+seed+11 +seed=11 +revision=final",
+      "+test=resets +case=offsets +ready=random +verilator+rand+reset+2 +verilator+seed+11 +seed=11 +revision=final",
       "+test=backpressure +case=delay_sweep +seed=12 +revision=final",
       "+test=final_offsets_r2 +ready=late +seed=13 +revision=final",
       "+test=final_offsets_r4 +send=gaps +ready=random +seed=14 +revision=final",

@@ -145,7 +145,10 @@ first, and read back.
        each in its own order, with one set of offsets up to sample 3400 of
        each stream and the reverse order within each pair of streams after
        it, so that the windows of groups 1 and 2 complete in two orders
-       other than the stream order.
+       other than the stream order. The testbench holds the RTL's
+       concurrent assertions off from the start until both resets have
+       been asserted and released once and eight clk edges have passed,
+       and on for the rest of the run, every later reset included.
      - DR-04, DR-09, DR-10, reset outcomes and minimum lengths, order of
        the hop passes
    * - ``+test=backpressure +case=delay_sweep``
@@ -513,7 +516,7 @@ with the load of the machine.
      - pass, 5785 ring bytes checked
      - 0.2
    * - ``+test=resets +case=offsets``
-     - pass, with assertions off
+     - pass, assertions on after the first reset
      - 4.8
    * - ``+test=backpressure +case=delay_sweep``
      - pass, 1 report dropped
@@ -522,11 +525,20 @@ with the load of the machine.
      - pass, 5 checks
      - 4.4
 
-The resets run is made with assertions switched off
-(``+verilator+noassert``). It starts from random register contents, and the
-reset synchronizer asserts the internal core reset only at the third clk
-edge, so the assertion of ``stream_bank.sv`` line 702 fails at 4 ns, before
-the reset has acted.
+The resets run starts from random register contents, and the reset
+synchronizer asserts the internal core reset only at the third clk edge, so
+the RTL's assertions cannot hold before the first reset has acted (the one
+of ``stream_bank.sv`` line 702 fails at 4 ns). The testbench therefore
+switches them on only after both resets have been released once and eight
+clk edges have passed (0.329 us), and the run then checks every concurrent
+assertion of the RTL through the core reset in mid-occasion, the ring reset
+in mid-packet, both resets at their minimum lengths, the resets in each
+ring_clk cycle of a configuration handshake and the occasion that follows:
+among them the lane's write-back within 7 cycles, no write to a full stream
+buffer, the bound on claimed entries, no read of an address in the cycle
+that writes it, the hop queue and hop pass handshakes and no push into a
+full report FIFO. It passes on every level (sign-off command 1.6d, bench
+group alone, on the sources of this commit).
 
 The nine runs take about 39 s of CPU time together, within the 40 s aimed
 at but with little to spare, and the sign-off command, which runs three at
@@ -569,7 +581,7 @@ revision's nine runs, run after it with the same testbench, also passed.
      - pass, 5869 ring bytes checked
      - 0.1
    * - ``+test=resets +case=offsets``
-     - pass, with assertions off
+     - pass, assertions on after the first reset
      - 3.6
    * - ``+test=backpressure +case=delay_sweep``
      - pass, 1 report dropped

@@ -1646,4 +1646,17 @@ module nprach_tb;
     finish_run();
   end
 
+  // Hold assertions off in the resets run until the first reset has acted, because it starts from random contents
+  initial begin
+    if ($test$plusargs("test=resets")) begin
+      $assertoff;
+      wait (core_reset_async_n === 1'b0 && ring_reset_async_n === 1'b0);
+      wait (core_reset_async_n === 1'b1 && ring_reset_async_n === 1'b1);
+      repeat (8)
+        @(posedge clk);
+      $asserton;
+      note("assertions on after the first reset");
+    end
+  end
+
 endmodule
