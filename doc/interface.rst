@@ -171,8 +171,11 @@ occasion control three cycles after e.
 An occasion consumes (84 R + 2) x 64 samples of each stream from sample 0
 (plus 38400 more at R = 128, for the 40 ms gap) and then ends its
 correlation. The estimator then runs, and the reports follow. The occasion
-is over when the last report has been queued. Samples that arrive outside an
-occasion are accepted and discarded.
+is over when the estimator has finished, at most 82,000 clk cycles (683 us)
+in the base revision and 85,500 (713 us) in the final revision after the
+last sample of the occasion has been transferred. The last report can come
+earlier. Samples that arrive outside an occasion are accepted and
+discarded.
 
 .. list-table:: Strobe outcomes
    :header-rows: 1
@@ -185,11 +188,12 @@ occasion are accepted and discarded.
      - ignored, IGNORED_STROBES.unconfigured counts
    * - during the correlation or the estimation of an occasion
      - ignored, IGNORED_STROBES.busy counts
-   * - in the same cycle as the last report of an occasion is queued
+   * - after the last report, before the estimator has finished
      - ignored as busy
 
-A configuration copy becomes valid a few ring_clk cycles after the last
-ring write, and after both resets have ended. It stays valid until a reset.
+A configuration copy becomes valid at most 9 ring_clk cycles after byte 6
+of the last ring write, and at most 7 ring_clk cycles after the later of the
+two resets ends. It stays valid until a reset.
 
 Report link
 -----------
@@ -262,8 +266,10 @@ chip therefore need no address strap, and a packet that returns to the
 controller with done clear found no node.
 
 A start byte always begins a new packet and abandons one in progress, which
-is then not executed. Bytes after byte 6 are forwarded unchanged. Gaps in
-valid inside a packet are allowed.
+is then not executed. Its bytes that have already left carry the done bit
+and read data as in an executed packet, and an abandoned write writes
+nothing. Bytes after byte 6 are forwarded unchanged. Gaps in valid inside a
+packet are allowed.
 
 Registers
 ~~~~~~~~~
@@ -362,7 +368,9 @@ with OFFSET_LIMIT at 0 and raise the limit step by step.
 
 STATUS and the counters are copies in the ring domain and lag the core by
 up to 10 ring_clk cycles. At a change of state a read can show both state bits
-or neither for one cycle. A write to a counter clears it. A count that arrives
+or neither for one cycle. A read returns the register as it stands at the
+ring_clk edge after its byte 3 is transferred, all four bytes from that
+edge. A write to a counter clears it. A count that arrives
 in the same cycle as the clearing write is lost. Events are counted exactly
 while each kind arrives no faster than one per 16 clk cycles on average, with
 bursts of up to 7. The estimator emits reports far slower than that.
@@ -383,7 +391,8 @@ asserted and released in any order and at any time.
      - smp_ready and rpt_valid fall after the second or third clk edge
        after rst_n falls. The occasion, the buffers, the FIFO and the
        configuration copy are cleared. The ring registers keep their values
-       and send a new copy once the reset has ended.
+       and send a new copy once the reset has ended. An event that has not
+       reached its counter when rst_n falls may be lost, and none is added.
    * - ring_rst_n alone
      - ring_out_valid falls after the second or third ring_clk edge after
        ring_rst_n falls. The ring registers and counters return to their
@@ -394,9 +403,10 @@ asserted and released in any order and at any time.
 
 After rst_n rises, smp_ready rises within 6 clk cycles, and a sample
 transferred in the first cycle in which smp_ready is high is accepted.
-After ring_rst_n rises, the node executes a packet whose start byte
-arrives 4 ring_clk cycles later or after. Bytes that arrive earlier are
-dropped until the next start byte.
+After ring_rst_n rises, the node executes a packet whose start byte is
+transferred at the fourth rising ring_clk edge after ring_rst_n rises, or
+later. Bytes transferred at the first three edges are dropped, and so are
+the bytes that follow them until the next start byte.
 
 Requests that meet
 ------------------
@@ -428,6 +438,10 @@ Requests that meet
      - the counter is cleared and that count is lost
    * - a report when the FIFO is full
      - dropped and counted, the estimator continues
+   * - hop passes of a carrier's streams on one accumulator
+     - taken in the order their windows complete, so that where an
+       accumulator saturates with products of both signs the report words
+       depend on the arrival order
    * - a lane update, a fold access and a hop read on one bank port
      - internal, invisible at the ports: the lane takes the port and the
        others wait

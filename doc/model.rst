@@ -7,8 +7,10 @@ stream from n = 0 and the configuration registers, four in the base revision
 and six in the final revision, and it returns the
 report words in the order in which the report link carries them. It holds no
 timing. Lane scheduling, buffer levels, bank port conflicts and report
-back-pressure never change a value, so the model ignores them, and the RTL
-must give the same words for any arrival order of the streams. Reports that a
+back-pressure never change a value, so the model ignores them. The RTL gives
+these words for any arrival order unless a hop accumulator saturates while
+the products that it takes for one hop type differ in sign. It then takes
+each carrier's passes in the order their windows complete. Reports that a
 full FIFO drops are still listed by the model. All arithmetic is in integers.
 The model needs Python 3.11 and numpy, and it runs an occasion at R = 1 in
 about 0.2 s and one at R = 128 in about 10 s.
@@ -72,11 +74,15 @@ the order wherever the specification saturates. A partial sum adds the
 products of its quarter in sample order. A window sum adds its 20 quarters in
 quarter order. A hop accumulator takes its products with the groups in time
 order, and within one group and window it takes the four antennas of the
-carrier in stream order, stream 4c first. The RTL gives the
-same words as long as it keeps this order for every accumulator. In the
-committed cases the order makes no difference, because an accumulator that
-saturates stays at its rail. It only shows when a saturated sum later moves
-back.
+carrier in stream order, stream 4c first. The RTL keeps the order of the
+partial and window sums. Its hop correlator takes each stream's groups in
+time order but a carrier's passes in the order their windows complete, so a
+stream that runs ahead also puts its later groups before another stream's
+earlier ones (specification, Accumulators). The two orders give the same
+hop accumulators unless one saturates while its products differ in sign
+and the saturated sum later moves back. In the committed cases the order
+makes no difference, because an accumulator that saturates stays at its
+rail.
 
 The estimator feeds the 24-bit accumulators, sign-extended, to the 28-bit
 CORDIC. C6 = U6 + conj(D6) is formed in 25 bits without saturation, which

@@ -335,13 +335,15 @@ in group g - 1 and B = W(g, w) at its tone in group g, and adds
    h = round(((conj(A) B) (-1 - j)) / 2^s)
 
 to the accumulator of that hop's type. All four antennas of a carrier add to
-the same accumulators. Groups are accumulated in time order. Within one
-group and window the hop correlator takes the passes in the order their
-windows complete, the lowest stream first among those pending together, and
-the model uses stream order. Waiting for a fixed order would hold the fold
-interlock of a stream that runs ahead and could stop the sample link. The two
-orders give different accumulators only when one saturates while the
-products of that group and window differ in sign.
+the same accumulators. The hop correlator takes each stream's groups in
+time order, and a carrier's passes in the order their windows complete, the
+oldest group and window first and then the lowest stream among those pending
+together. A stream that runs ahead therefore puts its later groups before
+another stream's earlier ones. The model takes the groups in time order and
+each group's antennas in stream order. Waiting for a fixed order would hold
+the fold interlock of a stream that runs ahead and could stop the sample
+link. The two orders give different accumulators only when one saturates
+while the products that it takes for one hop type differ in sign.
 
 The four accumulators of a preamble and window form a 192-bit record
 {D6.Q, D6.I, U6.Q, U6.I, D1.Q, D1.I, U1.Q, U1.I} with U1.I in bits 23:0. Record
@@ -493,6 +495,20 @@ without a valid configuration copy is ignored and counted as unconfigured.
 An accepted strobe copies the configuration that the occasion uses, clears
 the hop banks and the hop interlocks and restarts the counters.
 
+With nothing detected the estimator takes 53,875 clk cycles: 280 for each
+preamble of pass 1 and 281 of pass 2, each of its three records taking three
+hop bank reads of 5 cycles and four CORDIC runs of 19, plus 9 cycles per
+carrier to start and scale and one to finish. A detected preamble adds 86 + n cycles, where n
+is at most 27 normalisation steps, and the final revision's rotation adds
+38 more when the correction is applied. With all 96 preambles detected, the
+estimator and the occasion control take at most 64,730 cycles in the base
+revision and 68,378 in the final revision. Between the last sample and the
+estimator's start lie the lane backlog (at most about 1,655 cycles), the
+last fold (about 160) and at most the 24 hop passes of the last group (635
+cycles each), about 17,100 cycles in all. An occasion therefore ends at
+most 82,000 clk cycles after its last sample in the base revision and
+85,500 in the final revision.
+
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -506,6 +522,13 @@ the other domain and clears both halves, so a transfer cut by a reset never
 leaves a torn copy. Events that the ring registers count cross as toggles
 through two-stage synchronizers, and the occasion state crosses as two
 synchronized bits that change at most once per occasion.
+
+A ring write reaches the copy at most 9 ring_clk cycles after byte 6. The
+register is written two edges after byte 6, the handshake starts two edges
+later and the core captures within 4 clk cycles. A handshake that started
+with the old value just before holds the channel for 6 ring_clk cycles
+first. After the later reset ends, the ring half starts the handshake at its
+sixth edge, so the copy is valid within 7 ring_clk cycles.
 
 Clocks, resets and modes
 ------------------------

@@ -700,11 +700,10 @@ interface forbids:
   ring_clk cycles apart, a written value reached the copy 60 to 280 ns
   after the register changed, against 100 to 120 ns without the mutant.
   The copy never holds a value that was not written, and its valid bit is
-  unchanged. The interface promises the copy only "a few ring_clk cycles
-  after the last ring write", and the bench waits 16, so no check drawn
-  from it can tell the two apart. Only a strobe sent 60 to 280 ns after a
-  write could, and the interface would then have to state which
-  configuration that strobe takes.
+  unchanged. The interface bounds the copy at 9 ring_clk cycles (360 ns)
+  after byte 6 of the write, two cycles before the register changes, so
+  the mutant's latest copy, 360 ns after byte 6, is just within the bound
+  and no check drawn from the interface can tell the two apart.
 
 Metal-only change 1
 -------------------
@@ -868,12 +867,20 @@ Not covered
 - Full scale at R = 128 is not simulated, because its occasion is 128 times
   longer. The model covers it.
 - The 16-bit counters are not driven to saturation.
-- The time that a written value takes to reach the configuration copy is
-  not checked, because the interface gives no bound for it. This holds for
-  OFFSET_ENABLE and OFFSET_LIMIT as well, so no strobe is aimed at a copy
-  in transfer.
-- A strobe in the same cycle as the last report of an occasion is queued
-  is not aimed at, because that cycle is not visible at the ports.
+- The bound of 9 ring_clk cycles from a ring write to the configuration
+  copy, and of 7 from the later reset, is derived from the RTL and not
+  checked. The bench waits 16 cycles, for OFFSET_ENABLE and OFFSET_LIMIT
+  as well, so no strobe is aimed at a copy in transfer.
+- The bound on the end of an occasion (82,000 clk cycles after its last
+  sample in the base revision, 85,500 in the final revision) is derived
+  from the RTL and not checked. Its estimator part matched two runs to the
+  cycle (54,707 and 54,125 cycles). The correlation tail before it is an
+  upper bound that takes each hop pass at the 634 cycles measured in
+  those runs, and no run detects all 96 preambles or holds back the hop
+  passes of a whole group. The base revision's burst run (full_scale)
+  ended its occasion 62,030 cycles after the last sample.
+- A strobe after the last report of an occasion and before the estimator
+  has finished is not aimed at. The bench strobes after the first report.
 - A sample taken in the first cycle of smp_ready after a core reset always
   falls outside an occasion, because the configuration copy is not yet
   valid, so the bench sees its transfer but not its use.

@@ -499,9 +499,23 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   slew check found no pin over its limit.
 - The base's timing advance holds for frequency offsets up to about 58 Hz,
   or below 178.6 Hz where a preamble has as many up as down 6-tone hops.
-  The final revision removes that limit up to 357 Hz. Beyond 357 Hz the
-  offset field wraps and the window choice usually takes the candidate
-  128 samples away, in all revisions (`doc/plan.rst`, offset range).
+  The final revision removes that limit up to 357 Hz for most preambles
+  and delays, but not all (next item). Beyond 357 Hz the offset field wraps
+  and the window choice usually takes the candidate 128 samples away, in
+  all revisions (`doc/plan.rst`, offset range).
+- In the final revision, the metal-only change and the compact derivative,
+  a clean preamble at about 330 to 350 Hz whose delay lies just past a
+  window start is reported 128 samples late, with its offset field half a
+  turn off. The model of the metal-only change gives it for preamble 19 of
+  carrier 0, cell identity 17, R = 1, delay 68.3 samples, tone amplitude
+  500 and no noise: at -330 Hz timing advance 435 (window 2) and offset +2,
+  where 137 and -30 are due, while -320 and +330 Hz give 137. The offset
+  turns the phase within a window and lowers the full window's metric more
+  than the truncated next window's, so delay step 2 takes the later
+  candidate without any noise. The specification's statement that the
+  timing advance holds within the tolerance up to 357 Hz is therefore not
+  true of these inputs. The mend changes the specification, the model and
+  the RTL of three laid-out levels, and it is not in release 1.5.
 - The model's search found 35 preambles in 34 occasions whose timing
   advance at OFFSET_LIMIT 0 differs between the final revision and the
   base. Two of the occasions, with three of those preambles and the only
