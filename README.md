@@ -514,8 +514,11 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   than the truncated next window's, so delay step 2 takes the later
   candidate without any noise. The specification's statement that the
   timing advance holds within the tolerance up to 357 Hz is therefore not
-  true of these inputs. The mend changes the specification, the model and
-  the RTL of three laid-out levels, and it is not in release 1.5.
+  true of these inputs. A model study maps it (2,837 of 54,336 clean UEs
+  within 357 Hz at R = 1, 2 and 4) and compares mends that check the
+  delay candidate against the 6-tone hop (`runs/window_choice_study.rst`).
+  The mend changes the specification, the model and the RTL of three
+  laid-out levels, and it is not in release 1.5.
 - The model's search found 35 preambles in 34 occasions whose timing
   advance at OFFSET_LIMIT 0 differs between the final revision and the
   base. Two of the occasions, with three of those preambles and the only
