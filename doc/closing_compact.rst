@@ -37,9 +37,10 @@ An earlier clean run of 736fa9b lost the level's sign-off command to the
 out-of-memory killer, with three sign-offs side by side; ``make signoff``
 now runs at most two. ``signoff run --release`` then passed on the level on
 the release run's build (31 passed; not applicable: rebuilt, levels,
-faults). The release is not yet declared, because ``--release`` has not
-yet passed on the final revision and the metal-only change. The figures below are the fourth development
-run's, which the release run repeated.
+faults). The release is not yet declared. That build was lost before
+``--release`` passed on the final revision and the metal-only change, and
+the locked testbench has changed since af1d41c. The figures below are the
+fourth development run's, which the release run repeated.
 
 Outline and figures
 -------------------
@@ -88,8 +89,9 @@ Smallest margins
 Open
 ----
 
-- Release: ``signoff run --release`` on the final revision and the
-  metal-only change on the release run's build.
+- Release: a clean-checkout ``make signoff`` of the current commit at
+  SIGNOFF PASS on all four levels, and ``signoff run --release`` on all
+  four on its build (``runs/release_1_5_run.rst``, Third run).
 - The die-area goal is still the locked at most 4,000,000 um2; the outline
   is 3,987,467 um2 (README, What is open).
 - CI reaches the level's placement, not its clock step's buffer sizing or

@@ -144,5 +144,39 @@ them (the rows committed in bd6d628), ``signoff run --release`` on 6 cores
    SIGNOFF PASS nprach: 30 passed; not applicable: frozen, rebuilt, levels, faults      (19 min, from 05:18)
 
 ``record`` passed 18 of 18 items on the compact derivative against the
-recorded rows. The final revision's started at 05:34 and had not ended
-when this record was written; the metal-only change's has not run.
+recorded rows. The final revision's started at 05:34 and was stopped
+unfinished by the end of the session. The machine was then replaced, with
+its build folders, so the release run's build is gone, and the metal-only
+change's ``--release`` never ran on it.
+
+Third run
+---------
+
+Two things made a new release run necessary: the second run's build was
+lost with the machine, and the locked testbench changed, so that af1d41c
+no longer passes ``lock``. Commit e22c778 copies the new testbench in and
+switches the RTL's assertions on in the resets run of every level (sign-off's
+bench group alone passed on all four levels: 13, 16, 16 and 16 runs).
+
+A clean checkout of e22c778 beside the lock folder, with an empty build
+folder, ``make signoff`` from 20:40 on the new machine (15 cores of a
+2.0 GHz Xeon, 47 GB), a sampler writing its memory every 20 s. For the
+first 95 minutes two model studies ran beside it on at most three cores.
+It ran far slower than the second run: the three layouts reached detailed
+routing at about 23:00, and the stages after it took until 01:00 (base),
+01:36 (compact derivative) and 01:46 (final revision), where the second run
+had started its first sign-off about two hours after its start. The
+base's sign-off command started at 01:05.
+
+At 02:27, when the session had to land, the base's sign-off command had
+passed 28 checks and failed none (``mutants`` last, at 4,674 s), and its
+DRC was still running. The final revision's sign-off command had started
+at about 02:10 and passed its first ten checks (``bench`` 16 of 16 with
+the assertions on). The compact derivative's layout was complete and its
+sign-off waited for the base's, and the metal-only change's stage had not
+yet run. Memory never fell below 25 GB available.
+
+The session ended before the other levels' sign-offs, so this run gives no
+release. The next release run needs the machine to itself for about five
+hours at this speed, followed by ``signoff run --release`` on all four
+levels.

@@ -663,6 +663,18 @@ decided something are listed below the table.
      - 75,668, 1,326 spare cells and decaps aside
      - 54.76%, spares aside
 
+   * - release 1.5, third run: clean checkout of e22c778, four levels
+     - base, final revision and compact derivative layouts complete; base
+       sign-off 28 checks passed and none failed, DRC unfinished; final
+       revision's sign-off started; ended by the session
+     - not read
+     - not read
+     - not read
+     - not read
+     - not reached
+     - not read
+     - not read
+
 Records
 -------
 
@@ -673,7 +685,8 @@ Records
 
 - ``release_1_5_run.rst``: the clean-checkout runs of release 1.5, the
   first (the compact derivative's sign-off command killed for lack of
-  memory) and the second, of af1d41c, which signed off all four levels.
+  memory), the second, of af1d41c, which signed off all four levels, and
+  the third, of e22c778, which the session ended.
 
 - ``release_1_4_run.rst``: the clean-checkout runs of release 1.4, the third
   (two sign-off commands killed for lack of memory) and the fourth, which

@@ -78,9 +78,17 @@ Release 1.5 is not yet declared. On the release run's build,
     SIGNOFF PASS nprach_compact: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS nprach: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-On the final revision it had been started and had not ended when this
-README was written, and it has not run on the metal-only change. CI passed on commit 736fa9b in 914 s; commit af1d41c
-changes only the `signoff` target, which CI does not run.
+On the final revision it was stopped unfinished, and it never ran on the
+metal-only change: the build of the release run was lost with the machine.
+Since then the locked testbench has changed, and commit e22c778 copies it
+in and runs the resets run of every level with the RTL's assertions on
+after the first reset. A new release run, a clean-checkout `make signoff`
+of e22c778, ran on the new machine but did not end within its session
+(`runs/release_1_5_run.rst`, Third run). Release 1.5 therefore still needs
+one clean-checkout `make signoff` at SIGNOFF PASS on all four levels and
+`signoff run --release` on all four on its build. CI passed on commit
+9dd0f5e in 922 s. Commits after e22c778 change only documents and run
+records.
 
 The compact derivative against metal-only change 1, sign-off figures
 unless a report is named (the compact derivative's from its fourth
@@ -442,11 +450,14 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
 
 ## What is open
 
-- Release 1.5 is not declared. Its release run (af1d41c) gave SIGNOFF PASS
-  and every own check on all four levels; `signoff run --release` passed on
-  the compact derivative and the base on that build and still has to pass
-  on the final revision and the metal-only change, and then the README's
-  release section names the commit.
+- Release 1.5 is not declared. Its release run of af1d41c gave SIGNOFF
+  PASS and every own check on all four levels, and `signoff run --release`
+  passed on the compact derivative and the base on that build, but the
+  build was lost before the other two levels' release checks, and af1d41c
+  predates the current locked testbench. A clean-checkout `make signoff`
+  of e22c778 (or a later commit) and `--release` on all four levels on its
+  build are still to pass, and then the README's release section names the
+  commit.
 - CI reaches the compact derivative's placement, not its clock step's
   buffer sizing or the fix stage's clock reroute, which only its full flow
   runs.
