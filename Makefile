@@ -14,8 +14,9 @@ STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
 BLOCK := $(FLOW_DIR)/$(DESIGN)
 SETUP := $(BLOCK)/setup.tcl
-# The compact derivative sources the final revision's scripts, which count among its stages' inputs
-DERIVED := $(if $(filter nprach_compact,$(DESIGN)),$(FLOW_DIR)/nprach_final)
+# The compact derivative and the metal-only change's level source the final revision's scripts, which
+# count among their stages' inputs
+DERIVED := $(if $(filter nprach_compact nprach_final_eco1,$(DESIGN)),$(FLOW_DIR)/nprach_final)
 derived = $(if $(DERIVED),$(wildcard $(addprefix $(DERIVED)/,$(1))))
 
 SDC := $(wildcard $(BLOCK)/*_func.sdc) $(wildcard $(BLOCK)/*_shift.sdc) $(call derived,*_func.sdc *_shift.sdc)
@@ -30,7 +31,7 @@ CLOCK_ECO_FILES := $(if $(CLOCK_ECO),$(wildcard $(BLOCK)/clock_eco/*) scripts/cl
 
 # The final revision's setup, floorplan and clock scripts source the base's
 COMMON := $(FLOW_DIR)/lib/common.tcl $(sort $(FLOW_DIR)/nprach/setup.tcl $(SETUP))
-FLOORPLAN := $(sort $(FLOW_DIR)/nprach/floorplan.tcl $(BLOCK)/floorplan.tcl)
+FLOORPLAN := $(sort $(FLOW_DIR)/nprach/floorplan.tcl $(BLOCK)/floorplan.tcl) $(if $(filter nprach_final_eco1,$(DESIGN)),$(call derived,floorplan.tcl))
 CLOCK := $(sort $(FLOW_DIR)/nprach/clock.tcl $(BLOCK)/clock.tcl) $(call derived,clock.tcl)
 
 # The final revision's spare cell plan and its site script
@@ -39,19 +40,13 @@ SPARES := $(wildcard $(BLOCK)/spares.tcl $(BLOCK)/spare_sites.py) $(call derived
 # A block's own steps at named points of the library's stages (flow/DESIGN/hooks/NAME.tcl), where it has them
 hooks = $(wildcard $(foreach name,$(1),$(BLOCK)/hooks/$(name).tcl $(if $(DERIVED),$(DERIVED)/hooks/$(name).tcl)))
 
-# The metal-only change starts from the final revision's routed database and its DEF
-ECO_DIR := $(FLOW_DIR)/nprach_final_eco1
-ECO_START_DB := build/nprach_final/6_final.odb
-ECO_START_DEF := build/nprach_final/6_final.def
-ECO_START_GDS := build/nprach_final/6_final.gds
-ECO_SCRIPTS := $(ECO_DIR)/edit.tcl $(ECO_DIR)/hold_nets.py $(ECO_DIR)/route_changed.tcl $(ECO_DIR)/splice.tcl \
-  $(ECO_DIR)/antenna_jumper.tcl $(ECO_DIR)/compare_nets.py $(ECO_DIR)/report.tcl $(FLOW_DIR)/lib/wires.tcl
-ECO_JUMPER_NETS := net18097
-TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+# The final revision's routed database, against which the compact derivative is compared
+FINAL_DB := build/nprach_final/6_final.odb
 
-# The final revision takes its die, core, macros and pins from the base revision's placed database
+# The final revision and the metal-only change's level take their die, core, macros and pins from the
+# base revision's placed database
 BASE_DB := build/nprach/3_place.odb
-BASE_LAYOUT := $(if $(filter nprach_final,$(DESIGN)),$(BUILD_DIR)/base_layout.tcl)
+BASE_LAYOUT := $(if $(filter nprach_final nprach_final_eco1,$(DESIGN)),$(BUILD_DIR)/base_layout.tcl)
 PINS := $(sort $(FLOW_DIR)/nprach/pins.tcl $(BLOCK)/pins.tcl) $(BASE_LAYOUT) $(wildcard $(BLOCK)/pin_order.tcl) $(call derived,pins.tcl)
 
 .DELETE_ON_ERROR:
@@ -150,11 +145,7 @@ $(eval $(call content_stamp,cts,$(BUILD_DIR)/3_place.odb $(COMMON) $(FLOW_DIR)/l
 $(eval $(call content_stamp,grt,$(BUILD_DIR)/4_cts.odb $(COMMON) $(FLOW_DIR)/lib/global_route.tcl $(SDC) $(call hooks,wire_rc grt_start grt_end)))
 $(eval $(call content_stamp,route,$(BUILD_DIR)/5_1_grt.odb $(COMMON) $(FLOW_DIR)/lib/route.tcl $(call hooks,wire_rc)))
 $(eval $(call content_stamp,fix,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/lib/route_fix.tcl $(FLOW_DIR)/lib/route_hold_shift.tcl $(FLOW_DIR)/lib/extract.tcl $(SDC) $(ESTIMATES_FILES) $(CLOCK_ECO_FILES) $(call hooks,wire_rc extracted route_setup repaired split_routed)))
-ifeq ($(DESIGN),nprach_final_eco1)
-$(eval $(call content_stamp,final,$(ECO_START_DB) $(ECO_START_DEF) $(COMMON) $(ECO_SCRIPTS) $(FLOW_DIR)/lib/extract.tcl $(FLOW_DIR)/lib/image.py $(SDC) $(call hooks,wire_rc extracted)))
-else
 $(eval $(call content_stamp,final,$(BUILD_DIR)/5_3_fix.odb $(COMMON) $(FLOW_DIR)/lib/final.tcl $(FLOW_DIR)/lib/extract.tcl $(FLOW_DIR)/lib/image.py $(SDC) $(call hooks,wire_rc extracted fill)))
-endif
 $(eval $(call content_stamp,gds,$(BUILD_DIR)/6_final.odb $(COMMON) $(FLOW_DIR)/lib/gds.tcl $(FLOW_DIR)/lib/gds.py))
 
 $(BUILD_DIR)/base_layout.tcl: $(BASE_DB) scripts/write_base_layout.tcl
@@ -186,21 +177,8 @@ $(BUILD_DIR)/5_3_fix.odb: $(STAMPS)/fix.sha
 	$(if $(ESTIMATES),$(OPENROAD) -log $(LOGS)/5_5_estimates.log $(ESTIMATES))
 	$(if $(CLOCK_ECO),$(CLOCK_ECO))
 
-# The metal-only change is a scripted stage on the final revision's routed database: connect the spares,
-# route the changed nets with every other net held, splice their wires in, and report
-ifeq ($(DESIGN),nprach_final_eco1)
-$(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
-	ECO_START_DB=$(ECO_START_DB) $(OPENROAD) -log $(LOGS)/6_1_edit.log $(ECO_DIR)/edit.tcl
-	python3 $(ECO_DIR)/hold_nets.py $(TECH_LEF) $(BUILD_DIR)/6_1_edit.def $(BUILD_DIR)/6_1_changed_nets.txt $(BUILD_DIR)/6_2_held.def
-	$(OPENROAD) -log $(LOGS)/6_2_route.log $(ECO_DIR)/route_changed.tcl
-	$(OPENROAD) -log $(LOGS)/6_3_splice.log $(ECO_DIR)/splice.tcl
-	python3 $(ECO_DIR)/compare_nets.py $(ECO_START_DEF) $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_1_changed_nets.txt $(BUILD_DIR)/6_1_removed_nets.txt \
-	  $(BUILD_DIR)/reports/6_3_nets.txt $(ECO_JUMPER_NETS)
-	$(OPENROAD) -log $(LOGS)/6_4_report.log $(ECO_DIR)/report.tcl
-else
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
 	$(OPENROAD) -log $(LOGS)/6_final.log $(FLOW_DIR)/lib/final.tcl
-endif
 
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
 	$(OPENROAD) -log $(LOGS)/6_gds.log $(FLOW_DIR)/lib/gds.tcl
@@ -245,12 +223,11 @@ cordic:
 early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.odb
 
-# Sign-off of the four levels. The base is placed first, because the final revision's floorplan reads its
-# placed database. The final revision's layout is then built alongside the base's and the compact
-# derivative's, and the metal-only change's stage starts from it. At most two sign-offs run side by side:
-# the base's and the final revision's start once their layouts are built, the compact derivative's (which
-# also reads the final revision's layout) when the base's ends, and the metal-only change's when the final
-# revision's ends. Three side by side took up to 40.7 GB of the machine's 47 GB in release 1.4, and in the
+# Sign-off of the four levels. The base is placed first, because the floorplans of the final revision and
+# the metal-only change's level read its placed database. Their layouts are then built alongside the
+# base's and the compact derivative's. At most two sign-offs run side by side: the base's and the final
+# revision's start once their layouts are built, the compact derivative's (which also reads the final
+# revision's layout) when the base's ends, and the metal-only change's when the final revision's ends. Three side by side took up to 40.7 GB of the machine's 47 GB in release 1.4, and in the
 # first release 1.5 run the compact derivative's, the final revision's and the change's ran out of memory
 # (runs/release_1_5_run.rst). Each level's verdict is kept in build/signoff/LEVEL.status, so one failing
 # level holds up no other. The comparisons of the revisions' databases follow. Any failure fails the target.
@@ -276,9 +253,8 @@ signoff:
 	if [ $$status -eq 0 ]; then echo "signoff: all four levels passed"; else echo "signoff: some checks failed"; fi; \
 	exit $$status
 
-# The metal-only change and the compact derivative read the final revision's GDS and database, which
-# their own makes only read. The change's stage and views are built as soon as the final revision's
-# layout is, so that its sign-off need not wait for them.
+# The compact derivative's sign-off reads the final revision's database, which its own make only reads.
+# The metal-only change's level is laid out from its own RTL in the final revision's outline and flow.
 .PHONY: final-gds compact-layout eco1-layout
 final-gds:
 	+$(LEVEL_MAKE) DESIGN=nprach_final gds
@@ -286,10 +262,10 @@ final-gds:
 compact-layout:
 	+$(LEVEL_MAKE) DESIGN=nprach_compact gds level-handoff
 
-eco1-layout: final-gds
-	+$(LEVEL_MAKE) DESIGN=nprach_final_eco1 synth gds level-handoff
+eco1-layout:
+	+$(LEVEL_MAKE) DESIGN=nprach_final_eco1 gds level-handoff
 
-signoff-nprach_final signoff-nprach_final_eco1 signoff-nprach_compact: final-gds
+signoff-nprach_final signoff-nprach_compact: final-gds
 signoff-nprach_compact: compact-layout signoff-nprach
 signoff-nprach_final_eco1: eco1-layout signoff-nprach_final
 
@@ -307,9 +283,22 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_JOBS ?= 6
 # The four-state check of a level with spare cells also accounts for them, since the RTL lacks them
 XCHECK := $(if $(filter nprach_final% nprach_compact,$(DESIGN)),scripts/xcheck_spares/run.sh build/$(DESIGN)/src/tests/xcheck/run.sh $(BUILD_DIR)/handoff/$(TOP).v,tests/xcheck/run.sh)
-# The metal-only change is judged against its resynthesized netlist, which is never placed
-ECO_NETLIST := $(if $(filter nprach_final_eco1,$(DESIGN)),$(BUILD_DIR)/1_synth.v)
-level-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(TOP).lef $(ECO_NETLIST)
+# Cases that the level's model writes now. They differ from the locked cases of tests/cases in the words
+# that the final revision's delay check changes, listed in tests/delay_check/changed_words.txt, until
+# the locked copies are replaced; the comparison fails on any other difference.
+MODEL_CASES := build/model_cases/$(DESIGN)
+.PHONY: model-cases
+model-cases:
+	rm -rf $(MODEL_CASES)
+	mkdir -p $(MODEL_CASES)
+	cd build/$(DESIGN)/src && python3 -m model.cases --root $(abspath $(MODEL_CASES)) > /dev/null
+	python3 tests/delay_check/compare.py tests/cases $(MODEL_CASES) tests/delay_check/changed_words.txt
+
+# Each revision's case matrix on the locked cases and on its model's cases, and the cases of the delay
+# check at +-330 Hz, run by the same runner
+LEVEL_MATRIX := $(if $(filter nprach_final,$(DESIGN)),tests/matrix/run.sh,$(if $(filter nprach_final_eco1,$(DESIGN)),$(ECO1_MATRIX),$(if $(filter nprach_compact,$(DESIGN)),$(COMPACT_MATRIX))))
+WINDOW_CASES := final_window_check_r1 final_window_check_r2
+level-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(TOP).lef
 	@status=0; \
 	echo "signoff: $(DESIGN): sign-off command into $(SIGNOFF_OUT)"; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record || status=1; \
@@ -317,29 +306,23 @@ level-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(TOP).lef $(ECO_NE
 	scripts/scan_shift/run.sh $(BUILD_DIR)/6_final.odb || status=1; \
 	echo "signoff: $(DESIGN): four-state reset check"; \
 	$(XCHECK) || status=1; \
-	if [ "$(DESIGN)" = nprach_final ]; then \
+	if [ -n "$(LEVEL_MATRIX)" ]; then \
 	  echo "signoff: $(DESIGN): case matrix at the ports"; \
-	  tests/matrix/run.sh || status=1; \
-	fi; \
-	if [ "$(DESIGN)" = nprach_final_eco1 ]; then \
-	  echo "signoff: $(DESIGN): case matrix at the ports"; \
-	  $(ECO1_MATRIX) || status=1; \
-	fi; \
-	if [ "$(DESIGN)" = nprach_compact ]; then \
-	  echo "signoff: $(DESIGN): case matrix at the ports"; \
-	  $(COMPACT_MATRIX) || status=1; \
+	  MATRIX_DIR=build/matrix/$(DESIGN) $(LEVEL_MATRIX) || status=1; \
+	  echo "signoff: $(DESIGN): the model's cases against the locked cases"; \
+	  $(LEVEL_MAKE) DESIGN=$(DESIGN) model-cases || status=1; \
+	  echo "signoff: $(DESIGN): case matrix at the ports on the model's cases"; \
+	  MATRIX_DIR=build/matrix/$(DESIGN)_model $(LEVEL_MATRIX) --cases $(MODEL_CASES) || status=1; \
+	  echo "signoff: $(DESIGN): delay check cases at the ports"; \
+	  MATRIX_DIR=build/matrix/$(DESIGN)_window $(LEVEL_MATRIX) $(WINDOW_CASES) || status=1; \
 	fi; \
 	echo "signoff: $(DESIGN): floorplan check"; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	echo "signoff: $(DESIGN): TopMetal2 check"; \
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(BUILD_DIR)/6_final.gds || status=1; \
-	if [ "$(DESIGN)" = nprach_final_eco1 ]; then \
-	  echo "signoff: $(DESIGN): masks against the released final revision"; \
-	  $(PYTHON_EXE) scripts/compare_masks.py $(ECO_START_GDS) $(BUILD_DIR)/6_final.gds --report $(BUILD_DIR)/reports/6_final_masks.txt || status=1; \
-	fi; \
 	if [ "$(DESIGN)" = nprach_compact ]; then \
 	  echo "signoff: $(DESIGN): pins, macros and grid against the final revision"; \
-	  scripts/compare_derivative/run.sh $(ECO_START_DB) $(BUILD_DIR)/6_final.odb build/compare_derivative/$(DESIGN) || status=1; \
+	  scripts/compare_derivative/run.sh $(FINAL_DB) $(BUILD_DIR)/6_final.odb build/compare_derivative/$(DESIGN) || status=1; \
 	fi; \
 	if [ $$status -eq 0 ]; then echo "signoff: $(DESIGN): all checks passed"; else echo "signoff: $(DESIGN): some checks failed"; fi; \
 	exit $$status

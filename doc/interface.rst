@@ -172,7 +172,7 @@ An occasion consumes (84 R + 2) x 64 samples of each stream from sample 0
 (plus 38400 more at R = 128, for the 40 ms gap) and then ends its
 correlation. The estimator then runs, and the reports follow. The occasion
 is over when the estimator has finished, at most 82,000 clk cycles (683 us)
-in the base revision and 85,500 (713 us) in the final revision after the
+in the base revision and 92,200 (768 us) in the final revision after the
 last sample of the occasion has been transferred. The last report can come
 earlier. Samples that arrive outside an occasion are accepted and
 discarded.

@@ -419,7 +419,9 @@ Angles are in units of 2^-16 turn and delays in units of 1/512 sample.
    32768) limited to 0 to 2. Of the two candidates that can exist, the one
    whose window has the larger metric M(p, v) wins, the lower one on a tie.
    The margin of 8 samples on either side keeps a preamble at delay 0 or
-   near 192 samples from losing its true candidate to noise on d.
+   near 192 samples from losing its true candidate to noise on d. The
+   final revision checks this choice against the 6-tone hop (see Final
+   revision, Delay check).
 3. The 6-tone value C6 = U6 + conj(D6) (25 bits, exact) of the winner's
    window v gives the angle a6. The phase error is e = (a6 + 3 (c_v - 32768 v)) mod 65536, taken
    as signed, where c_v is the winning candidate.
@@ -499,15 +501,16 @@ With nothing detected the estimator takes 53,875 clk cycles: 280 for each
 preamble of pass 1 and 281 of pass 2, each of its three records taking three
 hop bank reads of 5 cycles and four CORDIC runs of 19, plus 9 cycles per
 carrier to start and scale and one to finish. A detected preamble adds 86 + n cycles, where n
-is at most 27 normalisation steps, and the final revision's rotation adds
-38 more when the correction is applied. With all 96 preambles detected, the
-estimator and the occasion control take at most 64,730 cycles in the base
-revision and 68,378 in the final revision. Between the last sample and the
+is at most 27 normalisation steps. In the final revision the delay check
+adds 69 more, and the rotation of delay step 3 38 more when the correction
+is applied. With all 96 preambles detected, the estimator and the occasion
+control take at most 64,730 cycles in the base revision and 75,002 in the
+final revision. Between the last sample and the
 estimator's start lie the lane backlog (at most about 1,655 cycles), the
 last fold (about 160) and at most the 24 hop passes of the last group (635
 cycles each), about 17,100 cycles in all. An occasion therefore ends at
 most 82,000 clk cycles after its last sample in the base revision and
-85,500 in the final revision.
+92,200 in the final revision.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -679,7 +682,9 @@ macro placement, and adds about 8% of logic. Everything that this section does n
 revision.
 
 For every detected preamble the estimator measures the offset from the two
-1-tone angles and reports it in bits 5:0 of the report word. When
+1-tone angles and reports it in bits 5:0 of the report word. It first checks
+the delay candidate against the 6-tone hop, because a candidate 128 samples
+off puts the offset half a turn off. When
 OFFSET_ENABLE is set, it also turns the 6-tone sums of the winning window
 back by that offset before the 6-tone refinement, so that the timing advance
 no longer depends on the offset or on the preamble's mix of up and down
@@ -769,13 +774,14 @@ An offset turns every hop product by phi per group, 0.504 degrees or 91.75
 units of 2^-16 turn per hertz. The 1-tone angles of window w* are
 a_u = -theta + phi and a_d = theta + phi, where theta is half of the delay
 angle d of step 2. Half the sum of the two angles is therefore ambiguous by
-half a turn, and the delay candidate resolves that ambiguity. After delay
-step 2 the estimator forms
+half a turn, and the delay candidate resolves that ambiguity. For a
+candidate c_v the estimator forms
 
    phi = (a_u + ((c_v - 32768 w*) >>> 1)) mod 65536
 
-where c_v is the winning candidate. c_v - 32768 w* lies from -69632 to
-102399 and needs 18 bits, and >>> 1 is an arithmetic shift. A candidate 128
+and it reports phi of the candidate that the delay check keeps.
+c_v - 32768 w* lies from -69632 to 102399 and needs 18 bits, and >>> 1 is
+an arithmetic shift. A candidate 128
 samples further moves phi by half a turn, as it must. A 128-sample alias of
 the delay therefore also puts the reported offset half a turn off. For a
 delay of 60 samples and an offset of 200 Hz (100.8 degrees per group) the
@@ -786,12 +792,56 @@ The applied offset phi_a is phi taken as signed and limited,
 
    phi_a = min(max(s, -1024 L), 1024 L),  s = phi - 65536 if phi >= 32768, else phi
 
+Delay check
+~~~~~~~~~~~
+
+At large offsets the window metrics of delay step 2 no longer separate the
+two candidates. The offset turns the phase within each window, by 0.44 turn
+at 330 Hz, and a window that holds only part of the group loses less of its
+sum to that turn than a window that holds all of it. The shorter window also
+holds part of the neighbouring group on another tone, and the offset turns
+that tone into or against the group's own sum. Near a window start the
+window of the wrong candidate can then hold the larger metric without any
+noise, from about 300 Hz at R = 1. For preamble 19 of cell 17
+at 68.3 samples and -330 Hz it wins by 0.15 %.
+
+The 6-tone hop separates them. The two candidates are the two solutions of
+the 1-tone hops, one with phi and the other 128 samples later with phi
+plus half a turn. 128 samples of delay turn a 6-tone hop by three whole
+turns, but the extra half turn of phi does not cancel, so the 6-tone sums
+turned by the wrong candidate's phi point half a turn away from those
+turned by the right one's. For every detected preamble the estimator
+therefore checks the winner of delay step 2 as follows:
+
+1. It forms phi of the winner c_v, turns U6 and D6 of window v by -phi
+   taken as signed and not limited by OFFSET_LIMIT, and forms C6 and the
+   phase error e of delay step 3 from them.
+2. If \|e\| is 20480 (112.5 degrees) or more and the other candidate
+   exists, the other candidate wins instead, with its own window, and phi
+   moves by half a turn. Otherwise the winner stays.
+
+Without noise the right candidate's \|e\| stays below 13 degrees and the
+wrong one's above 164 degrees from -357 to +357 Hz, and below 30 and above
+140 degrees up to 500 Hz. The limit lies above a quarter turn because
+the winner of the metrics is right in most cases and a noisy 1-tone delay
+moves e by three times its error. A quarter turn would reject a right
+winner whose coarse delay is 10.7 samples off, which delay step 4 still
+corrects.
+
+The offset field always comes from the checked candidate, so it is the same
+with the correction on and off. With OFFSET_ENABLE set and OFFSET_LIMIT
+above 0, delay steps 3 to 5 use the checked candidate and its window. With
+OFFSET_ENABLE clear or OFFSET_LIMIT 0 they use the winner of the metrics,
+so that the timing advance stays the base revision's. The offset field and
+the timing advance can then lie 128 samples apart.
+
 Rotation
 ~~~~~~~~
 
 With OFFSET_ENABLE set, delay step 3 uses the 6-tone sums U6 and D6 of the
-winner's window v turned by -phi_a. The CORDIC turns U6 and then D6 in rotation
-mode, which differs from the vectoring of the base in the pre-rotation, the
+checked candidate's window v turned by -phi_a. The delay check uses the
+same rotation with phi in place of phi_a. The CORDIC turns U6 and then D6
+in rotation mode, which differs from the vectoring of the base in the pre-rotation, the
 loaded angle and the direction of each step:
 
 1. x and y take the sum, sign-extended from 24 to 28 bits, and
@@ -817,8 +867,9 @@ magnitude within 64.4 M of the 28-bit x. Both bounds are reached when the
 accumulators sit at their rails. In 24 bits a turned U6 would wrap for any
 magnitude above 5.09 M.
 
-With OFFSET_ENABLE clear, the rotations are skipped and step 3 uses the
-base's 25-bit C6, so the timing advance equals the base revision's.
+With OFFSET_ENABLE clear, step 3 skips the rotations and uses the base's
+25-bit C6 and the winner of the metrics, so the timing advance equals the
+base revision's. The rotations of the delay check still run.
 
 Datapath
 ~~~~~~~~
@@ -837,31 +888,47 @@ Every detected preamble costs two more CORDIC passes of 16 micro-rotations,
 under 40 cycles with their loads, so the 96 preambles that an occasion can
 detect at most add under 4000 cycles (33 us) to the estimation.
 
+The delay check is a pass of its own between delay steps 2 and 3, whether
+or not the correction is enabled: two hop bank reads of 5 cycles for U6 and
+D6 of the winner's window, two CORDIC rotations and a vectoring of 19 cycles
+each, and one cycle to compare e and, where the checked candidate is used,
+to take it and its window. Delay step 3 then reads the sums of its window
+again, so the check adds 69 cycles to every detected preamble, and 6,624 to
+an occasion with all 96 preambles detected. A flag of the pass lifts the
+limit from phi_a and turns the sums even with the correction off. Where the
+winner of the metrics is kept for the delay and the check has switched, the
+report's offset field is inverted in its top bit, which is the half turn of
+phi.
+
 Offset range
 ~~~~~~~~~~~~
 
 With the correction enabled and OFFSET_LIMIT at its reset value, the limits
 of the base revision listed under Delay are removed. Equal hop counts above
 178.6 Hz, unequal counts and R = 1 all give the timing advance within the
-tolerance. The model checks cover offsets from -330 to +330 Hz, and the
-case matrix of the check ``final_matrix`` covers every pair of the offsets
-0, +-100, +-200, +-300 and +-400 Hz with the delays 0, 10, 60, 127, 128 and
-196 samples at R = 1, 2 and 4.
+tolerance. Without noise the delay check keeps the true candidate at every
+offset from -357 to +357 Hz, and the offset field then reads the offset
+within one unit whether or not the correction is enabled. The model
+checks cover every preamble at offsets up to 357 Hz of either sign near the
+window starts, and the case matrix of the check ``final_matrix`` covers every pair of the offsets 0, +-100, +-200,
++-300 and +-400 Hz with the delays 0, 10, 60, 127, 128 and 196 samples at
+R = 1, 2 and 4.
 
-Beyond 357 Hz the correction does not hold the tolerance. The offset field
-wraps (+400 Hz reads -28), and the window choice of delay step 2 then
-usually takes the candidate 128 samples away, because the truncated window
-has the larger metric there. The offset estimate is then half a turn off,
-and the timing advance is off by about 213 to 299 units, as in the base
-revision, which picks the same candidates. In the matrix, 24 of the 36
-preambles at +-400 Hz are aliased so.
+The offset field is phi modulo a turn, so it is unambiguous only from -357
+to +357 Hz and wraps beyond (+400 Hz reads -28). The delay check does not
+depend on that range. Without noise it keeps the true candidate up to at
+least 500 Hz, and every preamble at +-400 Hz in the matrix is within the
+tolerance. The detection limit moves instead, because the offset turns the
+phase within each window, by 0.4 turn at 300 Hz, and lowers the metric by
+about 4.8 dB there.
 
-What remains is the window choice of delay step 2. The window metrics of
-candidates 128 samples apart differ by about 5% at 0 Hz, and by less as the
-offset approaches 357 Hz, so near a window edge at large offsets noise can
-pick the wrong candidate, as it can near threshold at any offset. The offset
-also turns the phase within each window, by 0.4 turn at 300 Hz, which lowers
-the metric by about 4.8 dB there and so moves the detection limit.
+What remains is noise. Near threshold, noise on the 1-tone angles can move
+e of a right winner past the limit of the delay check, or keep e of a wrong
+winner below it. Either puts the delay 128 samples and the field half a
+turn off. In the model, with half of the delays near a window start, the
+check removes nearly all the wrong candidates of the metrics at -10 dB and
+R = 1 and about half of them at -14 dB. It rejects a right winner for about
+1 % of the preambles at -14 dB.
 
 Metal-only change 1
 -------------------
@@ -873,9 +940,10 @@ works as in the final revision.
 
 With OFFSET_LIMIT 0 the correction is off. When the limit that an occasion
 copies at its strobe is 0, the occasion runs exactly as with OFFSET_ENABLE
-clear: delay step 3 uses the base's 25-bit C6, no rotation passes run, and
-the timing advance equals the base revision's, bit for bit. Each report
-therefore leaves in the same cycle as with OFFSET_ENABLE clear, 38 cycles
+clear: delay steps 3 to 5 use the winner of the metrics and the base's
+25-bit C6, the rotations of step 3 do not run, and the timing advance equals
+the base revision's, bit for bit. The delay check still runs for the offset
+field. Each report therefore leaves in the same cycle as with OFFSET_ENABLE clear, 38 cycles
 per detected preamble earlier than in the final revision at OFFSET_LIMIT 0.
 The offset in bits 5:0 of the report word is still reported, and both
 registers read back what was written. As in the final revision, the copy

@@ -872,7 +872,7 @@ Not covered
   checked. The bench waits 16 cycles, for OFFSET_ENABLE and OFFSET_LIMIT
   as well, so no strobe is aimed at a copy in transfer.
 - The bound on the end of an occasion (82,000 clk cycles after its last
-  sample in the base revision, 85,500 in the final revision) is derived
+  sample in the base revision, 92,200 in the final revision) is derived
   from the RTL and not checked. Its estimator part matched two runs to the
   cycle (54,707 and 54,125 cycles). The correlation tail before it is an
   upper bound that takes each hop pass at the 634 cycles measured in

@@ -140,7 +140,15 @@
  
    output logic [1:0]       est_rd,
    output logic [1:0][8:0]  est_rd_address,
-@@ -47,11 +49,13 @@
+@@ -39,6 +41,7 @@
+     SCALE,
+     DECIDE,
+     CHOOSE,
++    CHECK,
+     PRODUCT,
+     TIMING,
+     NORMALISE,
+@@ -47,17 +50,20 @@
      FINISH
    } state_t;
  
@@ -156,11 +164,19 @@
    } mode_t;
  
    state_t      state;
-@@ -83,6 +87,11 @@
+   mode_t       mode;
+   logic        carrier;
+   logic        second_pass;
++  logic        checking;
+   logic [5:0]  preamble;
+   logic [1:0]  window;
+   logic [1:0]  field;
+@@ -83,6 +89,12 @@
    logic signed [30:0] product;
    logic [10:0] timing_advance;
    logic [4:0]  exponent;
 +  logic [5:0]  offset_field;
++  logic        field_flip;
 +  logic [15:0] turn_angle;
 +  logic        turn_negate;
 +  logic signed [25:0] up_turned_i;
@@ -168,7 +184,7 @@
  
    // Clock gate
    logic gated_clk;
-@@ -145,16 +154,47 @@
+@@ -145,16 +157,47 @@
  
    // Select the CORDIC operand
    logic               cordic_start;
@@ -210,14 +226,14 @@
 +    if (mode == TURN) begin
 +      cordic_x = 28'(turn_load_i);
 +      cordic_y = 28'(turn_load_q);
-+    end else if (mode == COMBINED && occ_offset_enable) begin
++    end else if (mode == COMBINED && (occ_offset_enable || checking)) begin
 +      cordic_x = 28'(turned_i);
 +      cordic_y = 28'(turned_q);
 +    end else if (mode == COMBINED) begin
        cordic_x = 28'(combined_i);
        cordic_y = 28'(combined_q);
      end else begin
-@@ -183,17 +223,24 @@
+@@ -183,17 +226,24 @@
      .clk       (gated_clk),
      .rst_n     (rst_n),
      .start     (cordic_start),
@@ -244,10 +260,12 @@
    /* verilator lint_on SYNCASYNCNET */
  
    // Band of the preamble, its first and last preamble
-@@ -320,8 +367,54 @@
+@@ -320,8 +370,88 @@
  
    assign delay_sum = signed'(coarse) + 18'sd128 - 18'(signed'(product[30:16]));
  
+-  // Report word
+-  assign rpt_word = {preamble, carrier, timing_advance, exponent, best[25:23], 6'd0};
 +  // Offset phi = a_u + ((c_v - 32768 w*) >>> 1) modulo 65536
 +  logic [15:0] offset;
 +
@@ -262,7 +280,7 @@
 +  assign offset_rounded = offset + 16'd512;
 +
 +  // Limit the applied offset to 1024 L either way, where L of 32 and above
-+  // cannot limit a 16-bit angle
++  // cannot limit a 16-bit angle. The delay check turns by the unlimited offset.
 +  logic signed [15:0] offset_signed;
 +  logic signed [15:0] offset_bound;
 +  logic signed [15:0] offset_applied;
@@ -273,9 +291,9 @@
 +  assign offset_bound = {1'b0, occ_offset_limit[4:0], 10'd0};
 +
 +  always_comb begin
-+    if (!occ_offset_limit[5] && offset_signed > offset_bound) begin
++    if (!checking && !occ_offset_limit[5] && offset_signed > offset_bound) begin
 +      offset_applied = offset_bound;
-+    end else if (!occ_offset_limit[5] && offset_signed < -offset_bound) begin
++    end else if (!checking && !occ_offset_limit[5] && offset_signed < -offset_bound) begin
 +      offset_applied = -offset_bound;
 +    end else begin
 +      offset_applied = offset_signed;
@@ -286,31 +304,72 @@
 +  assign offset_negated = -offset_applied;
 +  assign fold = offset_negated[15] ^ offset_negated[14];
 +
-+  // Offset stage, ahead of the CORDIC. Its inputs hold from CHOOSE to the
-+  // next preamble's angles, so it loads every cycle.
++  // Offset stage, ahead of the CORDIC. Its inputs hold from CHOOSE, or from
++  // the delay check's switch, to the next preamble's angles, so it loads
++  // every cycle.
 +  always_ff @(posedge gated_clk) begin
 +    offset_field <= offset_rounded[15:10];
 +    turn_angle <= {offset_negated[15] ^ fold, offset_negated[14:0]};
 +    turn_negate <= fold;
 +  end
 +
-   // Report word
--  assign rpt_word = {preamble, carrier, timing_advance, exponent, best[25:23], 6'd0};
-+  assign rpt_word = {preamble, carrier, timing_advance, exponent, best[25:23], offset_field};
++  // Delay check: the metric winner fails when the phase error e of its U6
++  // and D6, turned by its unlimited offset, is 5/16 turn or more either way,
++  // 20480 to 45056 modulo 65536. The other candidate is c - 65536 where the
++  // lower one exists and c + 65536 where the upper one does, or c itself
++  // when the winner is one of those; its window is 0, 2 or that of c.
++  logic       check_fails;
++  logic       other_exists;
++  logic [1:0] other_high;
++  logic [1:0] other_window;
++  logic       switch_candidate;
++
++  assign check_fails = phase_error >= 16'h5000 && phase_error <= 16'hB000;
++  assign other_exists = lower_exists || upper_exists;
++  assign other_high = coarse[16] ? 2'b00 : (lower_exists ? 2'b11 : 2'b01);
++
++  always_comb begin
++    case (other_high)
++      2'b11:   other_window = 2'd0;
++      2'b01:   other_window = 2'd2;
++      default: other_window = {1'b0, coarse[15]};
++    endcase
++  end
++
++  assign switch_candidate = check_fails && other_exists;
++
++  // The checked candidate replaces the metric winner in the delay only
++  // where the correction turns the sums by a nonzero limit
++  logic use_checked;
++
++  assign use_checked = occ_offset_enable && occ_offset_limit != 6'd0;
++
++  // Report word. Where the delay stays the metric winner's, a switch moves
++  // the offset field by half a turn.
++  assign rpt_word = {preamble, carrier, timing_advance, exponent, best[25:23],
++                     offset_field ^ {field_flip, 5'd0}};
  
    // Sequencer
    always_ff @(posedge gated_clk or negedge rst_n) begin
-@@ -378,6 +471,9 @@
+@@ -330,6 +460,7 @@
+       mode <= METRIC;
+       carrier <= 1'b0;
+       second_pass <= 1'b0;
++      checking <= 1'b0;
+       preamble <= '0;
+       window <= '0;
+       field <= '0;
+@@ -378,6 +509,9 @@
                field <= 2'd2;
                state <= READ;
              end else begin
-+              if (mode == COMBINED && occ_offset_enable) begin
++              if (mode == COMBINED && (occ_offset_enable || checking)) begin
 +                mode <= TURN;
 +              end
                state <= LOAD;
              end
            end
-@@ -408,6 +504,13 @@
+@@ -408,9 +542,16 @@
                    state <= CHOOSE;
                  end
                end
@@ -323,8 +382,31 @@
 +              end
                default: begin
                  count <= '0;
-                 state <= PRODUCT;
-@@ -545,6 +648,12 @@
+-                state <= PRODUCT;
++                state <= checking ? CHECK : PRODUCT;
+               end
+             endcase
+           end
+@@ -466,6 +607,18 @@
+           end else begin
+             window <= {1'b0, coarse[15]};
+           end
++          checking <= 1'b1;
++          mode <= COMBINED;
++          state <= RECORD;
++        end
++
++        // The 6-tone pass again, on the checked candidate with the limited
++        // offset where it is used, else on the metric winner
++        CHECK: begin
++          if (use_checked && switch_candidate) begin
++            window <= other_window;
++          end
++          checking <= 1'b0;
+           mode <= COMBINED;
+           state <= RECORD;
+         end
+@@ -545,6 +698,12 @@
                  coarse <= {2'b00, difference[15] ^ best_window[0], difference[14:0]};
                end
              end
@@ -337,6 +419,20 @@
              default: begin
                phase_error <= error_sum;
              end
+@@ -598,6 +757,13 @@
+         end
+       end
+ 
++      CHECK: begin
++        if (use_checked && switch_candidate) begin
++          coarse[17:16] <= other_high;
++        end
++        field_flip <= switch_candidate && !use_checked;
++      end
++
+       PRODUCT: begin
+         product <= product_shifted + product_addend;
+       end
 --- a/rtl/nprach.sv
 +++ b/rtl/nprach.sv
 @@ -64,12 +64,16 @@

@@ -8,9 +8,12 @@ source $flow_dir/$design/setup.tcl
 
 # Spare cells: the final revision's plan, where the design has one. Spares serve no function until a
 # metal-only change uses them, so utilization and the scan chains leave them out and say so.
-# A metal-only change (level NAME_ecoN) keeps the plan of the revision that it changes.
+# A metal-only change (level NAME_ecoN) keeps the plan of the revision that it changes, unless its
+# setup says that the level is laid out anew from its own RTL (own_layout).
 set released $design
-regexp {^(.+)_eco[0-9]+$} $design -> released
+if {!([info exists own_layout] && $own_layout)} {
+  regexp {^(.+)_eco[0-9]+$} $design -> released
+}
 set metal_only [expr {$released ne $design}]
 set spare_plan $flow_dir/$design/spares.tcl
 if {![file exists $spare_plan]} {

@@ -1,4 +1,5 @@
-# NPRACH detector, final revision after metal-only change 1
+# NPRACH detector, final revision after metal-only change 1, laid out from its own RTL in the final
+# revision's outline
 
 include = ["signoff/nprach_final_eco1.limits.toml", "signoff/power_sources.toml"]
 design = "designs/nprach_final_eco1.json"
@@ -7,34 +8,16 @@ design = "designs/nprach_final_eco1.json"
 [vars]
 stage = "6_final"
 
-# The changed RTL synthesized for the comparison; this netlist is never placed
 [files]
 synth = "build/nprach_final_eco1/1_synth.v"
 odb = "build/nprach_final_eco1/$stage.odb"
 gds = "build/nprach_final_eco1/6_final.gds"
 
-# A metal-only change of the released final revision
+# The level is built in the base revision's outline, with its pins, as the final revision is
 [frozen]
-start = "build/nprach_final/6_final.odb"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "The change is made in Metal1 and above and their vias on the final revision's released routed database, so the masks of every layer below Metal1 are used as released. Base layers: every cell, fill and decap keeps its master and place, and the spares that the change uses were placed with the release. Pins, pin order and outline: the chip routes to the released pins in the released die."
-
-# Cells of the change: spares only, nothing added, removed, resized or moved
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+start = "build/nprach/3_place.odb"
+keep = ["pins", "pin_order", "outline"]
+reason = "The level drops into the base revision's place on the chip. Pins: the chip routes to every pin's layer and shape as the base revision has it. Pin order: the chip's bus routing follows the base's order of the pins along each edge. Outline: the die and core are the base's, which the chip's floorplan reserves."
 
 # Both SRAMs from the kit's SRAM library, whose 1P Liberty states the read-data load limit in pF
 [[macro]]

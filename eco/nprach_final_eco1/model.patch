@@ -20,7 +20,7 @@
  
      def samples(self):
          return generate(self.ues, self.config.log2_rep, self.config.cell_id, self.seed,
-@@ -243,10 +244,71 @@
+@@ -243,6 +244,33 @@
                  seed=9700, notes=notes, variants=MATRIX_VARIANTS, widths=True)
  
  
@@ -51,9 +51,12 @@
 +                seed=seed, notes=notes, variants=MATRIX_VARIANTS, limit_zero=True)
 +
 +
- # Cases of the final revision, with OFFSET_ENABLE and OFFSET_LIMIT in config.hex
- FINAL_CASES = [functools.partial(final_offsets, 0), functools.partial(final_offsets, 1),
-                functools.partial(final_offsets, 2), final_limit, final_full_scale]
+ # Strong preambles at +-330 Hz just past the start of window 1, final revision
+ 
+ WINDOW_CHECK_UES = {
+@@ -280,6 +308,40 @@
+                functools.partial(final_offsets, 2), final_limit, final_full_scale,
+                functools.partial(final_window_check, 0), functools.partial(final_window_check, 1)]
  
 +# Cases of metal-only change 1
 +ECO1_CASES = [functools.partial(eco1_limit0, name) for name in LIMIT_ZERO_OCCASIONS]
@@ -92,7 +95,7 @@
  
  def signed_bits(value):
      return abs(value).bit_length() + 1
-@@ -348,7 +410,7 @@
+@@ -381,7 +443,7 @@
              lines.append(f"{ue.preamble:>8} {ue.carrier:>7} {ue.delay:>8.2f} {ue.offset:>+7.0f} "
                           f"{round(ue.snr_db(), 1) + 0.0:>6.1f} {truth:>7.1f} {reported}")
          lines.append("")
@@ -101,7 +104,7 @@
      if any(row[3] is not None and abs(row[3]) > 4 for row in rows) and corrected:
          lines += ["An error near 256 is a 128-sample alias of the 1-tone delay. An offset beyond "
                    "OFFSET_LIMIT biases the TA by about 0.12 units per Hz beyond the limit "
-@@ -379,6 +441,8 @@
+@@ -412,6 +474,8 @@
          lines.append("")
      if case.widths:
          lines += turned_sums(case)
@@ -110,7 +113,7 @@
      detected = sum(1 for row in rows if row[2] is not None)
      count = len(result.detections)
      lines.append(f"The model reports {count} preamble{'' if count == 1 else 's'}: {detected} of "
-@@ -426,7 +490,7 @@
+@@ -459,7 +523,7 @@
      parser.add_argument("--root", default=CASE_ROOT, help="folder that receives the cases")
      parser.add_argument("--show", action="store_true", help="print case.txt of each case")
      args = parser.parse_args(argv)
@@ -142,7 +145,7 @@
      def registers(self):
          values = [self.cell_id & 0x1FF, self.log2_rep & 0x7, self.threshold & 0xFF, self.leak_shift & 0x7]
          if self.final:
-@@ -427,7 +436,7 @@
+@@ -460,7 +469,7 @@
  
              # 6-tone refinement
              a6 = int(angle6[v, p])
@@ -313,12 +316,12 @@
  # Test-only fault injection, set by the runner
  INJECT = set()
  INJECTIONS = ["rotation", "rotation_sense", "rotation_range", "half_turn", "half_sum", "field_floor",
--              "rotated_width"]
-+              "rotated_width", "limit_zero"]
+-              "rotated_width", "delay_check"]
++              "rotated_width", "limit_zero", "delay_check"]
  
  
  def options():
-@@ -131,7 +131,7 @@
+@@ -132,7 +132,7 @@
      root = cases.CASE_ROOT
      problems = []
      built = 0
@@ -327,7 +330,7 @@
          case = make()
          folder = os.path.join(root, case.name)
          if not os.path.isdir(folder):
-@@ -957,6 +957,86 @@
+@@ -1024,6 +1024,86 @@
      return not problems, message
  
  
@@ -414,7 +417,7 @@
  CHECKS = [
      ("tables", check_tables),
      ("cordic", check_cordic),
-@@ -983,4 +1063,6 @@
+@@ -1051,4 +1131,6 @@
      ("final: offset sweep with noise", check_offset_sweep),
      ("final: final_matrix of offsets and delays at R = 1, 2 and 4", check_final_matrix),
      ("final: F-4 at full scale, case final_full_scale", check_final_full_scale),

@@ -11,7 +11,7 @@ TA_UNIT = 1 << 14
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--case", default="final_matrix_r2_3")
+    parser.add_argument("--case", default="final_matrix_r1_1")
     parser.add_argument("--words", default="expected_limit0.hex")
     parser.add_argument("--report", type=int, default=4)
     parser.add_argument("--output", default="build/matrix_bad/cases")

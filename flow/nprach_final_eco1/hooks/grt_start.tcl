@@ -1,0 +1,3 @@
+# As in the final revision
+
+source $flow_dir/nprach_final/hooks/grt_start.tcl
