@@ -560,6 +560,25 @@ A logic change found after the final revision's masks are made is made on
 the released routed database with the spares, in Metal1 and above and their
 vias. The first such change (level ``nprach_final_eco1``, release 1.4) was
 made as written below, and its run is recorded in ``runs/eco1_run.rst``.
+
+The final revision's delay check (specification, Final revision, Delay
+check) changes the final revision's logic on every layer, so the final
+revision is laid out again, and level ``nprach_final_eco1`` with it. The
+level is now laid out from its own RTL (the final revision's sources with
+the patches in ``eco/nprach_final_eco1``) by the final revision's flow, in
+the base revision's outline with its pins, macros and grid: each script of
+``flow/nprach_final_eco1`` sources the final revision's of the same name,
+its setup sets ``own_layout`` so that the floorplan check holds it as a
+revision and not as a metal-only change, and its sign-off configuration
+keeps the final revision's pins, pin order and outline against the base's
+placed database. The metal edit's scripts below (``edit.tcl``,
+``route_changed.tcl``, ``splice.tcl``, ``antenna_jumper.tcl``,
+``compare_nets.py``, ``report.tcl``) moved to
+``flow/nprach_final_eco1/metal_change``; they name cells and nets of the
+final revision's release 1.4 layout and run as they stand at commit
+77c528c, where ``make DESIGN=nprach_final_eco1 gds`` ran them. make and CI
+no longer run them, nor the mask comparison against the final revision's
+GDS. The rest of this section describes the change as it was made.
 The change keeps the RTL and scripts of the final revision as they are. Its
 RTL, model and testbench changes are the patches in ``eco/nprach_final_eco1``,
 which ``make eco1-rtl`` applies to a copy of the final revision's sources in

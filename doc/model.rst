@@ -269,9 +269,14 @@ writes:
      - within 0.34 degrees and 0.39 % of A 1280 / 128 with the group phase
        of the specification
    * - case folders
-     - pass
+     - pass on the base's model; fails on the final revision's
      - all eleven rebuild exactly and match ``expected.hex``, and the seven
-       of the base revision match ``expected_final.hex``
+       of the base revision match ``expected_final.hex``. The final
+       revision's delay check changes five words of the locked
+       ``expected_final.hex`` of delay_sweep, full_scale and offsets, so
+       the check fails in the final revision's and the metal-only change's
+       source copies until the locked copies are replaced; on a copy whose
+       folders the model wrote it passes (``runs/delay_check.rst``)
    * - leakage case
      - pass
      - one report at LEAKAGE 5, two (with the echo) at LEAKAGE 7, the echo
@@ -580,9 +585,18 @@ down at R = 4.
        samples including both sides of 64 and 128, offsets of +-150, +-250,
        +-300 and +-330 Hz. Winning candidates 96 below and 47 above 128
        samples, and for 58 UEs the half-sum of the 1-tone angles was half a
-       turn off. No TA error beyond 7 units and no field more than 1 off,
-       except one UE at +-330 Hz with a 128-sample alias, whose field is then
-       off by 32 (half a turn).
+       turn off. No TA error beyond 7 units, no field more than 1 off and no
+       128-sample alias (before the delay check one UE at +-330 Hz was
+       aliased, with its field off by 32).
+   * - ``final: delay check at large offsets``
+     - pass
+     - preamble 19 of cell 17 at 68.3 samples and -330 Hz, R = 1, no noise:
+       TA 137 and field -30 with the correction on, and the base's TA with
+       it off (and at OFFSET_LIMIT 0); 384 UEs of all 48 preambles at 66 and
+       126 samples and +-345 and +-357 Hz without noise: 67 metric winners
+       rejected, none outside the TA bound or with the field more than
+       1 off, and every field equal with the correction off. It fails with
+       the check taken out (``--inject delay_check``)
    * - ``final: OFFSET_LIMIT register``
      - pass
      - preamble 10, R = 1, +-250 Hz (field +-22 at every limit): TA error 0
@@ -592,9 +606,9 @@ down at R = 4.
    * - ``final: offset sweep with noise``
      - pass
      - 96 UEs at -8 dB with offsets from -300 to +300 Hz and random delays.
-       R = 1: 93 detected, 2 with a 128-sample alias, no other TA error
-       beyond 7 units, rms 1.92 units (correction off: 73 other errors, rms
-       4.05). R = 2: 94 detected, no TA error beyond 7 units, rms 1.32
+       R = 1: 93 detected, no 128-sample alias and no other TA error
+       beyond 7 units, rms 1.90 units (correction off: 2 aliases, 73 other
+       errors, rms 4.05). R = 2: 94 detected, no TA error beyond 7 units, rms 1.32
        (correction off: 56 errors, rms 3.18).
    * - ``final: F-4 at full scale, case final_full_scale``
      - pass
@@ -604,10 +618,11 @@ down at R = 4.
        change with turned sums in 24 or 25 bits and with C6 in 25 or 26 bits.
    * - ``final: final_matrix of offsets and delays at R = 1, 2 and 4``
      - pass
-     - the 21 matrix folders at OFFSET_LIMIT 0x3F, 162 of 162 UEs
-       detected. Below 357 Hz every TA within 7 units (worst 2) and every
-       field within 1 of the true offset's. At +-400 Hz 12 UEs within
-       7 units with the field wrapped and 24 listed with a 128-sample alias.
+     - fails on the locked folders, whose 72 listed words predate the delay
+       check; on folders that the model wrote: the 21 matrix folders at
+       OFFSET_LIMIT 0x3F, 162 of 162 UEs detected, every TA within 7 units
+       (worst 4), below 357 Hz every field within 1 of the true offset's,
+       at +-400 Hz all 36 with the field wrapped and no 128-sample alias.
        Correction off equal to the base revision but for bits 5:0,
        OFFSET_LIMIT 0 with the base's TA, 0x20 equal to 0x3F.
 
@@ -676,29 +691,34 @@ with the base revision that the specification's "bit for bit" names.
      - Fine delays at OFFSET_LIMIT 0 other than the base's
    * - 1
      - 54 of 54
-     - 47
-     - 2 (0.93)
-     - 7
+     - 54
+     - 4 (1.08)
+     - 0
      - 37
      - 9
    * - 2
      - 54 of 54
-     - 46
-     - 2 (0.69)
-     - 8
+     - 54
+     - 2 (0.76)
+     - 0
      - 37
      - 7
    * - 4
      - 54 of 54
-     - 45
-     - 1 (0.30)
-     - 9
+     - 54
+     - 1 (0.36)
+     - 0
      - 40
      - 8
 
+The figures are those of the model with the delay check, on folders that it
+wrote (``runs/delay_check.rst``); the locked folders hold the words from
+before it, and on them the check fails.
+
 At +-400 Hz the field wraps, so +400 Hz reads -28 and -400 Hz reads +28,
-and the check requires this of the 12 UEs whose TA meets the bound. The
-other 24 miss the tolerance, at every delay of the matrix. Beyond 357 Hz
+and the check requires this of every UE whose TA meets the bound. With the
+delay check all 36 meet it; before it 24 missed the tolerance, at every
+delay of the matrix, in the way that follows. Beyond 357 Hz
 the window of the alias candidate can hold the larger metric without any
 noise, because a window that misses part of the group loses less to the
 offset's turn within it. For preamble 10 of cell 0 at 128 samples without
@@ -709,17 +729,17 @@ and its offset, resolved with that candidate, is half a turn off as the
 specification states (field errors of 30 to 32 units). The applied offset
 turns C6 by half a turn as well, which adds half the 6-tone ambiguity of
 either sign, so the TA errors lie near 213 or 299 units, or at 254 to 256
-where TA 0 cuts a candidate below 0. The check lists these UEs and does not
+where TA 0 cuts a candidate below 0. The check lists such UEs and does not
 fail on them, which relaxes the bound at +-400 Hz only. The base revision
-takes the same candidates, so the correction neither causes nor removes
-these aliases.
+takes the same candidates. The final revision's delay check now rejects
+them on their 6-tone phase error, so none is listed.
 
 At 128 samples the coarse delay of delay step 2, which is taken modulo 128
 samples, lies at its wrap, and noise puts it on either side. The true
 candidate then falls in window 1 or in window 2, both of which hold the
 preamble whole, and its window metric must beat that of window 0 in either
-case. Of the 23 UEs at 128 samples that meet the bound, 12 took window 1
-and 11 window 2. The delay of
+case. All 27 UEs at 128 samples meet the bound; the true candidate was in
+window 1 for 15 of them and in window 2 for 12. The delay of
 196 samples lies beyond the 192 samples that the windows hold whole but
 within the candidate range of 200 samples, and every UE there below 357 Hz
 meets the bound.
@@ -773,6 +793,11 @@ folder with turned sums above 5.09 M.
      - F-1 (TA errors +-43 at +-300 Hz), F-2 (+400 Hz reads 4), F-4,
        offset_resolution (TA and field wrong for the 58 UEs above),
        OFFSET_LIMIT, the sweep and final_matrix (45 UEs outside the bound)
+   * - ``delay_check``
+     - the metric winner of delay step 2 kept, as before the delay check
+     - the delay check at large offsets (preamble 19 at -330 Hz reads TA
+       435 and field +2, and 138 of the 384 UEs lie outside the TA bound
+       or the field tolerance); only this check was run under it
    * - ``field_floor``
      - phi[15:10] without rounding
      - F-1 and F-2 (+100 Hz reads 8, and 8 of 24 UEs at 0 Hz read -1),

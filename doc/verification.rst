@@ -460,7 +460,8 @@ the machine. It ends with:
 
 The target was seen to fail on a copy of final_matrix_r2_3 whose report 4 of
 ``expected_limit0.hex`` has the lowest TA bit flipped, which
-``tests/cases/matrix_bad/alter_word.py`` writes to ``build/matrix_bad``:
+``tests/cases/matrix_bad/alter_word.py`` wrote to ``build/matrix_bad``
+before the delay check:
 
 .. code-block:: text
 
@@ -468,18 +469,70 @@ The target was seen to fail on a copy of final_matrix_r2_3 whose report 4 of
      [  9251.061 us] BENCH FAIL: final_matrix_r2_3 limit0: report 4 at 9141.610 us is 0x2a0863c9, expected 0x2a0823c9
    matrix: FAIL, 1 of 3 runs failed, logs in build/matrix_bad/run/logs (54 s)
 
-This command asserts that failure and can run in CI (about 1 minute):
+The delay check changes words of final_matrix_r2_3, so the script now
+alters final_matrix_r1_1, whose words it leaves as they are. This command
+asserts that failure and runs in CI (about 1 minute):
 
 .. code-block:: sh
 
    bash -c 'set -o pipefail; tests/cases/matrix_bad/alter_word.py &&
-     ! MATRIX_DIR=build/matrix_bad/run tests/matrix/run.sh --cases build/matrix_bad/cases final_matrix_r2_3 |
+     ! MATRIX_DIR=build/matrix_bad/run tests/matrix/run.sh --cases build/matrix_bad/cases final_matrix_r1_1 |
        tee build/matrix_bad/verdict.log &&
      grep -q "^matrix: FAIL, 1 of 3 runs failed" build/matrix_bad/verdict.log'
 
 The same copy without ``expected_disabled.hex`` ends with ``matrix: FAIL,
 case files missing: 1`` before the build, and a copy of the script with a
 run limit of 3 s ended every run with ``time-out after 3 s``.
+
+Delay check cases and the locked words
+--------------------------------------
+
+The final revision's delay check (NPRACH detector specification, Final revision, Delay check)
+changes 77 words of the locked cases: 72 in the final matrices, where the
+24 UEs at +-400 Hz are no longer reported 128 samples off, two in
+delay_sweep's, two in full_scale's and one in offsets' ``expected_final.hex``.
+The locked copies are not changed here. Three checks stand in until they
+are replaced:
+
+- ``make model-cases DESIGN=LEVEL`` has the level's model write every case
+  into ``build/model_cases/LEVEL`` and runs
+  ``tests/delay_check/compare.py``, which compares every word file with its
+  locked copy and fails on any changed word that
+  ``tests/delay_check/changed_words.txt`` does not list, on a listed word
+  that did not change as listed, and on a file or folder without a locked
+  copy. The list was written by the same script with ``--write``. It was
+  seen to fail with its last line removed (``not listed``), which CI
+  repeats.
+- The level's matrix runner on those cases: the 66 runs of the final
+  revision (72 with the metal-only change's limit-0 cases) must match the
+  model's words. Together with the comparison this shows that the RTL
+  differs from the locked words in the listed words only.
+- ``final_window_check_r1`` and ``final_window_check_r2``, generated cases
+  committed with their generator (``eco/model.patch``, ``model/cases.py``):
+  cell 17, R = 1 and 2, eight UEs at 12 dB and +-330 Hz, most of them 2 to
+  4.3 samples past the start of window 1, each run with the correction
+  enabled, disabled and at OFFSET_LIMIT 0 by the same runner:
+
+  .. code-block:: sh
+
+     tests/matrix/run.sh final_window_check_r1 final_window_check_r2
+
+  On the RTL before the delay check (commit 77c528c), 6 of 6 runs failed:
+  at R = 1 on four words each (the UEs on preambles 0 and 7 and two other
+  detections, preambles 37 and 20), at R = 2 on one (preamble 31). On the
+  RTL with it, 6 of 6 passed with 63 words (``runs/delay_check.rst``).
+
+``level-signoff`` of the three levels that carry the delay check runs the
+case matrix on the locked cases, then the comparison, the matrix on the
+model's cases and the two new cases. The first fails in the 57 runs whose
+words are listed, a row of ``signoff/pending``. Sign-off's bench fails on
+the four runs that read the five other words (delay_sweep twice,
+full_scale and offsets), and its coverage and mutants need every bench run
+to pass, so they report an error and do not measure. These are rows of
+``signoff/pending`` too. The model's own checks ``case folders`` and
+``final_matrix`` compare the locked folders and fail on the same words; on
+a copy of the source tree whose case folders the model wrote, both pass
+(``runs/delay_check.rst``).
 
 Results
 -------
@@ -873,8 +926,11 @@ Not covered
   as well, so no strobe is aimed at a copy in transfer.
 - The bound on the end of an occasion (82,000 clk cycles after its last
   sample in the base revision, 92,200 in the final revision) is derived
-  from the RTL and not checked. Its estimator part matched two runs to the
-  cycle (54,707 and 54,125 cycles). The correlation tail before it is an
+  from the RTL and not checked. Its estimator part matched two runs of the
+  final revision before the delay check to the cycle (54,707 and 54,125
+  cycles), and the delay check's 69 cycles per detected preamble matched
+  the report times of the two delay check cases against the RTL before it,
+  in all six runs (``runs/delay_check.rst``). The correlation tail before it is an
   upper bound that takes each hop pass at the 634 cycles measured in
   those runs, and no run detects all 96 preambles or holds back the hop
   passes of a whole group. The base revision's burst run (full_scale)

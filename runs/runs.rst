@@ -675,8 +675,25 @@ decided something are listed below the table.
      - not read
      - not read
 
+   * - delay check, development build: final revision, metal-only change 1
+       (laid out anew) and compact derivative from synthesis, side by side
+     - global route on the final revision and the change: no overflow;
+       detailed routing running (``delay_check.rst``)
+     - 0.0 (global route, both)
+     - 0.0
+     - not read
+     - 0
+     - not reached
+     - 77,057 and 77,317 at global route
+     - 49.60%, 49.70% at global route
+
 Records
 -------
+
+- ``delay_check.rst``: the final revision's delay check of the window
+  choice, its RTL, the cases that fail before it and pass after it, the
+  locked words that it changes, and the new layouts of the three levels
+  that carry it.
 
 - ``compact_run.rst``: the compact derivative's development runs, the
   placement density, the clock reroute over spares, the chain ends, the

@@ -1,0 +1,142 @@
+Delay check of the final revision
+=================================
+
+The final revision's delay step 2 took the candidate 128 samples late for
+some clean preambles near a window start at offsets from about 300 Hz, with
+the offset field half a turn off (``runs/window_choice_study.rst``). This
+record covers the mend: the rule, its RTL, the checks run on it, and the
+new layouts of the three levels that carry it.
+
+Rule and RTL
+------------
+
+The rule is the 5/16-turn delay check of the study (NPRACH detector
+specification, Final revision, Delay check). In the estimator
+(``eco/rtl.patch``) it is a pass of its own after CHOOSE: with a flag
+``checking`` set, the 6-tone pass reads U6 and D6 of the winner's window,
+turns them by the unlimited phi (the flag lifts OFFSET_LIMIT from phi_a and
+turns the sums even with the correction off), forms C6, its angle and e, and
+a new state CHECK compares e with 0x5000 to 0xB000. Where the other
+candidate exists and e fails, CHECK takes it (the candidate's bits 17:16 and
+its window) when the correction is enabled with OFFSET_LIMIT above 0
+(``use_checked``); otherwise it keeps the winner for the delay and sets
+``field_flip``, which inverts bit 5 of the offset field in the report word,
+the half turn of phi. Delay step 3 then runs as before. The model
+(``eco/model.patch``) makes the same choice; the metal-only change's model
+patch only moved with it.
+
+What was run
+------------
+
+On the development build, beside the three levels' layouts (below).
+
+- Verilator lint of the estimator alone (``-Wall``, with a stub for the kit's clock-gate cell): clean.
+- The RTL against the model: the final revision's matrix runner on the
+  cases that the patched model writes (``python3 -m model.cases --root``),
+  66 of 66 runs, ``matrix: PASS, 66 of 66 runs, 492 report words equal to
+  the model's (377 s)``.
+- The two new cases at the ports, on the RTL with the check and on a
+  checkout of 77c528c (the RTL before it):
+
+  ::
+
+     before: matrix: FAIL, 6 of 6 runs failed, logs in build/matrix_old/logs (131 s)
+       [  4954.300 us] BENCH FAIL: final_window_check_r1 enabled: report 0 at 4588.046 us is 0x006bea3e, expected 0x00212a1e
+       [  9251.061 us] BENCH FAIL: final_window_check_r2 enabled: report 6 at 9192.781 us is 0x7e566a02, expected 0x7e212a22
+     after:  matrix: PASS, 6 of 6 runs, 63 report words equal to the model's (143 s)
+
+  Report 0 of R = 1 is preamble 0 at 66 samples and +330 Hz: TA 431 and
+  field -2 before, TA 132 and field +30 after. The metal-only change's
+  runner passed the same cases with its limit-0 runs equal to the disabled
+  runs in the same cycles (``2 runs at OFFSET_LIMIT 0 equal to the disabled
+  runs in the same cycles``).
+- Cost: against the RTL before the check, every report of the two cases
+  left 69 clk cycles later per detected preamble before it, in all six
+  runs (enabled, disabled and limit 0), as the specification derives.
+- The model's checks (``python3 -m model.tests``, one thread each): the
+  final revision's 24 passed and 2 failed, the metal-only change's 25
+  passed and 3 failed. The new check ``final: delay check at large
+  offsets`` passed on both: preamble 19 of cell 17 at 68.3 samples and
+  -330 Hz reads TA 137 and field -30, and of 384 UEs of all 48 preambles
+  at 66 and 126 samples and +-345 and +-357 Hz, 67 metric winners were
+  rejected and none was outside the TA bound or the field tolerance. The
+  failures are ``case folders``, ``final_matrix`` and, on the metal-only
+  change, ``OFFSET_LIMIT 0 as OFFSET_ENABLE 0 in the case folders``: each
+  compares the locked case folders, which hold the old words. On copies of
+  the two source trees whose case folders the model wrote, the three
+  checks passed (2 of 2 and 3 of 3).
+- ``tests/delay_check/compare.py`` on the cases that the final revision's,
+  the metal-only change's and the compact derivative's models write:
+  ``PASS, 699 words compared, 77 changed, 77 listed`` (final revision) and
+  ``PASS, 822 words compared, 77 changed, 77 listed`` (the other two). With
+  the list's last line removed: ``FAIL ... offsets/expected_final.hex report
+  1: 78581DCF -> 78581DEF, not listed``.
+- Sign-off's bench, coverage and mutants on the final revision
+  (``--only lock,design,bench,coverage,mutants -j 4``): lock and design
+  passed; the bench passed 12 of 16 items, failing delay_sweep (twice),
+  burst on full_scale and resets on offsets on the locked words; coverage
+  and mutants stopped with an error because a bench run fails. With the
+  rows of ``signoff/pending``: ``SIGNOFF PARTIAL nprach_final (not signed
+  off): 2 passed; open: bench, coverage, mutants``, exit 0.
+
+Changed words
+-------------
+
+``tests/delay_check/changed_words.txt`` lists the 77 words with their
+locked and new values. 57 runs of 19 matrix folders hold 72 of them, all
+UEs at +-400 Hz that the metric winner put 128 samples off and the check
+keeps; with the correction enabled their TA now meets the bound (for
+example final_matrix_r1_2 report 1, preamble 20 at 10 samples and +400 Hz,
+TA 318 to 19), and in every file their field moves by half a turn to the
+wrapped offset. The other five:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case and file
+     - Report
+     - Locked, new
+     - UE
+     - Field, locked to new (true)
+   * - delay_sweep, expected_final.hex
+     - 13
+     - 360E9A03, 360E9A23
+     - preamble 13 of carrier 1, 27 samples, 0 Hz, -14 dB
+     - +3 to -29 (0), worse
+   * - delay_sweep, expected_final.hex
+     - 15
+     - 52065B1E, 52065B3E
+     - preamble 20 of carrier 1, 140 samples, 0 Hz
+     - +30 to -2 (0)
+   * - full_scale, expected_final.hex
+     - 6
+     - 3A3FF260, 3A3FF240
+     - preamble 14 of carrier 1, 0 samples, 0 Hz
+     - -32 to 0 (0)
+   * - full_scale, expected_final.hex
+     - 7
+     - 424DE3D0, 424DE3F0
+     - preamble 16 of carrier 1, a clipping product, no UE
+     - +16 to -16
+   * - offsets, expected_final.hex
+     - 1
+     - 78581DCF, 78581DEF
+     - preamble 30 of carrier 0, 60 samples, -200 Hz
+     - +15 to -17 (-18)
+
+These files are read at the reset values (OFFSET_ENABLE clear), so their
+timing advances do not change. The regeneration command is
+``python3 -m model.cases``, run in ``build/nprach_final/src`` (or the
+metal-only change's copy, which writes the same words and adds its two
+limit-0 folders).
+
+Layouts
+-------
+
+The final revision, metal-only change 1 (now laid out from its own RTL
+with the final revision's scripts) and the compact derivative were started
+side by side at 03:50 on the development build, 8 threads each, from
+synthesis. At global route, the final revision: 77,057 cells, 49.60%
+utilization, no overflow, 5,353,020 um, WNS 0; metal-only change 1: 77,317
+cells, 49.70%, no overflow, 5,389,632 um, WNS 0 (release 1.5's third run,
+the final revision before the check: 77,297 cells, WNS -0.006 ns).

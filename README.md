@@ -28,9 +28,14 @@ by it, so that the timing advance no longer depends on the offset
 (`doc/plan.rst`, final revision). Both are signed off in the same outline,
 with the same pins, pin order, macro placement and power grid. Metal-only
 change 1 (level `nprach_final_eco1`) is the final revision's first late
-change, made on its released layout in the metal and via layers alone: an
-OFFSET_LIMIT of 0 turns the correction off, and the ID reads 0x4E500003
-(`doc/plan.rst`, Metal-only change 1). The compact derivative (level
+change: an OFFSET_LIMIT of 0 turns the correction off, and the ID reads
+0x4E500003 (`doc/plan.rst`, Metal-only change 1). Up to release 1.5 it was
+made on the final revision's released layout in the metal and via layers
+alone. The final revision's delay check (below) changes every layer of the
+final revision, so the level is now laid out from its own RTL in the final
+revision's outline, with its pins, macros, grid and flow. The metal edit's
+scripts stay in `flow/nprach_final_eco1/metal_change`, outside make and CI;
+they run as they stand at commit 77c528c. The compact derivative (level
 `nprach_compact`) implements the change's design again as a new full-mask
 design in a smaller die, 2598.24 x 1534.68 um (3.987 mm2, 6.7% under the
 base outline), so that the next chip of the family can take the block at
@@ -38,6 +43,59 @@ about 55% utilization; its RTL, testbench and synthesized netlist are the
 change's (`doc/flow.rst`, Compact derivative).
 
 ## Status
+
+### Delay check of the final revision
+
+The final revision's estimator now checks the delay candidate of delay
+step 2 against the 6-tone hop (`doc/plan.rst`, Final revision, Delay
+check): it turns U6 and D6 of the metric winner's window by the winner's
+unlimited offset, and takes the candidate 128 samples away when the phase
+error e is 5/16 turn or more. The offset field always comes from the
+checked candidate; the timing advance uses it only with OFFSET_ENABLE set
+and OFFSET_LIMIT above 0, so with the correction off, and after metal-only
+change 1 at OFFSET_LIMIT 0, it stays the base revision's bit for bit. A
+clean preamble at up to 357 Hz just past a window start was reported 128
+samples late, with its field half a turn off; without noise the model now
+keeps the true candidate for every preamble tried at offsets up to 500 Hz.
+The check costs 69 clk cycles per detected preamble, and an occasion of the
+final revision now ends at most 92,200 clk cycles after its last sample.
+The change is in the final revision's patches (`eco/rtl.patch`,
+`eco/model.patch`), so the final revision, metal-only change 1 and the
+compact derivative all carry it. The base revision is unchanged.
+
+What was run on it (`runs/delay_check.rst`):
+
+- The RTL against the model: the final revision's case matrix on the
+  cases that the model writes now, 66 of 66 runs and 492 report words
+  equal.
+- The new cases `final_window_check_r1` and `final_window_check_r2`
+  (cell 17, R = 1 and 2, eight UEs at 12 dB and +-330 Hz, most of them 2 to
+  4.3 samples past the start of window 1): 6 of 6 runs pass at the ports;
+  on the RTL before the check, 6 of 6 failed.
+- The model's checks: the new check "delay check at large offsets" passes
+  (preamble 19 of cell 17 at 68.3 samples and -330 Hz now reads TA 137 and
+  field -30, and 67 of 384 metric winners of all 48 preambles at +-345 and
+  +-357 Hz were rejected, none outside the TA bound or field tolerance).
+
+What is open on it:
+
+- 77 words of the locked cases change (72 in the final matrices, where the
+  24 UEs at +-400 Hz are no longer aliased, and 5 in delay_sweep,
+  full_scale and offsets; `tests/delay_check/changed_words.txt`, written
+  and checked by `tests/delay_check/compare.py`). The locked copies are
+  left as they are, so sign-off's bench fails on four runs of each of the
+  three levels, coverage and mutants cannot run, and the case matrices on
+  the locked cases fail in 57 runs; these are the rows of
+  `signoff/pending`. One changed word is worse: delay_sweep's preamble 13
+  of carrier 1, at 0 Hz and -14 dB, has its field moved from +3 to -29.
+  With the locked copies replaced by `python3 -m model.cases`, run in each
+  level's source copy, the rows go.
+- New layouts of the final revision, metal-only change 1 and the compact
+  derivative are running on the development build and have not been
+  signed off. The figures below for these levels are those of the release
+  1.5 runs, before the delay check.
+
+### Release 1.5
 
 Release 1.5 (the compact derivative) is in progress and not yet declared.
 
@@ -472,8 +530,10 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   `doc/integration.rst`. Sign-off's port skew for `clk` is 0.416 ns
   against its limit of 0.5 ns, and the clock-pin slew 133 ps against
   150 ps (112 ps in release 1.2). The metal-only change moves none of it.
-- Metal-only change 1 uses two groups of spares, so 83 complete groups
-  remain. The largest distance from a logic cell to a
+- The next items on metal-only change 1's spares and map are of its
+  metal edit as released in 1.4, which the new layout of the level no
+  longer uses. Metal-only change 1 used two groups of spares, so 83
+  complete groups remained. The largest distance from a logic cell to a
   remaining complete group is now 261.2 um against the plan's 200 um
   (floorplan check of the release 1.4 run): 575 cells east of stream bank
   5's SRAM, in the box (1975.0, 825.9) to (2163.8, 1022.5) um around the
@@ -510,26 +570,20 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   slew check found no pin over its limit.
 - The base's timing advance holds for frequency offsets up to about 58 Hz,
   or below 178.6 Hz where a preamble has as many up as down 6-tone hops.
-  The final revision removes that limit up to 357 Hz for most preambles
-  and delays, but not all (next item). Beyond 357 Hz the offset field wraps
-  and the window choice usually takes the candidate 128 samples away, in
-  all revisions (`doc/plan.rst`, offset range).
-- In the final revision, the metal-only change and the compact derivative,
-  a clean preamble at about 330 to 350 Hz whose delay lies just past a
-  window start is reported 128 samples late, with its offset field half a
-  turn off. The model of the metal-only change gives it for preamble 19 of
-  carrier 0, cell identity 17, R = 1, delay 68.3 samples, tone amplitude
-  500 and no noise: at -330 Hz timing advance 435 (window 2) and offset +2,
-  where 137 and -30 are due, while -320 and +330 Hz give 137. The offset
-  turns the phase within a window and lowers the full window's metric more
-  than the truncated next window's, so delay step 2 takes the later
-  candidate without any noise. The specification's statement that the
-  timing advance holds within the tolerance up to 357 Hz is therefore not
-  true of these inputs. A model study maps it (2,837 of 54,336 clean UEs
-  within 357 Hz at R = 1, 2 and 4) and compares mends that check the
-  delay candidate against the 6-tone hop (`runs/window_choice_study.rst`).
-  The mend changes the specification, the model and the RTL of three
-  laid-out levels, and it is not in release 1.5.
+  The final revision removes that limit up to 357 Hz. Beyond 357 Hz the
+  offset field wraps; the base's window choice there usually takes the
+  candidate 128 samples away, which the final revision's delay check
+  rejects (`doc/plan.rst`, Offset range).
+- The delay check of the final revision (Status above) is in the RTL,
+  the model and the specification, but its three levels have no signed-off
+  layout with it yet, 77 locked case words still hold the old values
+  (`signoff/pending`), and sign-off's coverage and mutants therefore do
+  not run on the three levels, so no mutant of the delay check's logic has
+  been judged. Near threshold, noise can still move e of a right winner
+  past the limit or keep a wrong winner's below it; in the model's noisy
+  sets the check cut the preambles with the timing advance beyond the
+  tolerance or the field half a turn off from 1,375 to 826, and made 38
+  worse at R = 1, -14 dB and 357 Hz (`runs/window_choice_study.rst`).
 - The model's search found 35 preambles in 34 occasions whose timing
   advance at OFFSET_LIMIT 0 differs between the final revision and the
   base. Two of the occasions, with three of those preambles and the only
