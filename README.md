@@ -632,15 +632,18 @@ The test command that CI runs is `bash .ci/run`. It runs five lanes side by
 side, each step logged under `build/ci`:
 
 - the base revision's `signoff run ... --only lock,design,bench,coverage,mutants`;
-- the final revision's case matrix at the ports (`make matrix`), a check
-  that the matrix fails on one wrong report word, and its sign-off bench,
-  coverage and mutants;
-- the metal-only change's sign-off bench, coverage and mutants, its
-  synthesis and `signoff run --early` on that netlist (the level is not
-  placed in CI), the mask comparison's bad-input case
-  (`tests/cases/masks_bad/run.sh`, which writes its own small GDS pair), its
-  case matrix, and a check that the matrix fails on the final revision's
-  RTL;
+- the final revision's model cases against the locked cases
+  (`make model-cases`, which fails on any changed word that
+  `tests/delay_check/changed_words.txt` does not list) and that comparison
+  failing on a list with a word left off, the case matrix at the ports on
+  the model's cases, the two delay check cases, a check that the matrix
+  fails on one wrong report word, and its sign-off bench, coverage and
+  mutants (open on the locked words, `signoff/pending`);
+- the metal-only change's sign-off bench, coverage and mutants (the same),
+  its synthesis and `signoff run --early` on that netlist (the level is not
+  placed in CI), its model cases against the locked ones, its case matrix
+  on the model's cases, the two delay check cases, and a check that the
+  matrix fails on the final revision's RTL;
 - the compact derivative's RTL, model and testbench shown byte-equal to
   the metal-only change's (so that the change's bench, coverage and mutants
   stand for it), its sign-off lock and design check, its flow through
@@ -661,7 +664,7 @@ side, each step logged under `build/ci`:
   comparison failing on two swapped pins
   (`tests/cases/derivative_bad/run.sh`).
 
-It passed 32 of 32 steps on commit 66c93c3 in a fresh clone with an empty
+Before the delay check, it passed 32 of 32 steps on commit 66c93c3 in a fresh clone with an empty
 HOME in 23 minutes (1,394 s), at a lowered priority beside the compact
 derivative's fourth development run, within its aim of 25 minutes; on
 commit c97cf7c it had passed the same 32 in 1,036 s. CI reaches the compact
@@ -679,10 +682,11 @@ had passed all 21 in 27 minutes beside the flows of a clean
 documents and run records.
 
 `make signoff` builds the four levels from a clean checkout. It places the
-base first, because the final revision's floorplan reads the base's placed
-database, then builds the base, the final revision and the compact
-derivative side by side (8 threads each), and the metal-only change's
-stage once the final revision's layout is built. At most two sign-offs run
+base first, because the floorplans of the final revision and the metal-only
+change's level read the base's placed database, then builds the four
+layouts side by side (8 threads each). No clean run of this order has been
+made yet; the durations below are of release 1.5's runs, in which the
+metal-only change was a short stage on the final revision's layout. At most two sign-offs run
 side by side: the base's and the final revision's start once their layouts
 are built, the compact derivative's (which also reads the final revision's
 routed database) when the base's ends, and the metal-only change's when the
@@ -695,8 +699,9 @@ level goes through `signoff run` on `SIGNOFF_JOBS` cores (6, so that two
 side by side leave three cores to the flows beside them) and the project's
 own checks (scan shift through every chain, the four-state reset check, the
 floorplan check and the TopMetal2 check; the case matrix for the final
-revision, the metal-only change and the compact derivative; the mask
-comparison for the change; the derivative comparison for the compact
+revision, the metal-only change and the compact derivative on the locked
+cases and on the model's cases, the model's cases against the locked ones
+and the two delay check cases; the derivative comparison for the compact
 derivative), and the target ends with the comparison of the base with the
 final revision at placement and on the final layout, and with the
 metal-only change on the final layout. Any failure fails the target.
@@ -717,9 +722,9 @@ were signed off. Its model checks run with
 `cd build/nprach_final/src && python3 -m model.tests`. The metal-only
 change's patches are in `eco/nprach_final_eco1`, which `make eco1-rtl`
 applies to a copy of the final revision's sources in
-`build/nprach_final_eco1/src`; its stage is
-`make DESIGN=nprach_final_eco1 final`, on the final revision's
-`6_final.odb` of the same build.
+`build/nprach_final_eco1/src`. It is laid out with
+`make DESIGN=nprach_final_eco1 gds level-handoff` by the final revision's
+scripts in the base's outline.
 
 The compact derivative's sources are the metal-only change's patches
 applied the same way to a copy of its own in `build/nprach_compact/src`
@@ -741,9 +746,7 @@ CORDIC angle loop's slack at placement and on the extracted final layout.
 The final revision's sign-off configuration is `signoff/nprach_final.toml`,
 whose frozen pins, pin order and outline are judged against the base
 revision's placed database, and the metal-only change's is
-`signoff/nprach_final_eco1.toml`, whose `[frozen]` table keeps the base
-layers, pins, pin order and outline of the final revision's routed
-database.
+`signoff/nprach_final_eco1.toml`, which keeps them the same way.
 
 ## Documents
 
