@@ -933,10 +933,11 @@ R = 1 and about half of them at -14 dB. It rejects a right winner for about
 Metal-only change 1
 -------------------
 
-Metal-only change 1 (level nprach_final_eco1) is made on the final
-revision's released layout, in the metal and via layers and on its spare
-cells. It changes the meaning of OFFSET_LIMIT 0 and the ID. Everything else
-works as in the final revision.
+Metal-only change 1 (level nprach_final_eco1) changes the meaning of
+OFFSET_LIMIT 0 and the ID. Everything else works as in the final revision,
+the delay check included. It was first made on the final revision's
+released layout, in the metal and via layers and on its spare cells; since
+the delay check it is laid out with the final revision from its own RTL.
 
 With OFFSET_LIMIT 0 the correction is off. When the limit that an occasion
 copies at its strobe is 0, the occasion runs exactly as with OFFSET_ENABLE
