@@ -366,14 +366,17 @@ revision's, bit for bit. Bits 5:0 still carry the offset, and both
 registers read back what was written. You can therefore set OFFSET_ENABLE
 with OFFSET_LIMIT at 0 and raise the limit step by step.
 
-STATUS and the counters are copies in the ring domain and lag the core by
-up to 10 ring_clk cycles. At a change of state a read can show both state bits
-or neither for one cycle. A read returns the register as it stands at the
-ring_clk edge after its byte 3 is transferred, all four bytes from that
-edge. A write to a counter clears it. A count that arrives
-in the same cycle as the clearing write is lost. Events are counted exactly
-while each kind arrives no faster than one per 16 clk cycles on average, with
-bursts of up to 7. The estimator emits reports far slower than that.
+STATUS and the counters are copies in the ring domain. STATUS lags the core
+by up to 10 ring_clk cycles. A counter counts an event up to 10 ring_clk
+cycles after it, plus 8 clk cycles for each earlier event of the same kind
+that is still waiting to cross (up to 6 in a burst of 7). At a change of
+state a read can show both state bits or neither for one cycle. A read
+returns the register as it stands at the ring_clk edge after its byte 3 is
+transferred, all four bytes from that edge. A write to a counter clears it.
+A count that arrives in the same cycle as the clearing write is lost. Events
+are counted exactly while each kind arrives no faster than one per 16 clk
+cycles on average, with bursts of up to 7. The estimator emits reports far
+slower than that.
 
 Resets
 ------
