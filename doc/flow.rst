@@ -1078,14 +1078,19 @@ the 85 groups (41 of them over an OAI21 output), which
 and one below the gates, the net that clocks both crosses the gates.
 Besides the new rows, the level's last global route, which the detailed
 router follows, puts the clock nets on Metal3 to Metal5
-(``clock_route_layers``). The repairs of the global-route stage still
-route them on Metal2 to Metal5, because with the clock nets on their own
-layers the incremental router's usage of an edge wrapped below zero after
-the antenna repair (GRT-0228). Neither step is enough alone: in the first
+(``clock_route_layers``). The repairs of the global-route stage still route
+them on Metal2 to Metal5, because with the clock nets on their own layers
+the incremental router's usage of an edge wrapped below zero after the
+antenna repair (GRT-0228). A signal net can take a longer way round once
+the clock nets move to their own layers, so the level's ``grt_end`` repairs
+slew, capacitance and setup once more on those routes, out of the
+incremental router, and then routes every net again from scratch (one such
+net, on a 0.281 pF route, had cost 0.8 ns of setup;
+``runs/delay_check.rst``). Neither layer step is enough alone: in the first
 routed run the detailed router still left 32.8 mm of clock wire on Metal2,
 mostly where a net drops to a sink, and 52 clock wires over spare pins in
-39 of the 77 groups, 16 of them on the net that clocks the group's own flops
-(``runs/compact_run.rst``).
+39 of the 77 groups, 16 of them on the net that clocks the group's own
+flops (``runs/compact_run.rst``).
 
 The fix stage therefore ends with a scripted reroute,
 ``flow/nprach_compact/clock_eco/run.sh``. It writes the routed database as

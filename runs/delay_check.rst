@@ -133,10 +133,82 @@ limit-0 folders).
 Layouts
 -------
 
-The final revision, metal-only change 1 (now laid out from its own RTL
-with the final revision's scripts) and the compact derivative were started
-side by side at 03:50 on the development build, 8 threads each, from
-synthesis. At global route, the final revision: 77,057 cells, 49.60%
-utilization, no overflow, 5,353,020 um, WNS 0; metal-only change 1: 77,317
-cells, 49.70%, no overflow, 5,389,632 um, WNS 0 (release 1.5's third run,
-the final revision before the check: 77,297 cells, WNS -0.006 ns).
+A first attempt on an earlier machine (the final revision, metal-only change
+1 and the compact derivative side by side from 03:50, 8 threads each) lost
+its build with the machine. It had reached detailed routing on the final
+revision and the change, and had stopped the compact derivative at the
+route stage's gate: ``[ERROR FLW-0040] setup WNS of -0.807 ns at global
+route is below -0.3 ns`` (TNS -0.929 ns). The path ran from
+``g_bank[0].upd_stream[7]`` through an ``o21ai_1`` at (1417.4, 616.1) um that
+drove 0.281 pF at 4.1 ns of slew to a ``buf_8`` at (1102.1, 525.4) um, into
+``g_bank[3].read_address[4]``. The last repair inside the incremental router
+had ended at +0.046 ns; the loss came in the level's end step, which routes
+every net again from scratch with the clock nets back on Metal3 to Metal5,
+after repairs that had timed the signal nets with the clock nets on the
+signal layers. The compact derivative's ``grt_end`` now repairs slew,
+capacitance and setup on those routes and routes every net from scratch
+once more (commit 5463a25; ``doc/flow.rst``, Compact derivative).
+
+The second attempt, on the development build of this machine (15 cores,
+47 GB), started the base's placement (for the final revision's outline) and
+the three levels from synthesis at 18:09 to 18:27, 8 threads each. Flow
+figures at the slow corner (func) from each stage's summary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Final revision
+     - Metal-only change 1
+     - Compact derivative
+   * - global route: cells, utilization, overflow, wire
+     - 77,057, 49.60%, 0, 5,353,020 um
+     - 77,317, 49.70%, 0, 5,389,632 um
+     - 77,558, 55.92%, 0, 5,442,667 um
+   * - global route: WNS, TNS
+     - 0, 0
+     - 0, 0
+     - 0, 0 (the new repair: 11 buffers on 6 slew, 2 fanout and 1
+       capacitance violation, then 3 endpoints from -0.122 to +0.046 ns)
+   * - detailed route: markers, wire
+     - 0, 3,964,748 um
+     - 0, 3,995,174 um
+     - 0, 4,048,994 um
+   * - after the post-route repair: WNS, TNS (extracted)
+     - 0, 0
+     - -0.044, -0.044
+     - 0, 0
+   * - final: cells, utilization, worst setup (extracted)
+     - 77,157, 49.63%, +0.105 ns
+     - 77,413, 49.73%, +0.025 ns
+     - stopped, below
+   * - final: router markers after fill
+     - 0
+     - 0
+     - 1
+
+Both outline levels reached their final layout, GDS and hand-off views by
+23:30; the layout pictures are
+``runs/final_revision_6_final.png`` and ``runs/final_eco1_6_final.png``.
+The compact derivative's final stage stopped at 23:27 on one router marker
+that its decap fill left::
+
+   fill: marker on Metal2 at (2524.0350, 807.3850) - (2524.2350, 807.5150)
+   fill: 1 markers, 0 decaps refused
+   [ERROR FLW-0080] router markers remain after the refused decaps were replaced, see reports/6_final_fill_drc.rpt
+
+The marker is a Metal2 spacing violation with one source,
+``u_report_fifo.entries[2][4]``; it was not there before fill (the fix
+stage's and the clock reroute's reports hold no marker), and no decap was
+refused, so the fill step's own repair did not reach it. Its cause was not
+found within the session.
+
+Sign-off was not run on any of the three new layouts within the session, so
+none of them is signed off. A subset of sign-off's layout and timing checks
+was started on the final revision and the change at 00:42 (below, where it
+ended in time).
+
+Sign-off's ``gatesim`` repeats every bench run on the two netlists, so it
+is expected to fail on the same four runs as ``bench`` (the locked words);
+it has not been run on these layouts, and ``signoff/pending`` has no row
+for it until its item names are seen.

@@ -675,17 +675,31 @@ decided something are listed below the table.
      - not read
      - not read
 
-   * - delay check, development build: final revision, metal-only change 1
-       (laid out anew) and compact derivative from synthesis, side by side
-     - global route on the final revision and the change: no overflow;
-       detailed routing running (``delay_check.rst``)
-     - 0.0 (global route, both)
-     - 0.0
+   * - delay check, first attempt (earlier machine): final revision,
+       metal-only change 1 (laid out anew) and compact derivative from
+       synthesis, side by side
+     - final revision and change in detailed routing when the machine was
+       replaced; compact derivative stopped at the route gate (FLW-0040)
+     - 0.0, 0.0 and -0.807 (global route)
+     - 0.0, 0.0 and -0.929
      - not read
      - 0
      - not reached
      - 77,057 and 77,317 at global route
      - 49.60%, 49.70% at global route
+
+   * - delay check, second attempt: the same three levels, with the
+       compact derivative's repair after its end step
+     - final revision and change: ``6_final.gds`` and hand-off views;
+       compact derivative: stopped in the final stage on one Metal2 marker
+       after fill (FLW-0080); no sign-off run (``delay_check.rst``)
+     - +0.105, +0.025 (flow, extracted); compact 0.0 after the fix stage
+     - 0.0, 0.0; compact 0.0
+     - not read
+     - 0
+     - 0, 0 (router); compact 1 after fill
+     - 77,157, 77,413; compact 77,612 after the fix stage
+     - 49.63%, 49.73%; compact 55.93% after the fix stage (spares counted)
 
 Records
 -------

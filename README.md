@@ -14,11 +14,11 @@ scan and two clocks.
 The picture shows the base revision's routed design: four rows of SRAM
 macros (grey), the logic channels between them, the corridor that joins the
 channels and the north-east keep-out (hatched). The final revision's layout
-(`runs/final_revision_6_final.png`, release 1.3 run) has the same die,
+(`runs/final_revision_6_final.png`, delay check, second attempt) has the same die,
 pins, macros and grid, and its rows are filled with decap cells (light
 blue) around its spare cells. The layout of its metal-only change
-(`runs/final_eco1_6_final.png`, release 1.4 run) differs from it only in
-the wires of a few nets.
+(`runs/final_eco1_6_final.png`, the same run) is laid out from its own
+RTL in the same outline.
 
 The block comes in two revisions. The base revision (level `nprach`) tapes
 out first. The final revision (level `nprach_final`) adds residual
@@ -90,10 +90,19 @@ What is open on it:
   of carrier 1, at 0 Hz and -14 dB, has its field moved from +3 to -29.
   With the locked copies replaced by `python3 -m model.cases`, run in each
   level's source copy, the rows go.
-- New layouts of the final revision, metal-only change 1 and the compact
-  derivative are running on the development build and have not been
-  signed off. The figures below for these levels are those of the release
-  1.5 runs, before the delay check.
+- None of the three levels that carry the check is signed off again. On
+  the development build (`runs/delay_check.rst`, second attempt, at commit
+  5463a25 for the flow), the final revision and metal-only change 1 were
+  laid out anew to GDS and hand-off views with no overflow, no router
+  marker and flow setup slack of +0.105 and +0.025 ns on the extracted
+  layout; sign-off was not run on them within the session. The compact
+  derivative's final stage stopped on one Metal2 spacing marker that its
+  decap fill left on net `u_report_fifo.entries[2][4]` (FLW-0080), whose
+  cause is still open; its global route now repairs once more after its
+  end step, which took it from a stop at -0.807 ns to WNS 0. The figures
+  below for these levels are those of the release 1.5 runs, before the
+  delay check, and the committed layout pictures of the final revision and
+  the change are the new layouts'.
 
 ### Release 1.5
 
