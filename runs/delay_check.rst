@@ -200,8 +200,13 @@ that its decap fill left::
 The marker is a Metal2 spacing violation with one source,
 ``u_report_fifo.entries[2][4]``; it was not there before fill (the fix
 stage's and the clock reroute's reports hold no marker), and no decap was
-refused, so the fill step's own repair did not reach it. Its cause was not
-found within the session.
+refused, so the fill step's own repair did not reach it. The marker lies
+inside ``sg13g2_a221oi_1`` ``_097727_`` (2520.96 to 2524.80 um by 805.14
+to 808.92 um in ``5_3_fix.odb``), in the row above the flop
+``u_report_fifo.entries[2][4]``; which shape of the cell the wire comes too
+near, and which step of the fix stage left it, was not found within the
+session. The next step is an ECO round on ``5_3_fix.odb`` that reroutes the
+net, as a scripted stage of the level.
 
 Sign-off was not run on any of the three new layouts within the session, so
 none of them is signed off. A subset of sign-off's layout and timing checks
