@@ -208,10 +208,28 @@ near, and which step of the fix stage left it, was not found within the
 session. The next step is an ECO round on ``5_3_fix.odb`` that reroutes the
 net, as a scripted stage of the level.
 
-Sign-off was not run on any of the three new layouts within the session, so
-none of them is signed off. A subset of sign-off's layout and timing checks
-was started on the final revision and the change at 00:42 (below, where it
-ended in time).
+No full sign-off was run on any of the three new layouts within the
+session, so none of them is signed off. A subset of sign-off's layout and
+timing checks ran on the final revision and the change from 00:42
+(``signoff run ... -j 6 --only
+corners,parasitics,slack,clocks,electrical,routing,antenna,placement,macros,grid``,
+own output folders), and passed the same on both levels::
+
+   PASS  placement    3 of 3 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  corners      12 of 12 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+
+Its ``routing`` check was still running at 01:20, when the session had to
+land, and its verdict was not read. The other checks (among them bench,
+gatesim, equiv, rtl, power, ir, drc and lvs) and the project's own checks
+(scan shift, four-state reset, case matrices, floorplan and TopMetal2) were
+not run on the new layouts.
 
 Sign-off's ``gatesim`` repeats every bench run on the two netlists, so it
 is expected to fail on the same four runs as ``bench`` (the locked words);

@@ -95,7 +95,9 @@ What is open on it:
   5463a25 for the flow), the final revision and metal-only change 1 were
   laid out anew to GDS and hand-off views with no overflow, no router
   marker and flow setup slack of +0.105 and +0.025 ns on the extracted
-  layout; sign-off was not run on them within the session. The compact
+  layout. Of sign-off, only placement, antenna, grid, macros, parasitics,
+  electrical, corners, slack and clocks were run on them, and passed on
+  both; the rest of sign-off and the project's own checks were not run. The compact
   derivative's final stage stopped on one Metal2 spacing marker that its
   decap fill left on net `u_report_fifo.entries[2][4]` (FLW-0080), whose
   cause is still open; its global route now repairs once more after its
