@@ -224,12 +224,18 @@ own output folders), and passed the same on both levels::
    PASS  corners      12 of 12 items passed
    PASS  slack        42 of 42 items passed
    PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
 
-Its ``routing`` check was still running at 01:20, when the session had to
-land, and its verdict was not read. The other checks (among them bench,
-gatesim, equiv, rtl, power, ir, drc and lvs) and the project's own checks
-(scan shift, four-state reset, case matrices, floorplan and TopMetal2) were
-not run on the new layouts.
+::
+
+   final revision:      setup_slack_ns=0.10464 hold_slack_ns=0.032036 wire_length_um=3.9668e+06
+   SIGNOFF PARTIAL nprach_final (not signed off): 10 passed; not run: lock, design, bench, ...
+   metal-only change 1: setup_slack_ns=0.02547 hold_slack_ns=0.024249 wire_length_um=3.9967e+06
+   SIGNOFF PARTIAL nprach_final_eco1 (not signed off): 10 passed; not run: lock, design, bench, ...
+
+The other checks (among them bench, gatesim, equiv, rtl, power, ir, drc and
+lvs) and the project's own checks (scan shift, four-state reset, case
+matrices, floorplan and TopMetal2) were not run on the new layouts.
 
 Sign-off's ``gatesim`` repeats every bench run on the two netlists, so it
 is expected to fail on the same four runs as ``bench`` (the locked words);

@@ -96,8 +96,10 @@ What is open on it:
   laid out anew to GDS and hand-off views with no overflow, no router
   marker and flow setup slack of +0.105 and +0.025 ns on the extracted
   layout. Of sign-off, only placement, antenna, grid, macros, parasitics,
-  electrical, corners, slack and clocks were run on them, and passed on
-  both; the rest of sign-off and the project's own checks were not run. The compact
+  electrical, corners, slack, clocks and routing were run on them, and
+  passed on both (worst setup +0.105 and +0.025 ns, worst hold +0.032 and
+  +0.024 ns); the rest of sign-off and the project's own checks were not
+  run. The compact
   derivative's final stage stopped on one Metal2 spacing marker that its
   decap fill left on net `u_report_fifo.entries[2][4]` (FLW-0080), whose
   cause is still open; its global route now repairs once more after its
