@@ -283,19 +283,18 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_JOBS ?= 6
 # The four-state check of a level with spare cells also accounts for them, since the RTL lacks them
 XCHECK := $(if $(filter nprach_final% nprach_compact,$(DESIGN)),scripts/xcheck_spares/run.sh build/$(DESIGN)/src/tests/xcheck/run.sh $(BUILD_DIR)/handoff/$(TOP).v,tests/xcheck/run.sh)
-# Cases that the level's model writes now. They differ from the locked cases of tests/cases in the words
-# that the final revision's delay check changes, listed in tests/delay_check/changed_words.txt, until
-# the locked copies are replaced; the comparison fails on any other difference.
+# Cases that the level's model writes now, which must equal the cases of tests/cases word for word and
+# file for file (the locked copies hold the words of the final revision's delay check)
 MODEL_CASES := build/model_cases/$(DESIGN)
 .PHONY: model-cases
 model-cases:
 	rm -rf $(MODEL_CASES)
 	mkdir -p $(MODEL_CASES)
 	cd build/$(DESIGN)/src && python3 -m model.cases --root $(abspath $(MODEL_CASES)) > /dev/null
-	python3 tests/delay_check/compare.py tests/cases $(MODEL_CASES) tests/delay_check/changed_words.txt
+	python3 tests/delay_check/compare.py tests/cases $(MODEL_CASES)
 
-# Each revision's case matrix on the locked cases and on its model's cases, and the cases of the delay
-# check at +-330 Hz, run by the same runner
+# Each revision's case matrix on the locked cases, its model's cases against them, and the cases of the
+# delay check at +-330 Hz, run by the same runner
 LEVEL_MATRIX := $(if $(filter nprach_final,$(DESIGN)),tests/matrix/run.sh,$(if $(filter nprach_final_eco1,$(DESIGN)),$(ECO1_MATRIX),$(if $(filter nprach_compact,$(DESIGN)),$(COMPACT_MATRIX))))
 WINDOW_CASES := final_window_check_r1 final_window_check_r2
 level-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(TOP).lef
@@ -311,8 +310,6 @@ level-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(TOP).lef
 	  MATRIX_DIR=build/matrix/$(DESIGN) $(LEVEL_MATRIX) || status=1; \
 	  echo "signoff: $(DESIGN): the model's cases against the locked cases"; \
 	  $(LEVEL_MAKE) DESIGN=$(DESIGN) model-cases || status=1; \
-	  echo "signoff: $(DESIGN): case matrix at the ports on the model's cases"; \
-	  MATRIX_DIR=build/matrix/$(DESIGN)_model $(LEVEL_MATRIX) --cases $(MODEL_CASES) || status=1; \
 	  echo "signoff: $(DESIGN): delay check cases at the ports"; \
 	  MATRIX_DIR=build/matrix/$(DESIGN)_window $(LEVEL_MATRIX) $(WINDOW_CASES) || status=1; \
 	fi; \

@@ -269,14 +269,11 @@ writes:
      - within 0.34 degrees and 0.39 % of A 1280 / 128 with the group phase
        of the specification
    * - case folders
-     - pass on the base's model; fails on the final revision's
+     - pass
      - all eleven rebuild exactly and match ``expected.hex``, and the seven
-       of the base revision match ``expected_final.hex``. The final
-       revision's delay check changes five words of the locked
-       ``expected_final.hex`` of delay_sweep, full_scale and offsets, so
-       the check fails in the final revision's and the metal-only change's
-       source copies until the locked copies are replaced; on a copy whose
-       folders the model wrote it passes (``runs/delay_check.rst``)
+       of the base revision match ``expected_final.hex``; in the final
+       revision's source copy all 14 rebuild and match, since the locked
+       copies hold the words of its delay check
    * - leakage case
      - pass
      - one report at LEAKAGE 5, two (with the echo) at LEAKAGE 7, the echo
@@ -711,9 +708,9 @@ with the base revision that the specification's "bit for bit" names.
      - 40
      - 8
 
-The figures are those of the model with the delay check, on folders that it
-wrote (``runs/delay_check.rst``); the locked folders hold the words from
-before it, and on them the check fails.
+The figures are those of the model with the delay check; the locked folders
+hold its words, and the check passes on them in the final revision's source
+copy.
 
 At +-400 Hz the field wraps, so +400 Hz reads -28 and -400 Hz reads +28,
 and the check requires this of every UE whose TA meets the bound. With the

@@ -488,25 +488,24 @@ Delay check cases and the locked words
 --------------------------------------
 
 The final revision's delay check (NPRACH detector specification, Final revision, Delay check)
-changes 77 words of the locked cases: 72 in the final matrices, where the
-24 UEs at +-400 Hz are no longer reported 128 samples off, two in
+changes 77 words of the earlier locked cases: 72 in the final matrices,
+where the 24 UEs at +-400 Hz are no longer reported 128 samples off, two in
 delay_sweep's, two in full_scale's and one in offsets' ``expected_final.hex``.
-The locked copies are not changed here. Three checks stand in until they
-are replaced:
+The locked copies now hold the new words, together with the new
+``case.txt`` of the 19 matrix folders and of final_full_scale. Three checks
+read them:
 
 - ``make model-cases DESIGN=LEVEL`` has the level's model write every case
   into ``build/model_cases/LEVEL`` and runs
   ``tests/delay_check/compare.py``, which compares every word file with its
-  locked copy and fails on any changed word that
-  ``tests/delay_check/changed_words.txt`` does not list, on a listed word
-  that did not change as listed, and on a file or folder without a locked
-  copy. The list was written by the same script with ``--write``. It was
-  seen to fail with its last line removed (``not listed``), which CI
-  repeats.
-- The level's matrix runner on those cases: the 66 runs of the final
-  revision (72 with the metal-only change's limit-0 cases) must match the
-  model's words. Together with the comparison this shows that the RTL
-  differs from the locked words in the listed words only.
+  copy in ``tests/cases`` word by word and every other file byte by byte,
+  and fails on any difference and on a file or folder that ``tests/cases``
+  lacks. With the locked copies of the delay check, the final revision's
+  model and the metal-only change's write them exactly (768 words and 105
+  other files for the final revision). A copy of the model's folders with
+  one report word changed fails with ``1 changed``, which CI repeats.
+- The level's matrix runner on the locked cases: the 66 runs of the final
+  revision (72 with the metal-only change's limit-0 cases) must match them.
 - ``final_window_check_r1`` and ``final_window_check_r2``, generated cases
   committed with their generator (``eco/model.patch``, ``model/cases.py``):
   cell 17, R = 1 and 2, eight UEs at 12 dB and +-330 Hz, most of them 2 to
@@ -523,16 +522,8 @@ are replaced:
   RTL with it, 6 of 6 passed with 63 words (``runs/delay_check.rst``).
 
 ``level-signoff`` of the three levels that carry the delay check runs the
-case matrix on the locked cases, then the comparison, the matrix on the
-model's cases and the two new cases. The first fails in the 57 runs whose
-words are listed, a row of ``signoff/pending``. Sign-off's bench fails on
-the four runs that read the five other words (delay_sweep twice,
-full_scale and offsets), and its coverage and mutants need every bench run
-to pass, so they report an error and do not measure. These are rows of
-``signoff/pending`` too. The model's own checks ``case folders`` and
-``final_matrix`` compare the locked folders and fail on the same words; on
-a copy of the source tree whose case folders the model wrote, both pass
-(``runs/delay_check.rst``).
+case matrix on the locked cases, then the comparison and the two new cases.
+Sign-off's bench, coverage and mutants read the same locked words.
 
 Results
 -------

@@ -82,7 +82,7 @@ On the development build, beside the three levels' layouts (below).
 Changed words
 -------------
 
-``tests/delay_check/changed_words.txt`` lists the 77 words with their
+``tests/delay_check/changed_words.txt`` (at commit 0127692; removed when the locked copies took the new words) listed the 77 words with their
 locked and new values. 57 runs of 19 matrix folders hold 72 of them, all
 UEs at +-400 Hz that the metric winner put 128 samples off and the check
 keeps; with the correction enabled their TA now meets the bound (for

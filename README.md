@@ -76,20 +76,15 @@ What was run on it (`runs/delay_check.rst`):
   (preamble 19 of cell 17 at 68.3 samples and -330 Hz now reads TA 137 and
   field -30, and 67 of 384 metric winners of all 48 preambles at +-345 and
   +-357 Hz were rejected, none outside the TA bound or field tolerance).
+- 77 words of the earlier locked cases changed (72 in the final matrices,
+  where the 24 UEs at +-400 Hz are no longer aliased, and 5 in
+  delay_sweep, full_scale and offsets); the locked cases now hold the new
+  words, and each level's model writes them exactly (`make model-cases`).
+  One changed word is worse: delay_sweep's preamble 13 of carrier 1, at
+  0 Hz and -14 dB, has its field moved from +3 to -29.
 
 What is open on it:
 
-- 77 words of the locked cases change (72 in the final matrices, where the
-  24 UEs at +-400 Hz are no longer aliased, and 5 in delay_sweep,
-  full_scale and offsets; `tests/delay_check/changed_words.txt`, written
-  and checked by `tests/delay_check/compare.py`). The locked copies are
-  left as they are, so sign-off's bench fails on four runs of each of the
-  three levels, coverage and mutants cannot run, and the case matrices on
-  the locked cases fail in 57 runs; these are the rows of
-  `signoff/pending`. One changed word is worse: delay_sweep's preamble 13
-  of carrier 1, at 0 Hz and -14 dB, has its field moved from +3 to -29.
-  With the locked copies replaced by `python3 -m model.cases`, run in each
-  level's source copy, the rows go.
 - None of the three levels that carry the check is signed off again. On
   the development build (`runs/delay_check.rst`, second attempt, at commit
   5463a25 for the flow), the final revision and metal-only change 1 were
@@ -588,11 +583,8 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   candidate 128 samples away, which the final revision's delay check
   rejects (`doc/plan.rst`, Offset range).
 - The delay check of the final revision (Status above) is in the RTL,
-  the model and the specification, but its three levels have no signed-off
-  layout with it yet, 77 locked case words still hold the old values
-  (`signoff/pending`), and sign-off's coverage and mutants therefore do
-  not run on the three levels, so no mutant of the delay check's logic has
-  been judged. Near threshold, noise can still move e of a right winner
+  the model and the specification, but its three levels have no release
+  with it yet. Near threshold, noise can still move e of a right winner
   past the limit or keep a wrong winner's below it; in the model's noisy
   sets the check cut the preambles with the timing advance beyond the
   tolerance or the field half a turn off from 1,375 to 826, and made 38
@@ -645,17 +637,16 @@ The test command that CI runs is `bash .ci/run`. It runs five lanes side by
 side, each step logged under `build/ci`:
 
 - the base revision's `signoff run ... --only lock,design,bench,coverage,mutants`;
-- the final revision's model cases against the locked cases
-  (`make model-cases`, which fails on any changed word that
-  `tests/delay_check/changed_words.txt` does not list) and that comparison
-  failing on a list with a word left off, the case matrix at the ports on
-  the model's cases, the two delay check cases, a check that the matrix
-  fails on one wrong report word, and its sign-off bench, coverage and
-  mutants (open on the locked words, `signoff/pending`);
-- the metal-only change's sign-off bench, coverage and mutants (the same),
-  its synthesis and `signoff run --early` on that netlist (the level is not
+- the final revision's case matrix at the ports on the locked cases, its
+  model's cases against the locked cases (`make model-cases`, which fails
+  on any word or file that differs) and that comparison failing on a copy
+  with one word changed, the two delay check cases, a check that the
+  matrix fails on one wrong report word, and its sign-off bench, coverage
+  and mutants;
+- the metal-only change's sign-off bench, coverage and mutants, its
+  synthesis and `signoff run --early` on that netlist (the level is not
   placed in CI), its model cases against the locked ones, its case matrix
-  on the model's cases, the two delay check cases, and a check that the
+  on the locked cases, the two delay check cases, and a check that the
   matrix fails on the final revision's RTL;
 - the compact derivative's RTL, model and testbench shown byte-equal to
   the metal-only change's (so that the change's bench, coverage and mutants
@@ -713,8 +704,8 @@ side by side leave three cores to the flows beside them) and the project's
 own checks (scan shift through every chain, the four-state reset check, the
 floorplan check and the TopMetal2 check; the case matrix for the final
 revision, the metal-only change and the compact derivative on the locked
-cases and on the model's cases, the model's cases against the locked ones
-and the two delay check cases; the derivative comparison for the compact
+cases, the model's cases against the locked ones and the two delay check
+cases; the derivative comparison for the compact
 derivative), and the target ends with the comparison of the base with the
 final revision at placement and on the final layout, and with the
 metal-only change on the final layout. Any failure fails the target.
