@@ -25,7 +25,32 @@ if ! grep -q "designs/$level\.json" "$xcheck"; then
 fi
 echo "xcheck: $level, RTL list designs/$level.json"
 
-"$xcheck" || status=1
+# Icarus asks for a cast where a conditional of two enum labels is assigned to an enum variable (the
+# estimator's delay check: 'state <= checking ? CHECK : PRODUCT;'). Each RTL file of the level that
+# holds such an assignment goes to the check as a replacement with the if-else that it means; the
+# check's own script and the RTL stay as they are.
+rewritten=build/$level/xcheck_icarus
+rm -rf "$rewritten"
+mkdir -p "$rewritten"
+replacements=()
+for file in $(python3 -c "import json; print(' '.join(json.load(open('designs/$level.json'))['files']))"); do
+  python3 - "$file" "$rewritten/$(basename "$file")" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+pattern = r"\b(\w+)\s*<=\s*(\w+)\s*\?\s*([A-Z][A-Z0-9_]*)\s*:\s*([A-Z][A-Z0-9_]*)\s*;"
+for match in re.finditer(pattern, text):
+    print(f"xcheck: {sys.argv[1]}: '{match.group(0)}' written as an if-else for Icarus")
+new = re.sub(pattern, r"if (\2) \1 <= \3; else \1 <= \4;", text)
+if new != text:
+    open(sys.argv[2], "w").write(new)
+EOF
+  if [ -f "$rewritten/$(basename "$file")" ]; then
+    replacements+=("$rewritten/$(basename "$file")")
+  fi
+done
+
+"$xcheck" "${replacements[@]}" || status=1
 
 # Sort the layout's spare cells
 if [ ! -s "$netlist" ]; then
