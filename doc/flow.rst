@@ -1113,6 +1113,22 @@ on the level's routed DEF, and ``tests/cases/clock_spares_bad/run.sh``
 shows it failing on a clock wire drawn over an OAI21's output and a spare
 flop's ``Q``, and passing the same layout without it.
 
+The last step of the fix stage, ``flow/nprach_compact/marker_eco/run.sh``,
+runs the router's check on the whole database in a process of its own
+(``drt::check_drc``). On the layout of the delay check this check found one
+Metal2 spacing marker on a single net in ``5_route.odb`` and ``5_3_fix.odb``
+although the route and fix stages' router reports were empty, and the
+final stage's decap step stopped on it. Routing that net again alone gave
+the same wires and the same marker. So for any marker, a second process
+blocks each marker's area on its layer before its first router command
+(the router reads its database once per process and does not see a
+blockage made or removed later), routes the nets that the markers name
+again, removes the blockages and saves the stage; a third process checks
+the whole database again and the stage fails on any marker left. The stage
+is then extracted again and held to one piece per net, as after the clock
+reroute. With no marker the step ends after its first check
+(``runs/delay_check.rst``, Third part).
+
 Clock-pin slew
 ~~~~~~~~~~~~~~
 

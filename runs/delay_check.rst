@@ -82,7 +82,8 @@ On the development build, beside the three levels' layouts (below).
 Changed words
 -------------
 
-``tests/delay_check/changed_words.txt`` (at commit 0127692; removed when the locked copies took the new words) listed the 77 words with their
+``tests/delay_check/changed_words.txt`` (at commit 0127692; removed when
+the locked copies took the new words) listed the 77 words with their
 locked and new values. 57 runs of 19 matrix folders hold 72 of them, all
 UEs at +-400 Hz that the metric winner put 128 samples off and the check
 keeps; with the correction enabled their TA now meets the bound (for
@@ -198,15 +199,12 @@ that its decap fill left::
    [ERROR FLW-0080] router markers remain after the refused decaps were replaced, see reports/6_final_fill_drc.rpt
 
 The marker is a Metal2 spacing violation with one source,
-``u_report_fifo.entries[2][4]``; it was not there before fill (the fix
-stage's and the clock reroute's reports hold no marker), and no decap was
-refused, so the fill step's own repair did not reach it. The marker lies
-inside ``sg13g2_a221oi_1`` ``_097727_`` (2520.96 to 2524.80 um by 805.14
-to 808.92 um in ``5_3_fix.odb``), in the row above the flop
-``u_report_fifo.entries[2][4]``; which shape of the cell the wire comes too
-near, and which step of the fix stage left it, was not found within the
-session. The next step is an ECO round on ``5_3_fix.odb`` that reroutes the
-net, as a scripted stage of the level.
+``u_report_fifo.entries[2][4]``, inside ``sg13g2_a221oi_1`` ``_097727_``
+(2520.96 to 2524.80 um by 805.14 to 808.92 um), and no decap was refused,
+so the fill step's own repair did not reach it. This record first said that
+the marker was not there before fill, from the empty reports of the route
+and fix stages; the router's check of ``5_route.odb`` and ``5_3_fix.odb``
+alone found it in both (Third part, below).
 
 No full sign-off was run on any of the three new layouts within the
 session, so none of them is signed off. A subset of sign-off's layout and
@@ -241,3 +239,97 @@ Sign-off's ``gatesim`` repeats every bench run on the two netlists, so it
 is expected to fail on the same four runs as ``bench`` (the locked words);
 it has not been run on these layouts, and ``signoff/pending`` has no row
 for it until its item names are seen.
+
+Third part: locked words, the compact derivative's marker and full sign-off
+---------------------------------------------------------------------------
+
+On the same development build, from 01:53 on 2026-12-30, with the
+layouts of the second attempt.
+
+Locked words. The locked copies of 80 case files now hold the words of the
+delay check (the 77 words above and the new ``case.txt`` of the 19 matrix
+folders and final_full_scale); they were copied in unchanged (commit
+a1ba90d). ``tests/delay_check/compare.py`` now requires equality:
+
+::
+
+   final revision:      model cases: PASS, 768 words compared, 0 changed, 105 other files compared, 0 problems
+   metal-only change 1: model cases: PASS, 891 words compared, 0 changed, 111 other files compared, 0 problems
+   compact derivative:  model cases: PASS, 891 words compared, 0 changed, 111 other files compared, 0 problems
+   one word changed:    model cases: FAIL, 768 words compared, 1 changed, 105 other files compared, 1 problems
+
+The model's checks (``python3 -m model.tests``) in the source copies:
+the final revision's 26 passed and 0 failed, the metal-only change's 28
+passed and 0 failed (``case folders``: ``14 case folders rebuild exactly
+and match expected.hex``).
+
+The compact derivative's marker. The router's check of the whole database
+(``drt::check_drc``, here limited to a box around the marker) found the
+marker in ``5_route.odb`` and ``5_3_fix.odb`` alike, with no decap placed,
+although the route stage's and the fix stage's router reports were empty.
+Probes on a copy of ``5_3_fix.odb``, none of them part of the flow:
+
+- the net's wires removed and routed again alone (``detailed_route``,
+  20 iterations): the same wires, the same marker;
+- a Metal2 patch of 0.21 um over the whole via stack (the widths of the
+  two vias' Metal2 differ by 10 nm) and three other patches: the marker
+  stayed in each;
+- the marker's area blocked on Metal2 before the router's first command,
+  the net routed again and the blockage removed: the net now reaches its
+  A2 pin from below on Metal3, and a new process found no marker in the
+  box. The router reads its database once per process, so a blockage made
+  or removed after its first command is not seen by it (a check in the same
+  process still reported a marker against the removed blockage).
+
+The cause of the marker within the router's check was not found. The third
+probe is now the level's last fix-stage step (``flow/nprach_compact/marker_eco``,
+commit 216702f), run on the existing ``5_3_fix.odb`` of this build rather
+than by redoing the fix stage (its stamp was renewed by hand): 1 marker
+found, the net routed again, ``marker_eco: no router marker left`` in a new
+process, 33 minutes. The final stage then placed its decaps with ``fill: 0
+markers, 0 decaps refused`` and the level reached GDS and hand-off views
+(77,626 cells, 55.94%, flow setup slack +0.136 ns extracted at the slow
+corner; layout picture ``runs/compact_6_final.png``).
+
+Full sign-off of the final revision and metal-only change 1
+(``make DESIGN=LEVEL level-signoff``, side by side from 02:18, ``-j 6``):
+
+::
+
+   SIGNOFF PASS nprach_final: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS nprach_final_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Final revision
+     - Metal-only change 1
+   * - setup, hold slack
+     - +0.105 ns, +0.032 ns
+     - +0.025 ns, +0.024 ns
+   * - power, workload energy
+     - 64.858 mW, 321,021 nJ
+     - 64.571 mW, 319,601 nJ
+   * - gatesim, drc, mutants
+     - 24 of 24, 3 of 3, 2 of 2
+     - the same
+   * - mutants' survivors
+     - 12 and 109 (config_sync), 25 (sample_input)
+     - the same
+
+No mutant of the estimator, where the delay check is, survived. The
+project's own checks in the same target: scan shift through all eight
+chains (34 passed on each level), the case matrices on the locked cases
+(``matrix: PASS, 66 of 66 runs, 492 report words equal to the model's``;
+the change: ``72 of 72 runs, 609 report words ..., 24 runs at OFFSET_LIMIT
+0 equal to the disabled runs in the same cycles``), the model's cases
+against the locked ones, the two delay check cases (6 of 6 on each), the
+floorplan check (utilization 48.68% and 48.85%) and the TopMetal2 check
+passed. The four-state reset check failed on both levels at its build:
+Icarus asks for an explicit cast at the estimator's ``state <= checking ?
+CHECK : PRODUCT;``. ``scripts/xcheck_spares/run.sh`` now hands such a file
+to the check with the assignment written as an if-else (commit 366ea03);
+run again on the two hand-off netlists it passed 5 of 5 on each. The
+target's verdict was ``some checks failed`` on both levels for that check
+alone; the target as a whole was not run again.
