@@ -187,7 +187,9 @@ revision's everywhere, with no region near full:
 Detailed routing converged to no violation in the same number of rounds as
 the final revision's, and the final layout met setup and hold on the
 extracted parasitics (``6_final_summary.txt``: 76,913 cells with the 1,309
-spares, 55.67% with them). Its picture is ``runs/compact_6_final.png``.
+spares, 55.67% with them). Its picture was ``runs/compact_6_final.png`` up to
+commit 366ea03; that file now shows the layout of the delay check
+(``runs/delay_check.rst``, Third part).
 
 Two checks failed on it. The clock rule over spares found 52 clock wires
 over spare pins, all on Metal2, in 39 of the 77 groups, and none over an

@@ -333,3 +333,26 @@ to the check with the assignment written as an if-else (commit 366ea03);
 run again on the two hand-off netlists it passed 5 of 5 on each. The
 target's verdict was ``some checks failed`` on both levels for that check
 alone; the target as a whole was not run again.
+
+Full sign-off of the compact derivative (``make DESIGN=nprach_compact
+SIGNOFF_JOBS=10 level-signoff``, alone, from 04:47 to 06:28), with the
+wrapper of commit 366ea03:
+
+::
+
+   SIGNOFF PASS nprach_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+   setup_slack_ns=0.13612 hold_slack_ns=0.034289 power_mw=64.528 wire_length_um=4.0494e+06
+   signoff: nprach_compact: all checks passed
+
+Workload energy 319,389 nJ; the mutants' survivors are the two levels'
+three above. Its own checks: scan shift (34 passed), the four-state reset
+check (5 passed, with the estimator's assignment written out), the case
+matrix (72 of 72 runs, 24 limit-0 runs equal to the disabled runs), the
+model's cases, the delay check cases (6 of 6), the floorplan check
+(utilization 54.98% without and 55.93% with the 1,343 spare cells), the
+TopMetal2 check and the derivative comparison against the final
+revision's new layout (``compare: PASS all 8 items the same``).
+
+Not run on this build: the base revision past placement, and so the
+comparisons of the base with the final revision and the change on the
+final layout; a clean-checkout ``make signoff`` of the four levels.

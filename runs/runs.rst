@@ -700,6 +700,20 @@ decided something are listed below the table.
      - 0, 0 (router); compact 1 after fill
      - 77,157, 77,413; compact 77,612 after the fix stage
      - 49.63%, 49.73%; compact 55.93% after the fix stage (spares counted)
+   * - delay check, third part: the second attempt's layouts, the compact
+       derivative's marker step on its fix-stage database, full
+       ``level-signoff`` of the three levels
+     - SIGNOFF PASS on all three (30 passed each); own checks passed but
+       the four-state check of the final revision and the change, which
+       failed to build under Icarus and passed 5 of 5 after commit 366ea03
+       (``delay_check.rst``, Third part)
+     - +0.105, +0.025, +0.136 (sign-off)
+     - 0, 0, 0
+     - +0.032, +0.024, +0.034 (sign-off)
+     - 0
+     - 0 (DRC, router, LVS, antennas)
+     - 77,157, 77,413, 77,626
+     - 49.63%, 49.73%, 55.94% (spares counted)
 
 Records
 -------

@@ -85,23 +85,35 @@ What was run on it (`runs/delay_check.rst`):
 
 What is open on it:
 
-- None of the three levels that carry the check is signed off again. On
-  the development build (`runs/delay_check.rst`, second attempt, at commit
-  5463a25 for the flow), the final revision and metal-only change 1 were
-  laid out anew to GDS and hand-off views with no overflow, no router
-  marker and flow setup slack of +0.105 and +0.025 ns on the extracted
-  layout. Of sign-off, only placement, antenna, grid, macros, parasitics,
-  electrical, corners, slack, clocks and routing were run on them, and
-  passed on both (worst setup +0.105 and +0.025 ns, worst hold +0.032 and
-  +0.024 ns); the rest of sign-off and the project's own checks were not
-  run. The compact
-  derivative's final stage stopped on one Metal2 spacing marker that its
-  decap fill left on net `u_report_fifo.entries[2][4]` (FLW-0080), whose
-  cause is still open; its global route now repairs once more after its
-  end step, which took it from a stop at -0.807 ns to WNS 0. The figures
-  below for these levels are those of the release 1.5 runs, before the
-  delay check, and the committed layout pictures of the final revision and
-  the change are the new layouts'.
+- No release carries the check yet: it needs a clean-checkout
+  `make signoff` at SIGNOFF PASS on all four levels, which was not run.
+  On the development build (`runs/delay_check.rst`, Third part; the flow
+  of commit 216702f, with the compact derivative's new marker step run on
+  its existing fix-stage database), the three levels were laid out anew
+  and signed off one by one:
+
+      SIGNOFF PASS nprach_final: 30 passed; not applicable: rebuilt, levels, faults, record
+      SIGNOFF PASS nprach_final_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+      SIGNOFF PASS nprach_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+
+  Sign-off setup slack +0.105, +0.025 and +0.136 ns, hold +0.032,
+  +0.024 and +0.034 ns, power 64.858, 64.571 and 64.528 mW.
+  The project's own checks passed on the three levels except the
+  four-state reset check, which failed to build under Icarus on the
+  estimator's new `state <= checking ? CHECK : PRODUCT;`; its wrapper now
+  writes that assignment out as an if-else (commit 366ea03), and run
+  again it passed 5 of 5 on the final revision and the change, and 5 of 5
+  within the compact derivative's own target. The compact derivative's
+  final stage had stopped on one router marker that stood in its routed
+  database before fill; its fix stage now ends with a step that routes
+  the nets of any such marker again with the marker's area blocked
+  (`doc/flow.rst`, Compact derivative). The base revision was not built
+  past placement on this build, so the comparisons of the base with the
+  final revision and the change on the final layout were not run. The
+  figures below for these levels, and the clock insertion tables of
+  `doc/integration.rst`, are those of the release 1.5 runs, before the
+  delay check; the committed layout pictures of the three levels are the
+  new layouts'.
 
 ### Release 1.5
 
