@@ -532,13 +532,18 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   PASS and every own check on all four levels, and `signoff run --release`
   passed on the compact derivative and the base on that build, but the
   build was lost before the other two levels' release checks, and af1d41c
-  predates the current locked testbench. A clean-checkout `make signoff`
-  of e22c778 (or a later commit) and `--release` on all four levels on its
-  build are still to pass, and then the README's release section names the
-  commit.
+  predates the current locked testbench and the delay check. The three
+  levels that carry the delay check are signed off level by level on the
+  development build (Status, Delay check); a clean-checkout `make signoff`
+  of 32f5cc6 (or a later commit) at SIGNOFF PASS on all four levels and
+  `--release` on all four on its build are still to pass, and then the
+  README's release section names the commit. On this machine such a run
+  is estimated at about five hours, from the stage times of the delay
+  check's second attempt and the sign-off times of its third part (1.7
+  to 2.3 hours a level); it was not timed.
 - CI reaches the compact derivative's placement, not its clock step's
-  buffer sizing or the fix stage's clock reroute, which only its full flow
-  runs.
+  buffer sizing, its global route's repair after the end step, or the fix
+  stage's clock reroute and marker step, which only its full flow runs.
 - The die-area goal of the compact derivative is still the locked "at most
   4,000,000 um2"; the outline that the placed and globally routed runs fixed
   is 2598.24 x 1534.68 um (3,987,467 um2).
