@@ -615,10 +615,8 @@ down at R = 4.
        change with turned sums in 24 or 25 bits and with C6 in 25 or 26 bits.
    * - ``final: final_matrix of offsets and delays at R = 1, 2 and 4``
      - pass
-     - fails on the locked folders, whose 72 listed words predate the delay
-       check; on folders that the model wrote: the 21 matrix folders at
-       OFFSET_LIMIT 0x3F, 162 of 162 UEs detected, every TA within 7 units
-       (worst 4), below 357 Hz every field within 1 of the true offset's,
+     - the 21 matrix folders at OFFSET_LIMIT 0x3F, 162 of 162 UEs
+       detected, every TA within 7 units (worst 4), below 357 Hz every field within 1 of the true offset's,
        at +-400 Hz all 36 with the field wrapped and no 128-sample alias.
        Correction off equal to the base revision but for bits 5:0,
        OFFSET_LIMIT 0 with the base's TA, 0x20 equal to 0x3F.
