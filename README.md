@@ -66,8 +66,8 @@ compact derivative all carry it. The base revision is unchanged.
 What was run on it (`runs/delay_check.rst`):
 
 - The RTL against the model: the final revision's case matrix on the
-  cases that the model writes now, 66 of 66 runs and 492 report words
-  equal.
+  locked cases, 66 of 66 runs and 492 report words equal; the metal-only
+  change's and the compact derivative's, 72 of 72 runs and 609 words.
 - The new cases `final_window_check_r1` and `final_window_check_r2`
   (cell 17, R = 1 and 2, eight UEs at 12 dB and +-330 Hz, most of them 2 to
   4.3 samples past the start of window 1): 6 of 6 runs pass at the ports;
