@@ -273,8 +273,25 @@ signoff-nprach_final signoff-nprach_compact: final-gds
 signoff-nprach_compact: compact-layout signoff-nprach
 signoff-nprach_final_eco1: eco1-layout signoff-nprach_final
 
+# A level whose sign-off passed is not signed off again by a later make signoff of the same clean commit,
+# with the same sign-off flags and the same layout and hand-off files: a run stopped part-way (a release
+# run takes longer than one working session on a machine of 15 cores) goes on from where it stopped, since
+# every stage is redone only when its inputs' content changes. The pass and its key are kept in
+# build/signoff/LEVEL.passed, and the level's output in build/signoff/LEVEL.log.
+SIGNOFF_KEY = { git rev-parse HEAD; git status --porcelain --untracked-files=no; echo "$(SIGNOFF_FLAGS)"; \
+  sha256sum build/$(1)/6_final.gds build/$(1)/6_final.odb build/$(1)/handoff/* 2>/dev/null; } | sha256sum | cut -d' ' -f1
 signoff-%:
-	+@$(LEVEL_MAKE) DESIGN=$* level-signoff; status=$$?; echo $$status > build/signoff/$*.status; \
+	+@key=$$($(call SIGNOFF_KEY,$*)); \
+	if [ -f build/signoff/$*.passed ] && [ -f build/signoff/$*.log ] && [ "$$(cat build/signoff/$*.passed)" = "$$key" ]; then \
+	  echo "signoff: $*: passed earlier in this build, with the same commit, flags and layout (key $$key); its log:"; \
+	  grep -E '^(SIGNOFF |signoff: $*: )' build/signoff/$*.log; status=0; \
+	else \
+	  rm -f build/signoff/$*.passed; \
+	  { $(LEVEL_MAKE) DESIGN=$* level-signoff; echo $$? > build/signoff/$*.status; } 2>&1 | tee build/signoff/$*.log; \
+	  status=$$(cat build/signoff/$*.status); \
+	  if [ "$$status" = 0 ]; then $(call SIGNOFF_KEY,$*) > build/signoff/$*.passed; fi; \
+	fi; \
+	echo $$status > build/signoff/$*.status; \
 	echo "signoff: $*: level-signoff exited with $$status"
 
 # Sign-off and the project's own checks on one level's final layout. The figures are recorded in runs/signoff.csv.
@@ -285,6 +302,10 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 # (with a stricter-deck run and two timing sessions beside them) the release 1.4 run lost two of its
 # sign-off commands to the out-of-memory killer.
 SIGNOFF_JOBS ?= 6
+# --record writes the level's figures into runs/signoff.csv. A release run gives --release instead
+# (make signoff SIGNOFF_FLAGS=--release): the release bars, with the figures compared against the rows
+# that runs/signoff.csv already holds.
+SIGNOFF_FLAGS ?= --record
 # The four-state check of a level with spare cells also accounts for them, since the RTL lacks them
 XCHECK := $(if $(filter nprach_final% nprach_compact,$(DESIGN)),scripts/xcheck_spares/run.sh build/$(DESIGN)/src/tests/xcheck/run.sh $(BUILD_DIR)/handoff/$(TOP).v,tests/xcheck/run.sh)
 # Cases that the level's model writes now, which must equal the cases of tests/cases word for word and
@@ -304,7 +325,7 @@ WINDOW_CASES := final_window_check_r1 final_window_check_r2
 level-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(TOP).lef
 	@status=0; \
 	echo "signoff: $(DESIGN): sign-off command into $(SIGNOFF_OUT)"; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	echo "signoff: $(DESIGN): scan shift through every chain"; \
 	scripts/scan_shift/run.sh $(BUILD_DIR)/6_final.odb || status=1; \
 	echo "signoff: $(DESIGN): four-state reset check"; \
