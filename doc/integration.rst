@@ -169,11 +169,13 @@ slow corner in the same run.
 
 The final revision's tree is built the same way, but 250 of its 264 clock
 gates come from synthesis, and the tree builder pads the early gated
-branches to balance them (``doc/flow.rst``, Final revision). Its arrivals
-are about 1.2 ns later than release 1.1's, so balance the chip's clock
-against the revision that it carries.
+branches to balance them (``doc/flow.rst``, Final revision). Its late mean
+arrival at the ``clk`` registers is about 1.0 ns later than the base's at
+the slow corner (4.615 against 3.577 ns), so balance the chip's clock
+against the revision that it carries. The figures below are those of the
+layouts of the delay check (``runs/delay_check.rst``, Third part).
 
-.. list-table:: Clock insertion delay of the final revision in ns (release 1.2 run)
+.. list-table:: Clock insertion delay of the final revision in ns (delay check, third part)
    :header-rows: 1
 
    * - Clock
@@ -187,72 +189,186 @@ against the revision that it carries.
    * - ``clk``
      - registers
      - slow
-     - 4.387
-     - 4.188
-     - 4.849
-     - 5.663
-     - 1.475
+     - 4.176
+     - 3.833
+     - 4.615
+     - 5.164
+     - 1.330
    * - ``clk``
      - registers
      - fast
-     - 1.815
-     - 1.717
-     - 2.007
-     - 2.328
-     - 0.611
+     - 1.727
+     - 1.568
+     - 1.909
+     - 2.124
+     - 0.556
    * - ``clk``
      - SRAMs
      - slow
-     - 4.173
-     - 3.894
-     - 4.613
-     - 4.887
-     - 0.993
+     - 3.835
+     - 3.512
+     - 4.239
+     - 4.560
+     - 1.048
    * - ``clk``
      - SRAMs
      - fast
-     - 1.750
-     - 1.613
-     - 1.934
-     - 2.051
-     - 0.438
+     - 1.604
+     - 1.476
+     - 1.773
+     - 1.912
+     - 0.436
    * - ``clk``
      - port registers
      - slow
-     - 4.475
-     - 4.396
-     - 4.947
-     - 5.107
-     - 0.711
+     - 4.208
+     - 4.235
+     - 4.651
+     - 4.795
+     - 0.560
    * - ``clk``
      - port registers
      - fast
-     - 1.879
-     - 1.816
-     - 2.076
-     - 2.136
-     - 0.320
+     - 1.766
+     - 1.724
+     - 1.952
+     - 2.025
+     - 0.301
    * - ``ring_clk``
      - registers
      - slow
-     - 1.522
-     - 1.539
+     - 1.536
+     - 1.555
+     - 1.697
+     - 1.793
+     - 0.238
+   * - ``ring_clk``
+     - registers
+     - fast
+     - 0.641
+     - 0.653
+     - 0.709
+     - 0.748
+     - 0.094
+   * - ``ring_clk``
+     - port registers
+     - slow
+     - 1.473
+     - 1.563
+     - 1.628
+     - 1.793
+     - 0.230
+   * - ``ring_clk``
+     - port registers
+     - fast
+     - 0.618
+     - 0.659
+     - 0.683
+     - 0.743
+     - 0.084
+
+
+Metal-only change 1 is laid out from its own RTL in the final revision's outline and flow, so its
+tree is built anew, with the same method:
+
+.. list-table:: Clock insertion delay of metal-only change 1 in ns (delay check, third part)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Corner
+     - Early mean
+     - Late minimum
+     - Late mean
+     - Late maximum
+     - Spread
+   * - ``clk``
+     - registers
+     - slow
+     - 4.457
+     - 4.398
+     - 4.927
+     - 5.562
+     - 1.164
+   * - ``clk``
+     - registers
+     - fast
+     - 1.837
+     - 1.767
+     - 2.031
+     - 2.271
+     - 0.505
+   * - ``clk``
+     - SRAMs
+     - slow
+     - 4.201
+     - 4.148
+     - 4.644
+     - 5.077
+     - 0.929
+   * - ``clk``
+     - SRAMs
+     - fast
+     - 1.754
      - 1.682
-     - 1.887
-     - 0.348
+     - 1.939
+     - 2.124
+     - 0.442
+   * - ``clk``
+     - port registers
+     - slow
+     - 4.485
+     - 4.645
+     - 4.957
+     - 5.070
+     - 0.425
+   * - ``clk``
+     - port registers
+     - fast
+     - 1.880
+     - 1.859
+     - 2.078
+     - 2.129
+     - 0.270
+   * - ``ring_clk``
+     - registers
+     - slow
+     - 1.565
+     - 1.556
+     - 1.730
+     - 1.816
+     - 0.260
    * - ``ring_clk``
      - registers
      - fast
-     - 0.636
-     - 0.651
-     - 0.703
-     - 0.785
-     - 0.134
+     - 0.657
+     - 0.658
+     - 0.726
+     - 0.761
+     - 0.103
+   * - ``ring_clk``
+     - port registers
+     - slow
+     - 1.477
+     - 1.579
+     - 1.632
+     - 1.735
+     - 0.156
+   * - ``ring_clk``
+     - port registers
+     - fast
+     - 0.623
+     - 0.667
+     - 0.688
+     - 0.730
+     - 0.062
+
 
 The hand-off writes these figures to ``nprach_clocks_slow.txt`` and
-``nprach_clocks_fast.txt``. Sign-off's port-skew check read 0.432 ns for
+``nprach_clocks_fast.txt``. Sign-off's port-skew check read 0.385 ns for
 the final revision's ``clk`` in the functional mode at the slow corner, over
-83 port registers, against its limit of 0.5 ns (0.300 ns at release 1.1).
+83 port registers, and 0.268 ns for metal-only change 1's, against its limit
+of 0.5 ns (the same runs).
 
 The port registers are the registers whose data input is driven from an
 input pin, or whose output drives an output pin, through buffers, hold
@@ -391,11 +507,11 @@ are in ``signoff/power_sources_compact.toml`` (510 per supply).
 
 Its clock tree is built as the final revision's, and every scan chain of
 ``clk`` begins and ends on a flop of the free tree. The arrivals on the
-extracted layout of the release 1.5 run (``runs/release_1_5_run.rst``),
+extracted layout of the delay check (``runs/delay_check.rst``, Third part),
 from the level's clock reports (``nprach_clocks_slow.txt`` and
 ``nprach_clocks_fast.txt`` among its views), are:
 
-.. list-table:: Clock insertion delay of the compact derivative in ns (release 1.5 run)
+.. list-table:: Clock insertion delay of the compact derivative in ns (delay check, third part)
    :header-rows: 1
 
    * - Clock
@@ -409,83 +525,87 @@ from the level's clock reports (``nprach_clocks_slow.txt`` and
    * - ``clk``
      - registers
      - slow
-     - 4.162
-     - 4.061
-     - 4.600
-     - 5.271
-     - 1.210
+     - 4.264
+     - 4.139
+     - 4.713
+     - 5.616
+     - 1.477
    * - ``clk``
      - registers
      - fast
-     - 1.699
-     - 1.627
-     - 1.878
-     - 2.162
-     - 0.535
-   * - ``clk``
-     - SRAMs
-     - slow
-     - 3.927
-     - 3.916
-     - 4.340
-     - 4.818
-     - 0.902
-   * - ``clk``
-     - SRAMs
-     - fast
-     - 1.620
-     - 1.599
-     - 1.791
-     - 1.983
-     - 0.384
-   * - ``clk``
-     - port registers
-     - slow
-     - 4.120
-     - 4.459
-     - 4.553
-     - 4.893
-     - 0.434
-   * - ``clk``
-     - port registers
-     - fast
-     - 1.719
-     - 1.849
-     - 1.899
-     - 2.009
-     - 0.161
-   * - ``ring_clk``
-     - registers
-     - slow
-     - 1.540
-     - 1.574
-     - 1.703
-     - 1.865
-     - 0.292
-   * - ``ring_clk``
-     - registers
-     - fast
-     - 0.636
-     - 0.658
-     - 0.703
-     - 0.793
-     - 0.135
-   * - ``ring_clk``
-     - port registers
-     - slow
-     - 1.472
-     - 1.574
-     - 1.627
      - 1.743
-     - 0.170
+     - 1.673
+     - 1.927
+     - 2.207
+     - 0.534
+   * - ``clk``
+     - SRAMs
+     - slow
+     - 4.038
+     - 3.834
+     - 4.463
+     - 5.154
+     - 1.321
+   * - ``clk``
+     - SRAMs
+     - fast
+     - 1.674
+     - 1.566
+     - 1.850
+     - 2.121
+     - 0.556
+   * - ``clk``
+     - port registers
+     - slow
+     - 4.258
+     - 4.633
+     - 4.706
+     - 4.858
+     - 0.224
+   * - ``clk``
+     - port registers
+     - fast
+     - 1.779
+     - 1.935
+     - 1.966
+     - 2.000
+     - 0.064
+   * - ``ring_clk``
+     - registers
+     - slow
+     - 1.527
+     - 1.560
+     - 1.688
+     - 1.790
+     - 0.230
+   * - ``ring_clk``
+     - registers
+     - fast
+     - 0.630
+     - 0.652
+     - 0.697
+     - 0.744
+     - 0.092
+   * - ``ring_clk``
+     - port registers
+     - slow
+     - 1.456
+     - 1.560
+     - 1.610
+     - 1.748
+     - 0.188
    * - ``ring_clk``
      - port registers
      - fast
-     - 0.614
-     - 0.658
-     - 0.679
-     - 0.719
-     - 0.061
+     - 0.608
+     - 0.652
+     - 0.672
+     - 0.723
+     - 0.071
+
+
+Sign-off's port-skew check read 0.218 ns for its ``clk`` in the functional
+mode at the slow corner, over 82 port registers (the same run).
 
 ``make DESIGN=nprach_compact level-handoff`` writes its views into
 ``build/nprach_compact/handoff/``, under the same names as the other

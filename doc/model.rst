@@ -618,6 +618,10 @@ down at R = 4.
      - the 21 matrix folders at OFFSET_LIMIT 0x3F, 162 of 162 UEs
        detected, every TA within 7 units (worst 4), below 357 Hz every field within 1 of the true offset's,
        at +-400 Hz all 36 with the field wrapped and no 128-sample alias.
+       The check's count of fields more than 1 off (1 at R = 1, 0 at R = 2
+       and 4) takes in the UEs at +-400 Hz, where the field wraps; a field
+       more than 1 off below 357 Hz would be counted outside the tolerance,
+       and none is.
        Correction off equal to the base revision but for bits 5:0,
        OFFSET_LIMIT 0 with the base's TA, 0x20 equal to 0x3F.
 
