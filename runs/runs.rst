@@ -714,9 +714,25 @@ decided something are listed below the table.
      - 0 (DRC, router, LVS, antennas)
      - 77,157, 77,413, 77,626
      - 49.63%, 49.73%, 55.94% (spares counted)
+   * - release 1.6 run, first sitting: clean checkout of c642c92,
+       ``make signoff SIGNOFF_FLAGS=--release``, four levels
+     - at 13:13: base hand-off views and its sign-off running, final
+       revision and change in ``6_final``, compact derivative in its fix
+       stage; every compared stage output equal to the development build's
+       (``release_1_6_run.rst``)
+     - not yet timed at sign-off
+     - not yet
+     - not yet
+     - 0 (global route)
+     - not yet
+     - not yet
+     - not yet
 
 Records
 -------
+
+- ``release_1_6_run.rst``: the clean-checkout release run of release 1.6,
+  its release flag and resume in ``make signoff``, and its sittings.
 
 - ``delay_check.rst``: the final revision's delay check of the window
   choice, its RTL, the cases that fail before it and pass after it, the

@@ -1,0 +1,72 @@
+Release 1.6 run
+===============
+
+Release 1.6 carries the final revision's delay check on the final
+revision, metal-only change 1 and the compact derivative, with the base
+revision unchanged. Its release needs one clean-checkout ``make signoff``
+at SIGNOFF PASS with every own check on all four levels, and
+``signoff run --release`` on all four on its build.
+
+Commit c642c92 gives ``make signoff`` two things for this (``Makefile``,
+``signoff-%``; no flow stage or check changed):
+
+- ``SIGNOFF_FLAGS`` (by default ``--record``) is handed to each level's
+  ``signoff run``. With ``SIGNOFF_FLAGS=--release`` the level's sign-off
+  in the run is ``signoff run --release`` itself, whose ``record`` check
+  compares the level's figures with the rows of ``runs/signoff.csv``
+  (written by the development build's ``--record``, commit 32f5cc6 for the
+  three levels of the delay check), so one run gives the clean-checkout
+  sign-off and the release checks.
+- A level whose sign-off passed is not signed off again by a later
+  ``make signoff`` with the same commit, flags, final layout and hand-off
+  files (``build/signoff/LEVEL.passed``). Every flow stage was already
+  redone only when its inputs' content changes, so a run stopped at a
+  session's end goes on from where it stopped when the same command is
+  given again in the same checkout and build.
+
+The second was needed because on this machine (15 cores, 47 GB) the run
+takes longer than a working session: the delay check's three layouts took
+about 5 hours 20 minutes side by side from synthesis to hand-off, and a
+level's sign-off 1.7 to 2.3 hours, at most two side by side
+(``delay_check.rst``, Third part). The skip was tried on the development
+build with a stand-in for the level's make (``LEVEL_MAKE=true``, then
+``false``): the first call recorded a pass, the second printed "passed
+earlier in this build" and did not call the stand-in, and a call with
+other flags ran it again.
+
+First sitting
+-------------
+
+A clean clone of c642c92 beside the lock folder (``/work/rel16``), its
+``build`` a link to an empty folder under ``/var/cache``, and
+``make signoff SIGNOFF_FLAGS=--release`` from 07:14 on 2026-12-30, with
+nothing else of the project's on the machine but document edits. A
+sampler wrote the machine's memory every 20 s, and a watchdog was set to
+stop the run's process group with SIGTERM at 14:58, before the session's
+end, so that make deletes the target of any stage it stops.
+
+The base was placed from 07:14, and the four layouts then ran side by side
+(8 threads each, a load of about 31 on the 15 cores during detailed
+routing). Compared by content with the development build, on which the
+three levels of the delay check were signed off:
+
+- synthesis netlists of all four levels, ``2_floorplan.odb`` and
+  ``3_place.odb`` of all four: the same;
+- ``4_cts.odb`` and ``5_1_grt.odb`` of the final revision, the change and
+  the compact derivative: the same. (The development build holds the
+  base only to placement.)
+
+Compared later in the sitting: ``5_route.odb`` of the three levels, and
+``5_3_fix.odb`` of the final revision and the change after the fix
+stage's hold step: the same as the development build's.
+
+State at 13:13, when this record was committed: the base's layout and
+hand-off views were complete (``7_handoff_shift.log`` at 12:18) and its
+``signoff run --release`` had started at about 12:18; the final revision
+and the change were in their final stage (decap fill and extraction); the
+compact derivative was in its fix stage's hold step, with its clock
+reroute and marker step still to run. About 20 GB of memory was
+available. No level had a sign-off verdict, and nothing of this sitting
+gives a release yet. The run was left going, to be stopped by the
+watchdog at 14:58 or by the session's end; the next sitting gives the
+same command in the same checkout and build and records what it redid.

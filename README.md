@@ -44,6 +44,38 @@ change's (`doc/flow.rst`, Compact derivative).
 
 ## Status
 
+### Release 1.6
+
+Release 1.6 carries the final revision's delay check (below) on the three
+levels with the final revision's RTL: the final revision, metal-only
+change 1, now laid out from its own RTL in the final revision's outline,
+and the compact derivative, which no declared release carries yet
+(release 1.5 was not declared). The base revision is unchanged. Release
+1.6 is not yet declared.
+
+Its release run is a clean checkout of commit c642c92 with an empty build
+folder, `make signoff SIGNOFF_FLAGS=--release`, started at 07:14 on
+2026-12-30 (`runs/release_1_6_run.rst`). With that flag each level's
+sign-off in the run is `signoff run --release` itself, whose record check
+compares the level's figures with the rows of `runs/signoff.csv`, so the
+one run gives both the clean-checkout sign-off and the release checks. On
+this machine (15 cores, 47 GB) the four flows take about five to six
+hours side by side and the four sign-offs, at most two side by side,
+about two hours each, which is longer than one working session. A run
+stopped at a session's end goes on with the same command in the same
+checkout and build, which redoes no stage whose inputs are unchanged and
+no level whose sign-off passed with the same commit, flags and layout
+(Running).
+
+At this README's commit the run's first sitting was still going: at 13:13
+the base's layout and hand-off views were complete and its sign-off
+command was running, the final revision and the change were in their
+final stage, and the compact derivative in its fix stage; every stage
+output compared so far is byte for byte the development build's
+(`runs/release_1_6_run.rst`). No level has a verdict from it yet. Until
+the release is declared, the figures below are the development build's
+sign-offs of the delay check.
+
 ### Delay check of the final revision
 
 The final revision's estimator now checks the delay candidate of delay
@@ -83,123 +115,64 @@ What was run on it (`runs/delay_check.rst`):
   One changed word is worse: delay_sweep's preamble 13 of carrier 1, at
   0 Hz and -14 dB, has its field moved from +3 to -29.
 
-What is open on it:
+What is open on it: no release carries it yet (Release 1.6 above). On the
+development build (`runs/delay_check.rst`, Third part; the flow of commit
+216702f, with the compact derivative's marker step run on its existing
+fix-stage database), the three levels were laid out anew and signed off
+one by one:
 
-- No release carries the check yet: it needs a clean-checkout
-  `make signoff` at SIGNOFF PASS on all four levels, which was not run.
-  On the development build (`runs/delay_check.rst`, Third part; the flow
-  of commit 216702f, with the compact derivative's new marker step run on
-  its existing fix-stage database), the three levels were laid out anew
-  and signed off one by one:
+    SIGNOFF PASS nprach_final: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS nprach_final_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS nprach_compact: 30 passed; not applicable: rebuilt, levels, faults, record
 
-      SIGNOFF PASS nprach_final: 30 passed; not applicable: rebuilt, levels, faults, record
-      SIGNOFF PASS nprach_final_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
-      SIGNOFF PASS nprach_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+The project's own checks passed on the three levels: scan shift through
+all eight chains, the four-state reset check, the case matrices on the
+locked cases, the model's cases against the locked ones, the delay check
+cases, the floorplan check, the TopMetal2 check and, on the compact
+derivative, the comparison with the final revision's layout. The
+four-state reset check had first failed to build under Icarus on the
+estimator's new `state <= checking ? CHECK : PRODUCT;`; its wrapper now
+writes that assignment out as an if-else (commit 366ea03), and it then
+passed 5 of 5 on each level. The compact derivative's final stage had
+stopped on one router marker that stood in its routed database before
+fill; its fix stage now ends with a step that routes the nets of any such
+marker again with the marker's area blocked (`doc/flow.rst`, Compact
+derivative). The base revision was not built past placement on this
+build, so the comparisons of the base with the final revision and the
+change on the final layout were not run there.
 
-  Sign-off setup slack +0.105, +0.025 and +0.136 ns, hold +0.032,
-  +0.024 and +0.034 ns, power 64.858, 64.571 and 64.528 mW.
-  The project's own checks passed on the three levels except the
-  four-state reset check, which failed to build under Icarus on the
-  estimator's new `state <= checking ? CHECK : PRODUCT;`; its wrapper now
-  writes that assignment out as an if-else (commit 366ea03), and run
-  again it passed 5 of 5 on the final revision and the change, and 5 of 5
-  within the compact derivative's own target. The compact derivative's
-  final stage had stopped on one router marker that stood in its routed
-  database before fill; its fix stage now ends with a step that routes
-  the nets of any such marker again with the marker's area blocked
-  (`doc/flow.rst`, Compact derivative). The base revision was not built
-  past placement on this build, so the comparisons of the base with the
-  final revision and the change on the final layout were not run. The
-  figures below for these levels, and the clock insertion tables of
-  `doc/integration.rst`, are those of the release 1.5 runs, before the
-  delay check; the committed layout pictures of the three levels are the
-  new layouts'.
+The three layouts, sign-off figures unless a report is named (the
+development build's sign-offs of the delay check, `runs/delay_check.rst`,
+Third part):
+
+| Figure | Final revision | Metal-only change 1 | Compact derivative |
+|---|---|---|---|
+| die | 2636.16 x 1621.62 um, 4,274,850 um2 | the same | 2598.24 x 1534.68 um, 3,987,467 um2 (6.7% less) |
+| utilization, spares aside (with them), floorplan check | 48.68% (49.61%) | 48.85% (49.71%) | 54.98% (55.93%), range 54 to 56% |
+| cells: synthesized; placed, spare cells among them | 60,412; 77,157, 1,496 | 60,583; 77,413, 1,377 | 60,583; 77,626, 1,343 |
+| spare groups, largest distance from a logic cell to a complete group (floorplan check) | 88, 184.7 um | 81, 197.1 um | 79, 184.6 um |
+| routed wire length, vias | 3,966,818 um, 530,120 | 3,996,679 um, 531,860 | 4,049,368 um, 543,002 |
+| worst setup, func, slow corner | +0.105 ns, `g_bank[1].u_bank.read_data[0]` into `g_bank[1].u_bank.u_sram.write_data[7]` | +0.025 ns, `g_bank[1].u_bank.addend_q[1]` into `g_bank[1].u_bank.u_sram.write_data[10]` | +0.136 ns, `g_lane[1].u_lane.cosine_high[5]` into `g_lane[1].u_lane.real_high[17]` |
+| worst hold, fast corner (func and shift) | +0.032 ns, `scan_in[2]` into the scan input of `u_scheduler_a.holdoff[31]` | +0.024 ns, `g_bank[0].u_bank.upd_prod_i[17]` into `g_bank[2].u_bank.product_i[7]` | +0.034 ns, `rpt_word[9]` into `u_report_fifo.entries[10][9]` |
+| scan shift setup, worst corner | +16.2 ns | +15.6 ns | +16.3 ns |
+| power, typical corner, workload run (clock, sequential, combinational, macros) | 64.858 mW (16.177, 19.931, 11.332, 17.417) | 64.571 mW (16.027, 19.817, 11.309, 17.418) | 64.528 mW (15.513, 19.952, 11.647, 17.417) |
+| workload energy | 321,021 nJ | 319,601 nJ | 319,389 nJ |
+| `clk` insertion at the registers, slow corner, late mean (level's clock report) | 4.615 ns | 4.927 ns | 4.713 ns |
+| `clk` spread over the registers, slow corner | 1.330 ns | 1.164 ns | 1.477 ns |
+| `clk` port skew, slow corner (limit 0.5 ns) | 0.385 ns | 0.268 ns | 0.218 ns |
+| clock-pin slew, typical corner (limit 150 ps) | 102.45 ps | 96.31 ps | 105.96 ps |
+| static IR drop (limit 2%) | 0.166% VDD, 0.044% VSS | 0.112% VDD, 0.075% VSS | 0.097% VDD, 0.082% VSS |
+| LVS: instances compared | 207,780 | 207,768 | 183,749 |
 
 ### Release 1.5
 
-Release 1.5 (the compact derivative) is in progress and not yet declared.
-
-The compact derivative's fourth development run (the flow of commit
-66c93c3, which later commits leave as it is) signed off on the development
-build, `SIGNOFF PASS nprach_compact: 30 passed`, and every own check passed
-on it: scan shift through all eight chains, the four-state reset check
-(ID 0x4E500003), the case matrix (72 of 72 runs), the floorplan check with
-the clock rule over spares, the TopMetal2 check and the derivative
-comparison (`runs/compact_run.rst`, Fourth run). The two items that the
-third run had failed now pass: the clock step drives five clock nets with
-`sg13g2_buf_8` (clock-pin slew 102.13 ps against 150 ps), and the fix
-stage's reroute moved 31 clock nets off spare pins and left no split net.
-
-The release run, a clean-checkout `make signoff` of commit af1d41c
-(`runs/release_1_5_run.rst`, Second run), built and signed off the four
-levels in one run in 3 hours 52 minutes, and every own check passed in it
-on every level:
-
-    SIGNOFF PASS nprach: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS nprach_final: 30 passed; not applicable: rebuilt, levels, faults, record
-    SIGNOFF PASS nprach_compact: 30 passed; not applicable: rebuilt, levels, faults, record
-    SIGNOFF PASS nprach_final_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
-    signoff: all four levels passed
-
-It rebuilt the base, the final revision and the metal-only change byte for
-byte as released in 1.4, and the compact derivative byte for byte as its
-fourth development run, so the table below holds for the release run's
-layout. The compact derivative's rows of `runs/signoff.csv` are as that
-run's `--record` wrote them; the other levels' rows were rewritten
-unchanged. An earlier clean run of 736fa9b built the same layouts, but the
-out-of-memory killer stopped the compact derivative's sign-off command
-with three sign-offs side by side; af1d41c runs at most two.
-
-Release 1.5 is not yet declared. On the release run's build,
-`signoff run --release` passed on the compact derivative and the base:
-
-    SIGNOFF PASS nprach_compact: 31 passed; not applicable: rebuilt, levels, faults
-    SIGNOFF PASS nprach: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-On the final revision it was stopped unfinished, and it never ran on the
-metal-only change: the build of the release run was lost with the machine.
-Since then the locked testbench has changed, and commit e22c778 copies it
-in and runs the resets run of every level with the RTL's assertions on
-after the first reset. A new release run, a clean-checkout `make signoff`
-of e22c778, ran on the new machine but did not end within its session
-(`runs/release_1_5_run.rst`, Third run). Release 1.5 therefore still needs
-one clean-checkout `make signoff` at SIGNOFF PASS on all four levels and
-`signoff run --release` on all four on its build. CI passed on commit
-9dd0f5e in 922 s. Commits after e22c778 change only documents and run
-records.
-
-The compact derivative against metal-only change 1, sign-off figures
-unless a report is named (the compact derivative's from its fourth
-development run's sign-off and reports, whose layout and sign-off figures
-the release run repeated):
-
-| Figure | Metal-only change 1 (release 1.4 run) | Compact derivative (release 1.5 run, layout of the fourth development run) |
-|---|---|---|
-| die | 2636.16 x 1621.62 um, 4,274,850 um2 | 2598.24 x 1534.68 um, 3,987,467 um2 (6.7% less) |
-| core, aspect | 2620.80 x 1606.50 um, 1.631 (425 rows) | 2582.88 x 1519.56 um, 1.700 (402 rows) |
-| keep-out, north-east: die part from its lower left corner (core part) | 527.52 x 487.62 um from (2108.64, 1134.00) um (519.84 x 480.06 um) | 519.84 x 461.16 um from (2078.40, 1073.52) um (512.16 x 453.60 um) |
-| corridor, channel A, channel B | 564.33, 373.69, 382.16 um | 526.41, 332.11, 336.80 um |
-| utilization, spares aside, with them (floorplan check) | 48.93%, 49.83% | 54.76%, 55.69% (range 54 to 56%) |
-| cells, spares aside (with them) | 75,934 (77,379), final revision's | 75,668 (76,994) |
-| spare groups, largest distance to a complete group | 85 placed, 83 complete after the change, 261.2 um | 78, all complete, 185.8 um (`_066820_`) |
-| global route: overflow, wire length | 0, 5,424,804 um (final revision's) | 0, 5,365,418 um |
-| routed wire length | 4,033,951 um | 3,973,655 um |
-| worst setup, func, slow corner | +0.096 ns, `g_bank[7].u_bank.addend_i[0]` into `g_bank[7].u_bank.u_sram.write_data[17]` | +0.179 ns, `g_lane[0].u_lane.work_i[11]` into `g_lane[0].u_lane.real_high[17]` |
-| worst hold | +0.033 ns, fast corner (func and shift), `g_bank[6].u_bank.lane_product_q[4]` into `g_bank[7].u_bank.product_q[4]` | +0.029 ns, typical corner (func and shift), `acc_q[11]` into the scan input of `g_hop_bank[1].u_hop_bank.request_i[24]`; +0.031 ns at the fast corner |
-| power, typical corner, workload run | 65.163 mW (clock 16.247, sequential 19.923, combinational 11.539, macros 17.454) | 64.032 mW (clock 15.547, sequential 19.859, combinational 11.174, macros 17.452) |
-| workload energy | 322,244 nJ | 316,648 nJ |
-| `clk` insertion at the registers, slow corner, late mean (level's clock report) | 4.841 ns | 4.600 ns |
-| `clk` spread over the registers, slow corner | 1.362 ns | 1.210 ns |
-| `clk` port skew, slow corner (limit 0.5 ns) | 0.416 ns | 0.279 ns |
-| clock-pin slew, typical corner (limit 150 ps) | 132.94 ps | 102.13 ps |
-| static IR drop (limit 2%) | 0.067% VDD, 0.045% VSS | 0.069% VDD, 0.067% VSS |
-
-Power is 1.131 mW lower: by group, 0.700 mW in the clock network, 0.364 mW
-in the combinational cells and 0.064 mW in the sequential cells; by kind,
-0.818 mW of internal and 0.298 mW of switching power. The routed wire is
-1.5% shorter; the clock network's share was not broken down further. The
-hold margin is 0.004 ns smaller, on a scan path at the typical corner, and
-every other margin in the table is larger.
+Release 1.5 added the compact derivative and was not declared. Its release
+run of commit af1d41c gave SIGNOFF PASS and every own check on all four
+levels, and `signoff run --release` passed on the compact derivative and
+the base on that build, but the build was lost with the machine before the
+other two levels' release checks, and a third run, of e22c778, did not end
+within its session (`runs/release_1_5_run.rst`). Release 1.6 carries the
+compact derivative.
 
 Release 1.4 below is the last declared release.
 
@@ -485,25 +458,29 @@ Release 1.0 was commit 548746b (`runs/release_run.rst`).
 
 ## Targets
 
-| Target | Limit | Base revision | Final revision | Metal-only change 1 | Met |
-|---|---|---|---|---|---|
-| core clock, setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | WNS +0.085 ns (func) | WNS +0.096 ns (func) | WNS +0.096 ns (func) | yes |
-| hold, slow, typical and fast corners, 50 ps uncertainty | 0 | +0.044 ns in both modes | +0.033 ns in both modes | +0.033 ns in both modes | yes |
-| ring clock | 40 ns, asynchronous | all ring_clk paths met | all ring_clk paths met | all ring_clk paths met | yes |
-| scan shift | 40 ns | setup +18.1 ns | setup +14.7 ns | setup +14.7 ns | yes |
-| port budgets (sample link 3.3 ns, strobe 4.6 ns, report link 4.2 ns, ring 18 ns) | as stated | constrained, sdc and port skew pass (clk 0.254 ns) | constrained, sdc and port skew pass (clk 0.416 ns) | the same (clk 0.416 ns) | yes |
-| die area, the outline frozen at RTL freeze | 2636.16 x 1621.62 um | 4,274,850 um2 | 4,274,850 um2, pins, pin order and outline frozen to the base's | the final revision's, every cell and its base layers frozen to its release | yes |
-| utilization | 51% (base), about 55% (final) | 49.96% | 48.94%, spare cells aside (49.85% with them) | the final revision's cells in the same places | one point under, 6.1 points under |
-| static IR drop | 2% per rail | 0.056% VDD, 0.050% VSS | 0.067% VDD, 0.045% VSS | 0.067% VDD, 0.045% VSS | yes |
-| clock-pin slew, typical corner | 150 ps | 126 ps | 133 ps | 133 ps | yes |
-| slew, capacitance and fanout | Liberty limits | met at every corner and mode | met at every corner and mode | met at every corner and mode | yes |
-| DRC, LVS, antennas, routing | clean | 0 DRC (862 rules), LVS clean, 0 antenna nets, 0 router violations | the same, 216,362 instances compared, decaps included | the same | yes |
-| sustained sample rate | 7.68 Msps | 10.003 Msps | 10.003 Msps | 10.003 Msps | yes |
-| coverage | 90% of lines and branches | 99.82%, 99.03% | 99.83%, 99.07% | 99.83%, 99.07% | yes |
-| mutants | 85% caught, 70% in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | yes |
-| power, typical corner, workload run | final revision: 70.9 mW and 350,800 nJ | 78.0 mW | 65.163 mW, 322,241 nJ | 65.163 mW, 322,244 nJ | yes |
-| cells | about 30,000 as placed, corrected at trial synthesis | 68,134 synthesized, 82,683 routed | 60,319 synthesized, 75,934 routed and 1,445 spare cells | 60,300 synthesized; the final revision's cells, 10 spares used | see below |
-| metal-only change: cells added, removed, resized and moved | 0 each (the change's own goals) | | | 0, 0, 0, 0 | yes |
+| Target | Limit | Base revision | Final revision | Metal-only change 1 | Compact derivative | Met |
+|---|---|---|---|---|---|---|
+| core clock, setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | WNS +0.085 ns (func) | WNS +0.105 ns (func) | WNS +0.025 ns (func) | WNS +0.136 ns (func) | yes |
+| hold, slow, typical and fast corners, 50 ps uncertainty | 0 | +0.044 ns in both modes | +0.032 ns in both modes | +0.024 ns in both modes | +0.034 ns in both modes | yes |
+| ring clock | 40 ns, asynchronous | all ring_clk paths met | all ring_clk paths met | all ring_clk paths met | all ring_clk paths met | yes |
+| scan shift | 40 ns | setup +18.1 ns | setup +16.2 ns | setup +15.6 ns | setup +16.3 ns | yes |
+| port budgets (sample link 3.3 ns, strobe 4.6 ns, report link 4.2 ns, ring 18 ns) | as stated | constrained, sdc and port skew pass (clk 0.254 ns) | the same (clk 0.385 ns) | the same (clk 0.268 ns) | the same (clk 0.218 ns) | yes |
+| die area | base and final revision: 2636.16 x 1621.62 um, frozen at RTL freeze; compact derivative: at most 4,000,000 um2 | 4,274,850 um2 | 4,274,850 um2, pins, pin order and outline frozen to the base's | the final revision's outline, pins, macros and grid | 2598.24 x 1534.68 um, 3,987,467 um2, the final revision's pins in order, macros and grid | yes |
+| utilization | 51% (base), about 55% (final), 54 to 56% (compact derivative's floorplan check) | 49.96% | 48.68%, spare cells aside (49.61% with them) | 48.85% (49.71%) | 54.98% (55.93%) | base one point under, final revision and change about 6 points under; compact yes |
+| static IR drop | 2% per rail | 0.056% VDD, 0.050% VSS | 0.166% VDD, 0.044% VSS | 0.112% VDD, 0.075% VSS | 0.097% VDD, 0.082% VSS | yes |
+| clock-pin slew, typical corner | 150 ps | 126 ps | 102 ps | 96 ps | 106 ps | yes |
+| slew, capacitance and fanout | Liberty limits | met at every corner and mode | met at every corner and mode | met at every corner and mode | met at every corner and mode | yes |
+| DRC, LVS, antennas, routing | clean | 0 DRC (862 rules), LVS clean, 0 antenna nets, 0 router violations | the same, 207,780 instances compared, decaps included | the same, 207,768 instances | the same, 183,749 instances | yes |
+| sustained sample rate | 7.68 Msps | 10.003 Msps | 10.003 Msps | 10.003 Msps | 10.003 Msps | yes |
+| coverage | 90% of lines and branches | 99.82%, 99.03% | 99.60%, 98.85% | 99.60%, 98.85% | 99.60%, 98.85% | yes |
+| mutants | 85% caught, 70% in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | yes |
+| power, typical corner, workload run | final revision and its levels: 70.9 mW and 350,800 nJ | 78.0 mW | 64.858 mW, 321,021 nJ | 64.571 mW, 319,601 nJ | 64.528 mW, 319,389 nJ | yes |
+| cells | about 30,000 as placed, corrected at trial synthesis | 68,134 synthesized, 82,683 routed | 60,412 synthesized, 77,157 placed with 1,496 spare cells | 60,583, 77,413 with 1,377 spares | 60,583, 77,626 with 1,343 spares | see below |
+
+The base's figures are those of its release runs, which every later
+release rebuilt byte for byte; the other three levels' are those of the
+development build's sign-offs of the delay check (`runs/delay_check.rst`,
+Third part).
 
 The outline was fixed at RTL freeze for 51.0% utilization of the routed
 cell area of the trial layout (1,251,998 um2, `doc/flow.rst`). The base
@@ -514,7 +491,8 @@ revision was planned at about 8% more logic in the same outline, "about
 measured 51.63% at release 1.1. In release 1.2 the clock gates replace
 about 10,000 enable multiplexers, and it measured 48.81%. Release 1.3's
 spare cells serve no function until a change uses them, so they are left
-out: 48.94% without them, 49.85% with them.
+out: 48.94% without them, 49.85% with them. The delay check's layout
+measures 48.68% without them and 49.61% with them.
 
 The plan's estimate of about 30,000 cells was corrected at trial synthesis
 (`runs/trial_synthesis.rst`) with the lane count at its minimum of 4. The
@@ -528,33 +506,25 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
 
 ## What is open
 
-- Release 1.5 is not declared. Its release run of af1d41c gave SIGNOFF
-  PASS and every own check on all four levels, and `signoff run --release`
-  passed on the compact derivative and the base on that build, but the
-  build was lost before the other two levels' release checks, and af1d41c
-  predates the current locked testbench and the delay check. The three
-  levels that carry the delay check are signed off level by level on the
-  development build (Status, Delay check); a clean-checkout `make signoff`
-  of 32f5cc6 (or a later commit) at SIGNOFF PASS on all four levels and
-  `--release` on all four on its build are still to pass, and then the
-  README's release section names the commit. On this machine such a run
-  is estimated at about five hours, from the stage times of the delay
-  check's second attempt and the sign-off times of its third part (1.7
-  to 2.3 hours a level); it was not timed.
+- Release 1.6 is not declared: its release run (Release 1.6 above) has
+  not yet given SIGNOFF PASS on all four levels, and the README's release
+  section will name its commit when it has. A release run takes longer
+  than one working session on this machine, so it is made in sittings of
+  the same clean checkout and build.
 - CI reaches the compact derivative's placement, not its clock step's
   buffer sizing, its global route's repair after the end step, or the fix
   stage's clock reroute and marker step, which only its full flow runs.
 - The die-area goal of the compact derivative is still the locked "at most
   4,000,000 um2"; the outline that the placed and globally routed runs fixed
   is 2598.24 x 1534.68 um (3,987,467 um2).
-- The final revision's clock tree arrives later and spreads more than
-  release 1.1's (late mean 4.840 against 3.671 ns, spread 1.362 against
-  0.944 ns at the slow corner in release 1.3), because the tree builder
-  balances 264 gated branches by padding the early ones. Timing closes
-  with it, and the chip balances against the insertion delays in
-  `doc/integration.rst`. Sign-off's port skew for `clk` is 0.416 ns
-  against its limit of 0.5 ns, and the clock-pin slew 133 ps against
-  150 ps (112 ps in release 1.2). The metal-only change moves none of it.
+- The final revision's clock tree arrives later and spreads more than the
+  base's (late mean 4.615 against 3.577 ns, spread 1.330 against 1.098 ns
+  at the slow corner), because the tree builder balances 264 gated
+  branches by padding the early ones; metal-only change 1's own tree reads
+  4.927 and 1.164 ns. Timing closes with it, and the chip balances
+  against the insertion delays in `doc/integration.rst`. Sign-off's port
+  skew for `clk` is 0.385 ns on the final revision and 0.268 ns on the
+  change, against its limit of 0.5 ns.
 - The next items on metal-only change 1's spares and map are of its
   metal edit as released in 1.4, which the new layout of the level no
   longer uses. Metal-only change 1 used two groups of spares, so 83
@@ -588,8 +558,10 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   1.84 mW that the final revision's power rose against release 1.2.
 - The final revision's post-route repair times the nets that it changes on
   placement estimates, whose extracted capacitance is 0.56 to 11.68 times
-  the estimate (median 1.07, 20 nets, in the release 1.3 run). It keeps
-  0.1 ns of setup margin for that, and the worst path ends at +0.096 ns.
+  the estimate (median 1.07, 20 nets, in the release 1.3 run; not measured
+  again on the delay check's layouts). It keeps 0.1 ns of setup margin for
+  that; the worst path of the delay check's layouts ends at +0.105 ns on
+  the final revision and +0.025 ns on metal-only change 1.
   The 11.68 and 9.46 are the nets behind the two new SRAM output buffers,
   estimated at 3.7 fF and extracted at 43.2 and 35.0 fF. The extracted
   slew check found no pin over its limit.
@@ -705,36 +677,45 @@ documents and run records.
 `make signoff` builds the four levels from a clean checkout. It places the
 base first, because the floorplans of the final revision and the metal-only
 change's level read the base's placed database, then builds the four
-layouts side by side (8 threads each). No clean run of this order has been
-made yet; the durations below are of release 1.5's runs, in which the
-metal-only change was a short stage on the final revision's layout. At most two sign-offs run
-side by side: the base's and the final revision's start once their layouts
-are built, the compact derivative's (which also reads the final revision's
+layouts side by side (8 threads each). At most two sign-offs run side by
+side: the base's and the final revision's start once their layouts are
+built, the compact derivative's (which also reads the final revision's
 routed database) when the base's ends, and the metal-only change's when the
 final revision's ends. In the first release 1.5 run three sign-offs side by
-side (the compact derivative's, the final revision's and the change's) took
-the machine's 47 GB and the out-of-memory killer stopped the compact
-derivative's (`runs/release_1_5_run.rst`). Each level's verdict is kept in
-`build/signoff/LEVEL.status`, so a failing level holds up no other. Each
-level goes through `signoff run` on `SIGNOFF_JOBS` cores (6, so that two
-side by side leave three cores to the flows beside them) and the project's
-own checks (scan shift through every chain, the four-state reset check, the
-floorplan check and the TopMetal2 check; the case matrix for the final
-revision, the metal-only change and the compact derivative on the locked
-cases, the model's cases against the locked ones and the two delay check
-cases; the derivative comparison for the compact
-derivative), and the target ends with the comparison of the base with the
-final revision at placement and on the final layout, and with the
-metal-only change on the final layout. Any failure fails the target.
-The release 1.5 run of the four levels took 3 hours 52 minutes
-(`real 232m11.661s`), with at least 13.3 GB of the machine's 47 GB free
-(35.1 GB in use at the most, with the final revision's and the compact
-derivative's sign-offs side by side); release 1.4's run of three levels,
-three sign-offs side by side, took 3 hours 38 minutes with 7.7 GB free at
-the least. It needs the machine to itself. A single
-level is built with
-`make DESIGN=nprach_final gds` and checked with
-`make DESIGN=nprach_final level-signoff`.
+side took the machine's 47 GB and the out-of-memory killer stopped one
+(`runs/release_1_5_run.rst`). Each level's verdict is kept in
+`build/signoff/LEVEL.status` and its output in `build/signoff/LEVEL.log`,
+so a failing level holds up no other. Each level goes through
+`signoff run` on `SIGNOFF_JOBS` cores (6, so that two side by side leave
+three cores to the flows beside them) and the project's own checks (scan
+shift through every chain, the four-state reset check, the floorplan check
+and the TopMetal2 check; the case matrix for the final revision, the
+metal-only change and the compact derivative on the locked cases, the
+model's cases against the locked ones and the two delay check cases; the
+derivative comparison for the compact derivative), and the target ends
+with the comparison of the base with the final revision at placement and
+on the final layout, and with the metal-only change on the final layout.
+Any failure fails the target. It needs the machine to itself.
+
+`signoff run` is given `SIGNOFF_FLAGS`, by default `--record`, which
+writes each level's figures into `runs/signoff.csv`. The release run is
+`make signoff SIGNOFF_FLAGS=--release`: each level's sign-off is then
+`signoff run --release`, the release bars with the figures compared with
+the rows that `runs/signoff.csv` holds. A level whose sign-off passed is
+not signed off again by a later `make signoff` with the same commit (and
+a working tree without changes to tracked files), the same flags and the
+same final layout and hand-off files (`build/signoff/LEVEL.passed` holds
+its key); its verdict lines are printed from its log. Since every flow
+stage is redone only when its inputs' content changes, a run that stops,
+for example at the end of a working session, goes on from where it
+stopped when the same command is given again in the same checkout.
+Release 1.5's run of the four levels took 3 hours 52 minutes on an earlier
+machine. On this one (15 cores, 47 GB) the delay check's three layouts
+took about 5 hours 20 minutes side by side from synthesis to hand-off, and
+a level's sign-off 1.7 to 2.3 hours (`runs/delay_check.rst`), so a release
+run takes more than one eight-hour session.
+A single level is built with `make DESIGN=nprach_final gds` and checked
+with `make DESIGN=nprach_final level-signoff`.
 
 The final revision's RTL, model and testbench changes are the patches in
 `eco/`, which `make final-rtl` applies to a copy of `rtl/`, `model/`, `tb/`
