@@ -309,19 +309,20 @@ SIGNOFF_FLAGS ?= --record
 # The four-state check of a level with spare cells also accounts for them, since the RTL lacks them
 XCHECK := $(if $(filter nprach_final% nprach_compact,$(DESIGN)),scripts/xcheck_spares/run.sh build/$(DESIGN)/src/tests/xcheck/run.sh $(BUILD_DIR)/handoff/$(TOP).v,tests/xcheck/run.sh)
 # Cases that the level's model writes now, which must equal the cases of tests/cases word for word and
-# file for file (the locked copies hold the words of the final revision's delay check)
+# file for file. The locked copies hold the words of the final revision's delay check, and predate its
+# leakage rule across band edges, whose removed reports are listed.
 MODEL_CASES := build/model_cases/$(DESIGN)
 .PHONY: model-cases
 model-cases:
 	rm -rf $(MODEL_CASES)
 	mkdir -p $(MODEL_CASES)
 	cd build/$(DESIGN)/src && python3 -m model.cases --root $(abspath $(MODEL_CASES)) > /dev/null
-	python3 tests/delay_check/compare.py tests/cases $(MODEL_CASES)
+	python3 tests/delay_check/compare.py tests/cases $(MODEL_CASES) --removed tests/band_edge/removed_words.txt
 
 # Each revision's case matrix on the locked cases, its model's cases against them, and the cases of the
-# delay check at +-330 Hz, run by the same runner
+# delay check at +-330 Hz and of strong preambles on band edges, run by the same runner
 LEVEL_MATRIX := $(if $(filter nprach_final,$(DESIGN)),tests/matrix/run.sh,$(if $(filter nprach_final_eco1,$(DESIGN)),$(ECO1_MATRIX),$(if $(filter nprach_compact,$(DESIGN)),$(COMPACT_MATRIX))))
-WINDOW_CASES := final_window_check_r1 final_window_check_r2
+WINDOW_CASES := final_window_check_r1 final_window_check_r2 final_band_edge_r1_0 final_band_edge_r1_1 final_band_edge_r1_2
 level-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(TOP).lef
 	@status=0; \
 	echo "signoff: $(DESIGN): sign-off command into $(SIGNOFF_OUT)"; \
@@ -335,7 +336,7 @@ level-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(TOP).lef
 	  MATRIX_DIR=build/matrix/$(DESIGN) $(LEVEL_MATRIX) || status=1; \
 	  echo "signoff: $(DESIGN): the model's cases against the locked cases"; \
 	  $(LEVEL_MAKE) DESIGN=$(DESIGN) model-cases || status=1; \
-	  echo "signoff: $(DESIGN): delay check cases at the ports"; \
+	  echo "signoff: $(DESIGN): delay check and band edge cases at the ports"; \
 	  MATRIX_DIR=build/matrix/$(DESIGN)_window $(LEVEL_MATRIX) $(WINDOW_CASES) || status=1; \
 	fi; \
 	echo "signoff: $(DESIGN): floorplan check"; \

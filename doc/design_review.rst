@@ -157,8 +157,12 @@ or run that covers it. Bench runs are named by their plusargs
        another preamble of its band, which then passes the threshold.
      - major
      - A preamble whose best window differs from its band's strongest is
-       reported only if its metric is within 2^L of the strongest.
-     - ``test=leakage``; model check ``leakage``
+       reported only if its metric is within 2^L of the strongest. The
+       echo also crosses a band edge from a tone next to it, so the final
+       revision applies the rule against the bands beside the preamble's
+       own as well. The base revision reports such echoes.
+     - ``test=leakage``; model checks ``leakage`` and ``final: echoes
+       across band edges``; cases ``final_band_edge_r1_0`` to ``_2``
    * - R2-3
      - With rpt_ready registered at the pin, a word is sent twice or a
        receiver that waits for valid hangs the link.

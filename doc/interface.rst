@@ -310,7 +310,8 @@ named.
      - LEAKAGE
      - read, write
      - 5
-     - [2:0] L, leakage rule 2^-L of the band's strongest metric
+     - [2:0] L, leakage rule 2^-L of the band's strongest metric (final
+       revision: also of the strongest metric of each band beside it)
    * - 0x05
      - STATUS
      - read

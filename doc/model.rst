@@ -448,10 +448,14 @@ Note that the margin at 0x40 is small. The largest value of
 a threshold of 64.
 
 Because the noise sum leaves out each band's strongest preamble, a UE raises
-the noise floor only through its echoes in the other preambles of its band,
-and a UE 14 dB below another in a different band is detected as often as it
-is alone. In the same band the leakage rule still removes a preamble more
-than 2^L below the band's strongest unless its best window is wb.
+the noise floor only through its echoes, in the other preambles of its band
+and, from a tone next to a band edge, in those of the band beside it. A UE
+14 dB below another in a different band is detected as often as it is
+alone. In the same band the leakage rule still removes a preamble more
+than 2^L below the band's strongest unless its best window is wb. The base
+revision reports an echo across a band edge that passes the threshold,
+and the final revision's rule removes it (NPRACH detector specification,
+Final revision, Leakage rule).
 
 Final revision
 --------------
@@ -526,6 +530,13 @@ To rewrite only the matrix folders, name them:
        amplitude 2000 at -60 and +60 Hz, whose 6-tone sums reach the rails
        of the accumulators, correction enabled, OFFSET_LIMIT 0x3F
      - 2, TA errors 0 and -1
+   * - final_band_edge_r1_0 to final_band_edge_r1_2
+     - 1
+     - cell 201, THRESHOLD 0x48, one UE per carrier 16 to 20 dB above the
+       noise on preambles 10 and 12, 34 and 42, 16 and 25, which visit the
+       tones beside the three band edges, 69.75 to 83.25 samples late,
+       correction enabled at OFFSET_LIMIT 0x20
+     - 2 each, one per UE
 
 For every case of the base revision the generator also writes
 ``expected_final.hex``, the words of the final revision at the reset values
@@ -543,7 +554,7 @@ Checks
 ~~~~~~
 
 In ``build/nprach_final/src``, ``python3 -m model.tests final`` runs the
-checks below in about 45 s, of which ``final_matrix`` takes about 25 s. Each
+checks below in about 60 s, of which ``final_matrix`` takes about 25 s. Each
 runs the final revision at OFFSET_LIMIT 0x20 and with the correction enabled
 unless the table says otherwise.
 Preamble 10 of cell 0 is the preamble of the base revision's F-3 checks,
@@ -594,6 +605,17 @@ down at R = 4.
        rejected, none outside the TA bound or with the field more than
        1 off, and every field equal with the correction off. It fails with
        the check taken out (``--inject delay_check``)
+   * - ``final: echoes across band edges``
+     - pass
+     - preamble 28 of cell 201 at 77.95 samples, amplitude 481, no noise,
+       THRESHOLD 0x48: the one word 0x70272E40. Single UEs on preambles
+       that visit a tone next to a band edge, random cells, delays 0 to
+       191 samples: no report of another band in 60 occasions without
+       noise (amplitude 300 to 850, THRESHOLD 0x40) or in 40 with noise
+       (350 to 500, 0x48), and no UE missed. A UE at -14 dB beside a UE at
+       0 dB in the band below, at 120 and 50 samples: found in 20 of 20
+       occasions, as alone. It fails with the rule of the own band alone
+       (``--inject neighbour_leakage``)
    * - ``final: OFFSET_LIMIT register``
      - pass
      - preamble 10, R = 1, +-250 Hz (field +-22 at every limit): TA error 0
@@ -797,6 +819,13 @@ folder with turned sums above 5.09 M.
      - the delay check at large offsets (preamble 19 at -330 Hz reads TA
        435 and field +2, and 138 of the 384 UEs lie outside the TA bound
        or the field tolerance); only this check was run under it
+   * - ``neighbour_leakage``
+     - the leakage rule against the preamble's own band alone, as in the
+       base revision
+     - echoes across band edges (the occasion above gives 0x70272E40,
+       0xA853D867 and 0xAC54D868, and 42 of 60 occasions without noise and
+       12 of 40 with noise report another band); only this check was run
+       under it
    * - ``field_floor``
      - phi[15:10] without rounding
      - F-1 and F-2 (+100 Hz reads 8, and 8 of 24 UEs at 0 Hz read -1),

@@ -688,8 +688,11 @@ off puts the offset half a turn off. When
 OFFSET_ENABLE is set, it also turns the 6-tone sums of the winning window
 back by that offset before the 6-tone refinement, so that the timing advance
 no longer depends on the offset or on the preamble's mix of up and down
-6-tone hops. At reset the correction is off, and the timing advance is the
-base revision's, bit for bit.
+6-tone hops. At reset the correction is off, and every preamble that both
+revisions report has the base revision's timing advance, bit for bit. The
+leakage rule also holds against the bands beside a preamble's own, so an
+echo across a band edge, which the base revision reports, is not reported
+(Leakage rule).
 
 Registers
 ~~~~~~~~~
@@ -929,6 +932,33 @@ turn off. In the model, with half of the delays near a window start, the
 check removes nearly all the wrong candidates of the metrics at -10 dB and
 R = 1 and about half of them at -14 dB. It rejects a right winner for about
 1 % of the preambles at -14 dB.
+
+Leakage rule
+~~~~~~~~~~~~
+
+Where a window holds only part of a group, the group's tone is cut short in
+that window and leaks into the tones beside it. For a UE 64 to 128 samples
+late this is window 2, which holds the end of each group and the start of
+the next. A tone next to a band edge (11 or 12, 23 or 24, 35 or 36) then
+leaks into preambles of the neighbouring band, whose metrics in that window
+come out about 33 dB below the UE's. The noise sum leaves out each band's
+strongest preamble, so it does not rise with the UE, and such an echo can
+pass the threshold. The base revision compares a preamble only with the
+strongest preamble of its own band and reports it.
+
+In the final revision, pass 2 applies the leakage rule to preamble p of
+band b against band b and against each of the bands b - 1 and b + 1 that
+exists (bands 0 to 3). The preamble is detected only if, for every one of
+these bands b', w* = wb' or 2^L M(p, w*) >= Mb'. The threshold, the noise
+sum and the band maxima of pass 1 are unchanged.
+
+A preamble in a neighbouring band whose best window is that band's wb', or
+whose metric lies within 2^L of Mb' (15 dB at LEAKAGE 5), is still
+reported, as in its own band. A UE 14 dB below a UE of the band beside it,
+at another delay, is therefore detected as often as when it is alone. With
+OFFSET_ENABLE clear the reports of the final revision are those of the base
+revision less the echoes that this rule removes, and each of them has the
+base revision's timing advance.
 
 Metal-only change 1
 -------------------

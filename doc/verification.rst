@@ -216,8 +216,10 @@ With ``+revision=final`` the testbench expects ID 0x4E500002 and leaves bits
 offset. A base case, whose ``config.hex`` has four lines, is compared with
 its ``expected_final.hex``, the model's words at the reset values of
 OFFSET_ENABLE and OFFSET_LIMIT. These equal the words of ``expected.hex`` but
-for bits 5:0, so every such run also shows that the timing advance at reset
-is the base revision's, bit for bit. A case of the final revision has six
+for bits 5:0 and for the echoes across band edges that the final revision's
+leakage rule removes (three intermodulation products of full_scale), so
+every such run also shows that the timing advance at reset is the base
+revision's, bit for bit. A case of the final revision has six
 lines. Its offset registers are written and read back with the other four,
 and its reports are compared with ``expected.hex``. In the base revision
 such a case fails at once.
@@ -521,9 +523,38 @@ read them:
   detections, preambles 37 and 20), at R = 2 on one (preamble 31). On the
   RTL with it, 6 of 6 passed with 63 words (``runs/delay_check.rst``).
 
+Band edge cases
+---------------
+
+The final revision's leakage rule across band edges (NPRACH detector
+specification, Final revision, Leakage rule) has three generated cases,
+``final_band_edge_r1_0`` to ``final_band_edge_r1_2``, committed with their
+generator like the delay check's. Each holds one UE per carrier on cell 201
+at R = 1, 16 to 20 dB above the noise, on a preamble that visits a tone
+next to a band edge while window 2 holds the end of one group and the start
+of the next (69.75 to 83.25 samples). Together they cross each of the three
+edges in both directions, and each word file holds exactly one word per UE.
+
+.. code-block:: sh
+
+   tests/matrix/run.sh final_band_edge_r1_0 final_band_edge_r1_1 final_band_edge_r1_2
+
+On the RTL before the rule (commit 6be1b8a) all 9 runs failed with 2 or 3
+extra words each, and on the RTL with it all 9 pass with 18 words
+(``runs/band_edge.rst``).
+
+The rule removes three reports of the locked ``full_scale/expected_final.hex``.
+``tests/band_edge/removed_words.txt`` lists them, and the comparison of the
+model's cases requires that file to equal its locked copy with exactly
+those words taken out. Sign-off's bench run ``+test=burst +case=full_scale``
+of the three levels fails on the locked copy, so that run, coverage,
+mutation testing and gate-level simulation stand in ``signoff/pending``
+until the locked copy holds the new words.
+
 ``level-signoff`` of the three levels that carry the delay check runs the
-case matrix on the locked cases, then the comparison and the two new cases.
-Sign-off's bench, coverage and mutants read the same locked words.
+case matrix on the locked cases, then the comparison of the model's cases,
+the two delay check cases and the three band edge cases. Sign-off's bench,
+coverage and mutants read the same locked words.
 
 Results
 -------

@@ -260,7 +260,33 @@
    /* verilator lint_on SYNCASYNCNET */
  
    // Band of the preamble, its first and last preamble
-@@ -320,8 +370,88 @@
+@@ -254,10 +304,24 @@
+ 
+   // Leakage rule
+   logic [33:0] shifted_best;
++  logic [1:0]  band_below;
++  logic [1:0]  band_above;
++  logic        clean_own;
++  logic        clean_below;
++  logic        clean_above;
+   logic        clean;
+ 
+   assign shifted_best = {7'd0, best} << occ_leak_shift;
+-  assign clean = best_window == band_window[band] || shifted_best >= {7'd0, band_max[band]};
++  assign clean_own = best_window == band_window[band] || shifted_best >= {7'd0, band_max[band]};
++
++  // Echoes across a band edge come from the strongest preamble of the band beside it
++  assign band_below = band - 2'd1;
++  assign band_above = band + 2'd1;
++  assign clean_below = band == 2'd0 || best_window == band_window[band_below]
++                       || shifted_best >= {7'd0, band_max[band_below]};
++  assign clean_above = band == 2'd3 || best_window == band_window[band_above]
++                       || shifted_best >= {7'd0, band_max[band_above]};
++  assign clean = clean_own && clean_below && clean_above;
+ 
+   // Coarse delay c from the 1-tone angles
+   logic [15:0] difference;
+@@ -320,8 +384,88 @@
  
    assign delay_sum = signed'(coarse) + 18'sd128 - 18'(signed'(product[30:16]));
  
@@ -351,7 +377,7 @@
  
    // Sequencer
    always_ff @(posedge gated_clk or negedge rst_n) begin
-@@ -330,6 +460,7 @@
+@@ -330,6 +474,7 @@
        mode <= METRIC;
        carrier <= 1'b0;
        second_pass <= 1'b0;
@@ -359,7 +385,7 @@
        preamble <= '0;
        window <= '0;
        field <= '0;
-@@ -378,6 +509,9 @@
+@@ -378,6 +523,9 @@
                field <= 2'd2;
                state <= READ;
              end else begin
@@ -369,7 +395,7 @@
                state <= LOAD;
              end
            end
-@@ -408,9 +542,16 @@
+@@ -408,9 +556,16 @@
                    state <= CHOOSE;
                  end
                end
@@ -387,7 +413,7 @@
                end
              endcase
            end
-@@ -466,6 +607,18 @@
+@@ -466,6 +621,18 @@
            end else begin
              window <= {1'b0, coarse[15]};
            end
@@ -406,7 +432,7 @@
            mode <= COMBINED;
            state <= RECORD;
          end
-@@ -545,6 +698,12 @@
+@@ -545,6 +712,12 @@
                  coarse <= {2'b00, difference[15] ^ best_window[0], difference[14:0]};
                end
              end
@@ -419,7 +445,7 @@
              default: begin
                phase_error <= error_sum;
              end
-@@ -598,6 +757,13 @@
+@@ -598,6 +771,13 @@
          end
        end
  

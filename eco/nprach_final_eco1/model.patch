@@ -316,8 +316,8 @@
  # Test-only fault injection, set by the runner
  INJECT = set()
  INJECTIONS = ["rotation", "rotation_sense", "rotation_range", "half_turn", "half_sum", "field_floor",
--              "rotated_width", "delay_check"]
-+              "rotated_width", "limit_zero", "delay_check"]
+-              "rotated_width", "delay_check", "neighbour_leakage"]
++              "rotated_width", "limit_zero", "delay_check", "neighbour_leakage"]
  
  
  def options():

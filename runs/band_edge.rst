@@ -1,0 +1,121 @@
+Leakage rule across band edges
+==============================
+
+One strong preamble on a tone next to a band edge was also reported as one
+or two preambles of the neighbouring band. Preamble 28 of cell 201 (tones
+28, 29, 35 and 34 in groups 0 to 3) at 77.95 samples, R = 1, amplitude 481,
+no noise, THRESHOLD 0x48 and LEAKAGE 5 gave three words on every level:
+
+::
+
+   base revision:       0x70272E40 0xA853D840 0xAC54D840
+   final revision:      0x70272E40 0xA853D867 0xAC54D868
+
+Cause
+-----
+
+At 77.95 samples window 1 holds each group whole, and window 2 holds the
+last 1230 samples of a group and the first 50 of the next. The tone is cut
+short in window 2 and leaks into the tones beside it. In group 2 the UE is
+on tone 35, next to tones 36 and 37 of band 3, which preambles 43 and 42
+take in group 2. Their window-2 metrics come out about 33 dB below the UE's
+window-1 metric, and the noise sum leaves out each band's strongest
+preamble, so both pass the threshold. The leakage rule compared a
+preamble only with its own band's strongest preamble (``clean`` in the
+estimator, ``band_max[band]`` and ``band_window[band]``). Preamble 43 is band
+3's strongest and preamble 42 holds its strongest window, so the rule passed
+both. The echo is never compared with the preamble that makes it.
+
+Fix
+---
+
+The final revision's estimator applies the rule against its own band and
+against each band beside it that exists (NPRACH detector specification,
+Final revision, Leakage rule). ``clean_below`` and ``clean_above`` compare
+the shifted metric with ``band_max`` of bands b - 1 and b + 1 and pass when
+the best windows agree, and ``clean`` is the AND of the three. The change is
+in ``eco/rtl.patch`` and ``eco/model.patch``, so the final revision,
+metal-only change 1 and the compact derivative carry it. The base revision
+has taped out and is unchanged (README, What is open).
+
+Synthesis of the final revision, before and after (``1_synth.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (RTL of commit 6be1b8a)
+     - After
+   * - cells
+     - 60,422
+     - 61,407
+   * - cell area
+     - 2,398,555 um2
+     - 2,403,685 um2 (+0.21%)
+
+What was run
+------------
+
+The three new cases ``final_band_edge_r1_0`` to ``_2`` (cell 201, R = 1,
+THRESHOLD 0x48, one UE per carrier 16 to 20 dB above the noise, on tones 11
+and 12, 35 and 36, and 23 and 24, 69.75 to 83.25 samples late, so that every
+edge is crossed in both directions) are written by
+``python3 -m model.cases final_band_edge_r1_0 final_band_edge_r1_1
+final_band_edge_r1_2`` in the final revision's source copy. Each expected
+file holds one word per UE. At the ports, with the correction enabled,
+disabled and at OFFSET_LIMIT 0:
+
+::
+
+   RTL of 6be1b8a:  matrix: FAIL, 9 of 9 runs failed
+   RTL with the fix: matrix: PASS, 9 of 9 runs, 18 report words equal to the model's
+
+On the old RTL every run received 2 or 3 words beyond the 2 expected, for
+example ``final_band_edge_r1_2 limit0: extra report 2 0x7c375ab1``.
+
+The final revision's case matrix on the locked cases passed 66 of 66 runs
+with 492 words, unchanged by the fix. The model's check ``final: echoes
+across band edges`` runs the issue's occasion, 60 single UEs on edge tones
+without noise (amplitude 300 to 850, THRESHOLD 0x40, delays 0 to 191
+samples, random cells) and 40 with noise (amplitude 350 to 500, THRESHOLD
+0x48), and a UE 14 dB below a UE of the band below at another delay:
+
+::
+
+   fixed model:            PASS preamble 28 of cell 201 at 77.95 samples: 0x70272E40; other-band reports in 0 of 60 occasions without noise and 0 of 40 with noise; a UE at -14 dB, 14 dB below a UE in the band below, found in 20 of 20 (alone in 20), 0 other reports
+   --inject neighbour_leakage: other-band reports in 42 of 60 occasions without noise and 12 of 40 with noise
+
+The other model checks passed (the final revision's 26 of 27, the
+metal-only change's 28 of 29). The one failure on each is ``case folders``,
+on ``full_scale/expected_final.hex``, whose locked copy predates the fix.
+
+Locked words
+------------
+
+The fix removes reports from two case folders:
+
+- ``final_window_check_r1`` (not locked): its five other reports
+  (preambles 1 and 37 on carrier 0, 20, 30 and 41 on carrier 1). Each lies
+  more than 2^L below the strongest preamble of a band beside its own, at
+  another window. The folder's files were written again by the generator,
+  and its eight UEs are reported as before.
+- ``full_scale/expected_final.hex`` (locked): three of the intermodulation
+  products of the clipped input, 0x3C2963DA, 0x9829A39A and 0x9C36A3C8,
+  removed the same way. The model now writes 6 reports where the locked
+  copy holds 9.
+
+``tests/delay_check/compare.py`` takes the list of removed words
+(``tests/band_edge/removed_words.txt``) and requires the model's file to
+equal the locked copy with exactly those words taken out. Without the list
+it fails with ``7 words against 10 locked``, with two of the three words
+listed it fails with ``not the locked 10 less the 2 listed``, and with a
+word that is not in the locked copy it fails as well.
+
+Sign-off's bench on the final revision (``--only design,bench``) failed on
+the one run that reads the file::
+
+   fail run/test=burst,case=full_scale,ready=random,seed=5,revision=final: BENCH FAIL: full_scale: 6 reports received, 9 expected
+
+The row stands in ``signoff/pending`` for the three levels with the final
+revision's RTL, with those of coverage, mutants and gate-level simulation,
+which need every bench run to pass.

@@ -46,35 +46,69 @@ change's (`doc/flow.rst`, Compact derivative).
 
 ### Release 1.6
 
-Release 1.6 carries the final revision's delay check (below) on the three
-levels with the final revision's RTL: the final revision, metal-only
-change 1, now laid out from its own RTL in the final revision's outline,
-and the compact derivative, which no declared release carries yet
-(release 1.5 was not declared). The base revision is unchanged. Release
-1.6 is not yet declared.
+Release 1.6 is to carry two changes of the final revision on the three
+levels with the final revision's RTL (the final revision, metal-only
+change 1 and the compact derivative): the delay check and the leakage rule
+across band edges (both below). The base revision is unchanged. Release
+1.6 is not declared, and no layout with both changes is signed off yet.
 
-Its release run is a clean checkout of commit c642c92 with an empty build
-folder, `make signoff SIGNOFF_FLAGS=--release`, started at 07:14 on
-2026-12-30 (`runs/release_1_6_run.rst`). With that flag each level's
-sign-off in the run is `signoff run --release` itself, whose record check
-compares the level's figures with the rows of `runs/signoff.csv`, so the
-one run gives both the clean-checkout sign-off and the release checks. On
-this machine (15 cores, 47 GB) the four flows take about five to six
-hours side by side and the four sign-offs, at most two side by side,
-about two hours each, which is longer than one working session. A run
-stopped at a session's end goes on with the same command in the same
-checkout and build, which redoes no stage whose inputs are unchanged and
-no level whose sign-off passed with the same commit, flags and layout
-(Running).
+At this README's commit the three levels' layouts with both changes were
+being built on the development build (`runs/band_edge.rst`). The locked
+copy of `tests/cases/full_scale/expected_final.hex` predates the leakage
+rule, so sign-off's bench run on it fails on the three levels, and
+coverage, mutation testing and gate-level simulation, which need every
+bench run to pass, cannot pass either. Those rows stand in
+`signoff/pending`, so until the locked copy holds the new words the three
+levels can reach SIGNOFF OPEN and not SIGNOFF PASS, and no release run can
+give the release. The release run is then a clean checkout with an empty
+build folder, `make signoff SIGNOFF_FLAGS=--release`, which on this machine
+takes longer than one working session and goes on from where it stopped
+when it is given again in the same checkout and build (Running).
 
-At this README's commit the run's first sitting was still going: at 13:13
-the base's layout and hand-off views were complete and its sign-off
-command was running, the final revision and the change were in their
-final stage, and the compact derivative in its fix stage; every stage
-output compared so far is byte for byte the development build's
-(`runs/release_1_6_run.rst`). No level has a verdict from it yet. Until
-the release is declared, the figures below are the development build's
-sign-offs of the delay check.
+The first sitting of a release run of commit c642c92 (2026-12-30,
+`runs/release_1_6_run.rst`) gave no verdict before its session ended, and
+its build was lost with the machine. Commit c642c92 does not carry the
+leakage rule, so that run is superseded.
+
+### Leakage rule across band edges (final revision)
+
+A strong preamble on a tone next to a band edge (11 or 12, 23 or 24, 35 or
+36) was also reported as one or two preambles of the neighbouring band,
+where a window holds the end of one group and the start of the next, for
+example preamble 28 of cell 201 at 77.95 samples as preambles 42 and 43 as
+well. The cut tone leaks across the edge, and the leakage rule compared a
+preamble only with the strongest preamble of its own band. The final
+revision now applies the rule against the bands beside the preamble's own
+as well (`doc/plan.rst`, Final revision, Leakage rule). The change is in
+`eco/rtl.patch` and `eco/model.patch`, so the final revision, metal-only
+change 1 and the compact derivative carry it. It adds 0.21% of cell area
+at synthesis. With OFFSET_ENABLE clear the final revision's reports are the
+base revision's less those echoes, each with the base revision's timing
+advance.
+
+What was run on it (`runs/band_edge.rst`):
+
+- The new generated cases `final_band_edge_r1_0` to `final_band_edge_r1_2`
+  (cell 201, R = 1, one UE per carrier 16 to 20 dB above the noise on the
+  tones of all three band edges in both directions, 69.75 to 83.25 samples
+  late), each with the correction enabled, disabled and at OFFSET_LIMIT 0:
+  9 of 9 runs failed at the ports on the RTL before the change, and 9 of 9
+  pass with one word per UE on the RTL with it.
+- The final revision's case matrix on the locked cases, 66 of 66 runs and
+  492 words, unchanged.
+- The model's new check "final: echoes across band edges": one report for
+  the occasion above, no report of another band in 60 occasions without
+  noise and 40 with noise, and a UE 14 dB below a UE of the band beside
+  its own detected in 20 of 20 occasions. With the rule left out
+  (`--inject neighbour_leakage`) 42 of the 60 and 12 of the 40 occasions
+  reported another band.
+- The change removes five other reports from the project's case
+  `final_window_check_r1`, whose files were written again, and three from
+  the locked `full_scale/expected_final.hex` (listed in
+  `tests/band_edge/removed_words.txt` and in `signoff/pending`).
+
+The base revision has taped out and keeps its rule, so it still reports
+such echoes (What is open).
 
 ### Delay check of the final revision
 
@@ -116,10 +150,13 @@ What was run on it (`runs/delay_check.rst`):
   0 Hz and -14 dB, has its field moved from +3 to -29.
 
 What is open on it: no release carries it yet (Release 1.6 above). On the
-development build (`runs/delay_check.rst`, Third part; the flow of commit
-216702f, with the compact derivative's marker step run on its existing
-fix-stage database), the three levels were laid out anew and signed off
-one by one:
+development build of an earlier machine (`runs/delay_check.rst`, Third
+part; the flow of commit 216702f, with the compact derivative's marker step
+run on its existing fix-stage database), the three levels were laid out
+anew with the delay check alone and signed off one by one. Those layouts
+do not carry the leakage rule across band edges, so the layouts with both
+changes supersede them, and their figures below and in the targets table
+stand until those are signed off:
 
     SIGNOFF PASS nprach_final: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS nprach_final_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
@@ -141,9 +178,8 @@ derivative). The base revision was not built past placement on this
 build, so the comparisons of the base with the final revision and the
 change on the final layout were not run there.
 
-The three layouts, sign-off figures unless a report is named (the
-development build's sign-offs of the delay check, `runs/delay_check.rst`,
-Third part):
+The three layouts of the delay check alone, sign-off figures unless a
+report is named (`runs/delay_check.rst`, Third part):
 
 | Figure | Final revision | Metal-only change 1 | Compact derivative |
 |---|---|---|---|
@@ -478,9 +514,11 @@ Release 1.0 was commit 548746b (`runs/release_run.rst`).
 | cells | about 30,000 as placed, corrected at trial synthesis | 68,134 synthesized, 82,683 routed | 60,412 synthesized, 77,157 placed with 1,496 spare cells | 60,583, 77,413 with 1,377 spares | 60,583, 77,626 with 1,343 spares | see below |
 
 The base's figures are those of its release runs, which every later
-release rebuilt byte for byte; the other three levels' are those of the
-development build's sign-offs of the delay check (`runs/delay_check.rst`,
-Third part).
+release rebuilt byte for byte. The other three levels' are those of the
+sign-offs of the delay check's layouts (`runs/delay_check.rst`, Third
+part), which do not carry the leakage rule across band edges. On the RTL
+with that rule, coverage and mutation testing are not measured yet
+(`signoff/pending`).
 
 The outline was fixed at RTL freeze for 51.0% utilization of the routed
 cell area of the trial layout (1,251,998 um2, `doc/flow.rst`). The base
@@ -506,11 +544,25 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
 
 ## What is open
 
-- Release 1.6 is not declared: its release run (Release 1.6 above) has
-  not yet given SIGNOFF PASS on all four levels, and the README's release
-  section will name its commit when it has. A release run takes longer
-  than one working session on this machine, so it is made in sittings of
-  the same clean checkout and build.
+- Release 1.6 is not declared. The layouts of the three levels with the
+  leakage rule across band edges are not yet signed off, and the locked
+  `full_scale/expected_final.hex` predates the rule, so sign-off's bench,
+  gate-level simulation, coverage and mutation testing on those levels
+  stand in `signoff/pending` until the locked copy is replaced. A release
+  run then takes longer than one working session on this machine and is
+  made in sittings of the same clean checkout and build.
+- The base revision reports the echo of a strong preamble on a tone next
+  to a band edge as preambles of the neighbouring band, where a window
+  holds the end of one group and the start of the next (for example
+  preamble 28 of cell 201 at 77.95 samples, also reported as preambles 42
+  and 43). In the model with the base's rule, one UE on such a tone at
+  amplitudes of 300 to 850 without noise gave such a report in 42 of 60
+  occasions. The base has taped out, so its
+  RTL and layout keep the rule of its own band alone; the final revision
+  and its levels carry the fix.
+- The model's check "case folders" fails on the final revision's levels on
+  the locked `full_scale/expected_final.hex`, which predates the leakage
+  rule across band edges (`runs/band_edge.rst`).
 - CI reaches the compact derivative's placement, not its clock step's
   buffer sizing, its global route's repair after the end step, or the fix
   stage's clock reroute and marker step, which only its full flow runs.
@@ -628,15 +680,16 @@ side, each step logged under `build/ci`:
 - the base revision's `signoff run ... --only lock,design,bench,coverage,mutants`;
 - the final revision's case matrix at the ports on the locked cases, its
   model's cases against the locked cases (`make model-cases`, which fails
-  on any word or file that differs) and that comparison failing on a copy
-  with one word changed, the two delay check cases, a check that the
+  on any word or file that differs, the listed removals aside) and that
+  comparison failing on a copy with one word changed, the two delay check
+  cases and the three band edge cases, a check that the
   matrix fails on one wrong report word, and its sign-off bench, coverage
   and mutants;
 - the metal-only change's sign-off bench, coverage and mutants, its
   synthesis and `signoff run --early` on that netlist (the level is not
   placed in CI), its model cases against the locked ones, its case matrix
-  on the locked cases, the two delay check cases, and a check that the
-  matrix fails on the final revision's RTL;
+  on the locked cases, the two delay check cases and the three band edge
+  cases, and a check that the matrix fails on the final revision's RTL;
 - the compact derivative's RTL, model and testbench shown byte-equal to
   the metal-only change's (so that the change's bench, coverage and mutants
   stand for it), its sign-off lock and design check, its flow through
@@ -691,7 +744,8 @@ three cores to the flows beside them) and the project's own checks (scan
 shift through every chain, the four-state reset check, the floorplan check
 and the TopMetal2 check; the case matrix for the final revision, the
 metal-only change and the compact derivative on the locked cases, the
-model's cases against the locked ones and the two delay check cases; the
+model's cases against the locked ones, the two delay check cases and the
+three band edge cases; the
 derivative comparison for the compact derivative), and the target ends
 with the comparison of the base with the final revision at placement and
 on the final layout, and with the metal-only change on the final layout.
