@@ -70,3 +70,15 @@ available. No level had a sign-off verdict, and nothing of this sitting
 gives a release yet. The run was left going, to be stopped by the
 watchdog at 14:58 or by the session's end; the next sitting gives the
 same command in the same checkout and build and records what it redid.
+
+End of the first sitting
+------------------------
+
+The session ended before the watchdog's stop, and the machine was
+replaced before the next session, so the build under ``/var/cache`` and the
+run's logs were lost. No level of the run had a sign-off verdict on record.
+Commit c642c92 does not carry the final revision's leakage rule across
+band edges (``band_edge.rst``), so this run would not give release 1.6 even
+if it were taken up again. Release 1.6 needs a new release run of a commit
+that carries the rule, after the locked copy of
+``tests/cases/full_scale/expected_final.hex`` holds its words.
