@@ -119,3 +119,24 @@ the one run that reads the file::
 The row stands in ``signoff/pending`` for the three levels with the final
 revision's RTL, with those of coverage, mutants and gate-level simulation,
 which need every bench run to pass.
+
+Layouts
+-------
+
+The three levels were laid out from synthesis on the development build of
+this machine (15 cores, 47 GB), 8 threads each, side by side, from 20:36 on
+2026-12-30, with the base revision's layout beside them from 20:57.
+
+The compact derivative's global route stopped in its own end step::
+
+   grt: 287 clock nets routed again under their rule
+   [ERROR EST-0104] inconsistent parasitics state
+
+A copy of the stage with markers around each command showed that
+``repair_design`` stopped at once, and again after a second
+``estimate_parasitics -global_routing``, and that it ran after an estimate
+on the placement followed by one on the global routes. The step now makes
+those two estimates (``flow/nprach_compact/hooks/grt_end.tcl``); the base,
+the final revision and the change do not run it. The same script had
+passed on the delay check's netlist, so the cause lies in which nets the
+reroute under the clock rule leaves marked, which was not traced further.

@@ -10,6 +10,9 @@ source $flow_dir/nprach_final/hooks/grt_end.tcl
 # 0.281 pF at 4.1 ns of slew to a buffer 406 um away, and setup fell from +0.046 to -0.807 ns. The
 # incremental router is not used here, since it wrapped a usage below zero with the clock nets on
 # their own layers (grt_start). Every net is routed again from scratch after the repair instead.
+# Estimate on the placement first: after the reroute under the clock rule, a global-route estimate alone
+# left nets marked invalid, and repair_design stopped at once with EST-0104 (inconsistent parasitics state).
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_electrical func
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
