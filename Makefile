@@ -31,6 +31,8 @@ CLOCK_ECO_FILES := $(if $(CLOCK_ECO),$(wildcard $(BLOCK)/clock_eco/*) scripts/cl
 # and then routes again the nets of any router marker that the whole-database check finds
 MARKER_ECO := $(if $(filter nprach_compact,$(DESIGN)),$(BLOCK)/marker_eco/run.sh)
 MARKER_ECO_FILES := $(if $(MARKER_ECO),$(wildcard $(BLOCK)/marker_eco/*))
+# The final revision's levels route any signal net that the fix stage left without a wire
+OPEN_ECO := $(if $(filter nprach_final nprach_final_eco1 nprach_compact,$(DESIGN)),$(FLOW_DIR)/nprach_final/open_eco/route.tcl)
 
 # The final revision's setup, floorplan and clock scripts source the base's
 COMMON := $(FLOW_DIR)/lib/common.tcl $(sort $(FLOW_DIR)/nprach/setup.tcl $(SETUP))
@@ -147,7 +149,7 @@ $(eval $(call content_stamp,place,$(BUILD_DIR)/2_floorplan.odb $(COMMON) $(FLOW_
 $(eval $(call content_stamp,cts,$(BUILD_DIR)/3_place.odb $(COMMON) $(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/lib/hold_shift.tcl $(CLOCK) $(SDC) $(call hooks,wire_rc)))
 $(eval $(call content_stamp,grt,$(BUILD_DIR)/4_cts.odb $(COMMON) $(FLOW_DIR)/lib/global_route.tcl $(SDC) $(call hooks,wire_rc grt_start grt_end)))
 $(eval $(call content_stamp,route,$(BUILD_DIR)/5_1_grt.odb $(COMMON) $(FLOW_DIR)/lib/route.tcl $(call hooks,wire_rc)))
-$(eval $(call content_stamp,fix,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/lib/route_fix.tcl $(FLOW_DIR)/lib/route_hold_shift.tcl $(FLOW_DIR)/lib/extract.tcl $(SDC) $(ESTIMATES_FILES) $(CLOCK_ECO_FILES) $(MARKER_ECO_FILES) $(call hooks,wire_rc extracted route_setup repaired split_routed)))
+$(eval $(call content_stamp,fix,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/lib/route_fix.tcl $(FLOW_DIR)/lib/route_hold_shift.tcl $(FLOW_DIR)/lib/extract.tcl $(SDC) $(ESTIMATES_FILES) $(CLOCK_ECO_FILES) $(MARKER_ECO_FILES) $(OPEN_ECO) $(call hooks,wire_rc extracted route_setup repaired split_routed)))
 $(eval $(call content_stamp,final,$(BUILD_DIR)/5_3_fix.odb $(COMMON) $(FLOW_DIR)/lib/final.tcl $(FLOW_DIR)/lib/extract.tcl $(FLOW_DIR)/lib/image.py $(SDC) $(call hooks,wire_rc extracted fill)))
 $(eval $(call content_stamp,gds,$(BUILD_DIR)/6_final.odb $(COMMON) $(FLOW_DIR)/lib/gds.tcl $(FLOW_DIR)/lib/gds.py))
 
@@ -180,6 +182,7 @@ $(BUILD_DIR)/5_3_fix.odb: $(STAMPS)/fix.sha
 	$(if $(ESTIMATES),$(OPENROAD) -log $(LOGS)/5_5_estimates.log $(ESTIMATES))
 	$(if $(CLOCK_ECO),$(CLOCK_ECO))
 	$(if $(MARKER_ECO),$(MARKER_ECO))
+	$(if $(OPEN_ECO),$(OPENROAD) -log $(LOGS)/5_8_open_eco.log $(OPEN_ECO))
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
 	$(OPENROAD) -log $(LOGS)/6_final.log $(FLOW_DIR)/lib/final.tcl
