@@ -140,3 +140,55 @@ those two estimates (``flow/nprach_compact/hooks/grt_end.tcl``); the base,
 the final revision and the change do not run it. The same script had
 passed on the delay check's netlist, so the cause lies in which nets the
 reroute under the clock rule leaves marked, which was not traced further.
+
+All four layouts reached GDS and hand-off views on this build (the base
+unchanged, the compact derivative after the step above). Flow figures
+after global route: final revision WNS -0.100 ns on one clock-gating check
+in stream bank 4 and no overflow, repaired to +0.127 ns by the fix stage;
+metal-only change 1 and the compact derivative 0.
+
+Sign-off of the final revision (``make DESIGN=nprach_final level-signoff``,
+6 jobs)::
+
+   SIGNOFF OPEN nprach_final (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults, record
+
+Only the pending rows of the locked ``full_scale`` words failed. Setup
++0.128 ns (func, slow), hold +0.012 ns (fast), ``clk`` port skew 0.308 ns,
+clock-pin slew 102.32 ps, 65.038 mW, IR drop 0.115%, 0 DRC, LVS clean,
+78,352 placed cells. Every own check passed: scan shift through the eight
+chains, the four-state reset check, the case matrix (66 of 66 runs, 492
+words), the model's cases against the locked ones with the listed
+removals (777 words), the delay check and band edge cases (15 of 15 runs),
+the floorplan check (every logic cell within 184.8 um of a complete spare
+group) and the TopMetal2 check.
+
+Sign-off of metal-only change 1 on the same build::
+
+   SIGNOFF FAIL nprach_final_eco1 (not signed off): 21 passed; failed: routing, lvs, parasitics, slack, clocks; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults, record
+
+Four of the failures are one net. ``rpt_word[11]`` had a wire in
+``5_route.odb`` and none in ``5_3_fix.odb`` or ``6_final.odb``, with its
+six pins unchanged, and the flow's extraction left it out, so
+``split_nets.py`` found no split net on any stage of any level. The
+router's ``detailed_route`` on a copy of the fix-stage database routed it
+from its stored guides (80). The fix stage of the final revision's levels
+now ends with that step (``flow/nprach_final/open_eco/route.tcl``), which
+saves nothing where every net is routed; why the fix stage dropped the wire
+was not traced. Its hold miss (-0.055 ns into ``cfg_cell_id[8]`` SCD) is on
+the open net. The fifth failure is the ``clk`` port skew, 0.570 ns against
+0.5: ``u_sample_input.g_buffer[7].entry_i[46]``, behind stream 7's buffer
+clock gate, arrives at 4.791 ns against a mean of 4.221 ns. That miss is
+open, with a row in ``signoff/pending``; the final revision's layout of the
+same flow reads 0.308 ns. The level's own checks passed: scan shift, the
+four-state check, its matrix (72 of 72 runs, 24 at OFFSET_LIMIT 0 equal to
+the disabled runs in the same cycles), the model's cases (900 words), the
+delay check and band edge cases (15 of 15), the floorplan check (every
+logic cell within 197.0 um of a complete group) and the TopMetal2 check.
+
+State when this record was committed (02:15 on 2026-12-31): metal-only
+change 1 and the compact derivative were in their fix stages again with the
+new step (commit 45fdf94); the compact derivative's sign-off and the base's
+had not been run on this build, and nor had the comparisons of the base
+with the final revision's levels. The final revision's fix stage has not
+been rerun with the step, which finds nothing to route on its database
+(no signal net without a wire in its ``5_3_fix.odb`` or ``6_final.odb``).

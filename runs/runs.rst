@@ -728,9 +728,25 @@ decided something are listed below the table.
      - not yet
      - not yet
 
+   * - leakage rule across band edges: final revision, metal-only
+       change 1 and compact derivative from synthesis, base beside them
+     - final revision SIGNOFF OPEN (pending rows only), own checks passed;
+       change SIGNOFF FAIL (open net ``rpt_word[11]``, ``clk`` port skew
+       0.570 ns); change and compact derivative in their fix stages again
+       (``band_edge.rst``)
+     - +0.128 (final, sign-off)
+     - 0
+     - +0.012 (final, sign-off)
+     - 0
+     - 0 (final)
+     - 78,352 (final)
+     - not read
+
 Records
 -------
 
+- ``band_edge.rst``: the final revision's leakage rule across band
+  edges, its cases, the locked words it removes, and its layouts.
 - ``release_1_6_run.rst``: the clean-checkout release run of release 1.6,
   its release flag and resume in ``make signoff``, and its sittings.
 

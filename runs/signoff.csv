@@ -34,32 +34,32 @@ nprach_compact,wire_length_um,4.04937e+06
 nprach_final,bench_sustained_msps,10.003
 nprach_final,bench_workload_end_ns,4.40773e+06
 nprach_final,bench_workload_start_ns,6071.3
-nprach_final,cell_area_um2,1.21852e+06
+nprach_final,cell_area_um2,1.22751e+06
 nprach_final,core_area_um2,4.21032e+06
 nprach_final,die_area_um2,4.27485e+06
-nprach_final,excepted_endpoints,96
+nprach_final,excepted_endpoints,94
 nprach_final,exceptions,12
-nprach_final,hold_slack_ns,0.032036
+nprach_final,hold_slack_ns,0.012247
 nprach_final,max_delays_ns,48.333
 nprach_final,period_ns,8.333
-nprach_final,power_mw,64.858
-nprach_final,setup_slack_ns,0.104643
-nprach_final,synth_cells,60412
-nprach_final,timed_endpoints,39717
-nprach_final,wire_length_um,3.96682e+06
+nprach_final,power_mw,65.0379
+nprach_final,setup_slack_ns,0.127776
+nprach_final,synth_cells,61397
+nprach_final,timed_endpoints,39716
+nprach_final,wire_length_um,4.06557e+06
 nprach_final_eco1,bench_sustained_msps,10.003
 nprach_final_eco1,bench_workload_end_ns,4.40773e+06
 nprach_final_eco1,bench_workload_start_ns,6071.3
-nprach_final_eco1,cell_area_um2,1.22093e+06
+nprach_final_eco1,cell_area_um2,1.22232e+06
 nprach_final_eco1,core_area_um2,4.21032e+06
 nprach_final_eco1,die_area_um2,4.27485e+06
 nprach_final_eco1,excepted_endpoints,94
 nprach_final_eco1,exceptions,12
-nprach_final_eco1,hold_slack_ns,0.024249
+nprach_final_eco1,hold_slack_ns,-0.054755
 nprach_final_eco1,max_delays_ns,48.333
 nprach_final_eco1,period_ns,8.333
-nprach_final_eco1,power_mw,64.5711
-nprach_final_eco1,setup_slack_ns,0.02547
-nprach_final_eco1,synth_cells,60583
+nprach_final_eco1,power_mw,65.036
+nprach_final_eco1,setup_slack_ns,0.173235
+nprach_final_eco1,synth_cells,61369
 nprach_final_eco1,timed_endpoints,39716
-nprach_final_eco1,wire_length_um,3.99668e+06
+nprach_final_eco1,wire_length_um,4.01309e+06

@@ -52,8 +52,16 @@ change 1 and the compact derivative): the delay check and the leakage rule
 across band edges (both below). The base revision is unchanged. Release
 1.6 is not declared, and no layout with both changes is signed off yet.
 
-At this README's commit the three levels' layouts with both changes were
-being built on the development build (`runs/band_edge.rst`). The locked
+On the development build of this machine (`runs/band_edge.rst`), the
+final revision's layout with both changes reached SIGNOFF OPEN, with only
+the pending rows of the locked words failing (setup +0.128 ns, hold
++0.012 ns, `clk` port skew 0.308 ns, 65.038 mW), and every own check
+passed. Metal-only change 1 failed sign-off on one net that the fix stage
+left without a wire, which a new fix-stage step now routes, and on its
+`clk` port skew (0.570 ns against 0.5 ns, open, in `signoff/pending`). At
+this README's commit the change and the compact derivative were in their
+fix stages again with that step, and the compact derivative and the base
+had no sign-off on this build. The locked
 copy of `tests/cases/full_scale/expected_final.hex` predates the leakage
 rule, so sign-off's bench run on it fails on the three levels, and
 coverage, mutation testing and gate-level simulation, which need every
@@ -551,6 +559,13 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   stand in `signoff/pending` until the locked copy is replaced. A release
   run then takes longer than one working session on this machine and is
   made in sittings of the same clean checkout and build.
+- Metal-only change 1's layout with the leakage rule misses the `clk`
+  port skew at the slow corner, 0.570 ns against 0.5 ns
+  (`u_sample_input.g_buffer[7].entry_i[46]` behind stream 7's buffer clock
+  gate at 4.791 ns against a mean of 4.221 ns), listed in
+  `signoff/pending`. The fix stage of that layout dropped the wire of
+  `rpt_word[11]` for a reason not traced; a fix-stage step now routes any
+  such net, and its layout is being built again.
 - The base revision reports the echo of a strong preamble on a tone next
   to a band edge as preambles of the neighbouring band, where a window
   holds the end of one group and the start of the next (for example
