@@ -312,15 +312,14 @@ SIGNOFF_FLAGS ?= --record
 # The four-state check of a level with spare cells also accounts for them, since the RTL lacks them
 XCHECK := $(if $(filter nprach_final% nprach_compact,$(DESIGN)),scripts/xcheck_spares/run.sh build/$(DESIGN)/src/tests/xcheck/run.sh $(BUILD_DIR)/handoff/$(TOP).v,tests/xcheck/run.sh)
 # Cases that the level's model writes now, which must equal the cases of tests/cases word for word and
-# file for file. The locked copies hold the words of the final revision's delay check, and predate its
-# leakage rule across band edges, whose removed reports are listed.
+# file for file.
 MODEL_CASES := build/model_cases/$(DESIGN)
 .PHONY: model-cases
 model-cases:
 	rm -rf $(MODEL_CASES)
 	mkdir -p $(MODEL_CASES)
 	cd build/$(DESIGN)/src && python3 -m model.cases --root $(abspath $(MODEL_CASES)) > /dev/null
-	python3 tests/delay_check/compare.py tests/cases $(MODEL_CASES) --removed tests/band_edge/removed_words.txt
+	python3 tests/delay_check/compare.py tests/cases $(MODEL_CASES)
 
 # Each revision's case matrix on the locked cases, its model's cases against them, and the cases of the
 # delay check at +-330 Hz and of strong preambles on band edges, run by the same runner

@@ -543,13 +543,10 @@ On the RTL before the rule (commit 6be1b8a) all 9 runs failed with 2 or 3
 extra words each, and on the RTL with it all 9 pass with 18 words
 (``runs/band_edge.rst``).
 
-The rule removes three reports of the locked ``full_scale/expected_final.hex``.
-``tests/band_edge/removed_words.txt`` lists them, and the comparison of the
-model's cases requires that file to equal its locked copy with exactly
-those words taken out. Sign-off's bench run ``+test=burst +case=full_scale``
-of the three levels fails on the locked copy, so that run, coverage,
-mutation testing and gate-level simulation stand in ``signoff/pending``
-until the locked copy holds the new words.
+The rule removes three reports of ``full_scale/expected_final.hex``
+(intermodulation products of the clipped input); the locked copy holds the
+six words that remain, and sign-off's bench run ``+test=burst
++case=full_scale`` of the three levels compares against them.
 
 ``level-signoff`` of the three levels that carry the delay check runs the
 case matrix on the locked cases, then the comparison of the model's cases,

@@ -1,17 +1,13 @@
 #!/usr/bin/env python3
 """The case words in the repository against the words that a revision's model writes now.
 
-Usage: compare.py LOCKED MODEL [--removed LIST]
+Usage: compare.py LOCKED MODEL
 LOCKED is the case folder of the repository (tests/cases), MODEL a folder that the revision's
 model wrote with `python3 -m model.cases --root MODEL`. Every expected*.hex of MODEL is compared
 word by word with its copy in LOCKED, and every other file of MODEL byte by byte. The check fails
 on any changed word, on a file or folder of MODEL that LOCKED lacks, on a word file of different
 length and on any other file that differs. The project's own cases, committed with their
 generator beside the locked ones, are compared the same way.
-
-LIST names locked word files that predate a change of the model which removes reports, one line
-each: the file (FOLDER/NAME) and the words removed. Such a file must equal its locked copy with
-exactly those words taken out, in order.
 """
 
 import argparse
@@ -27,17 +23,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("locked")
     parser.add_argument("model")
-    parser.add_argument("--removed", help="locked word files with the words that the model removes")
     args = parser.parse_args()
-
-    # Read the listed removals
-    removed = {}
-    if args.removed:
-        with open(args.removed) as handle:
-            for line in handle:
-                fields = line.split()
-                if fields and not fields[0].startswith("#"):
-                    removed[fields[0]] = [word.upper() for word in fields[1:]]
 
     problems = []
     found = {}
@@ -67,19 +53,6 @@ def main():
                 continue
             old = words(locked_path)
             new = words(os.path.join(args.model, folder, name))
-            listed = removed.pop(f"{folder}/{name}", None)
-            if listed is not None:
-                kept = list(old)
-                for word in listed:
-                    if word not in kept:
-                        problems.append(f"{folder}/{name}: listed word {word} not in the locked copy")
-                        break
-                    kept.remove(word)
-                if new != kept:
-                    problems.append(f"{folder}/{name}: {len(new)} words, not the locked {len(old)} "
-                                    f"less the {len(listed)} listed")
-                compared += len(new)
-                continue
             if len(old) != len(new):
                 problems.append(f"{folder}/{name}: {len(new)} words against {len(old)} locked")
                 continue
@@ -88,8 +61,6 @@ def main():
                 if a != b:
                     found[(folder, name, index)] = (a, b)
 
-    for path in removed:
-        problems.append(f"{path} is listed but the model did not write it")
     for (folder, name, index), (a, b) in sorted(found.items()):
         problems.append(f"{folder}/{name} report {index}: locked {a}, model {b}")
     for problem in problems:
