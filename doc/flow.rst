@@ -571,7 +571,27 @@ the base revision's outline with its pins, macros and grid: each script of
 its setup sets ``own_layout`` so that the floorplan check holds it as a
 revision and not as a metal-only change, and its sign-off configuration
 keeps the final revision's pins, pin order and outline against the base's
-placed database. The metal edit's scripts below (``edit.tcl``,
+placed database.
+
+The level's clock step (``flow/nprach_final_eco1/clock.tcl``) runs the final
+revision's and then balances the ``clk`` port registers, the registers that
+a timed path of the functional mode joins to a port other than a clock (83
+of them, the first and last flop of each scan chain among them). Sign-off
+holds each within 0.5 ns of their mean arrival at every corner. The step
+times the tree on placement estimates at the slow corner, midway between
+early and late, and while a register lies more than 0.15 ns from the mean,
+takes the one farthest from it: a late one moves up its branch one buffer
+at a time, to the next net above it with room under the fanout limit of 8,
+and once on its clock gate's own net it moves the gate up the free tree
+instead, with all the gate's registers; an early one gets a
+``sg13g2_buf_4`` of its own in front of its clock pin. A move that leaves
+the register no nearer the mean is undone, and the step stops after 50
+moves. It runs before the clock stage's repair. The first layout of the
+level with the leakage rule across band edges had put a chain head behind
+stream 7's buffer gate 0.357 ns after the mean at this point and 0.570 ns
+after it at sign-off.
+
+The metal edit's scripts below (``edit.tcl``,
 ``route_changed.tcl``, ``splice.tcl``, ``antenna_jumper.tcl``,
 ``compare_nets.py``, ``report.tcl``) moved to
 ``flow/nprach_final_eco1/metal_change``; they name cells and nets of the
