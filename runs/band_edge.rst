@@ -192,3 +192,106 @@ had not been run on this build, and nor had the comparisons of the base
 with the final revision's levels. The final revision's fix stage has not
 been rerun with the step, which finds nothing to route on its database
 (no signal net without a wire in its ``5_3_fix.odb`` or ``6_final.odb``).
+
+Second part: new locked words and layouts
+-----------------------------------------
+
+On a new machine (15 cores, 47 GB; the earlier build was lost with the
+machine), from 06:36 on 2026-12-31, development build from an empty
+folder.
+
+The locked ``full_scale/expected_final.hex`` now holds the six words that
+the leakage rule leaves, and it was copied in (commit 03717e3); the
+removed-words list, ``compare.py --removed`` and the pending rows on the
+old words were removed. ``make DESIGN=nprach_final model-cases``: PASS, 777
+words, 114 other files. The model's checks: 27 of 27 in the final
+revision's source copy and 29 of 29 in metal-only change 1's, the case
+folders check among them.
+
+The base was placed (8 minutes), then the final revision and the compact
+derivative were laid out side by side, 8 threads each, from 06:46, with
+the same flow as the first part. Metal-only change 1 was first taken
+through its clock stage to read its port registers.
+
+Metal-only change 1's clock step. Timed on placement estimates at the
+slow corner, the 83 ``clk`` port registers of its clock stage (the same 83
+that sign-off counts) had a spread of 0.357 ns about their mean, with
+``u_sample_input.g_buffer[7].entry_i[46]``, the head of a scan chain
+behind stream 7's buffer gate, the late one; the final revision's clock
+stage read 0.312 ns (its early ``g_lane[2].u_lane.phase_step[4]``, which
+sign-off reads at 0.308 ns). The level's clock step now balances them
+(commit e4f070b, ``doc/flow.rst``, Metal-only change): 13 moves, the chain
+head up two nets of its branch and its gate up the free tree, five early
+registers behind a buffer each, four report registers up one net; spread
+0.099 ns at the clock stage, 0.157 ns on the global routes. The step
+balances about the port registers' own mean; sign-off measures about the
+mean arrival at all registers, which on the final revision's layout lay
+within a few picoseconds of the same figure at the clock stage (0.312
+against 0.308 ns), and which was not computed in the step.
+
+The change's fix stage then stopped in its extraction check (FLW-0072):
+stream bank 4's ``A_ADDR[1]`` at 0.699 ns against 0.595 ns, driven by a
+``sg13g2_buf_2`` 350 um away whose net the resizer, timing it from
+extraction, left alone; the stage deleted its database. The level's
+repaired hook now sizes such a driver up (commit ce3324f); run again, it
+took that buffer to ``sg13g2_buf_4`` and the check found no pin over its
+limit. The fix stage's last step routed one net left without a wire
+(``open_eco: routed 1 nets``).
+
+Sign-off (``make DESIGN=LEVEL level-signoff``, 6 jobs each, the final
+revision from 08:54 and the compact derivative from 09:08, side by side)::
+
+   SIGNOFF PASS nprach_final: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff: nprach_final: all checks passed
+   SIGNOFF PASS nprach_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff: nprach_compact: all checks passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Final revision
+     - Compact derivative
+   * - setup, func, slow
+     - +0.128 ns
+     - +0.131 ns
+   * - hold, fast
+     - +0.012 ns
+     - +0.032 ns
+   * - ``clk`` port skew, func, slow (limit 0.5 ns)
+     - 0.308 ns
+     - 0.315 ns
+   * - clock-pin slew, typical (limit 150 ps)
+     - 102.3 ps
+     - 111.1 ps
+   * - power, workload energy
+     - 65.038 mW, 321,911 nJ
+     - 64.266 mW, 318,091 nJ
+   * - static IR drop (worst rail)
+     - 0.115%
+     - 0.082%
+   * - cells: synthesized, placed
+     - 61,397; 78,352
+     - 61,369; 77,973
+   * - wire length, vias
+     - 4,065,569 um, 538,973
+     - 3,973,239 um, 542,115
+   * - coverage (lines, branches); mutants (all, control)
+     - 99.60%, 98.85%; 93.3%, 95.0%
+     - the same
+   * - scan shift setup, slow
+     - +15.7 ns
+     - +16.4 ns
+
+Every own check of both levels passed: scan shift through every chain,
+the four-state reset check, the case matrix, the model's cases against the
+locked ones, the delay check and band edge cases, the floorplan check, the
+TopMetal2 check and, on the compact derivative, the comparison with the
+final revision's layout. ``--record`` rewrote both levels' rows of
+``runs/signoff.csv``.
+
+Metal-only change 1's layout reached its hand-off views at about 13:10,
+and its sign-off (``SIGNOFF_JOBS=12``) started then. State when this part
+was committed: that sign-off had not ended; the base had no sign-off on
+this build, the comparisons of the base with the final revision's levels
+were not run, and no release run was started.

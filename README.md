@@ -50,33 +50,35 @@ Release 1.6 is to carry two changes of the final revision on the three
 levels with the final revision's RTL (the final revision, metal-only
 change 1 and the compact derivative): the delay check and the leakage rule
 across band edges (both below). The base revision is unchanged. Release
-1.6 is not declared, and no layout with both changes is signed off yet.
+1.6 is not declared: no clean-checkout release run has been made with both
+changes.
 
-On the development build of this machine (`runs/band_edge.rst`), the
-final revision's layout with both changes reached SIGNOFF OPEN, with only
-the pending rows of the locked words failing (setup +0.128 ns, hold
-+0.012 ns, `clk` port skew 0.308 ns, 65.038 mW), and every own check
-passed. Metal-only change 1 failed sign-off on one net that the fix stage
-left without a wire, which a new fix-stage step now routes, and on its
-`clk` port skew (0.570 ns against 0.5 ns, open, in `signoff/pending`). At
-this README's commit the change and the compact derivative were in their
-fix stages again with that step, and the compact derivative and the base
-had no sign-off on this build. The locked
-copy of `tests/cases/full_scale/expected_final.hex` predates the leakage
-rule, so sign-off's bench run on it fails on the three levels, and
-coverage, mutation testing and gate-level simulation, which need every
-bench run to pass, cannot pass either. Those rows stand in
-`signoff/pending`, so until the locked copy holds the new words the three
-levels can reach SIGNOFF OPEN and not SIGNOFF PASS, and no release run can
-give the release. The release run is then a clean checkout with an empty
-build folder, `make signoff SIGNOFF_FLAGS=--release`, which on this machine
-takes longer than one working session and goes on from where it stopped
-when it is given again in the same checkout and build (Running).
+The locked `tests/cases/full_scale/expected_final.hex` now holds the words
+of the leakage rule, and sign-off's bench, coverage, mutants and gate-level
+simulation run on them. On the development build of this machine
+(`runs/band_edge.rst`, Second part; flow of commit ce3324f):
 
-The first sitting of a release run of commit c642c92 (2026-12-30,
-`runs/release_1_6_run.rst`) gave no verdict before its session ended, and
-its build was lost with the machine. Commit c642c92 does not carry the
-leakage rule, so that run is superseded.
+    SIGNOFF PASS nprach_final: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS nprach_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with every own check passed on both (final revision: setup +0.128 ns, hold
++0.012 ns, `clk` port skew 0.308 ns, 65.038 mW; compact derivative: +0.131
+ns, +0.032 ns, 0.315 ns, 64.266 mW). Metal-only change 1 was laid out
+again with a clock step that balances its `clk` port registers (0.357 ns
+of spread at its clock stage before, 0.099 ns after, 0.157 ns on the global
+routes) and a fix-stage step that sizes up the driver of a pin left over
+its slew limit. Its sign-off was running at this README's commit and has
+no verdict here, so its `clk` port skew row stays in `signoff/pending`.
+The last layouts of metal-only change 1 that finished sign-off at SIGNOFF
+PASS are those of the delay check alone (`runs/delay_check.rst`, Third
+part), which do not carry the leakage rule.
+
+The release run is a clean checkout with an empty build folder,
+`make signoff SIGNOFF_FLAGS=--release`; on this machine it takes longer
+than one working session and goes on from where it stopped when given
+again in the same checkout and build (Running). The first sitting of a run
+of commit c642c92 (`runs/release_1_6_run.rst`) was lost with its machine
+and does not carry the leakage rule.
 
 ### Leakage rule across band edges (final revision)
 
@@ -112,8 +114,8 @@ What was run on it (`runs/band_edge.rst`):
   reported another band.
 - The change removes five other reports from the project's case
   `final_window_check_r1`, whose files were written again, and three from
-  the locked `full_scale/expected_final.hex` (listed in
-  `tests/band_edge/removed_words.txt` and in `signoff/pending`).
+  `full_scale/expected_final.hex`, whose locked copy holds the six that
+  remain.
 
 The base revision has taped out and keeps its rule, so it still reports
 such echoes (What is open).
@@ -552,20 +554,15 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
 
 ## What is open
 
-- Release 1.6 is not declared. The layouts of the three levels with the
-  leakage rule across band edges are not yet signed off, and the locked
-  `full_scale/expected_final.hex` predates the rule, so sign-off's bench,
-  gate-level simulation, coverage and mutation testing on those levels
-  stand in `signoff/pending` until the locked copy is replaced. A release
-  run then takes longer than one working session on this machine and is
-  made in sittings of the same clean checkout and build.
-- Metal-only change 1's layout with the leakage rule misses the `clk`
-  port skew at the slow corner, 0.570 ns against 0.5 ns
-  (`u_sample_input.g_buffer[7].entry_i[46]` behind stream 7's buffer clock
-  gate at 4.791 ns against a mean of 4.221 ns), listed in
-  `signoff/pending`. The fix stage of that layout dropped the wire of
-  `rpt_word[11]` for a reason not traced; a fix-stage step now routes any
-  such net, and its layout is being built again.
+- Release 1.6 is not declared: no clean-checkout release run with both
+  changes of the final revision has been made. On the development build
+  the final revision and the compact derivative are at SIGNOFF PASS with
+  the leakage rule; metal-only change 1's new layout had no sign-off
+  verdict at this README's commit, and its `clk` port skew row (0.570 ns
+  on its first layout with the rule) stays in `signoff/pending` until a
+  sign-off of the new layout passes it. Its clock step balances about the
+  port registers' own mean, where sign-off measures about the mean
+  arrival at all registers.
 - The base revision reports the echo of a strong preamble on a tone next
   to a band edge as preambles of the neighbouring band, where a window
   holds the end of one group and the start of the next (for example
@@ -575,9 +572,6 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   occasions. The base has taped out, so its
   RTL and layout keep the rule of its own band alone; the final revision
   and its levels carry the fix.
-- The model's check "case folders" fails on the final revision's levels on
-  the locked `full_scale/expected_final.hex`, which predates the leakage
-  rule across band edges (`runs/band_edge.rst`).
 - CI reaches the compact derivative's placement, not its clock step's
   buffer sizing, its global route's repair after the end step, or the fix
   stage's clock reroute and marker step, which only its full flow runs.
@@ -695,7 +689,7 @@ side, each step logged under `build/ci`:
 - the base revision's `signoff run ... --only lock,design,bench,coverage,mutants`;
 - the final revision's case matrix at the ports on the locked cases, its
   model's cases against the locked cases (`make model-cases`, which fails
-  on any word or file that differs, the listed removals aside) and that
+  on any word or file that differs) and that
   comparison failing on a copy with one word changed, the two delay check
   cases and the three band edge cases, a check that the
   matrix fails on one wrong report word, and its sign-off bench, coverage
