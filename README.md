@@ -14,10 +14,10 @@ scan and two clocks.
 The picture shows the base revision's routed design: four rows of SRAM
 macros (grey), the logic channels between them, the corridor that joins the
 channels and the north-east keep-out (hatched). The final revision's layout
-(`runs/final_revision_6_final.png`, delay check, second attempt) has the same die,
+(`runs/final_revision_6_final.png`, the leakage rule's layout of `runs/band_edge.rst`, Second part) has the same die,
 pins, macros and grid, and its rows are filled with decap cells (light
 blue) around its spare cells. The layout of its metal-only change
-(`runs/final_eco1_6_final.png`, the same run) is laid out from its own
+(`runs/final_eco1_6_final.png`, the same build) is laid out from its own
 RTL in the same outline.
 
 The block comes in two revisions. The base revision (level `nprach`) tapes
