@@ -295,3 +295,21 @@ and its sign-off (``SIGNOFF_JOBS=12``) started then. State when this part
 was committed: that sign-off had not ended; the base had no sign-off on
 this build, the comparisons of the base with the final revision's levels
 were not run, and no release run was started.
+
+Metal-only change 1's sign-off (12 jobs, from 13:13, ended at about
+14:20)::
+
+   SIGNOFF FAIL nprach_final_eco1 (clocks)
+
+The ``clk`` port skew now passes, 0.241 ns against 0.5
+(``g_bank[4].u_bank.product_q[9]`` at 4.468 ns, mean 4.227 ns), so its
+pending row, under which nothing failed, was removed. The clocks check
+fails instead on the clock-pin slew at the typical corner: 159.57 ps
+against 150 ps at ``u_sample_input.g_buffer[7].entry_i[46]``, 1 of 8,484
+pins. That is the chain head that the new clock step moved up onto its
+clock gate's own net, driven by the gate (``sg13g2_slgcp_1``) itself; the
+step times arrival and not slew. The level's own checks passed (scan
+shift, four-state, matrix, model cases, delay check and band edge cases,
+floorplan, TopMetal2), but the target ends "some checks failed" for the
+sign-off command. The fix (the step keeping a register on a buffered net,
+or checking slew after each move) was not made in this session.

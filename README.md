@@ -67,8 +67,10 @@ ns, +0.032 ns, 0.315 ns, 64.266 mW). Metal-only change 1 was laid out
 again with a clock step that balances its `clk` port registers (0.357 ns
 of spread at its clock stage before, 0.099 ns after, 0.157 ns on the global
 routes) and a fix-stage step that sizes up the driver of a pin left over
-its slew limit. Its sign-off was running at this README's commit and has
-no verdict here, so its `clk` port skew row stays in `signoff/pending`.
+its slew limit. Its sign-off then failed: the `clk` port skew passes (0.241
+ns), but one clock pin, the chain head that the step moved onto its clock
+gate's own net, reads 159.57 ps of slew against 150 ps at the typical
+corner (SIGNOFF FAIL, `runs/band_edge.rst`, Second part).
 The last layouts of metal-only change 1 that finished sign-off at SIGNOFF
 PASS are those of the delay check alone (`runs/delay_check.rst`, Third
 part), which do not carry the leakage rule.
@@ -557,12 +559,13 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
 - Release 1.6 is not declared: no clean-checkout release run with both
   changes of the final revision has been made. On the development build
   the final revision and the compact derivative are at SIGNOFF PASS with
-  the leakage rule; metal-only change 1's new layout had no sign-off
-  verdict at this README's commit, and its `clk` port skew row (0.570 ns
-  on its first layout with the rule) stays in `signoff/pending` until a
-  sign-off of the new layout passes it. Its clock step balances about the
-  port registers' own mean, where sign-off measures about the mean
-  arrival at all registers.
+  the leakage rule; metal-only change 1's new layout fails sign-off on
+  one clock pin's slew, 159.57 ps against 150 ps at the typical corner
+  (`u_sample_input.g_buffer[7].entry_i[46]`, moved by its clock step onto
+  its gate's own net); its `clk` port skew passes at 0.241 ns. Its clock
+  step balances about the port registers' own mean, where sign-off
+  measures about the mean arrival at all registers, and does not check
+  slew.
 - The base revision reports the echo of a strong preamble on a tone next
   to a band edge as preambles of the neighbouring band, where a window
   holds the end of one group and the start of the next (for example
