@@ -257,7 +257,7 @@ the registers. In the release 1.2 synthesis 250 gates join the RTL's 14,
 and 6,065 of the 8,298 registers are behind a gate
 (``runs/clock_gating.rst``).
 
-The final revision's ``clock.tcl`` differs from the base's in three steps.
+The final revision's ``clock.tcl`` differs from the base's in four steps.
 It moves each clock gate to the centre of its registers before the tree is
 built, since the placer leaves a gate beside its enable logic, up to
 1.25 mm away. It gives the tree builder ``sg13g2_buf_4`` as its root
@@ -265,7 +265,22 @@ buffer, which is also the cell that pads the early branches when the tree
 is balanced. With ``sg13g2_buf_16`` the balancing placed 719 of them on the
 ungated tree. After the tree is built, it takes the tree builder's rule off
 the branches below the synthesized gates (520 nets in the release 1.2
-run).
+run). Once ``repair_clock_nets`` has buffered the long clock nets, it reads
+the slew at the clock pins of each SRAM and at the other sinks of their
+nets, on the placement estimate at the slow corner, and moves an SRAM that
+reaches ``clock_slew_max`` (0.17 ns) one net down the path that it climbed
+(below), until none does or it is back where it started. Routed leaves come
+out about a quarter slower than this estimate, and sign-off's 150 ps at the
+typical corner is about 0.248 ns at the slow corner. The SRAMs are hung
+before that repair, where leaves that it later buffers read 0.17 to 0.22 ns,
+so a check there would have taken SRAMs down that the repair leaves within
+the limit. An SRAM that still reaches the limit where it started stays
+there, and the step prints its slew. On the development placements of the
+leakage rule across band edges no SRAM moved: on the final revision's,
+``g_hop_bank[0]`` read 0.224 ns on the leaf where it started, and every
+other SRAM 0.058 to 0.144 ns (``runs/band_edge.rst``, Third part). The
+clock stage's repair that follows sizes the tree again, and sign-off reads
+clock-pin slew on the routed layout.
 
 The final revision keeps the tree builder's rule on its ungated tree and on
 the branches of the RTL's gates, as the base does. On the first gated
@@ -582,14 +597,25 @@ times the tree on placement estimates at the slow corner, midway between
 early and late, and while a register lies more than 0.15 ns from the mean,
 takes the one farthest from it: a late one moves up its branch one buffer
 at a time, to the next net above it with room under the fanout limit of 8,
-and once on its clock gate's own net it moves the gate up the free tree
+and once at the top of its gated branch (on its clock gate's own net, or
+behind a buffer of its own there) it moves the gate up the free tree
 instead, with all the gate's registers; an early one gets a
-``sg13g2_buf_4`` of its own in front of its clock pin. A move that leaves
-the register no nearer the mean is undone, and the step stops after 50
-moves. It runs before the clock stage's repair. The first layout of the
-level with the leakage rule across band edges had put a chain head behind
-stream 7's buffer gate 0.357 ns after the mean at this point and 0.570 ns
-after it at sign-off.
+``sg13g2_buf_4`` of its own in front of its clock pin. After each move the
+step reads the slew at every sink of each net that the move loads, on the
+same estimate. Where a late register alone would take the net it moves to
+to the final revision's ``clock_slew_max`` (0.17 ns, Final revision) or
+over it, as on a clock gate's own net, it is driven instead by an
+``sg13g2_buf_8`` of its own on that net, placed beside the net's driver. A
+move that leaves the register no nearer the mean, or a sink of a loaded net
+at the limit or over it, is undone, and the step stops after 50 moves. It
+runs before the clock stage's repair, and ends by printing the worst sink
+slew of all clock nets on the estimate, before that repair. The first
+layout of the level with the leakage rule across band edges had put a
+chain head behind stream 7's buffer gate 0.357 ns after the mean at this
+point and 0.570 ns after it at sign-off; the step as it then stood moved
+that register onto its gate's own net, driven by the ``sg13g2_slgcp_1``
+itself, where sign-off read 159.57 ps of clock-pin slew at the typical
+corner against 150 ps (``runs/band_edge.rst``, Second part).
 
 The metal edit's scripts below (``edit.tcl``,
 ``route_changed.tcl``, ``splice.tcl``, ``antenna_jumper.tcl``,
@@ -1154,10 +1180,8 @@ Clock-pin slew
 
 After the final revision's tree steps, the level's ``clock.tcl`` replaces
 the ``sg13g2_buf_4`` driving a clock net by an ``sg13g2_buf_8`` wherever
-the net's sinks reach 0.17 ns of slew on the placement estimate at the slow
-corner. Routed leaves come out about a quarter slower than their estimate,
-and sign-off's limit of 150 ps at the typical corner is about 0.248 ns at
-the slow corner. In the third development run one gated leaf of lane 1 (six
+the net's sinks reach the final revision's ``clock_slew_max`` (0.17 ns on
+the placement estimate at the slow corner, Final revision). In the third development run one gated leaf of lane 1 (six
 sinks on 620 um of wire) read 0.205 ns on the estimate and 154.14 ps at
 sign-off. On that run's placement the step replaces five drivers, that
 leaf's among them, and leaves no register's clock pin above 0.166 ns on the

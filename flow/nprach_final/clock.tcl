@@ -135,11 +135,31 @@ proc sink_count {net} {
   return [expr {[llength [$net getITerms]] - 1}]
 }
 
+# Largest slew that a step moving clock sinks between nets leaves at a sink of the net it moves them to,
+# on the placement estimate at the slow corner. Sign-off's limit is 150 ps at registers' clock pins at the
+# typical corner; routed leaves come out about a quarter slower than this estimate, and the typical corner
+# about 0.6 times the slow one. In the compact derivative's third development run the six sinks of one
+# gated leaf, 620 um of wire behind a buf_4, read 0.205 ns here, 0.255 ns at the slow corner after
+# routing and 154 ps at the typical corner.
+set clock_slew_max 0.17
+
+# Worst slew at the sinks of a net, on the parasitics last estimated
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+    }
+  }
+  return $worst
+}
+
 # Time the built tree at the slow corner
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Hang each SRAM on the branch of its capture registers, as far down as the fanout limit allows
+set sram_climbs {}
 dict for {inst root} $sram_roots {
   set tree [tree_nets $root]
   set votes {}
@@ -185,6 +205,7 @@ dict for {inst root} $sram_roots {
   }
   set register_arrival [expr {$register_arrival / max(1, [llength $flops])}]
   set early 0.0
+  set climbed [list [list $chosen $early]]
   while {1} {
     set parent [parent_net $chosen]
     if {$parent eq "NULL" || $parent ni $tree || [sink_count $parent] + [llength $pins] > $cts_cluster_size} {
@@ -197,10 +218,13 @@ dict for {inst root} $sram_roots {
     }
     set chosen $parent
     set early [expr {$register_arrival - $arrival}]
+    lappend climbed [list $chosen $early]
   }
+
   foreach iterm $pins {
     $iterm connect $chosen
   }
+  dict set sram_climbs $inst $climbed
   puts "clock: [$inst getName] on [$chosen getName], [sink_count $chosen] sinks, [format %.2f $early] ns ahead of its registers"
 }
 
@@ -208,6 +232,32 @@ dict for {inst root} $sram_roots {
 # buf_16 on 800 um of leaf wire gives 0.26 ns of slew at the slow corner.
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $clock_wire_max
+
+# Check the clock slew where the SRAMs now hang, on the tree as buffered. An SRAM whose clock pins, or the
+# other sinks of their net, reach the limit moves one net down the path it climbed, until none does.
+proc sram_slew {inst} {
+  set worst 0.0
+  foreach iterm [clock_pins $inst] {
+    set worst [expr {max($worst, [clock_net_slew [$iterm getNet]])}]
+  }
+  return $worst
+}
+estimate_parasitics -placement
+dict for {inst climbed} $sram_climbs {
+  set slew [sram_slew $inst]
+  while {$slew >= $clock_slew_max && [llength $climbed] > 1} {
+    set climbed [lrange $climbed 0 end-1]
+    lassign [lindex $climbed end] lower early
+    foreach iterm [clock_pins $inst] {
+      $iterm disconnect
+      $iterm connect $lower
+    }
+    estimate_parasitics -placement
+    puts "clock: [$inst getName] read [format %.3f $slew] ns of clock slew, moved down to [$lower getName], [format %.2f $early] ns ahead of its registers"
+    set slew [sram_slew $inst]
+  }
+  puts "clock: [$inst getName] clock slew [format %.3f $slew] ns"
+}
 
 # Route the branches below the synthesized clock gates by the default rule. With the tree builder's
 # rule on their upper levels, 793 more nets took double spacing in the densest rows, and global

@@ -90,11 +90,28 @@ proc branch_parent {net} {
   }
 }
 
+# A buffer of the port step's own, placed at a location, that drives a register's clock pin from a net
+proc port_buffer {iterm net location master} {
+  set block [ord::get_db_block]
+  regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _ name
+  while {[$block findInst clkbuf_port_$name] ne "NULL"} {
+    append name _
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_port_$name]
+  set output [odb::dbNet_create $block clknet_port_$name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $iterm disconnect
+  $iterm connect $output
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set port_pins [port_clock_pins]
 set arrivals [port_arrivals $port_pins]
 puts "clock: [llength $port_pins] clk port registers, mean [format %.3f [arrival_mean $arrivals]] ns, spread [format %.3f [arrival_spread $arrivals]] ns"
-set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster $cts_sink_buffer]
 set stuck {}
 set moves 0
 while {$moves < 50} {
@@ -117,8 +134,14 @@ while {$moves < 50} {
   set net [$iterm getNet]
   if {$worst_offset > 0} {
     set mover $iterm
-    set target [branch_parent $net]
     set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match clkbuf_port_* [[$driver getInst] getName]]} {
+      # Already behind a buffer of its own from the net above: go on from that net
+      set target "NULL"
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    } else {
+      set target [branch_parent $net]
+    }
     if {$target eq "NULL" && $driver ne "NULL" && [string match sg13g2_*lgcp_* [[[$driver getInst] getMaster] getName]]} {
       # At the top of its gated branch: move the clock gate up the tree above it, with all its registers
       set mover [[$driver getInst] findITerm CLK]
@@ -133,30 +156,38 @@ while {$moves < 50} {
     $mover disconnect
     $mover connect $target
     set undo [list $mover $net "NULL"]
+    set loaded [list $target]
     if {$mover eq $iterm} {
       set step "moved up to [$target getName]"
     } else {
       set step "its gate [[$mover getInst] getName] moved up to [$target getName]"
     }
+    estimate_parasitics -placement
+    set slew [clock_net_slew $target]
+    if {$mover eq $iterm && $slew >= $clock_slew_max} {
+      # Too slow a clock there for one more sink, as on a clock gate's own net: drive the register from a
+      # buffer of its own on that net, beside the net's driver
+      set target_driver [$target getFirstOutput]
+      set location [$inst getLocation]
+      if {$target_driver ne "NULL"} {
+        set location [[$target_driver getInst] getLocation]
+      }
+      set buffer [port_buffer $iterm $target $location $cts_tree_buffer]
+      set undo [list $iterm $net $buffer]
+      set loaded [list $target [[$buffer findITerm X] getNet]]
+      set step "given buffer [$buffer getName] on [$target getName] ([format %.3f $slew] ns of slew there without it)"
+    }
   } else {
-    set name [$inst getName]
-    regsub -all {[^A-Za-z0-9]+} $name _ name
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_port_$name]
-    set target [odb::dbNet_create $block clknet_port_$name]
-    $target setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $target
-    $iterm disconnect
-    $iterm connect $target
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
+    set buffer [port_buffer $iterm $net [$inst getLocation] $cts_sink_buffer]
     set undo [list $iterm $net $buffer]
+    set loaded [list $net [[$buffer findITerm X] getNet]]
     set step "given buffer [$buffer getName]"
   }
   set arrivals [port_arrivals $port_pins]
   set offset [expr {[dict get $arrivals $worst] - [arrival_mean $arrivals]}]
-  if {abs($offset) >= abs($worst_offset)} {
-    # No better: put it back and leave it
+  set slew [tcl::mathfunc::max {*}[lmap loaded_net $loaded {clock_net_slew $loaded_net}]]
+  if {abs($offset) >= abs($worst_offset) || $slew >= $clock_slew_max} {
+    # No better, or too slow a clock on a net it loads: put it back and leave it
     lassign $undo iterm net buffer
     $iterm disconnect
     $iterm connect $net
@@ -167,10 +198,25 @@ while {$moves < 50} {
     }
     lappend stuck $worst
     set arrivals [port_arrivals $port_pins]
-    puts "clock: [$inst getName] [format %+.3f $worst_offset] ns, no better when $step ([format %+.3f $offset] ns), left"
+    puts "clock: [$inst getName] [format %+.3f $worst_offset] ns, no better when $step ([format %+.3f $offset] ns, [format %.3f $slew] ns of slew), left"
     continue
   }
   incr moves
-  puts "clock: [$inst getName] [format %+.3f $worst_offset] ns, $step, now [format %+.3f $offset] ns"
+  puts "clock: [$inst getName] [format %+.3f $worst_offset] ns, $step, now [format %+.3f $offset] ns, [format %.3f $slew] ns of slew"
 }
 puts "clock: clk port registers after $moves moves: mean [format %.3f [arrival_mean $arrivals]] ns, spread [format %.3f [arrival_spread $arrivals]] ns"
+
+# Worst slew at a clock sink after the step, on the placement estimate at the slow corner
+estimate_parasitics -placement
+set worst_slew 0.0
+set worst_net ""
+foreach clock_net [[ord::get_db_block] getNets] {
+  if {[$clock_net getSigType] eq "CLOCK"} {
+    set slew [clock_net_slew $clock_net]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_net [$clock_net getName]
+    }
+  }
+}
+puts "clock: worst clock sink slew [format %.3f $worst_slew] ns, on $worst_net"
