@@ -313,3 +313,67 @@ shift, four-state, matrix, model cases, delay check and band edge cases,
 floorplan, TopMetal2), but the target ends "some checks failed" for the
 sign-off command. The fix (the step keeping a register on a buffered net,
 or checking slew after each move) was not made in this session.
+
+Third part: clock steps that check slew
+---------------------------------------
+
+On a new machine (15 cores, 47 GB; the second part's build was lost with
+its machine), from 22:31 on 2026-12-31, development build from an empty
+folder: the base placed (9 minutes), then the three levels synthesized,
+placed (10 to 11 minutes each, side by side) and taken through their clock
+stage with the flow of commit 766f3b5.
+
+Cause of the second part's failure: metal-only change 1's port-register
+step timed arrival alone and moved a sink onto another net without reading
+the slew there. The final revision's SRAM hang (which the change and the
+compact derivative also run) moves the SRAMs' clock pins up their branch in
+the same way, on arrival alone.
+
+Mend (commit 766f3b5, ``doc/flow.rst``, Final revision and Metal-only
+change):
+
+- ``flow/nprach_final/clock.tcl`` sets ``clock_slew_max`` (0.17 ns of slew
+  at a sink, on the placement estimate at the slow corner; the compact
+  derivative's upsizing step already used that figure) and a procedure
+  that reads the worst sink slew of a net. Once ``repair_clock_nets`` has
+  buffered the long clock nets, each SRAM whose clock pins or net-mates
+  reach the limit moves one net down the path it climbed, until none does.
+- ``flow/nprach_final_eco1/clock.tcl``: after each move the step reads the
+  sink slew of every net that the move loads; a late register that would
+  take its new net to the limit is driven instead by an ``sg13g2_buf_8`` of
+  its own on that net, beside the net's driver; a register already behind
+  such a buffer on its gate's net goes on by moving the gate; a move that
+  leaves a loaded net at the limit is undone.
+
+A first form checked each SRAM's net when it was hung, before
+``repair_clock_nets``. On the final revision's placement it read 0.171 to
+0.224 ns on nets that the repair later buffers and took three SRAMs down
+their branch (``g_bank[1]`` from 0.37 ns ahead of its registers to 0.00),
+which would have changed the final revision's signed-off tree; that form
+was stopped in its clock stage and not committed.
+
+Clock stage with the mend (``logs/4_1_cts.log``):
+
+- Final revision and compact derivative: no SRAM moved. Sink slew at the
+  SRAMs' nets after the repair: final revision 0.058 to 0.144 ns, and
+  ``g_hop_bank[0]`` 0.224 ns on the leaf where it started (nothing below
+  it, so it stays); compact derivative 0.076 to 0.153 ns. The compact
+  derivative's upsizing step replaced two ``sg13g2_buf_4`` (0.177 and
+  0.172 ns).
+- Metal-only change 1: 83 ``clk`` port registers, spread 0.341 ns about
+  their mean before the step, 0.111 ns after 13 moves. The chain head
+  ``u_sample_input.g_buffer[7].entry_i[46]`` (+0.341 ns) moved up one net
+  (+0.245 ns, 0.151 ns of slew there); on its gate's own net
+  ``_052055_`` it would have read 0.270 ns, so it got an ``sg13g2_buf_8``
+  of its own there (+0.216 ns, 0.117 ns); the step then moved its gate up
+  the free tree (+0.108 ns, 0.056 ns). Five early registers got a buffer
+  each and five late ones moved up one net, each at 0.059 to 0.121 ns of
+  slew.
+- On metal-only change 1's saved clock stage (``4_cts.odb``, after the
+  stage's repair, placement estimate, slow corner; a script outside the
+  repository): the chain head's clock pin reads 0.053 ns of slew, and the
+  worst of the 8,748 ``CLK`` pins, clock gates' among them, 0.191 ns at a
+  clock gate.
+
+The development build was not taken further: the release run (below and
+``release_1_6_run.rst``) builds the same stages from the same commit.

@@ -82,3 +82,17 @@ band edges (``band_edge.rst``), so this run would not give release 1.6 even
 if it were taken up again. Release 1.6 needs a new release run of a commit
 that carries the rule, after the locked copy of
 ``tests/cases/full_scale/expected_final.hex`` holds its words.
+
+Run of commit 766f3b5
+---------------------
+
+Commit 766f3b5 carries the delay check, the leakage rule across band edges
+with the locked words, and the clock steps that check slew
+(``band_edge.rst``, Third part). A clean clone of it beside the lock folder
+(``/work/rel16b``), its ``build`` a link to an empty folder under
+``/var/cache``, and ``make signoff SIGNOFF_FLAGS=--release`` from 23:14 on
+2026-12-31. A sampler wrote the machine's memory and load every 20 s, and a
+watchdog was set to stop the run's process group at 06:10. The development
+build of the same commit had finished the three levels' clock stages
+before the run started and ran nothing beside it afterwards, except one
+timing script on its metal-only change 1 clock stage for a few minutes.
