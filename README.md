@@ -75,6 +75,18 @@ The last layouts of metal-only change 1 that finished sign-off at SIGNOFF
 PASS are those of the delay check alone (`runs/delay_check.rst`, Third
 part), which do not carry the leakage rule.
 
+Commit 766f3b5 mends the cause: the clock steps that move sinks between
+nets now read the slew there (`doc/flow.rst`, Final revision and
+Metal-only change). Metal-only change 1's step gives a late register a
+`sg13g2_buf_8` of its own where its gate's net would be over the step's
+limit, and on the development build's clock stage it left the 83 `clk`
+port registers within 0.111 ns of their mean and the chain head at 0.053
+ns of slew (placement estimate, slow corner); the final revision's and the
+compact derivative's clock stages moved no SRAM (`runs/band_edge.rst`,
+Third part). No layout with the mend has finished sign-off yet: the
+release run of commit 766f3b5 started at 23:14 on 2026-12-31
+(`runs/release_1_6_run.rst`).
+
 The release run is a clean checkout with an empty build folder,
 `make signoff SIGNOFF_FLAGS=--release`; on this machine it takes longer
 than one working session and goes on from where it stopped when given
