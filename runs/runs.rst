@@ -741,6 +741,33 @@ decided something are listed below the table.
      - 0 (final)
      - 78,352 (final)
      - not read
+   * - leakage rule, second part: new machine, the three levels from
+       synthesis with the locked words, the change's clock step balancing
+       its ``clk`` port registers and its fix stage sizing up drivers over
+       their slew limit
+     - final revision and compact derivative SIGNOFF PASS (30 passed
+       each), own checks passed; change SIGNOFF FAIL on one clock pin's
+       slew (159.57 ps, typical), ``clk`` port skew 0.241 ns, own checks
+       passed (``band_edge.rst``, Second part)
+     - +0.128, +0.131 (sign-off); change not recorded
+     - 0
+     - +0.012, +0.032 (sign-off); change not recorded
+     - 0
+     - 0 (final revision, compact derivative)
+     - 78,352, 77,973; change not recorded
+     - not read
+   * - leakage rule, third part: clock steps that check slew, the three
+       levels to their clock stage
+     - ``4_cts``; no SRAM moved on any level; the change's 83 ``clk``
+       port registers within 0.111 ns of their mean (placement estimate),
+       its chain head at 0.053 ns of slew (``band_edge.rst``, Third part)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - not read
 
 Records
 -------
