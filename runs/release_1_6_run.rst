@@ -96,3 +96,15 @@ watchdog was set to stop the run's process group at 06:10. The development
 build of the same commit had finished the three levels' clock stages
 before the run started and ran nothing beside it afterwards, except one
 timing script on its metal-only change 1 clock stage for a few minutes.
+
+The base was placed by 23:24, and the four layouts then ran side by side
+(8 threads each, a load of 24 to 31 on the 15 cores). Compared by content
+with the development build of the same commit: the synthesis netlists and
+``3_place.odb`` of all four levels, and ``4_1_cts.odb`` and ``4_cts.odb``
+of the final revision, metal-only change 1 and the compact derivative, are
+the same. Global routing ended between 23:53 and 00:11 with no overflow
+(metal-only change 1: no setup or hold violation on the global-route
+estimate), and detailed routing between 01:43 and 02:11. The fix stages,
+whose post-route repairs route again, took until after 04:00, far longer
+than the earlier machine's (``band_edge.rst``, Second part: about two
+hours from synthesis to hand-off for three levels side by side).

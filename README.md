@@ -84,7 +84,8 @@ port registers within 0.111 ns of their mean and the chain head at 0.053
 ns of slew (placement estimate, slow corner); the final revision's and the
 compact derivative's clock stages moved no SRAM (`runs/band_edge.rst`,
 Third part). No layout with the mend has finished sign-off yet: the
-release run of commit 766f3b5 started at 23:14 on 2026-12-31
+release run of commit 766f3b5 started at 23:14 on 2026-12-31, and at 04:00
+on 2027-01-01 its four layouts were still in their post-route fix stages
 (`runs/release_1_6_run.rst`).
 
 The release run is a clean checkout with an empty build folder,
@@ -569,15 +570,16 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
 ## What is open
 
 - Release 1.6 is not declared: no clean-checkout release run with both
-  changes of the final revision has been made. On the development build
-  the final revision and the compact derivative are at SIGNOFF PASS with
-  the leakage rule; metal-only change 1's new layout fails sign-off on
-  one clock pin's slew, 159.57 ps against 150 ps at the typical corner
-  (`u_sample_input.g_buffer[7].entry_i[46]`, moved by its clock step onto
-  its gate's own net); its `clk` port skew passes at 0.241 ns. Its clock
-  step balances about the port registers' own mean, where sign-off
-  measures about the mean arrival at all registers, and does not check
-  slew.
+  changes of the final revision has ended. On the development build of
+  the previous machine the final revision and the compact derivative are
+  at SIGNOFF PASS with the leakage rule; metal-only change 1's layout
+  there failed sign-off on one clock pin's slew, 159.57 ps against 150 ps
+  at the typical corner (`u_sample_input.g_buffer[7].entry_i[46]`, moved
+  by its clock step onto its gate's own net), with its `clk` port skew at
+  0.241 ns. Commit 766f3b5 makes the clock steps read slew where they move
+  sinks; no layout with it has a sign-off verdict yet (Status). The
+  change's clock step balances about the port registers' own mean, where
+  sign-off measures about the mean arrival at all registers.
 - The base revision reports the echo of a strong preamble on a tone next
   to a band edge as preambles of the neighbouring band, where a window
   holds the end of one group and the start of the next (for example
