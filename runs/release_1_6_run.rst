@@ -108,3 +108,13 @@ estimate), and detailed routing between 01:43 and 02:11. The fix stages,
 whose post-route repairs route again, took until after 04:00, far longer
 than the earlier machine's (``band_edge.rst``, Second part: about two
 hours from synthesis to hand-off for three levels side by side).
+
+At 04:12, with the four layouts still in their fix and final stages, the
+run could no longer end inside the session, and metal-only change 1's
+layout, the one whose clock step changed, was behind the others. The
+processes of the base's GDS stage, the final revision's hold step of its
+fix stage and the compact derivative's final stage were paused (SIGSTOP),
+so that metal-only change 1's layout ran alone; nothing was killed, and no
+file of the run was touched. make itself was left as it was: with the
+change's layout done it waits for the final revision's sign-off before the
+change's.
