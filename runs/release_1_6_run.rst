@@ -118,3 +118,50 @@ so that metal-only change 1's layout ran alone; nothing was killed, and no
 file of the run was touched. make itself was left as it was: with the
 change's layout done it waits for the final revision's sign-off before the
 change's.
+
+Metal-only change 1's layout ran alone from 04:12: its fix stage ended at
+about 05:00 (the open-net step found every net routed), its final stage
+saved ``6_final.odb`` at 05:10, and its hand-off views were written by
+05:18. make then waited, as it should, for the final revision's sign-off.
+A full sign-off of the change takes about an hour alone on this machine
+(``band_edge.rst``, Second part), more than was left of the session, so
+the sign-off command was run on groups of its checks, each into its own
+output folder under ``build/signoff_only`` in the release clone, with the
+working tree untouched.
+
+``signoff run signoff/nprach_final_eco1.toml --only clocks -j 4`` from
+05:15 (6 minutes)::
+
+   PASS  clocks       16 of 16 items passed, 367 s
+   SIGNOFF PARTIAL nprach_final_eco1 (not signed off): 1 passed; not run: (every other check)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reading (limit)
+   * - clock-pin slew, func and shift, typical corner
+     - 104.97 ps (150 ps), at ``g_bank[7].u_bank.addend_q[0]``; 0 of 8,484 pins over
+   * - ``clk`` port skew, func, slow corner
+     - 0.327 ns (0.5 ns), the chain head
+       ``u_sample_input.g_buffer[7].entry_i[46]`` at 4.589 ns, mean 4.262 ns,
+       83 port registers
+   * - ``clk`` port skew, func, typical and fast corners
+     - 0.192 ns and 0.117 ns (0.5 ns), the same register
+   * - ``ring_clk`` port skew, func, slow corner
+     - 0.099 ns (1.2 ns)
+   * - ``clk`` port skew, shift, slow corner
+     - 0.595 ns (1.2 ns), 2,110 port registers
+   * - mean ``clk`` arrival at the registers, slow, typical and fast
+     - 4.262, 2.642 and 1.759 ns
+
+The chain head that failed the second part's sign-off at 159.57 ps is now
+behind an ``sg13g2_buf_8`` of its own on its gate's net, and is no longer
+the pin of the worst slew. It is the latest ``clk`` port register, at
+0.327 ns after the mean (0.241 ns in the second part, where it sat on the
+gate's net itself).
+
+At 05:22 the final revision's and the compact derivative's layouts were
+resumed (SIGCONT), and two more groups of the change's checks were started
+side by side: ``--only timing`` (4 jobs) and ``--only layout`` (5 jobs).
+The base's GDS stage stayed paused.
