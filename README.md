@@ -83,10 +83,17 @@ limit, and on the development build's clock stage it left the 83 `clk`
 port registers within 0.111 ns of their mean and the chain head at 0.053
 ns of slew (placement estimate, slow corner); the final revision's and the
 compact derivative's clock stages moved no SRAM (`runs/band_edge.rst`,
-Third part). No layout with the mend has finished sign-off yet: the
-release run of commit 766f3b5 started at 23:14 on 2026-12-31, and at 04:00
-on 2027-01-01 its four layouts were still in their post-route fix stages
-(`runs/release_1_6_run.rst`).
+Third part). The release run of commit 766f3b5 (`runs/release_1_6_run.rst`)
+started at 23:14 on 2026-12-31 and did not end in its session: its four
+layouts took over five hours side by side, and no level reached its full
+sign-off. Metal-only change 1's layout of that run, with the mend, was
+finished alone, and sign-off's clocks check on it passes 16 of 16 items
+(`signoff run --only clocks`, SIGNOFF PARTIAL): clock-pin slew 104.97 ps
+against 150 ps at the typical corner, `clk` port skew 0.327 ns against
+0.5 ns at the slow corner. Its other checks were not all run on that
+layout (`runs/release_1_6_run.rst` says which were), so it is not signed
+off; the insertion delays in `doc/integration.rst` remain those of the
+delay check's layouts until a layout with both changes signs off.
 
 The release run is a clean checkout with an empty build folder,
 `make signoff SIGNOFF_FLAGS=--release`; on this machine it takes longer
@@ -577,7 +584,9 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   at the typical corner (`u_sample_input.g_buffer[7].entry_i[46]`, moved
   by its clock step onto its gate's own net), with its `clk` port skew at
   0.241 ns. Commit 766f3b5 makes the clock steps read slew where they move
-  sinks; no layout with it has a sign-off verdict yet (Status). The
+  sinks; on the change's layout with it sign-off's clocks check passes
+  (104.97 ps, 0.327 ns), but no layout with it has a full sign-off verdict
+  yet, and the release run of 766f3b5 did not end (Status). The
   change's clock step balances about the port registers' own mean, where
   sign-off measures about the mean arrival at all registers.
 - The base revision reports the echo of a strong preamble on a tone next
