@@ -165,3 +165,42 @@ At 05:22 the final revision's and the compact derivative's layouts were
 resumed (SIGCONT), and two more groups of the change's checks were started
 side by side: ``--only timing`` (4 jobs) and ``--only layout`` (5 jobs).
 The base's GDS stage stayed paused.
+
+Groups of checks run on metal-only change 1's layout of this run, each
+``signoff run signoff/nprach_final_eco1.toml --only GROUP`` into its own
+folder (verdict SIGNOFF PARTIAL, not signed off):
+
+- ``timing`` (05:22, 8 minutes): electrical 19 of 19, parasitics 3 of 3,
+  slack 42 of 42, corners 12 of 12, constrained 19 of 19, exceptions 3 of
+  3, clocks 16 of 16, sdc 21 of 21 passed; setup +0.229 ns, hold
+  +0.030 ns, 39,716 timed endpoints.
+- ``logic`` (05:34, 10 minutes): size 2 of 2, structure 7 of 7, equiv 6 of
+  6, crossings 6 of 6, frozen 3 of 3, rtl 7 of 7 passed; 61,369
+  synthesized cells.
+- ``frozen,lock,goals``: lock 3 of 3 and frozen 3 of 3 passed; goals
+  could not be judged (ERROR), since a run of these checks alone measures
+  none of the figures that the goals bound (power, energy, die area,
+  sustained rate). That is a limit of the subset, not a reading.
+- ``layout`` (05:22, 5 jobs): placement 3 of 3, antenna 1 of 1, grid 7 of
+  7, macros 11 of 11, power 4 of 4 and ir 2 of 2 passed by 05:50; its
+  routing, DRC and LVS were still running then.
+
+Not run on this layout: bench, coverage, mutants, gatesim, design (the
+function group, which runs on the RTL and the netlist and took over an
+hour on earlier levels), rebuilt, levels, faults and record. The
+project's own checks run on it by hand in the clone: the TopMetal2 check
+(PASS, no shape on TopMetal2), the floorplan check (PASS, utilization
+48.80%, 49.77% with the spares; every logic cell within 194.6 um of a
+complete spare group), and the scan shift through every chain (34 passed,
+0 failed). The four-state check, the case matrix, the model's cases and
+the delay check and band edge cases were not run on this build; they run
+on the RTL and the level's netlist, which equals the second part's
+(61,369 cells at synthesis in both).
+
+State at 05:50: the compact derivative's layout and hand-off views were
+complete and its sign-off waited for the base's; the final revision was in
+its final stage; the base's GDS stage was still paused; no level had
+begun its full sign-off. The watchdog stops the run at 06:22, before the
+session ends, so this run gives no release. The next release run needs a
+machine that keeps its build folder between sessions, or about eight
+hours in one (the layouts took over five hours side by side on this one).
