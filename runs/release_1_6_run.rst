@@ -192,10 +192,10 @@ project's own checks run on it by hand in the clone: the TopMetal2 check
 (PASS, no shape on TopMetal2), the floorplan check (PASS, utilization
 48.80%, 49.77% with the spares; every logic cell within 194.6 um of a
 complete spare group), and the scan shift through every chain (34 passed,
-0 failed). The four-state check, the case matrix, the model's cases and
-the delay check and band edge cases were not run on this build; they run
-on the RTL and the level's netlist, which equals the second part's
-(61,369 cells at synthesis in both).
+0 failed). Not run on this build: the four-state check, which reads the
+level's hand-off netlist, and the case matrix, the model's cases and the
+delay check and band edge cases, which run on the RTL, unchanged since
+the second part, where they passed.
 
 State at 05:50: the compact derivative's layout and hand-off views were
 complete and its sign-off waited for the base's; the final revision was in
