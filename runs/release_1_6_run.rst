@@ -192,10 +192,13 @@ project's own checks run on it by hand in the clone: the TopMetal2 check
 (PASS, no shape on TopMetal2), the floorplan check (PASS, utilization
 48.80%, 49.77% with the spares; every logic cell within 194.6 um of a
 complete spare group), and the scan shift through every chain (34 passed,
-0 failed). Not run on this build: the four-state check, which reads the
-level's hand-off netlist, and the case matrix, the model's cases and the
-delay check and band edge cases, which run on the RTL, unchanged since
-the second part, where they passed.
+0 failed), the four-state reset check with its spare-cell account on the
+level's hand-off netlist (5 passed, 0 failed; ID 0x4E500003), and the
+delay check and band edge cases at the ports on the level's RTL (15 of
+15 runs, 66 report words equal to the model's, 5 limit-0 runs equal to
+the disabled runs). Not run on this build: the level's case matrix on the
+locked cases and the model's cases against the locked ones, which run on
+the RTL, unchanged since the second part, where they passed.
 
 State at 05:50: the compact derivative's layout and hand-off views were
 complete and its sign-off waited for the base's; the final revision was in
