@@ -90,10 +90,20 @@ sign-off. Metal-only change 1's layout of that run, with the mend, was
 finished alone, and sign-off's clocks check on it passes 16 of 16 items
 (`signoff run --only clocks`, SIGNOFF PARTIAL): clock-pin slew 104.97 ps
 against 150 ps at the typical corner, `clk` port skew 0.327 ns against
-0.5 ns at the slow corner. Its other checks were not all run on that
-layout (`runs/release_1_6_run.rst` says which were), so it is not signed
-off; the insertion delays in `doc/integration.rst` remain those of the
-delay check's layouts until a layout with both changes signs off.
+0.5 ns at the slow corner. The timing and logic groups of sign-off also
+pass on it (setup +0.229 ns, hold +0.030 ns), and of the layout group
+placement, antenna, grid, macros, power and IR drop; its routing, DRC and
+LVS did not end in the session, and the function group (bench, coverage,
+mutants, gate-level simulation) and the project group were not run on it
+(`runs/release_1_6_run.rst`). So metal-only change 1 with both changes is
+not signed off, and the insertion delays in `doc/integration.rst` remain
+those of the delay check's layouts until a layout with both changes signs
+off. The last layouts of each level that finished sign-off at SIGNOFF
+PASS: the base, those of release 1.5's run (`runs/release_1_5_run.rst`);
+the final revision and the compact derivative, the development build of
+`runs/band_edge.rst`, Second part (flow of commit ce3324f), with both
+changes; metal-only change 1, the delay check's (`runs/delay_check.rst`,
+Third part), with the delay check alone.
 
 The release run is a clean checkout with an empty build folder,
 `make signoff SIGNOFF_FLAGS=--release`; on this machine it takes longer
