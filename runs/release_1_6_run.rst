@@ -181,9 +181,12 @@ folder (verdict SIGNOFF PARTIAL, not signed off):
   could not be judged (ERROR), since a run of these checks alone measures
   none of the figures that the goals bound (power, energy, die area,
   sustained rate). That is a limit of the subset, not a reading.
-- ``layout`` (05:22, 5 jobs): placement 3 of 3, antenna 1 of 1, grid 7 of
-  7, macros 11 of 11, power 4 of 4 and ir 2 of 2 passed by 05:50; its
-  routing, DRC and LVS were still running then.
+- ``layout`` (05:22, 5 jobs, 39 minutes): placement 3 of 3, antenna 1 of
+  1, grid 7 of 7, macros 11 of 11, power 4 of 4, ir 2 of 2 and routing 6
+  of 6 passed; 78,042 placed cells, 4,022,811 um of wire, 535,780 vias, no
+  router violation; 65.060 mW and 322,021 nJ in the workload run; static
+  IR drop 0.123%. This group does not hold DRC and LVS, which were not
+  run on this layout.
 
 Not run on this layout: bench, coverage, mutants, gatesim, design (the
 function group, which runs on the RTL and the netlist and took over an

@@ -91,10 +91,10 @@ finished alone, and sign-off's clocks check on it passes 16 of 16 items
 (`signoff run --only clocks`, SIGNOFF PARTIAL): clock-pin slew 104.97 ps
 against 150 ps at the typical corner, `clk` port skew 0.327 ns against
 0.5 ns at the slow corner. The timing and logic groups of sign-off also
-pass on it (setup +0.229 ns, hold +0.030 ns), and of the layout group
-placement, antenna, grid, macros, power and IR drop; its routing, DRC and
-LVS did not end in the session, and the function group (bench, coverage,
-mutants, gate-level simulation) and the project group were not run on it
+pass on it (setup +0.229 ns, hold +0.030 ns), and the layout group
+(placement, antenna, grid, macros, routing, power 65.060 mW, IR drop
+0.123%); DRC, LVS, the function group (bench, coverage, mutants,
+gate-level simulation) and the project group were not run on it
 (`runs/release_1_6_run.rst`). So metal-only change 1 with both changes is
 not signed off, and the insertion delays in `doc/integration.rst` remain
 those of the delay check's layouts until a layout with both changes signs
