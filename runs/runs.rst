@@ -756,6 +756,19 @@ decided something are listed below the table.
      - 0 (final revision, compact derivative)
      - 78,352, 77,973; change not recorded
      - not read
+   * - release 1.6 run of 766f3b5: clean checkout, ``make signoff
+       SIGNOFF_FLAGS=--release``; stopped unfinished at the session's end
+     - four layouts past detailed routing; the change's complete and its
+       sign-off groups timing, logic and layout passed alone (``--only``,
+       SIGNOFF PARTIAL); no level fully signed off
+       (``release_1_6_run.rst``)
+     - +0.229 (change, sign-off)
+     - 0
+     - +0.030 (change, sign-off)
+     - 0
+     - 0 (change, router)
+     - 78,042 (change)
+     - 48.80% (change; 49.77% with spares)
    * - leakage rule, third part: clock steps that check slew, the three
        levels to their clock stage
      - ``4_cts``; no SRAM moved on any level; the change's 83 ``clk``
