@@ -756,6 +756,18 @@ decided something are listed below the table.
      - 0 (final revision, compact derivative)
      - 78,352, 77,973; change not recorded
      - not read
+   * - leakage rule, third part: clock steps that check slew, the three
+       levels to their clock stage
+     - ``4_cts``; no SRAM moved on any level; the change's 83 ``clk``
+       port registers within 0.111 ns of their mean (placement estimate),
+       its chain head at 0.053 ns of slew (``band_edge.rst``, Third part)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - not read
    * - release 1.6 run of 766f3b5: clean checkout, ``make signoff
        SIGNOFF_FLAGS=--release``; stopped unfinished at the session's end
      - four layouts past detailed routing; the change's complete and its
@@ -769,18 +781,6 @@ decided something are listed below the table.
      - 0 (change, router)
      - 78,042 (change)
      - 48.80% (change; 49.77% with spares)
-   * - leakage rule, third part: clock steps that check slew, the three
-       levels to their clock stage
-     - ``4_cts``; no SRAM moved on any level; the change's 83 ``clk``
-       port registers within 0.111 ns of their mean (placement estimate),
-       its chain head at 0.053 ns of slew (``band_edge.rst``, Third part)
-     - not read
-     - not read
-     - not read
-     - not routed
-     - not routed
-     - not read
-     - not read
 
 Records
 -------
