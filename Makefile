@@ -345,6 +345,8 @@ level-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/$(TOP).lef
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	echo "signoff: $(DESIGN): TopMetal2 check"; \
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(BUILD_DIR)/6_final.gds || status=1; \
+	echo "signoff: $(DESIGN): the kit's decks on the seams between SRAMs"; \
+	PYTHON_EXE=$(PYTHON_EXE) scripts/macro_seams/run.sh $(BUILD_DIR)/6_final.gds build/macro_seams/$(DESIGN) || status=1; \
 	if [ "$(DESIGN)" = nprach_compact ]; then \
 	  echo "signoff: $(DESIGN): pins, macros and grid against the final revision"; \
 	  scripts/compare_derivative/run.sh $(FINAL_DB) $(BUILD_DIR)/6_final.odb build/compare_derivative/$(DESIGN) || status=1; \

@@ -83,6 +83,11 @@ Not run
 Open items
 ----------
 
+- The seams of stream banks 3 and 6 and of banks 4 and 7 (back to back)
+  and of the two hop banks (side by side) break the kit's NW.b, M2.b and
+  M1.b rules: 2,276 markers of the kit's main deck on the rebuilt layout
+  (``runs/macro_seams.rst``). Sign-off's DRC takes the SRAMs as black
+  boxes and does not see them. The layout has taped out with them.
 - Utilization is 49.96% against the specification's 51%, because the
   outline was frozen on the trial layout, and the clock tree's smaller
   buffers then took about a point off.

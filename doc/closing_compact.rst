@@ -89,6 +89,11 @@ Smallest margins
 Open
 ----
 
+- The floorplan now stands row R3 2.1 um above R2 and hop bank 1 1.92 um
+  east of hop bank 0, clear of the kit's spacing rules across the SRAM
+  seams on a test layout; the figures of this note are of layouts with
+  the abutting SRAMs, and no layout with both gaps has been routed and
+  signed off (``runs/macro_seams.rst``).
 - Release: a clean-checkout ``make signoff`` of the current commit at
   SIGNOFF PASS on all four levels, and ``signoff run --release`` on all
   four on its build (``runs/release_1_5_run.rst``, Third run).

@@ -213,6 +213,9 @@ Not run
 Open items
 ----------
 
+- The final revision keeps the base revision's macro placement, whose
+  SRAM seams break the kit's NW.b, M2.b and M1.b rules
+  (``runs/macro_seams.rst``); sign-off's DRC does not see them.
 - Beyond 357 Hz the correction does not hold the timing advance. The
   offset field wraps, and the window choice then usually takes the
   candidate 128 samples away, as in the base. In the matrix, 24 of the 36

@@ -156,9 +156,51 @@ checks on the final layout:
    * - TopMetal2
      - ``scripts/check_topmetal2.py build/nprach/6_final.gds``
      - no shape on GDS layer 134, any datatype
+   * - macro seams
+     - ``scripts/macro_seams/run.sh build/nprach/6_final.gds
+       build/macro_seams/nprach``
+     - no marker of the kit's two decks in a seam between two SRAMs
 
 Every check runs even when an earlier one fails, and the target fails if
 any of them did. The full run takes hours, so it is not part of CI.
+
+Macro seams
+~~~~~~~~~~~
+
+Sign-off's DRC takes the kit's SRAMs as black boxes: it checks the block's
+shapes against their metal, but not the drawn shapes of one SRAM against
+those of its neighbour. The macro seam check does that. ``clip.py`` finds
+every pair of SRAM instances in the GDS's top cell whose outlines come
+within 3 um of each other. Their seam is the box between the two outlines
+(the line where they abut, or the gap between them, along the length over
+which they face each other), widened by 0.1 um into both: the judged box.
+The layout 5 um around each judged box is cut out of the GDS, keeping its
+hierarchy, into one top cell ``MACRO_SEAMS``. The kit's main deck
+(``ihp-sg13g2.drc``) and its deck of the extra rules
+(``sg13g2_maximal.drc``) run on that clip in flat mode on 4 threads, and
+``count.py`` counts their markers rule by rule. A marker that touches a
+judged box fails the check. The others lie on the clip's cut edges, where
+shapes end that continue in the layout, or wholly inside one SRAM's own
+drawing (the kit's 512x64 SRAM has Metal1 pin shapes off the 5 nm grid
+1.47 um inside its side edges); they are counted apart and not judged. The
+check also fails when a deck does not finish or writes no marker database,
+or when a marker holds a shape that it does not read.
+
+The base revision's floorplan puts the mirrored row R3 back to back with
+R2 and hop bank 1 against hop bank 0 (``doc/plan.rst``, Floorplan), and
+the final revision and metal-only change 1 keep its macro placement. The
+kit's SRAMs are not drawn to stand that way: the 512x32 SRAM draws its
+n-well up to its top edge and ends its Metal2 bit lines 0.03 um inside it,
+and the 512x64 SRAM draws Metal1 0.06 um inside its side edges. On those
+three levels the seams of stream banks 3 and 6 and of banks 4 and 7 break
+the n-well space (NW.b, 0.62 um) and the Metal2 space (M2.b, 0.21 um), the
+seam of the hop banks breaks the Metal1 space (M1.b, 0.18 um), and the
+check fails (``signoff/pending``, ``runs/macro_seams.rst``). The compact
+derivative stands R3 2.1 um above R2 and hop bank 1 1.92 um east of hop
+bank 0 (Compact derivative, Outline). ``tests/cases/macro_seams/write.py
+ROW_GAP HOP_GAP FILE.gds`` writes a test layout of banks 3, 4, 6 and 7 and
+the hop banks from the kit's GDS with those gaps: at 0 and 0 the check
+fails, at 2.1 and 1.92 it passes.
 
 TopMetal2 belongs to the chip, and the block draws nothing on it. With no
 shape on that layer, the kit's spacing rule for wide TopMetal2 lines
@@ -1021,6 +1063,15 @@ and the R1 pin gap are 526.41 um wide (6.7% under the base), and the
 channels share 668.91 um of height (11.5% under the base). With
 ``channel_a_height`` at 331.0 um the rows give channel A 332.11 um and
 channel B 336.80 um, the most even split in which B is not narrower than A.
+The level's floorplan script then moves stream banks 6 and 7 (R3) up by
+2.1 um, away from banks 3 and 4 (R2), which leaves channel B 334.70 um,
+and hop bank 1 east by 1.92 um, away from hop bank 0. Back to back, the
+two rows' SRAMs break the kit's n-well and Metal2 spacing rules across the
+seam, and side by side the hop banks its Metal1 spacing rule (Sign-off,
+Macro seams). The gaps are five horizontal track pitches and four sites
+(four vertical track pitches), so the SRAMs' pins keep their offset from
+the tracks, and both are wider than the n-well space between different
+nets (NW.b1, 1.8 um), since both SRAMs draw n-well up to those edges.
 The strip east of the hop banks is 501.76 um wide (532.00 um in the base),
 and at 23.7% it has room to spare. The free area is 2,187,119 um2 (the
 floorplan check's figure is 2,187,594 um2, because it rounds the keep-out
@@ -1042,7 +1093,7 @@ whole sites and rows), so it is 519.84 x 461.16 um of the die and
 512.16 x 453.60 um of the core. The row below it is trimmed as in the base.
 
 The floorplan script's channel check compares the two channels as the rows
-give them (332.11 and 336.80 um here, 373.69 and 382.16 um in the base),
+give them (332.11 and 334.70 um here, 373.69 and 382.16 um in the base),
 where it used to compare channel B with the ``channel_a_height`` setting.
 
 The global placement's target density is 0.66, the final revision's 0.60

@@ -640,6 +640,17 @@ the width left over goes to the corridor and the R1 gap, which are
      - R0, pins down, on the north edge
      - channel B
 
+In the base revision's outline R3 abuts R2 and the hop banks abut each
+other, and the final revision and metal-only change 1 keep that macro
+placement. The kit's SRAMs are not drawn to stand that way. The 512x32
+SRAM's n-well reaches its top edge and its Metal2 bit lines end 0.03 um
+inside it, so the seams of banks 3 and 6 and of banks 4 and 7 break the
+kit's n-well space (NW.b) and Metal2 space (M2.b); the 512x64 SRAM draws
+Metal1 0.06 um inside its side edges, so the seam of the hop banks breaks
+the Metal1 space (M1.b). The compact derivative stands R3 2.1 um above R2
+and hop bank 1 1.92 um east of hop bank 0 (flow guide, Compact
+derivative).
+
 Channel A (about 220 um) holds pool A, the sample input at its west end and
 the bank logic of banks 0 to 5. Channel B holds pool B, banks 6 and 7, the
 hop correlator and the hop bank logic. The east bay, east of R3 and below the

@@ -781,10 +781,24 @@ decided something are listed below the table.
      - 0 (change, router)
      - 78,042 (change)
      - 48.80% (change; 49.77% with spares)
+   * - macro seams: the base revision rebuilt from commit 1db5f2f's flow,
+       the kit's decks on its SRAM seams
+     - ``6_final``; the macro seam check FAIL, 2,276 markers of the main
+       deck in the seams (M2.b 2,068, M1.b 201, NW.b 7), none of the extra
+       rules (``macro_seams.rst``)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 2,276 (macro seams)
+     - not read
+     - not read
 
 Records
 -------
 
+- ``macro_seams.rst``: the kit's decks on the seams between the SRAMs,
+  the check that runs them, its test layouts and its runs on the levels.
 - ``band_edge.rst``: the final revision's leakage rule across band
   edges, its cases, the locked words it removes, and its layouts.
 - ``release_1_6_run.rst``: the clean-checkout release run of release 1.6,

@@ -32,6 +32,12 @@ lassign $utilization_range utilization_min utilization_max
 set keepout_fractions {0.20 0.30}
 set aspect_range {1.6 1.7}
 set corridor_min_um 40.0
+# R3 stands back to back with R2, and hop bank 1 abuts hop bank 0, in the base outline, which the final
+# revision and its change keep. The compact derivative stands R3 2.1 um above R2 and hop bank 1 1.92 um
+# east of hop bank 0, clear of the kit's spacing rules across the seams of two SRAMs (doc/flow.rst,
+# Compact derivative).
+set r3_gap_um [expr {$design eq "nprach_compact" ? 2.1 : 0.0}]
+set hop_gap_um [expr {$design eq "nprach_compact" ? 1.92 : 0.0}]
 set capture_distance_um 30.0
 set port_distance_um 40.0
 set signal_top_layer Metal5
@@ -299,8 +305,13 @@ if {[array size bank] != 8 || [array size hop] != 2} {
   if {[[$bank(0) getBBox] yMin] != [$core yMin]} {
     fail "R1 is not flush with the south edge"
   }
-  if {[[$bank(6) getBBox] yMin] != $r2_top} {
-    fail "R3 is not back to back with R2"
+  set r3_gap [expr {[[$bank(6) getBBox] yMin] - $r2_top}]
+  if {$r3_gap != round($r3_gap_um * $dbu)} {
+    fail "R3 stands [format %.3f [um $r3_gap]] um above R2, target $r3_gap_um um"
+  }
+  set hop_gap [expr {[[$hop(1) getBBox] xMin] - [[$hop(0) getBBox] xMax]}]
+  if {$hop_gap != round($hop_gap_um * $dbu)} {
+    fail "hop bank 1 stands [format %.3f [um $hop_gap]] um east of hop bank 0, target $hop_gap_um um"
   }
   if {[[$hop(0) getBBox] yMax] != [$core yMax]} {
     fail "R4 is not flush with the north edge"

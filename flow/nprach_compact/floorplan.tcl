@@ -2,6 +2,41 @@
 
 # Place the macros, keep-out, rows and pins by the base revision's rules in this level's outline
 source $flow_dir/nprach/floorplan.tcl
+
+# Stand stream banks 6 and 7 (row R3, mirrored) a little above banks 3 and 4 (row R2), whose top edges they
+# face. The kit's 512x32 SRAM draws its n-well up to its top edge and ends its Metal2 bit lines 0.03 um
+# inside it, so two of them back to back break the n-well space (NW.b, 0.62 um) and the Metal2 space
+# (M2.b, 0.21 um) across the seam. The gap of 2.1 um is five horizontal track pitches, so that the banks'
+# pins keep their place on the tracks, and it exceeds the n-well space between different nets (NW.b1,
+# 1.8 um). The macro seam check (scripts/macro_seams) runs the kit's decks on the seams of the routed layout.
+set seam_gap 2.1
+set row_y(R3) [expr {$row_y(R3) + $seam_gap}]
+foreach bank {6 7} {
+  set inst $stream_macro($bank)
+  $inst setPlacementStatus PLACED
+  $inst setLocation [lindex [$inst getLocation] 0] [ord::microns_to_dbu $row_y(R3)]
+  $inst setPlacementStatus LOCKED
+}
+set channel_b_y0 [expr {$row_y(R3) + $stream_height}]
+set channel_b [expr {$row_y(R4) - $channel_b_y0}]
+if {$channel_b < $channel_a} {
+  utl::error FLW 14 "channel B of [format %.2f $channel_b] um is narrower than channel A of [format %.2f $channel_a] um"
+}
+
+# Stand hop bank 1 a little east of hop bank 0. The kit's 512x64 SRAM draws Metal1 0.06 um inside its side
+# edges, so two of them side by side break the Metal1 space (M1.b, 0.18 um) across the seam, and its
+# n-well and Metal3 reach those edges. The gap of 1.92 um is four sites and vertical track pitches, and it
+# exceeds the n-well space between different nets (NW.b1, 1.8 um).
+set hop_gap 1.92
+set inst $hop_macro(1)
+$inst setPlacementStatus PLACED
+$inst setLocation [ord::microns_to_dbu [expr {$hop_x(1) + $hop_gap}]] [lindex [$inst getLocation] 1]
+$inst setPlacementStatus LOCKED
+if {$hop_x(1) + $hop_gap + $hop_width > $keepout_x0} {
+  utl::error FLW 15 "hop bank 1 reaches into the keep-out"
+}
+cut_rows -halo_width_x $macro_side_halo -halo_width_y $macro_halo
+puts "floorplan: banks 6 and 7 moved up by $seam_gap um from banks 3 and 4, hop bank 1 east by $hop_gap um"
 puts "floorplan: channel A [format %.2f $channel_a] um, channel B [format %.2f $channel_b] um"
 
 # Trim every row whose n-well faces an SRAM's top or bottom edge closer than the n-well rule's 1.8 um of

@@ -1,0 +1,100 @@
+Macro seams
+===========
+
+Sign-off's DRC passes every level's layout, but the kit's decks, run on
+the places where two SRAMs meet, find NW.b and M2.b markers along
+y = 820.79 um in the base outline and y = 779.21 um in the compact
+derivative's (the top edge of row R2, where row R3 abuts it). Sign-off
+takes the kit's SRAMs as black boxes and does not check the shapes of one
+SRAM against those of its neighbour. This record covers the check that
+does (``scripts/macro_seams``, ``doc/flow.rst``, Sign-off, Macro seams),
+its test layouts, and its runs on the levels' layouts.
+
+Cause
+-----
+
+The kit's ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um) was
+read with KLayout in a band 1 um deep along its top edge:
+
+- NWell (31/0): 132 shapes reach the top edge (y = 219.765 or 219.77 um).
+- Metal2 (10/0): 1,034 shapes end at y = 219.74 um, 0.03 um inside the
+  edge; 906 of them are vertical lines of 0.2 or 0.36 um that run from
+  y = 40 to 53 um up to the edge, the bit lines of the array, each its own
+  net. Labels near the edge name word lines and address lines.
+
+Row R3 is mirrored (MX) and stands on the top edge of row R2, so the two
+SRAMs' top edges meet. Facing Metal2 line ends are then 0.06 um apart
+against the 0.21 um of M2.b, and n-well shapes that end 0.005 um short of
+the edge leave a 0.01 um notch against the 0.62 um of NW.b. The bit lines
+are different nets, so no shape added in the top cell can join them: only
+a gap between the rows mends M2.b.
+
+Test layouts
+------------
+
+``tests/cases/macro_seams/write.py ROW_GAP HOP_GAP FILE.gds`` places the
+kit's SRAMs as banks 3, 4, 6 and 7 and hop banks 0 and 1 stand in the base
+outline, with ROW_GAP um between rows R2 and R3 and HOP_GAP um between the
+hop banks. The check was run on both layouts with the scripts of this
+commit (4 threads, both decks in flat mode, beside two layout runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Seams
+     - ``ihp-sg13g2`` in the seams
+     - ``sg13g2_maximal`` in the seams
+     - Verdict
+     - Time
+   * - 0 and 0 (the base outline)
+     - 7
+     - 2,276: M2.b 2,068 (westernmost at 8.090, 820.790 um), M1.b 201
+       (792.160, 1468.550), NW.b 7 (8.070, 820.790)
+     - 0
+     - FAIL
+     - 4 min 19 s
+   * - 2.1 and 1.92 (the compact derivative)
+     - 7
+     - 0
+     - 0
+     - PASS
+     - 4 min 5 s
+
+Outside the judged boxes the decks find 6,010 and 6,654 markers on both
+layouts, of rules such as Gat.a, V1.a, CntB.h1 and pSD.c on the clip's cut
+edges, and eight ``metal1_pin_Offgrid`` markers 1.47 to 2.07 um inside the
+hop banks' facing edges: the kit's 512x64 SRAM holds 256 Metal1 pin shapes
+(8/2) off the 5 nm grid in its cell ``RM_IHPSG13_1P_BLDRV``, read from the
+kit's GDS. None of these touches a judged box.
+
+The main deck in KLayout's deep mode had run 30 minutes on a first clip,
+which flattened the SRAMs into the window, and 9 minutes on the
+hierarchical clip without finishing its angle rules; in flat mode it took
+44 seconds on 2 threads. The check runs both decks in flat mode.
+
+Levels
+------
+
+The base revision's layout was built on this machine from commit 1db5f2f's
+flow, which this commit leaves unchanged for it. The check has not been
+run on the other levels' layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layout
+     - ``ihp-sg13g2`` in the seams
+     - ``sg13g2_maximal`` in the seams
+     - Verdict
+   * - base revision
+     - ``build/nprach/6_final.gds`` (8 seams)
+     - 2,276: M2.b 2,068 (westernmost at 8.090, 820.790 um), M1.b 201
+       (792.160, 1468.550), NW.b 7 (8.070, 820.790)
+     - 0
+     - FAIL
+
+The base revision's markers are those of the test layout at 0 and 0, rule
+for rule and count for count, so the block's own shapes add none in its
+seams.

@@ -44,6 +44,42 @@ change's (`doc/flow.rst`, Compact derivative).
 
 ## Status
 
+### Macro seams
+
+Sign-off's DRC takes the kit's SRAMs as black boxes, and it passes
+layouts that break the kit's rules between two SRAMs that abut. The
+project's macro seam check (`scripts/macro_seams`, `doc/flow.rst`,
+Sign-off, Macro seams) cuts every place where two SRAMs meet out of a
+level's GDS and runs the kit's main deck (`ihp-sg13g2.drc`) and its extra
+rules (`sg13g2_maximal.drc`) there; `make signoff` runs it on every level,
+and it stands in for sign-off on this point (`signoff/pending`, a `tool:`
+row).
+
+The base revision's floorplan stands row R3 back to back with R2 and the
+two hop banks side by side, and the kit's SRAMs are not drawn to stand
+so. On the base revision's layout, rebuilt on this machine from the flow
+of commit 1db5f2f, the main deck finds 2,276 markers in the seams: M2.b
+2,068 and NW.b 7 along y = 820.79 um (the top edges of banks 3 and 4),
+M1.b 201 along x = 792.16 um (between the hop banks); the extra rules
+find none (`runs/macro_seams.rst`). These are misses, listed in
+`signoff/pending`:
+
+- the base revision has taped out, and its layout keeps them;
+- the final revision's macro placement matches the base revision's
+  exactly, as the specification requires, so it keeps the same seams;
+  the check has not been run on its layout yet;
+- metal-only change 1 is laid out in the final revision's outline and
+  macro placement, so it keeps them too; the check has not been run on
+  its layout.
+
+The compact derivative has a die of its own: its floorplan now stands R3
+2.1 um above R2 and hop bank 1 1.92 um east of hop bank 0. On a test
+layout of the kit's SRAMs with those gaps both decks find no marker in
+the seams, and with no gaps the main deck finds the base's 2,276
+(`tests/cases/macro_seams`). No layout of the compact
+derivative with both gaps has been routed and signed off yet, so the
+level's last sign-off (below) is of a layout with the old seams.
+
 ### Release 1.6
 
 Release 1.6 is to carry two changes of the final revision on the three
@@ -548,7 +584,7 @@ Release 1.0 was commit 548746b (`runs/release_run.rst`).
 | static IR drop | 2% per rail | 0.056% VDD, 0.050% VSS | 0.166% VDD, 0.044% VSS | 0.112% VDD, 0.075% VSS | 0.097% VDD, 0.082% VSS | yes |
 | clock-pin slew, typical corner | 150 ps | 126 ps | 102 ps | 96 ps | 106 ps | yes |
 | slew, capacitance and fanout | Liberty limits | met at every corner and mode | met at every corner and mode | met at every corner and mode | met at every corner and mode | yes |
-| DRC, LVS, antennas, routing | clean | 0 DRC (862 rules), LVS clean, 0 antenna nets, 0 router violations | the same, 207,780 instances compared, decaps included | the same, 207,768 instances | the same, 183,749 instances | yes |
+| DRC, LVS, antennas, routing | clean | sign-off: 0 DRC (862 rules), LVS clean, 0 antenna nets, 0 router violations; macro seams: 2,276 markers (M2.b, NW.b, M1.b) | sign-off: the same, 207,780 instances compared, decaps included; macro seams: not run, the same seams | sign-off: the same, 207,768 instances; macro seams: not run, the same seams | sign-off: the same, 183,749 instances; macro seams: not run on a layout with both gaps | no: macro seams |
 | sustained sample rate | 7.68 Msps | 10.003 Msps | 10.003 Msps | 10.003 Msps | 10.003 Msps | yes |
 | coverage | 90% of lines and branches | 99.82%, 99.03% | 99.60%, 98.85% | 99.60%, 98.85% | 99.60%, 98.85% | yes |
 | mutants | 85% caught, 70% in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | yes |
@@ -586,6 +622,12 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
 
 ## What is open
 
+- The seams between the SRAMs break the kit's NW.b, M2.b and M1.b rules
+  on the base revision (2,276 markers), which has taped out, and on the
+  final revision and metal-only change 1, whose macro placement must
+  match the base's (Status, Macro seams). Sign-off's DRC does not see
+  them; the project's macro seam check does. The compact derivative's new
+  gaps are checked on a test layout only.
 - Release 1.6 is not declared: no clean-checkout release run with both
   changes of the final revision has ended. On the development build of
   the previous machine the final revision and the compact derivative are
@@ -696,7 +738,11 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   change as released the deck finds no marker (`runs/release_1_4_run.rst`,
   Stricter antenna deck). The final revision's own release 1.3 GDS keeps
   the 250.8.
-- The SRAMs are black boxes in LVS and DRC, and density is not checked.
+- The SRAMs are black boxes in sign-off's LVS and DRC, and density is not
+  checked. The macro seam check runs the kit's decks only where two SRAMs
+  meet, and judges only markers that touch a seam; it does not check the
+  SRAMs' own drawing, in which the kit's 512x64 SRAM holds 256 Metal1 pin
+  shapes off the 5 nm grid.
 - The router's check of the decaps does not see a conflict between the
   shapes of two cells. The kit's deck in sign-off covers that, and found
   none.
@@ -786,8 +832,8 @@ side took the machine's 47 GB and the out-of-memory killer stopped one
 so a failing level holds up no other. Each level goes through
 `signoff run` on `SIGNOFF_JOBS` cores (6, so that two side by side leave
 three cores to the flows beside them) and the project's own checks (scan
-shift through every chain, the four-state reset check, the floorplan check
-and the TopMetal2 check; the case matrix for the final revision, the
+shift through every chain, the four-state reset check, the floorplan check,
+the TopMetal2 check and the macro seam check (about 5 minutes); the case matrix for the final revision, the
 metal-only change and the compact derivative on the locked cases, the
 model's cases against the locked ones, the two delay check cases and the
 three band edge cases; the
