@@ -76,9 +76,10 @@ hierarchical clip without finishing its angle rules; in flat mode it took
 Levels
 ------
 
-The base revision's layout was built on this machine from commit 1db5f2f's
-flow, which this commit leaves unchanged for it. The check has not been
-run on the other levels' layouts.
+The base revision's and the final revision's layouts were built on this
+machine from commit 1db5f2f's flow, which the check's commit leaves
+unchanged for both. The check has not been run on metal-only change 1's
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +95,13 @@ run on the other levels' layouts.
        (792.160, 1468.550), NW.b 7 (8.070, 820.790)
      - 0
      - FAIL
+   * - final revision
+     - ``build/nprach_final/6_final.gds`` (8 seams)
+     - 2,276, the base revision's rule for rule and count for count
+     - 0
+     - FAIL
 
-The base revision's markers are those of the test layout at 0 and 0, rule
-for rule and count for count, so the block's own shapes add none in its
-seams.
+The markers of both levels are those of the test layout at 0 and 0, rule
+for rule and count for count, so the block's own shapes add none in the
+seams. The check took 4 min 56 s on the base revision's layout and 4 min
+1 s on the final revision's.

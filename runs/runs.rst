@@ -781,16 +781,16 @@ decided something are listed below the table.
      - 0 (change, router)
      - 78,042 (change)
      - 48.80% (change; 49.77% with spares)
-   * - macro seams: the base revision rebuilt from commit 1db5f2f's flow,
-       the kit's decks on its SRAM seams
-     - ``6_final``; the macro seam check FAIL, 2,276 markers of the main
-       deck in the seams (M2.b 2,068, M1.b 201, NW.b 7), none of the extra
-       rules (``macro_seams.rst``)
+   * - macro seams: the base and final revisions rebuilt from commit
+       1db5f2f's flow, the kit's decks on their SRAM seams
+     - ``6_final``; the macro seam check FAIL on both, 2,276 markers of
+       the main deck in the seams of each (M2.b 2,068, M1.b 201, NW.b 7),
+       none of the extra rules (``macro_seams.rst``)
      - not read
      - not read
      - not read
      - 0
-     - 2,276 (macro seams)
+     - 2,276 each (macro seams)
      - not read
      - not read
 
