@@ -78,8 +78,11 @@ Levels
 
 The base revision's and the final revision's layouts were built on this
 machine from commit 1db5f2f's flow, which the check's commit leaves
-unchanged for both. The check has not been run on metal-only change 1's
-layout.
+unchanged for both. The compact derivative's was built with its floorplan
+script standing R3 2.1 um above R2 and the hop banks still side by side,
+the step before the hop bank gap; that layout is not the flow of any
+commit. The check has not been run on metal-only change 1's layout, nor
+on a compact layout with both gaps.
 
 .. list-table::
    :header-rows: 1
@@ -100,8 +103,18 @@ layout.
      - 2,276, the base revision's rule for rule and count for count
      - 0
      - FAIL
+   * - compact derivative, R3 2.1 um above R2, hop banks abutting
+     - ``6_final.gds`` of that run (8 seams)
+     - 201: M1.b 201 (westernmost at 792.160, 1381.610 um), between the
+       hop banks
+     - 0
+     - FAIL
 
-The markers of both levels are those of the test layout at 0 and 0, rule
-for rule and count for count, so the block's own shapes add none in the
-seams. The check took 4 min 56 s on the base revision's layout and 4 min
-1 s on the final revision's.
+The markers of the base and final revisions are those of the test layout
+at 0 and 0, rule for rule and count for count, so the block's own shapes
+add none in the seams. On the compact layout the 2.1 um gap left no
+marker between rows R2 and R3, with the block's routing and rows around
+it, and the hop banks' seam kept the 201 M1.b markers of the abutting
+512x64 SRAMs, which led to the hop bank gap of 1.92 um. The check took
+4 min 56 s on the base revision's layout, 4 min 1 s on the final
+revision's and 5 min 13 s on the compact one.
