@@ -76,11 +76,13 @@ The compact derivative has a die of its own: its floorplan now stands R3
 2.1 um above R2 and hop bank 1 1.92 um east of hop bank 0. On a test
 layout of the kit's SRAMs with those gaps both decks find no marker in
 the seams, and with no gaps the main deck finds the base's 2,276
-(`tests/cases/macro_seams`). A routed compact layout with the R3 gap
-alone showed no marker between R2 and R3 and the 201 M1.b markers between
-the hop banks, which the hop bank gap then mended on the test layout. No layout of the compact
-derivative with both gaps has been routed and signed off yet, so the
-level's last sign-off (below) is of a layout with the old seams.
+(`tests/cases/macro_seams`). On a routed compact layout with the R3 gap
+and the hop banks abutting, the check finds no marker between R2 and R3
+and 201 M1.b markers between the hop banks (`runs/macro_seams.rst`). No
+layout of the compact derivative with both gaps has been routed and
+signed off yet, so the level's last sign-off (below) is of a layout with
+the old seams. The figures of this section come from commits 399ddcc to
+e71bc46 (the check's scripts are unchanged between them).
 
 ### Release 1.6
 
