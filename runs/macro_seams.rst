@@ -118,3 +118,18 @@ it, and the hop banks' seam kept the 201 M1.b markers of the abutting
 512x64 SRAMs, which led to the hop bank gap of 1.92 um. The check took
 4 min 56 s on the base revision's layout, 4 min 1 s on the final
 revision's and 5 min 13 s on the compact one.
+
+Compact placement with both gaps
+--------------------------------
+
+The compact derivative's floorplan and placement stages of the committed
+flow (R3 2.1 um above R2, hop bank 1 1.92 um east of hop bank 0) were run
+into a separate build folder. The floorplan stage cut 1,185,403 row sites
+(1,185,607 with the R3 gap alone) and connected every supply pin. At
+placement the worst slack is -0.215 ns and the total -0.367 ns (placement
+estimate, slow corner; -0.384 and -27.886 ns for the placement with the R3
+gap alone). The floorplan check passes on that placed database, and
+``signoff run --early`` passes its four checks (constrained, exceptions,
+sdc; placement not applicable). The level's layout with both gaps was
+started after these runs and had not reached routing when this record was
+written.
