@@ -31,6 +31,8 @@ CLOCK_ECO_FILES := $(if $(CLOCK_ECO),$(wildcard $(BLOCK)/clock_eco/*) scripts/cl
 # and then routes again the nets of any router marker that the whole-database check finds
 MARKER_ECO := $(if $(filter nprach_compact,$(DESIGN)),$(BLOCK)/marker_eco/run.sh)
 MARKER_ECO_FILES := $(if $(MARKER_ECO),$(wildcard $(BLOCK)/marker_eco/*))
+# and mends, ahead of its fill, the clock pins and setup endpoints that the fix stage left over their limits
+TIMING_ECO_FILES := $(if $(filter nprach_compact,$(DESIGN)),$(BLOCK)/timing_eco.tcl)
 # The final revision's levels route any signal net that the fix stage left without a wire
 OPEN_ECO := $(if $(filter nprach_final nprach_final_eco1 nprach_compact,$(DESIGN)),$(FLOW_DIR)/nprach_final/open_eco/route.tcl)
 
@@ -150,7 +152,7 @@ $(eval $(call content_stamp,cts,$(BUILD_DIR)/3_place.odb $(COMMON) $(FLOW_DIR)/l
 $(eval $(call content_stamp,grt,$(BUILD_DIR)/4_cts.odb $(COMMON) $(FLOW_DIR)/lib/global_route.tcl $(SDC) $(call hooks,wire_rc grt_start grt_end)))
 $(eval $(call content_stamp,route,$(BUILD_DIR)/5_1_grt.odb $(COMMON) $(FLOW_DIR)/lib/route.tcl $(call hooks,wire_rc)))
 $(eval $(call content_stamp,fix,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/lib/route_fix.tcl $(FLOW_DIR)/lib/route_hold_shift.tcl $(FLOW_DIR)/lib/extract.tcl $(SDC) $(ESTIMATES_FILES) $(CLOCK_ECO_FILES) $(MARKER_ECO_FILES) $(OPEN_ECO) $(call hooks,wire_rc extracted route_setup repaired split_routed)))
-$(eval $(call content_stamp,final,$(BUILD_DIR)/5_3_fix.odb $(COMMON) $(FLOW_DIR)/lib/final.tcl $(FLOW_DIR)/lib/extract.tcl $(FLOW_DIR)/lib/image.py $(SDC) $(call hooks,wire_rc extracted fill)))
+$(eval $(call content_stamp,final,$(BUILD_DIR)/5_3_fix.odb $(COMMON) $(FLOW_DIR)/lib/final.tcl $(FLOW_DIR)/lib/extract.tcl $(FLOW_DIR)/lib/image.py $(SDC) $(call hooks,wire_rc extracted fill) $(TIMING_ECO_FILES)))
 $(eval $(call content_stamp,gds,$(BUILD_DIR)/6_final.odb $(COMMON) $(FLOW_DIR)/lib/gds.tcl $(FLOW_DIR)/lib/gds.py))
 
 $(BUILD_DIR)/base_layout.tcl: $(BASE_DB) scripts/write_base_layout.tcl

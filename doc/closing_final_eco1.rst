@@ -73,8 +73,8 @@ Open
 
 - The change keeps the final revision's macro placement, and with it the
   SRAM seams that break the kit's NW.b, M2.b and M1.b rules in the base
-  and final revisions; the macro seam check has not been run on its
-  layout (``runs/macro_seams.rst``).
+  and final revisions: the macro seam check finds the same 2,276
+  markers on its layout (``runs/macro_seams.rst``).
 - 83 complete groups remain; the area around the used group 49 is now
   farther than 200 um from a complete group (README, What is open).
 - Clock wires cover the output pins of some spares on Metal2, so those

@@ -1253,6 +1253,34 @@ in each chain of ``clk``, the nearest flop clocked from the free tree (and,
 for the tail, not a synchronizer's first stage) to the chain's head and
 tail, and connects the chain again.
 
+Timing ECO
+~~~~~~~~~~
+
+The level's final stage runs a timing ECO on the fix stage's routed
+database before its fill (``flow/nprach_compact/timing_eco.tcl``, sourced
+by the level's fill step). It reads the database's extracted parasitics
+and mends two kinds of miss that the fix stage's repair leaves:
+
+- a register's clock pin whose slew at the slow corner is over 0.209 ns:
+  an ``sg13g2_buf_8`` halfway between the net's driver and the pins over
+  that slew takes them. 0.209 ns is sign-off's 150 ps at the typical
+  corner times 1.405, the ratio of the slow to the typical slew of the
+  one pin that sign-off found over its limit (226.39 and 161.17 ps), less
+  1%. Clock gates, clock buffers and SRAMs are left alone;
+- a setup endpoint within 0.1 ns of a miss at the slow corner whose data
+  pin's slew is over 0.4 ns and whose net has no other load: an
+  ``sg13g2_buf_4`` beside the net's driver takes the pin.
+
+Only the new cells move at legalization. The changed nets are routed
+again and their antennas repaired as in the fix stage
+(``flow/lib/eco.tcl``), a router or antenna violation left stops the
+stage, and the result is saved as ``5_9_eco.odb``. The final stage's
+extraction and reports then time it, and sign-off judges it. The ECO was
+written for the layout with both SRAM gaps, on which the fix stage left
+three setup misses of up to -0.199 ns, each behind an ``sg13g2_a22oi_1``
+driving about 380 um of wire to a write-data register of stream bank 1,
+and one clock pin 380 um from its buffer at 161.17 ps (``runs/macro_seams.rst``).
+
 Checks of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

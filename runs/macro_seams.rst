@@ -29,6 +29,18 @@ the edge leave a 0.01 um notch against the 0.62 um of NW.b. The bit lines
 are different nets, so no shape added in the top cell can join them: only
 a gap between the rows mends M2.b.
 
+Sign-off's DRC
+--------------
+
+``signoff run signoff/nprach.toml --only drc -j 3`` (signoff 1.6d) was run
+again on the base revision's layout, ``build/nprach/6_final.gds`` of the
+build below, beside two layout runs: drc passed, 3 of 3 items, in
+5,734 s, with the notes "black boxes, not checked inside:
+RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the
+kit's)" and "density was not checked". The seam check finds 2,276 markers
+in the same file (Levels, below), so the ``tool:`` row of
+``signoff/pending`` stands.
+
 Test layouts
 ------------
 
@@ -81,8 +93,11 @@ machine from commit 1db5f2f's flow, which the check's commit leaves
 unchanged for both. The compact derivative's was built with its floorplan
 script standing R3 2.1 um above R2 and the hop banks still side by side,
 the step before the hop bank gap; that layout is not the flow of any
-commit. The check has not been run on metal-only change 1's layout, nor
-on a compact layout with both gaps.
+commit. Metal-only change 1's layout and the compact derivative's with
+both gaps were built on this machine from commit 700efc8's flow, side by
+side, the change from its clock stage (3 h 22 min to its GDS) and the
+compact derivative from placement (3 h 7 min), and each was checked as
+its GDS was written (3 min 7 s and 3 min 11 s).
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +124,19 @@ on a compact layout with both gaps.
        hop banks
      - 0
      - FAIL
+   * - metal-only change 1
+     - ``build/nprach_final_eco1/6_final.gds`` (8 seams)
+     - 2,276, the base revision's rule for rule and count for count
+     - 0
+     - FAIL
+   * - compact derivative, R3 2.1 um above R2, hop bank 1 1.92 um east
+       of hop bank 0
+     - ``build/nprach_compact/6_final.gds`` of commit 700efc8's flow
+       (8 seams: the gaps of 2.1 and 1.92 um count as seams, being under
+       3 um)
+     - 0 (6,234 outside the seams, not judged)
+     - 0 (7,185 outside the seams, not judged)
+     - PASS
 
 The markers of the base and final revisions are those of the test layout
 at 0 and 0, rule for rule and count for count, so the block's own shapes

@@ -69,20 +69,33 @@ find none (`runs/macro_seams.rst`). These are misses, listed in
   exactly, as the specification requires, so it keeps the same seams:
   on its layout, rebuilt from the same flow, the same 2,276 markers;
 - metal-only change 1 is laid out in the final revision's outline and
-  macro placement, so it keeps them too; the check has not been run on
-  its layout.
+  macro placement, so it keeps them too: on its layout, rebuilt on this
+  machine from the flow of commit 700efc8, the same 2,276 markers.
 
 The compact derivative has a die of its own: its floorplan now stands R3
 2.1 um above R2 and hop bank 1 1.92 um east of hop bank 0. On a test
 layout of the kit's SRAMs with those gaps both decks find no marker in
 the seams, and with no gaps the main deck finds the base's 2,276
-(`tests/cases/macro_seams`). On a routed compact layout with the R3 gap
-and the hop banks abutting, the check finds no marker between R2 and R3
-and 201 M1.b markers between the hop banks (`runs/macro_seams.rst`). No
-layout of the compact derivative with both gaps has been routed and
-signed off yet, so the level's last sign-off (below) is of a layout with
-the old seams. The figures of this section come from commits 399ddcc to
-e71bc46 (the check's scripts are unchanged between them).
+(`tests/cases/macro_seams`). On the level's layout with both gaps,
+routed on this machine from the flow of commit 700efc8, both decks find
+no marker in the seams (`runs/macro_seams.rst`). Sign-off failed on that
+layout on two items: setup at the slow corner, -0.199 ns on three
+endpoints (`g_bank[1].u_bank.u_sram.write_data[0]` to `[2]`, each behind
+an `sg13g2_a22oi_1` that drives about 380 um of wire), and one clock pin's
+slew, 161.17 ps against 150 ps at the typical corner
+(`u_sample_input.last_quarter[7]`, 380 um from its buffer); its other
+groups that ended before the run was stopped passed, LVS and power among
+them. The level's final stage now mends such misses by a timing ECO
+ahead of its fill (`doc/flow.rst`, Compact derivative, Timing ECO): on
+that layout it gave the clock pin a buffer of its own and five
+write-data registers of bank 1 a buffer each, routed with no router or
+antenna violation, and the final stage's extracted timing reads a worst
+setup slack of +0.093 ns at the slow corner and a worst hold slack of
++0.245 ns at the fast corner (flow figures, not sign-off's). No layout of
+the compact derivative with both gaps has been signed off yet, so the
+level's last sign-off (below) is of a layout with the old seams.
+The figures of this section come from commits 399ddcc to 700efc8 and
+their builds (the check's scripts are unchanged between them).
 
 ### Release 1.6
 
@@ -588,7 +601,7 @@ Release 1.0 was commit 548746b (`runs/release_run.rst`).
 | static IR drop | 2% per rail | 0.056% VDD, 0.050% VSS | 0.166% VDD, 0.044% VSS | 0.112% VDD, 0.075% VSS | 0.097% VDD, 0.082% VSS | yes |
 | clock-pin slew, typical corner | 150 ps | 126 ps | 102 ps | 96 ps | 106 ps | yes |
 | slew, capacitance and fanout | Liberty limits | met at every corner and mode | met at every corner and mode | met at every corner and mode | met at every corner and mode | yes |
-| DRC, LVS, antennas, routing | clean | sign-off: 0 DRC (862 rules), LVS clean, 0 antenna nets, 0 router violations; macro seams: 2,276 markers (M2.b, NW.b, M1.b) | sign-off: the same, 207,780 instances compared, decaps included; macro seams: 2,276 markers, the base's | sign-off: the same, 207,768 instances; macro seams: not run, the same seams | sign-off: the same, 183,749 instances; macro seams: not run on a layout with both gaps | no: macro seams |
+| DRC, LVS, antennas, routing | clean | sign-off: 0 DRC (862 rules), LVS clean, 0 antenna nets, 0 router violations; macro seams: 2,276 markers (M2.b, NW.b, M1.b) | sign-off: the same, 207,780 instances compared, decaps included; macro seams: 2,276 markers, the base's | sign-off: the same, 207,768 instances; macro seams: 2,276 markers, the base's | sign-off: the same, 183,749 instances; macro seams: not run on a layout with both gaps | no: macro seams |
 | sustained sample rate | 7.68 Msps | 10.003 Msps | 10.003 Msps | 10.003 Msps | 10.003 Msps | yes |
 | coverage | 90% of lines and branches | 99.82%, 99.03% | 99.60%, 98.85% | 99.60%, 98.85% | 99.60%, 98.85% | yes |
 | mutants | 85% caught, 70% in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | yes |
@@ -628,8 +641,8 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
 
 - The seams between the SRAMs break the kit's NW.b, M2.b and M1.b rules
   on the base revision (2,276 markers), which has taped out, and on the
-  final revision and metal-only change 1, whose macro placement must
-  match the base's (Status, Macro seams). Sign-off's DRC does not see
+  final revision and metal-only change 1 (2,276 each), whose macro
+  placement must match the base's (Status, Macro seams). Sign-off's DRC does not see
   them; the project's macro seam check does. The compact derivative's new
   gaps are checked on a test layout only.
 - Release 1.6 is not declared: no clean-checkout release run with both
