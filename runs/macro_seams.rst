@@ -158,6 +158,42 @@ placement the worst slack is -0.215 ns and the total -0.367 ns (placement
 estimate, slow corner; -0.384 and -27.886 ns for the placement with the R3
 gap alone). The floorplan check passes on that placed database, and
 ``signoff run --early`` passes its four checks (constrained, exceptions,
-sdc; placement not applicable). The level's layout with both gaps was
-started after these runs and had not reached routing when this record was
-written.
+sdc; placement not applicable).
+
+Compact layout with both gaps
+-----------------------------
+
+The level's layout with both gaps was then built in the development
+build from commit 700efc8's flow (Levels, above). Worst setup slack at
+the slow corner by stage (flow figures): -0.215 ns at placement, 0 after
+the clock tree, -0.002 ns at global route, -0.139 ns after detailed
+routing, and -0.199 ns (total -0.364 ns) on the extracted final layout.
+The macro seam check passed on its GDS (Levels). Sign-off
+(``make DESIGN=nprach_compact level-signoff``, 8 cores) failed two items
+before the run was stopped after about 20 minutes:
+
+- slack: setup/func/slow, -0.19893 ns,
+  ``g_bank[1].u_bank.addend_q[1]`` to
+  ``g_bank[1].u_bank.u_sram.write_data[0]``; 3 of 17,572 endpoints miss,
+  by 0.3638 ns in all. The last gate of each, an ``sg13g2_a22oi_1``,
+  drives about 380 um of wire (0.074 pF, 0.986 ns of slew at the slow
+  corner) from x = 1021 um to the register at x = 706 um;
+- clocks: slew at the typical corner, 161.17 ps against 150 ps at
+  ``u_sample_input.last_quarter[7]``'s clock pin, 1 of 8,454 pins; the
+  pin is 380 um from the ``sg13g2_buf_8`` that drives it and one other
+  register (0.20 pF of wire, 226.39 ps at the slow corner).
+
+The groups that had ended passed, LVS (11 of 11) and power among them.
+The level's final stage now runs a timing ECO ahead of its fill
+(``doc/flow.rst``, Compact derivative, Timing ECO). On this layout it
+gave ``last_quarter[7]``'s clock pin an ``sg13g2_buf_8`` of its own at
+(1349.76, 595.53) um, and the write-data registers 0 to 4 of bank 1
+(-0.199 to +0.088 ns, 0.72 to 0.99 ns of slew) an ``sg13g2_buf_4`` each
+beside their drivers; it left ``g_lane[1].u_lane.real_high[17]``
+(+0.093 ns, 0.354 ns of slew). It rerouted 12 nets with no router
+violation and no antenna violation left. The final stage's extraction
+then read a worst setup slack of +0.093 ns (slow corner) and no negative
+slack. The macro seam
+check passed on the new GDS as before (0 and 0 in the seams, 6,234 and
+7,185 outside, 3 min 7 s).
+

@@ -90,8 +90,8 @@ ahead of its fill (`doc/flow.rst`, Compact derivative, Timing ECO): on
 that layout it gave the clock pin a buffer of its own and five
 write-data registers of bank 1 a buffer each, routed with no router or
 antenna violation, and the final stage's extracted timing reads a worst
-setup slack of +0.093 ns at the slow corner and a worst hold slack of
-+0.245 ns at the fast corner (flow figures, not sign-off's). No layout of
+setup slack of +0.093 ns at the slow corner (a flow figure, not
+sign-off's). No layout of
 the compact derivative with both gaps has been signed off yet, so the
 level's last sign-off (below) is of a layout with the old seams.
 The figures of this section come from commits 399ddcc to 700efc8 and
