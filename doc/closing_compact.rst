@@ -14,6 +14,27 @@ levels did not change.
 Sign-off
 --------
 
+Its layout with the SRAM gaps (row R3 2.1 um above R2, hop bank 1
+1.92 um east of hop bank 0) and the timing ECO of its final stage signed
+off on the development build, from the flow of commit e3bd789
+(``runs/macro_seams.rst``, Compact layout with both gaps)::
+
+   SIGNOFF PASS nprach_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every project check of the level passed on the same layout: scan shift
+through all eight chains, the four-state reset check, the case matrix (72
+runs, 609 report words, 24 limit-0 runs equal to the disabled runs in the
+same cycles), the model's cases against the locked cases (900 words), the
+delay check and band edge cases (15 runs), the floorplan check, the
+TopMetal2 check, the macro seam check (no marker of either deck in the
+seams) and the derivative comparison against the final revision's final
+layout. The layout's first sign-off, before the timing ECO, failed on
+setup (-0.199 ns) and on one clock pin's slew (161.17 ps against 150 ps);
+the ECO mends both.
+
+Earlier layouts, with the SRAMs abutting
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 Its fourth development run signed off on the development build (``runs/compact_run.rst``, Fourth run)::
 
    SIGNOFF PASS nprach_compact: 30 passed; not applicable: rebuilt, levels, faults, record
@@ -39,11 +60,13 @@ now runs at most two. ``signoff run --release`` then passed on the level on
 the release run's build (31 passed; not applicable: rebuilt, levels,
 faults). The release is not yet declared. That build was lost before
 ``--release`` passed on the final revision and the metal-only change, and
-the locked testbench has changed since af1d41c. The figures below are the
-fourth development run's, which the release run repeated.
+the locked testbench has changed since af1d41c.
 
 Outline and figures
 -------------------
+
+Sign-off's figures of the layout with the SRAM gaps, and of metal-only
+change 1's release 1.4 layout:
 
 .. list-table::
    :header-rows: 1
@@ -57,43 +80,44 @@ Outline and figures
    * - core, aspect
      - 2582.88 x 1519.56 um, 1.700
      - 2620.80 x 1606.50 um, 1.631
-   * - utilization, spares aside and with them
-     - 54.76%, 55.69%
+   * - utilization, spares aside and with them (floorplan check)
+     - 55.05%, 55.97%
      - 48.93%, 49.83%
-   * - cells, spares aside
-     - 75,668
-     - 75,934
+   * - cells placed, spare cells among them
+     - 78,280, 1,309
+     - 75,934 spares aside
    * - worst setup, hold (sign-off)
-     - +0.179 ns, +0.029 ns
+     - +0.093 ns, +0.030 ns
      - +0.096 ns, +0.033 ns
    * - power, workload energy
-     - 64.032 mW, 316,648 nJ
+     - 64.292 mW, 318,217 nJ
      - 65.163 mW, 322,244 nJ
 
-The full comparison is the README's table (Status).
+The full comparison is the README's table (Targets).
 
 Smallest margins
 ----------------
 
-- Hold: +0.029 ns at the typical corner in shift mode, ``acc_q[11]`` into
-  the scan input of hop bank 1's ``request_i[24]``; +0.031 ns at the fast
-  corner.
-- Setup: +0.179 ns at the slow corner, ``g_lane[0].u_lane.work_i[11]`` into
-  ``real_high[17]``.
-- Clock-pin slew 102.13 ps against 150 ps, after the level's clock step
-  drove five clock nets with ``sg13g2_buf_8`` (the third development run
-  had 154.14 ps on the sinks of one gated leaf).
-- ``clk`` port skew 0.279 ns against 0.5 ns (slow corner).
-- Utilization 54.76% in the range 54 to 56%.
+- Hold: +0.030 ns at the fast corner in shift mode,
+  ``u_config_sync.held_config[16]`` into ``cfg_threshold[6]``; in the
+  functional mode +0.037 ns at the fast corner, ``acc_q[20]`` into hop
+  bank 1's ``request_q[20]``.
+- Setup: +0.093 ns at the slow corner, ``g_lane[1].u_lane.sine_high[5]``
+  into ``real_high[17]``, which the timing ECO left (0.354 ns of slew at
+  its data pin, under the ECO's 0.4 ns).
+- Clock-pin slew 109.49 ps against 150 ps (``spare_g041_flop_0``).
+- ``clk`` port skew 0.260 ns against 0.5 ns (slow corner).
+- Utilization 55.05% in the range 54 to 56%.
 
 Open
 ----
 
-- The floorplan now stands row R3 2.1 um above R2 and hop bank 1 1.92 um
-  east of hop bank 0, clear of the kit's spacing rules across the SRAM
-  seams on a test layout; the figures of this note are of layouts with
-  the abutting SRAMs, and no layout with both gaps has been routed and
-  signed off (``runs/macro_seams.rst``).
+- The layout with the SRAM gaps is signed off on the development build
+  only; no clean-checkout run has rebuilt it.
+- The timing ECO's clock and setup rules were set on this layout's four
+  misses; they mend only clock pins over slew and setup endpoints behind
+  one weak driver on a long wire. A setup miss of another shape would
+  stay for sign-off to find.
 - Release: a clean-checkout ``make signoff`` of the current commit at
   SIGNOFF PASS on all four levels, and ``signoff run --release`` on all
   four on its build (``runs/release_1_5_run.rst``, Third run).

@@ -200,7 +200,8 @@ derivative stands R3 2.1 um above R2 and hop bank 1 1.92 um east of hop
 bank 0 (Compact derivative, Outline). ``tests/cases/macro_seams/write.py
 ROW_GAP HOP_GAP FILE.gds`` writes a test layout of banks 3, 4, 6 and 7 and
 the hop banks from the kit's GDS with those gaps: at 0 and 0 the check
-fails, at 2.1 and 1.92 it passes.
+fails, at 2.1 and 1.92 it passes. It also passes on the compact
+derivative's signed-off layout (``runs/macro_seams.rst``).
 
 TopMetal2 belongs to the chip, and the block draws nothing on it. With no
 shape on that layer, the kit's spacing rule for wide TopMetal2 lines

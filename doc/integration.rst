@@ -507,11 +507,12 @@ are in ``signoff/power_sources_compact.toml`` (510 per supply).
 
 Its clock tree is built as the final revision's, and every scan chain of
 ``clk`` begins and ends on a flop of the free tree. The arrivals on the
-extracted layout of the delay check (``runs/delay_check.rst``, Third part),
-from the level's clock reports (``nprach_clocks_slow.txt`` and
-``nprach_clocks_fast.txt`` among its views), are:
+extracted layout with the SRAM gaps (``runs/macro_seams.rst``, Compact
+layout with both gaps), from the level's clock reports
+(``nprach_clocks_slow.txt`` and ``nprach_clocks_fast.txt`` among its
+views), are:
 
-.. list-table:: Clock insertion delay of the compact derivative in ns (delay check, third part)
+.. list-table:: Clock insertion delay of the compact derivative in ns (layout with the SRAM gaps)
    :header-rows: 1
 
    * - Clock
@@ -525,87 +526,87 @@ from the level's clock reports (``nprach_clocks_slow.txt`` and
    * - ``clk``
      - registers
      - slow
-     - 4.264
-     - 4.139
-     - 4.713
-     - 5.616
-     - 1.477
+     - 4.390
+     - 4.255
+     - 4.852
+     - 5.613
+     - 1.357
    * - ``clk``
      - registers
      - fast
-     - 1.743
-     - 1.673
-     - 1.927
-     - 2.207
-     - 0.534
+     - 1.796
+     - 1.715
+     - 1.985
+     - 2.272
+     - 0.557
    * - ``clk``
      - SRAMs
      - slow
-     - 4.038
-     - 3.834
-     - 4.463
-     - 5.154
-     - 1.321
+     - 3.995
+     - 4.032
+     - 4.415
+     - 4.666
+     - 0.635
    * - ``clk``
      - SRAMs
      - fast
-     - 1.674
-     - 1.566
-     - 1.850
-     - 2.121
-     - 0.556
+     - 1.650
+     - 1.669
+     - 1.823
+     - 1.939
+     - 0.270
    * - ``clk``
      - port registers
      - slow
-     - 4.258
-     - 4.633
-     - 4.706
-     - 4.858
-     - 0.224
+     - 4.312
+     - 4.579
+     - 4.766
+     - 5.016
+     - 0.437
    * - ``clk``
      - port registers
      - fast
-     - 1.779
-     - 1.935
-     - 1.966
-     - 2.000
-     - 0.064
+     - 1.793
+     - 1.887
+     - 1.982
+     - 2.084
+     - 0.197
    * - ``ring_clk``
      - registers
      - slow
-     - 1.527
-     - 1.560
-     - 1.688
-     - 1.790
-     - 0.230
+     - 1.511
+     - 1.539
+     - 1.671
+     - 1.775
+     - 0.236
    * - ``ring_clk``
      - registers
      - fast
-     - 0.630
-     - 0.652
-     - 0.697
-     - 0.744
-     - 0.092
+     - 0.628
+     - 0.650
+     - 0.694
+     - 0.730
+     - 0.080
    * - ``ring_clk``
      - port registers
      - slow
-     - 1.456
-     - 1.560
-     - 1.610
-     - 1.748
-     - 0.188
+     - 1.442
+     - 1.539
+     - 1.594
+     - 1.774
+     - 0.235
    * - ``ring_clk``
      - port registers
      - fast
      - 0.608
-     - 0.652
-     - 0.672
-     - 0.723
-     - 0.071
+     - 0.650
+     - 0.671
+     - 0.729
+     - 0.079
 
 
-Sign-off's port-skew check read 0.218 ns for its ``clk`` in the functional
-mode at the slow corner, over 82 port registers (the same run).
+Sign-off's port-skew check read 0.260 ns for its ``clk`` in the functional
+mode at the slow corner, over 83 port registers (the same run).
 
 ``make DESIGN=nprach_compact level-handoff`` writes its views into
 ``build/nprach_compact/handoff/``, under the same names as the other

@@ -3,8 +3,9 @@ Macro seams
 
 Sign-off's DRC passes every level's layout, but the kit's decks, run on
 the places where two SRAMs meet, find NW.b and M2.b markers along
-y = 820.79 um in the base outline and y = 779.21 um in the compact
-derivative's (the top edge of row R2, where row R3 abuts it). Sign-off
+y = 820.79 um in the base outline and, while its floorplan stood row R3
+on row R2, y = 779.21 um in the compact derivative's (the top edge of
+row R2, where row R3 abuts it). Sign-off
 takes the kit's SRAMs as black boxes and does not check the shapes of one
 SRAM against those of its neighbour. This record covers the check that
 does (``scripts/macro_seams``, ``doc/flow.rst``, Sign-off, Macro seams),
@@ -197,3 +198,26 @@ slack. The macro seam
 check passed on the new GDS as before (0 and 0 in the seams, 6,234 and
 7,185 outside, 3 min 7 s).
 
+Sign-off of the layout with the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make DESIGN=nprach_compact level-signoff SIGNOFF_JOBS=10`` on that
+layout (flow of commit e3bd789; about 70 minutes, the sign-off
+command's drc 3,175 s of them)::
+
+   SIGNOFF PASS nprach_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+
+slack 42 of 42 (setup +0.092644 ns at the slow corner,
+``g_lane[1].u_lane.sine_high[5]`` into ``real_high[17]``; hold
++0.030365 ns at the fast corner in shift mode), clocks 16 of 16
+(clock-pin slew 109.49 ps at the typical corner, ``clk`` port skew
+0.25976 ns at the slow corner), LVS 11 of 11 (184,203 instances), drc 3
+of 3 with the SRAMs as black boxes, IR drop 0.069% VDD and 0.087% VSS,
+power 64.292 mW. Every project check of ``level-signoff`` passed: scan
+shift through all eight chains, the four-state reset check, the case
+matrix (72 of 72 runs, 609 words), the model's cases (900 words), the
+delay check and band edge cases (15 of 15 runs), the floorplan check
+(utilization 55.05%, 55.97% with spares), the TopMetal2 check, the macro
+seam check (0 and 0 in the seams, 3 min 7 s) and the comparison with the
+final revision's layout. ``runs/signoff.csv`` holds the run's recorded
+figures and ``runs/compact_6_final.png`` its layout picture.

@@ -793,6 +793,21 @@ decided something are listed below the table.
      - 2,276 each (macro seams)
      - not read
      - not read
+   * - macro seams: metal-only change 1 and the compact derivative with
+       both SRAM gaps, from commit 700efc8's flow; the compact
+       derivative's timing ECO (commit e3bd789)
+     - ``6_final``; the change's macro seam check FAIL, 2,276 markers
+       (the base's); the compact derivative's PASS (0), its first sign-off
+       FAIL on setup (-0.199 ns) and one clock pin's slew (161.17 ps),
+       then after the ECO SIGNOFF PASS (30 passed) with every own check
+       passed (``macro_seams.rst``)
+     - +0.093 (compact, sign-off)
+     - 0
+     - +0.030 (compact, sign-off)
+     - 0
+     - 0 (compact, sign-off); macro seams 2,276 (change), 0 (compact)
+     - 78,280 (compact)
+     - 55.05% (compact; 55.97% with spares)
 
 Records
 -------

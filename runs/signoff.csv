@@ -18,19 +18,19 @@ nprach,wire_length_um,4.48657e+06
 nprach_compact,bench_sustained_msps,10.003
 nprach_compact,bench_workload_end_ns,4.40773e+06
 nprach_compact,bench_workload_start_ns,6071.3
-nprach_compact,cell_area_um2,1.2212e+06
+nprach_compact,cell_area_um2,1.2245e+06
 nprach_compact,core_area_um2,3.92484e+06
 nprach_compact,die_area_um2,3.98747e+06
 nprach_compact,excepted_endpoints,94
 nprach_compact,exceptions,12
-nprach_compact,hold_slack_ns,0.032031
+nprach_compact,hold_slack_ns,0.030365
 nprach_compact,max_delays_ns,48.333
 nprach_compact,period_ns,8.333
-nprach_compact,power_mw,64.2662
-nprach_compact,setup_slack_ns,0.131307
+nprach_compact,power_mw,64.2915
+nprach_compact,setup_slack_ns,0.092644
 nprach_compact,synth_cells,61369
 nprach_compact,timed_endpoints,39716
-nprach_compact,wire_length_um,3.97324e+06
+nprach_compact,wire_length_um,3.98306e+06
 nprach_final,bench_sustained_msps,10.003
 nprach_final,bench_workload_end_ns,4.40773e+06
 nprach_final,bench_workload_start_ns,6071.3

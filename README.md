@@ -76,26 +76,28 @@ The compact derivative has a die of its own: its floorplan now stands R3
 2.1 um above R2 and hop bank 1 1.92 um east of hop bank 0. On a test
 layout of the kit's SRAMs with those gaps both decks find no marker in
 the seams, and with no gaps the main deck finds the base's 2,276
-(`tests/cases/macro_seams`). On the level's layout with both gaps,
-routed on this machine from the flow of commit 700efc8, both decks find
-no marker in the seams (`runs/macro_seams.rst`). Sign-off failed on that
-layout on two items: setup at the slow corner, -0.199 ns on three
-endpoints (`g_bank[1].u_bank.u_sram.write_data[0]` to `[2]`, each behind
-an `sg13g2_a22oi_1` that drives about 380 um of wire), and one clock pin's
+(`tests/cases/macro_seams`). The level's layout with both gaps, built
+on this machine from the flow of commit 700efc8, has no marker of either
+deck in its seams (`runs/macro_seams.rst`). Its first sign-off failed on
+two items: setup at the slow corner, -0.199 ns on three endpoints
+(`g_bank[1].u_bank.u_sram.write_data[0]` to `[2]`, each behind an
+`sg13g2_a22oi_1` that drives about 380 um of wire), and one clock pin's
 slew, 161.17 ps against 150 ps at the typical corner
-(`u_sample_input.last_quarter[7]`, 380 um from its buffer); its other
-groups that ended before the run was stopped passed, LVS and power among
-them. The level's final stage now mends such misses by a timing ECO
-ahead of its fill (`doc/flow.rst`, Compact derivative, Timing ECO): on
-that layout it gave the clock pin a buffer of its own and five
-write-data registers of bank 1 a buffer each, routed with no router or
-antenna violation, and the final stage's extracted timing reads a worst
-setup slack of +0.093 ns at the slow corner (a flow figure, not
-sign-off's). No layout of
-the compact derivative with both gaps has been signed off yet, so the
-level's last sign-off (below) is of a layout with the old seams.
-The figures of this section come from commits 399ddcc to 700efc8 and
-their builds (the check's scripts are unchanged between them).
+(`u_sample_input.last_quarter[7]`, 380 um from its buffer). The level's
+final stage now mends such misses by a timing ECO ahead of its fill
+(`doc/flow.rst`, Compact derivative, Timing ECO): it gave the clock pin a
+buffer of its own and five write-data registers of bank 1 a buffer each.
+On the layout of commit e3bd789's flow, in the same development build,
+the level is signed off and every own check passes, the macro seam check
+among them (0 markers in the seams of either deck):
+
+    SIGNOFF PASS nprach_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with setup +0.093 ns (slow corner), hold +0.030 ns (fast corner, shift
+mode), `clk` port skew 0.260 ns, clock-pin slew 109.49 ps, 64.292 mW and
+55.05% utilization (55.97% with spares); the Targets table gives the
+rest. The figures of this section come from commits 399ddcc to e3bd789
+and their builds (the check's scripts are unchanged between them).
 
 ### Release 1.6
 
@@ -150,11 +152,14 @@ pass on it (setup +0.229 ns, hold +0.030 ns), and the layout group
 gate-level simulation) and the project group were not run on it
 (`runs/release_1_6_run.rst`). So metal-only change 1 with both changes is
 not signed off, and the insertion delays in `doc/integration.rst` remain
-those of the delay check's layouts until a layout with both changes signs
-off. The last layouts of each level that finished sign-off at SIGNOFF
-PASS: the base, those of release 1.5's run (`runs/release_1_5_run.rst`);
-the final revision and the compact derivative, the development build of
-`runs/band_edge.rst`, Second part (flow of commit ce3324f), with both
+those of the delay check's layouts for the final revision and the change
+until a layout with both changes signs off (the compact derivative's are
+of its layout with the SRAM gaps). The last layouts of each level that
+finished sign-off at SIGNOFF PASS: the base, those of release 1.5's run
+(`runs/release_1_5_run.rst`); the final revision, the development build
+of `runs/band_edge.rst`, Second part (flow of commit ce3324f), with both
+changes; the compact derivative, its layout with the SRAM gaps and the
+timing ECO (Macro seams, above; flow of commit e3bd789), with both
 changes; metal-only change 1, the delay check's (`runs/delay_check.rst`,
 Third part), with the delay check alone.
 
@@ -591,29 +596,34 @@ Release 1.0 was commit 548746b (`runs/release_run.rst`).
 
 | Target | Limit | Base revision | Final revision | Metal-only change 1 | Compact derivative | Met |
 |---|---|---|---|---|---|---|
-| core clock, setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | WNS +0.085 ns (func) | WNS +0.105 ns (func) | WNS +0.025 ns (func) | WNS +0.136 ns (func) | yes |
-| hold, slow, typical and fast corners, 50 ps uncertainty | 0 | +0.044 ns in both modes | +0.032 ns in both modes | +0.024 ns in both modes | +0.034 ns in both modes | yes |
+| core clock, setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | WNS +0.085 ns (func) | WNS +0.105 ns (func) | WNS +0.025 ns (func) | WNS +0.093 ns (func) | yes |
+| hold, slow, typical and fast corners, 50 ps uncertainty | 0 | +0.044 ns in both modes | +0.032 ns in both modes | +0.024 ns in both modes | +0.030 ns in both modes | yes |
 | ring clock | 40 ns, asynchronous | all ring_clk paths met | all ring_clk paths met | all ring_clk paths met | all ring_clk paths met | yes |
-| scan shift | 40 ns | setup +18.1 ns | setup +16.2 ns | setup +15.6 ns | setup +16.3 ns | yes |
-| port budgets (sample link 3.3 ns, strobe 4.6 ns, report link 4.2 ns, ring 18 ns) | as stated | constrained, sdc and port skew pass (clk 0.254 ns) | the same (clk 0.385 ns) | the same (clk 0.268 ns) | the same (clk 0.218 ns) | yes |
+| scan shift | 40 ns | setup +18.1 ns | setup +16.2 ns | setup +15.6 ns | setup +16.7 ns | yes |
+| port budgets (sample link 3.3 ns, strobe 4.6 ns, report link 4.2 ns, ring 18 ns) | as stated | constrained, sdc and port skew pass (clk 0.254 ns) | the same (clk 0.385 ns) | the same (clk 0.268 ns) | the same (clk 0.260 ns) | yes |
 | die area | base and final revision: 2636.16 x 1621.62 um, frozen at RTL freeze; compact derivative: at most 4,000,000 um2 | 4,274,850 um2 | 4,274,850 um2, pins, pin order and outline frozen to the base's | the final revision's outline, pins, macros and grid | 2598.24 x 1534.68 um, 3,987,467 um2, the final revision's pins in order, macros and grid | yes |
-| utilization | 51% (base), about 55% (final), 54 to 56% (compact derivative's floorplan check) | 49.96% | 48.68%, spare cells aside (49.61% with them) | 48.85% (49.71%) | 54.98% (55.93%) | base one point under, final revision and change about 6 points under; compact yes |
-| static IR drop | 2% per rail | 0.056% VDD, 0.050% VSS | 0.166% VDD, 0.044% VSS | 0.112% VDD, 0.075% VSS | 0.097% VDD, 0.082% VSS | yes |
-| clock-pin slew, typical corner | 150 ps | 126 ps | 102 ps | 96 ps | 106 ps | yes |
+| utilization | 51% (base), about 55% (final), 54 to 56% (compact derivative's floorplan check) | 49.96% | 48.68%, spare cells aside (49.61% with them) | 48.85% (49.71%) | 55.05% (55.97%) | base one point under, final revision and change about 6 points under; compact yes |
+| static IR drop | 2% per rail | 0.056% VDD, 0.050% VSS | 0.166% VDD, 0.044% VSS | 0.112% VDD, 0.075% VSS | 0.069% VDD, 0.087% VSS | yes |
+| clock-pin slew, typical corner | 150 ps | 126 ps | 102 ps | 96 ps | 109 ps | yes |
 | slew, capacitance and fanout | Liberty limits | met at every corner and mode | met at every corner and mode | met at every corner and mode | met at every corner and mode | yes |
-| DRC, LVS, antennas, routing | clean | sign-off: 0 DRC (862 rules), LVS clean, 0 antenna nets, 0 router violations; macro seams: 2,276 markers (M2.b, NW.b, M1.b) | sign-off: the same, 207,780 instances compared, decaps included; macro seams: 2,276 markers, the base's | sign-off: the same, 207,768 instances; macro seams: 2,276 markers, the base's | sign-off: the same, 183,749 instances; macro seams: not run on a layout with both gaps | no: macro seams |
+| DRC, LVS, antennas, routing | clean | sign-off: 0 DRC (862 rules), LVS clean, 0 antenna nets, 0 router violations; macro seams: 2,276 markers (M2.b, NW.b, M1.b) | sign-off: the same, 207,780 instances compared, decaps included; macro seams: 2,276 markers, the base's | sign-off: the same, 207,768 instances; macro seams: 2,276 markers, the base's | sign-off: the same, 184,203 instances; macro seams: 0 markers | no: macro seams of the base, final revision and change |
 | sustained sample rate | 7.68 Msps | 10.003 Msps | 10.003 Msps | 10.003 Msps | 10.003 Msps | yes |
 | coverage | 90% of lines and branches | 99.82%, 99.03% | 99.60%, 98.85% | 99.60%, 98.85% | 99.60%, 98.85% | yes |
 | mutants | 85% caught, 70% in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | yes |
-| power, typical corner, workload run | final revision and its levels: 70.9 mW and 350,800 nJ | 78.0 mW | 64.858 mW, 321,021 nJ | 64.571 mW, 319,601 nJ | 64.528 mW, 319,389 nJ | yes |
-| cells | about 30,000 as placed, corrected at trial synthesis | 68,134 synthesized, 82,683 routed | 60,412 synthesized, 77,157 placed with 1,496 spare cells | 60,583, 77,413 with 1,377 spares | 60,583, 77,626 with 1,343 spares | see below |
+| power, typical corner, workload run | final revision and its levels: 70.9 mW and 350,800 nJ | 78.0 mW | 64.858 mW, 321,021 nJ | 64.571 mW, 319,601 nJ | 64.292 mW, 318,217 nJ | yes |
+| cells | about 30,000 as placed, corrected at trial synthesis | 68,134 synthesized, 82,683 routed | 60,412 synthesized, 77,157 placed with 1,496 spare cells | 60,583, 77,413 with 1,377 spares | 61,369 synthesized (sign-off's count), 78,280 placed with 1,309 spares | see below |
 
 The base's figures are those of its release runs, which every later
-release rebuilt byte for byte. The other three levels' are those of the
-sign-offs of the delay check's layouts (`runs/delay_check.rst`, Third
-part), which do not carry the leakage rule across band edges. On the RTL
-with that rule, coverage and mutation testing are not measured yet
-(`signoff/pending`).
+release rebuilt byte for byte. The final revision's and metal-only change
+1's are those of the sign-offs of the delay check's layouts
+(`runs/delay_check.rst`, Third part), which do not carry the leakage rule
+across band edges. The compact derivative's are those of the sign-off of
+its layout with the SRAM gaps and the timing ECO (Status, Macro seams),
+which carries both changes. The macro seam figures are of the layouts
+named in `runs/macro_seams.rst`. On the RTL
+with that rule (metal-only change 1's, which the compact derivative
+implements), sign-off's coverage and mutants were measured in the
+compact derivative's sign-off: the same figures as before.
 
 The outline was fixed at RTL freeze for 51.0% utilization of the routed
 cell area of the trial layout (1,251,998 um2, `doc/flow.rst`). The base
@@ -642,9 +652,9 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
 - The seams between the SRAMs break the kit's NW.b, M2.b and M1.b rules
   on the base revision (2,276 markers), which has taped out, and on the
   final revision and metal-only change 1 (2,276 each), whose macro
-  placement must match the base's (Status, Macro seams). Sign-off's DRC does not see
-  them; the project's macro seam check does. The compact derivative's new
-  gaps are checked on a test layout only.
+  placement must match the base's (Status, Macro seams). Sign-off's DRC
+  does not see them; the project's macro seam check does. The compact
+  derivative's layout with its SRAM gaps has none and is signed off.
 - Release 1.6 is not declared: no clean-checkout release run with both
   changes of the final revision has ended. On the development build of
   the previous machine the final revision and the compact derivative are
