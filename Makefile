@@ -31,7 +31,8 @@ CLOCK_ECO_FILES := $(if $(CLOCK_ECO),$(wildcard $(BLOCK)/clock_eco/*) scripts/cl
 # and then routes again the nets of any router marker that the whole-database check finds
 MARKER_ECO := $(if $(filter nprach_compact,$(DESIGN)),$(BLOCK)/marker_eco/run.sh)
 MARKER_ECO_FILES := $(if $(MARKER_ECO),$(wildcard $(BLOCK)/marker_eco/*))
-# and mends, ahead of its fill, the clock pins and setup endpoints that the fix stage left over their limits
+# and, in its final stage ahead of the fill, mends the clock pins and setup endpoints that the fix stage left
+# over their limits (timing_eco.tcl, which the level's fill step sources)
 TIMING_ECO_FILES := $(if $(filter nprach_compact,$(DESIGN)),$(BLOCK)/timing_eco.tcl)
 # The final revision's levels route any signal net that the fix stage left without a wire
 OPEN_ECO := $(if $(filter nprach_final nprach_final_eco1 nprach_compact,$(DESIGN)),$(FLOW_DIR)/nprach_final/open_eco/route.tcl)
