@@ -28,14 +28,14 @@ ESTIMATES_FILES := $(ESTIMATES) $(call derived,route_estimates.tcl)
 CLOCK_ECO := $(if $(filter nprach_compact,$(DESIGN)),$(BLOCK)/clock_eco/run.sh)
 CLOCK_ECO_FILES := $(if $(CLOCK_ECO),$(wildcard $(BLOCK)/clock_eco/*) scripts/clock_spares.py $(FLOW_DIR)/nprach_final_eco1/hold_nets.py \
   $(FLOW_DIR)/lib/wires.tcl)
-# and then routes again the nets of any router marker that the whole-database check finds
-MARKER_ECO := $(if $(filter nprach_compact,$(DESIGN)),$(BLOCK)/marker_eco/run.sh)
-MARKER_ECO_FILES := $(if $(MARKER_ECO),$(wildcard $(BLOCK)/marker_eco/*))
 # and, in its final stage ahead of the fill, mends the clock pins and setup endpoints that the fix stage left
 # over their limits (timing_eco.tcl, which the level's fill step sources)
 TIMING_ECO_FILES := $(if $(filter nprach_compact,$(DESIGN)),$(BLOCK)/timing_eco.tcl)
-# The final revision's levels route any signal net that the fix stage left without a wire
-OPEN_ECO := $(if $(filter nprach_final nprach_final_eco1 nprach_compact,$(DESIGN)),$(FLOW_DIR)/nprach_final/open_eco/route.tcl)
+# Two ECO steps that ended the fix stage up to commit 8397c6e are no longer in the flow: they found
+# nothing to do on the layouts that the flow now builds. flow/nprach_compact/marker_eco routed again
+# the nets of any router marker that the whole-database check found, and flow/nprach_final/open_eco
+# routed any signal net that the fix stage left without a wire. They stay in the tree, outside make
+# and CI, and run as they stand at commit 8397c6e.
 
 # The final revision's setup, floorplan and clock scripts source the base's
 COMMON := $(FLOW_DIR)/lib/common.tcl $(sort $(FLOW_DIR)/nprach/setup.tcl $(SETUP))
@@ -152,7 +152,7 @@ $(eval $(call content_stamp,place,$(BUILD_DIR)/2_floorplan.odb $(COMMON) $(FLOW_
 $(eval $(call content_stamp,cts,$(BUILD_DIR)/3_place.odb $(COMMON) $(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/lib/hold_shift.tcl $(CLOCK) $(SDC) $(call hooks,wire_rc)))
 $(eval $(call content_stamp,grt,$(BUILD_DIR)/4_cts.odb $(COMMON) $(FLOW_DIR)/lib/global_route.tcl $(SDC) $(call hooks,wire_rc grt_start grt_end)))
 $(eval $(call content_stamp,route,$(BUILD_DIR)/5_1_grt.odb $(COMMON) $(FLOW_DIR)/lib/route.tcl $(call hooks,wire_rc)))
-$(eval $(call content_stamp,fix,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/lib/route_fix.tcl $(FLOW_DIR)/lib/route_hold_shift.tcl $(FLOW_DIR)/lib/extract.tcl $(SDC) $(ESTIMATES_FILES) $(CLOCK_ECO_FILES) $(MARKER_ECO_FILES) $(OPEN_ECO) $(call hooks,wire_rc extracted route_setup repaired split_routed)))
+$(eval $(call content_stamp,fix,$(BUILD_DIR)/5_route.odb $(COMMON) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/lib/route_fix.tcl $(FLOW_DIR)/lib/route_hold_shift.tcl $(FLOW_DIR)/lib/extract.tcl $(SDC) $(ESTIMATES_FILES) $(CLOCK_ECO_FILES) $(call hooks,wire_rc extracted route_setup repaired split_routed)))
 $(eval $(call content_stamp,final,$(BUILD_DIR)/5_3_fix.odb $(COMMON) $(FLOW_DIR)/lib/final.tcl $(FLOW_DIR)/lib/extract.tcl $(FLOW_DIR)/lib/image.py $(SDC) $(call hooks,wire_rc extracted fill) $(TIMING_ECO_FILES)))
 $(eval $(call content_stamp,gds,$(BUILD_DIR)/6_final.odb $(COMMON) $(FLOW_DIR)/lib/gds.tcl $(FLOW_DIR)/lib/gds.py))
 
@@ -184,8 +184,6 @@ $(BUILD_DIR)/5_3_fix.odb: $(STAMPS)/fix.sha
 	$(OPENROAD) -log $(LOGS)/5_4_hold_shift.log $(FLOW_DIR)/lib/route_hold_shift.tcl
 	$(if $(ESTIMATES),$(OPENROAD) -log $(LOGS)/5_5_estimates.log $(ESTIMATES))
 	$(if $(CLOCK_ECO),$(CLOCK_ECO))
-	$(if $(MARKER_ECO),$(MARKER_ECO))
-	$(if $(OPEN_ECO),$(OPENROAD) -log $(LOGS)/5_8_open_eco.log $(OPEN_ECO))
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
 	$(OPENROAD) -log $(LOGS)/6_final.log $(FLOW_DIR)/lib/final.tcl

@@ -1211,21 +1211,14 @@ on the level's routed DEF, and ``tests/cases/clock_spares_bad/run.sh``
 shows it failing on a clock wire drawn over an OAI21's output and a spare
 flop's ``Q``, and passing the same layout without it.
 
-The last step of the fix stage, ``flow/nprach_compact/marker_eco/run.sh``,
-runs the router's check on the whole database in a process of its own
-(``drt::check_drc``). On the layout of the delay check this check found one
-Metal2 spacing marker on a single net in ``5_route.odb`` and ``5_3_fix.odb``
-although the route and fix stages' router reports were empty, and the
-final stage's decap step stopped on it. Routing that net again alone gave
-the same wires and the same marker. So for any marker, a second process
-blocks each marker's area on its layer before its first router command
-(the router reads its database once per process and does not see a
-blockage made or removed later), routes the nets that the markers name
-again, removes the blockages and saves the stage; a third process checks
-the whole database again and the stage fails on any marker left. The stage
-is then extracted again and held to one piece per net, as after the clock
-reroute. With no marker the step ends after its first check
-(``runs/delay_check.rst``, Third part).
+Two further steps, ``flow/nprach_compact/marker_eco/run.sh`` (the router's
+check of the whole database in a process of its own, and for any marker
+a second routing of the nets that the markers name with each marker's area
+blocked) and ``flow/nprach_final/open_eco/route.tcl`` (a route for any
+signal net that the fix stage leaves without a wire, on the final
+revision's three levels), are not in the flow: on the layouts that the
+flow builds they found nothing to do. They stay in the tree, outside make
+and CI, and run as they stand at commit 8397c6e.
 
 Clock-pin slew
 ~~~~~~~~~~~~~~
