@@ -118,9 +118,8 @@ Open
   misses; they mend only clock pins over slew and setup endpoints behind
   one weak driver on a long wire. A setup miss of another shape would
   stay for sign-off to find.
-- Release: a clean-checkout ``make signoff`` of the current commit at
-  SIGNOFF PASS on all four levels, and ``signoff run --release`` on all
-  four on its build (``runs/release_1_5_run.rst``, Third run).
+- Release: the release run of commit 08cfeb3 (README, Status, Release
+  1.6) has not ended.
 - The die-area goal is still the locked at most 4,000,000 um2; the outline
   is 3,987,467 um2 (README, What is open).
 - CI reaches the level's placement, not its clock step's buffer sizing or

@@ -7,10 +7,40 @@ It measures each detected preamble's offset from its two 1-tone angles,
 reports it in bits 5:0 of the report word, and with OFFSET_ENABLE set turns
 the 6-tone sums back by it before the 6-tone refinement. It is built from
 the base's frozen RTL with the patches in ``eco/``, in the base's die, with
-the base's pins, pin order, macro placement and power grid.
+the base's pins, pin order, macro placement and power grid. It also checks
+the candidate of delay step 2 against the 6-tone hop, and applies the
+leakage rule against the bands beside a preamble's own (``doc/plan.rst``,
+Final revision, Delay check and Leakage rule).
 
 Sign-off
 --------
+
+Its layout with the delay check and the leakage rule signed off on an
+earlier machine's development build (``runs/band_edge.rst``, Second part;
+flow of commit ce3324f)::
+
+   SIGNOFF PASS nprach_final: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every project check then in ``make level-signoff`` passed on it: scan
+shift, the four-state reset check, the case matrix on the locked cases,
+the model's cases against the locked ones, the delay check and band edge
+cases, the floorplan check and the TopMetal2 check. The macro seam check
+did not exist then. On this machine's development build, rebuilt from the
+flow of commit 1db5f2f, sign-off's timing group reads that layout's setup
+and hold slack to the last digit (``runs/release_1_6_run.rst``), and the
+macro seam check finds the base's 2,276 markers in its seams, a listed
+miss, since the specification requires the base's macro placement
+(``runs/macro_seams.rst``). No clean-checkout release run with this layout
+has ended yet (README, Status, Release 1.6).
+
+Smallest margins of that layout: hold +0.012 ns at the fast corner, setup
++0.128 ns at the slow corner, ``clk`` port skew 0.308 ns against 0.5 ns,
+clock-pin slew 102.3 ps against 150 ps; power 65.038 mW and 321,911 nJ;
+utilization 49.08% (49.98% with the spare cells, floorplan check on this
+machine's build).
+
+Earlier releases
+----------------
 
 Release 1.4 leaves the final revision as released in 1.3 and adds its first
 metal-only change as a level of its own (``doc/closing_final_eco1.rst``).
@@ -216,18 +246,18 @@ Open items
 - The final revision keeps the base revision's macro placement, whose
   SRAM seams break the kit's NW.b, M2.b and M1.b rules
   (``runs/macro_seams.rst``); sign-off's DRC does not see them.
-- Beyond 357 Hz the correction does not hold the timing advance. The
-  offset field wraps, and the window choice then usually takes the
-  candidate 128 samples away, as in the base. In the matrix, 24 of the 36
-  preambles at +-400 Hz are aliased so (``doc/plan.rst``, Offset range).
-- Utilization is 48.94% (spares aside) against "about 55%", because the outline was
+- Beyond 357 Hz the offset field wraps and the correction does not hold
+  the timing advance; the delay check rejects the candidate 128 samples
+  away that the base's window choice usually takes there
+  (``doc/plan.rst``, Offset range).
+- Utilization is 49.08% (spares aside) against "about 55%", because the outline was
   frozen for the base at 51%, the final revision added 3.4% of cells
   rather than the planned 8%, and release 1.2's clock gates replaced about
   10,000 enable multiplexers.
-- Release 1.3's clock tree arrives at 4.840 ns (late mean, slow corner)
-  with a spread of 1.362 ns, against 3.671 and 0.944 ns at release 1.1,
-  because the tree builder pads the early gated branches; the 170 spare
-  flops hang on it as free sinks.
+- The clock tree arrives at 4.596 ns (late mean, slow corner) with a
+  spread of 1.465 ns, against 3.671 and 0.944 ns at release 1.1, because
+  the tree builder pads the early gated branches; the 168 spare flops hang
+  on it as free sinks.
 - The spares take 2.10% of the placed cell area at placement, a little over
   the plan's "about 1 to 2%", and cost about 1.7 mW in their clock pins and
   the tree.
@@ -237,7 +267,7 @@ Open items
   estimates, and their extracted capacitance is 0.56 to 11.68 times the
   estimate in the release 1.3 run (the largest on the nets behind the new
   SRAM output buffers). The repair keeps 0.1 ns of setup margin, and the
-  worst path ends at +0.096 ns.
+  worst path of the current layout ends at +0.128 ns.
 - Three mutants survive the bench, the same as in the base.
 - ``python3 -m model.show`` labels bits 5:0 of a final case's report
   "reserved".

@@ -2,84 +2,69 @@ Closing note, metal-only change 1
 =================================
 
 Metal-only change 1 (level nprach_final_eco1) is the final revision's first
-late change, made in Metal1 to Metal5 and their vias on the final
-revision's released routed database, so that the final revision's tapeout
-takes every layer below Metal1 as released in 1.3. An OFFSET_LIMIT of 0
-copied at an occasion's strobe now turns the correction off, so that the
-occasion runs exactly as with OFFSET_ENABLE clear and keeps the base
-revision's timing advance, and the ID register reads 0x4E500003
-(``doc/plan.rst``, Metal-only change 1). Nothing else changes.
+late change: an OFFSET_LIMIT of 0 copied at an occasion's strobe turns the
+correction off, so that the occasion runs exactly as with OFFSET_ENABLE
+clear and keeps the base revision's timing advance, and the ID register
+reads 0x4E500003 (``doc/plan.rst``, Metal-only change 1). Its RTL, model
+and testbench are the final revision's with the patches in
+``eco/nprach_final_eco1``, so it carries the final revision's delay check
+and leakage rule across band edges. It is laid out from its own RTL in
+the final revision's outline, with the base's die, pins, pin order, macro
+placement and power grid, by the final revision's flow and its own clock
+step (``doc/flow.rst``, Metal-only change). The metal edit on the final
+revision's released database by which it was first made (release 1.4) is
+kept in ``flow/nprach_final_eco1/metal_change``, outside make and CI; those
+scripts run as they stand at commit 77c528c.
 
 Sign-off
 --------
 
-The release run, a ``make signoff`` of commit 3e456aa from a clean checkout
-with an empty build folder, built the change from the final revision's
-routed database of the same build, which equals release 1.3's, and signed
-off all three levels in the one run (``runs/release_1_4_run.rst``, Fourth
-run)::
+Its layout with both changes of the final revision, on this machine's
+development build from the flow of commit 700efc8, signed off
+(``runs/release_1_6_run.rst``, Metal-only change 1 on the development
+build)::
 
    SIGNOFF PASS nprach_final_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Every project check of the level passed in it: scan shift through all
-eight chains, the four-state reset check with ID 0x4E500003, the case
-matrix (72 runs, 609 report words, 24 limit-0 runs equal to the disabled
-runs in the same cycles), the floorplan check, the TopMetal2 check, the
-mask comparison and the comparison with the base on the final layout. An
-earlier clean run of 444ff38 built the same layout, but its sign-off
-command was killed by the out-of-memory killer and passed only when run
-again by hand on that build; commit 3e456aa runs the three sign-off
-commands on 5 cores each.
-``frozen`` found the base layers, pins, pin order and outline unchanged,
-the goals hold ``cells_added``, ``cells_removed``, ``cells_resized`` and
-``cells_moved`` at 0, ``nets_rerouted`` is 30, ``equiv`` proved the layout
-against the resynthesized netlist and ``rtl`` against the changed RTL.
-Power is 65.163 mW and 322,244 nJ on the workload run, as for the final
-revision.
+The project's checks on the same layout: scan shift through all eight
+chains (34 passed), the four-state reset check with its spare-cell account
+(5 passed), the case matrix on the locked cases (72 of 72 runs, 609 report
+words, 24 limit-0 runs equal to the disabled runs in the same cycles), the
+model's cases against the locked ones (900 words, 0 changed), the delay
+check and band edge cases (15 of 15 runs), the floorplan check and the
+TopMetal2 check passed. The macro seam check failed: 2,276 markers of the
+kit's main deck in the seams (M2.b 2,068, NW.b 7, M1.b 201), the base
+revision's, rule for rule, since the level keeps the base's macro
+placement (``signoff/pending``, ``runs/macro_seams.rst``).
 
-The change uses ten spares of the two complete groups nearest the changed
-loads, with no cell added, removed, resized or moved:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Spares used
-     - Function
-   * - 76, beside ``occ_offset_enable``
-     - NOR2 x2, NAND2 x2, MUX2, AOI21, INV x2
-     - OFFSET_ENABLE and a nonzero OFFSET_LIMIT into ``occ_offset_enable``
-   * - 49, beside the ring node's read-data select
-     - NOR2, MUX2
-     - read bit 0 also at address 0, for the ID's bit 0
-
-Its 27 routed nets (the changed nets, the spares' tie nets and two released
-neighbours) were routed on Metal1 to Metal4 with every other net held, and
-no clock net differs from the release. The stage's comparison of the nets
-and sign-off's ``frozen`` and ``equiv`` items are the evidence that nothing
-else moved and that the layout does what the changed RTL says.
+No clean-checkout release run with this layout has ended yet (README,
+Status, Release 1.6).
 
 Smallest margins
 ----------------
 
-The change leaves the final revision's margins as they were: setup
-+0.096 ns, hold +0.033 ns, ``clk`` port skew 0.416 ns against 0.5 ns,
-clock-pin slew 133 ps against 150 ps. The changed paths have 6.0 ns of setup
-slack at the slow corner and 0.29 ns of hold slack at the fast corner
-(``reports/6_final_spare_paths.txt``).
+- Hold: +0.030 ns at the fast corner in both modes,
+  ``g_bank[1].u_bank.hop_rd_data[23]`` into the scan input of
+  ``g_bank[1].u_bank.product_i[6]``.
+- Setup: +0.229 ns at the slow corner, ``rpt_ready`` into
+  ``rpt_data[28]``.
+- ``clk`` port skew 0.327 ns against 0.5 ns (slow corner,
+  ``u_sample_input.g_buffer[7].entry_i[46]`` at 4.589 ns, mean 4.262 ns).
+- Clock-pin slew 104.97 ps against 150 ps at the typical corner.
+- Power 65.060 mW and 322,021 nJ on the workload run, against 70.9 mW and
+  350,800 nJ.
+- Utilization 48.80% (49.77% with the 1,564 spare cells), under the final
+  revision's "about 55%" (README, Targets).
 
 Open
 ----
 
-- The change keeps the final revision's macro placement, and with it the
-  SRAM seams that break the kit's NW.b, M2.b and M1.b rules in the base
-  and final revisions: the macro seam check finds the same 2,276
-  markers on its layout (``runs/macro_seams.rst``).
-- 83 complete groups remain; the area around the used group 49 is now
-  farther than 200 um from a complete group (README, What is open).
-- Clock wires cover the output pins of some spares on Metal2, so those
-  cells cannot be used without moving a clock.
-- The final revision's own release 1.3 GDS keeps the 250.8 antenna ratio
-  on bank 4's ``A_ADDR[6]`` under the stricter deck; only this change's
-  layout carries the jumper, and the deck finds no marker on the whole of
-  its GDS as released.
+- The SRAM seams above, which only moving the SRAMs would mend.
+- The level's clock step balances the ``clk`` port registers about their
+  own mean, where sign-off measures about the mean arrival at all
+  registers.
+- Its spares (92 complete groups, every logic cell within 194.6 um of
+  one) are unused. Whether clock wires cover spare pins on this layout,
+  as they did on the release 1.4 layout (README, What is open), was not
+  checked: the floorplan check's rule on clock wires over spare pins runs
+  on the compact derivative only.

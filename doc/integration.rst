@@ -171,11 +171,13 @@ The final revision's tree is built the same way, but 250 of its 264 clock
 gates come from synthesis, and the tree builder pads the early gated
 branches to balance them (``doc/flow.rst``, Final revision). Its late mean
 arrival at the ``clk`` registers is about 1.0 ns later than the base's at
-the slow corner (4.615 against 3.577 ns), so balance the chip's clock
-against the revision that it carries. The figures below are those of the
-layouts of the delay check (``runs/delay_check.rst``, Third part).
+the slow corner (4.596 against 3.577 ns), so balance the chip's clock
+against the revision that it carries. The figures below are the level's
+clock reports on its layout with the delay check and the leakage rule
+across band edges (development build, ``runs/release_1_6_run.rst``, Run of
+commit 08cfeb3).
 
-.. list-table:: Clock insertion delay of the final revision in ns (delay check, third part)
+.. list-table:: Clock insertion delay of the final revision in ns
    :header-rows: 1
 
    * - Clock
@@ -189,89 +191,91 @@ layouts of the delay check (``runs/delay_check.rst``, Third part).
    * - ``clk``
      - registers
      - slow
-     - 4.176
-     - 3.833
-     - 4.615
-     - 5.164
-     - 1.330
+     - 4.158
+     - 4.049
+     - 4.596
+     - 5.514
+     - 1.465
    * - ``clk``
      - registers
      - fast
-     - 1.727
-     - 1.568
-     - 1.909
-     - 2.124
-     - 0.556
+     - 1.710
+     - 1.645
+     - 1.890
+     - 2.234
+     - 0.589
    * - ``clk``
      - SRAMs
      - slow
-     - 3.835
-     - 3.512
-     - 4.239
-     - 4.560
-     - 1.048
+     - 3.789
+     - 3.652
+     - 4.188
+     - 4.410
+     - 0.758
    * - ``clk``
      - SRAMs
      - fast
-     - 1.604
-     - 1.476
-     - 1.773
-     - 1.912
-     - 0.436
+     - 1.570
+     - 1.484
+     - 1.735
+     - 1.842
+     - 0.358
    * - ``clk``
      - port registers
      - slow
-     - 4.208
-     - 4.235
-     - 4.651
-     - 4.795
-     - 0.560
+     - 4.148
+     - 4.273
+     - 4.585
+     - 4.791
+     - 0.518
    * - ``clk``
      - port registers
      - fast
-     - 1.766
-     - 1.724
-     - 1.952
-     - 2.025
-     - 0.301
+     - 1.732
+     - 1.716
+     - 1.915
+     - 2.023
+     - 0.307
    * - ``ring_clk``
      - registers
      - slow
-     - 1.536
-     - 1.555
-     - 1.697
-     - 1.793
-     - 0.238
+     - 1.534
+     - 1.575
+     - 1.695
+     - 1.914
+     - 0.339
    * - ``ring_clk``
      - registers
      - fast
-     - 0.641
-     - 0.653
-     - 0.709
-     - 0.748
-     - 0.094
+     - 0.638
+     - 0.661
+     - 0.705
+     - 0.798
+     - 0.137
    * - ``ring_clk``
      - port registers
      - slow
-     - 1.473
-     - 1.563
-     - 1.628
-     - 1.793
-     - 0.230
+     - 1.483
+     - 1.580
+     - 1.640
+     - 1.819
+     - 0.239
    * - ``ring_clk``
      - port registers
      - fast
-     - 0.618
-     - 0.659
-     - 0.683
-     - 0.743
-     - 0.084
+     - 0.621
+     - 0.665
+     - 0.687
+     - 0.745
+     - 0.080
 
 
 Metal-only change 1 is laid out from its own RTL in the final revision's outline and flow, so its
-tree is built anew, with the same method:
+tree is built anew, with the same method. The figures below are the level's clock reports on its
+layout with both changes of the final revision (development build, ``runs/release_1_6_run.rst``,
+Run of commit 08cfeb3):
 
-.. list-table:: Clock insertion delay of metal-only change 1 in ns (delay check, third part)
+.. list-table:: Clock insertion delay of metal-only change 1 in ns
    :header-rows: 1
 
    * - Clock
@@ -285,90 +289,91 @@ tree is built anew, with the same method:
    * - ``clk``
      - registers
      - slow
-     - 4.457
-     - 4.398
-     - 4.927
-     - 5.562
-     - 1.164
+     - 4.049
+     - 3.850
+     - 4.475
+     - 5.163
+     - 1.313
    * - ``clk``
      - registers
      - fast
-     - 1.837
-     - 1.767
-     - 2.031
-     - 2.271
-     - 0.505
+     - 1.671
+     - 1.559
+     - 1.847
+     - 2.107
+     - 0.549
    * - ``clk``
      - SRAMs
      - slow
-     - 4.201
-     - 4.148
-     - 4.644
-     - 5.077
-     - 0.929
+     - 3.738
+     - 3.647
+     - 4.132
+     - 4.395
+     - 0.748
    * - ``clk``
      - SRAMs
      - fast
-     - 1.754
-     - 1.682
-     - 1.939
-     - 2.124
-     - 0.442
-   * - ``clk``
-     - port registers
-     - slow
-     - 4.485
-     - 4.645
-     - 4.957
-     - 5.070
-     - 0.425
-   * - ``clk``
-     - port registers
-     - fast
-     - 1.880
-     - 1.859
-     - 2.078
-     - 2.129
-     - 0.270
-   * - ``ring_clk``
-     - registers
-     - slow
-     - 1.565
-     - 1.556
-     - 1.730
-     - 1.816
-     - 0.260
-   * - ``ring_clk``
-     - registers
-     - fast
-     - 0.657
-     - 0.658
-     - 0.726
-     - 0.761
-     - 0.103
-   * - ``ring_clk``
-     - port registers
-     - slow
-     - 1.477
-     - 1.579
-     - 1.632
+     - 1.570
+     - 1.498
      - 1.735
-     - 0.156
+     - 1.855
+     - 0.357
+   * - ``clk``
+     - port registers
+     - slow
+     - 4.008
+     - 4.313
+     - 4.430
+     - 4.701
+     - 0.389
+   * - ``clk``
+     - port registers
+     - fast
+     - 1.689
+     - 1.755
+     - 1.867
+     - 1.966
+     - 0.211
+   * - ``ring_clk``
+     - registers
+     - slow
+     - 1.526
+     - 1.559
+     - 1.686
+     - 1.887
+     - 0.328
+   * - ``ring_clk``
+     - registers
+     - fast
+     - 0.636
+     - 0.657
+     - 0.703
+     - 0.787
+     - 0.130
+   * - ``ring_clk``
+     - port registers
+     - slow
+     - 1.479
+     - 1.589
+     - 1.635
+     - 1.790
+     - 0.201
    * - ``ring_clk``
      - port registers
      - fast
-     - 0.623
-     - 0.667
-     - 0.688
-     - 0.730
-     - 0.062
+     - 0.622
+     - 0.669
+     - 0.687
+     - 0.736
+     - 0.067
 
 
 The hand-off writes these figures to ``nprach_clocks_slow.txt`` and
-``nprach_clocks_fast.txt``. Sign-off's port-skew check read 0.385 ns for
+``nprach_clocks_fast.txt``. Sign-off's port-skew check read 0.308 ns for
 the final revision's ``clk`` in the functional mode at the slow corner, over
-83 port registers, and 0.268 ns for metal-only change 1's, against its limit
-of 0.5 ns (the same runs).
+83 port registers (``runs/band_edge.rst``, Second part), and 0.327 ns for
+metal-only change 1's (``runs/release_1_6_run.rst``), against its limit of
+0.5 ns.
 
 The port registers are the registers whose data input is driven from an
 input pin, or whose output drives an output pin, through buffers, hold

@@ -210,3 +210,111 @@ begun its full sign-off. The watchdog stops the run at 06:22, before the
 session ends, so this run gives no release. The next release run needs a
 machine that keeps its build folder between sessions, or about eight
 hours in one (the layouts took over five hours side by side on this one).
+
+Run of commit 08cfeb3
+---------------------
+
+Commit 08cfeb3 takes two fix-stage steps out of the flow that had found
+nothing to do on the development build's layouts of all three levels
+(``flow/nprach_compact/marker_eco`` reported no router marker;
+``flow/nprach_final/open_eco`` printed "every net of two or more pins is
+routed, nothing to route" on the final revision, metal-only change 1 and
+the compact derivative). Neither step writes the stage's database when it
+has nothing to do, so the layouts stay as they were. Their scripts stay in
+the tree, outside make and CI.
+
+A clean clone of 08cfeb3 beside the lock folder (``/work/rel17``), its
+``build`` a link to an empty folder under ``/var/cache``, and
+``make signoff SIGNOFF_FLAGS=--release`` from 07:20 on 2027-01-02. A
+sampler writes the machine's memory and load every minute, and a watchdog
+stops the run's process group with SIGTERM at 14:55, before the session's
+end, so that make deletes the target of any stage it stops. Beside it ran
+only metal-only change 1's sign-off on the development build (below, until
+08:50), two ``--only timing`` sign-off runs and a hand-off of the final
+revision on that build (each a few minutes, before 07:45).
+
+The base was placed by about 07:30; the four layouts then ran side by side
+(8 threads each, a load of up to 31 on the 15 cores; at least 13.3 GB of
+memory free up to 10:00). Detailed routing ended at 09:11 (final
+revision), 09:13 (base), 09:29 (metal-only change 1) and 09:51 (compact
+derivative). Compared by content with the development build: the
+synthesis netlists, ``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb`` and
+``5_route.odb`` of all four levels are the same byte for byte.
+
+Metal-only change 1 on the development build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Its layout of the development build, from the flow of commit 700efc8
+(the same fix-stage and final-stage inputs as 08cfeb3's but for the two
+steps above, which found nothing to do), got its hand-off views and then
+``make DESIGN=nprach_final_eco1 level-signoff SIGNOFF_JOBS=6`` (with
+``--record``) from 07:19 to 08:50, beside the release run::
+
+   SIGNOFF PASS nprach_final_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff: nprach_final_eco1: some checks failed
+
+Every check of the sign-off command passed, DRC (862 rules, 4,671 s of
+the run) and LVS (208,746 instances, 77,544 nets, 108 ports) among them.
+The project's checks:
+
+- scan shift through every chain: 34 passed, 0 failed (8 chains, 8,300
+  flops; 184 spare flops off the chains with their scan enable tied low);
+- four-state reset check with the spare-cell account: 5 passed, 0 failed;
+- case matrix on the locked cases: PASS, 72 of 72 runs, 609 report words
+  equal to the model's, 24 runs at OFFSET_LIMIT 0 equal to the disabled
+  runs in the same cycles;
+- the model's cases against the locked ones: PASS, 900 words, 0 changed,
+  120 other files;
+- delay check and band edge cases at the ports: PASS, 15 of 15 runs, 66
+  words;
+- floorplan check: PASS (utilization 48.80%, 49.77% with the 1,564 spare
+  cells; 92 complete groups, every one of 75,284 logic cells within
+  194.6 um of one);
+- TopMetal2 check: PASS;
+- macro seam check: FAIL, 2,276 markers of the main deck in the seams
+  (M2.b 2,068, NW.b 7, M1.b 201), the listed miss of ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Metal-only change 1
+   * - setup, func, slow
+     - +0.229 ns, ``rpt_ready`` into ``rpt_data[28]``
+   * - hold, fast (func; shift)
+     - +0.030 ns, ``g_bank[1].u_bank.hop_rd_data[23]`` into the scan input
+       of ``g_bank[1].u_bank.product_i[6]``; +0.030 ns, the same
+   * - scan shift setup, slow
+     - +15.9 ns
+   * - ``clk`` port skew, func, slow (limit 0.5 ns)
+     - 0.327 ns (``u_sample_input.g_buffer[7].entry_i[46]`` at 4.589 ns,
+       mean 4.262 ns)
+   * - clock-pin slew, typical (limit 150 ps)
+     - 104.97 ps (``g_bank[7].u_bank.addend_q[0]``), 0 of 8,484 pins over
+   * - power (clock, sequential, combinational, macros), workload energy
+     - 65.060 mW (16.486, 20.037, 11.115, 17.423), 322,021 nJ
+   * - static IR drop
+     - 0.123% VDD, 0.071% VSS
+   * - cells: synthesized (sign-off's count), placed
+     - 61,369; 78,042
+   * - wire length, vias
+     - 4,022,811 um, 535,780
+   * - coverage (lines, branches); mutants (all, control)
+     - 99.60%, 98.85%; 93.3%, 95.0%
+
+These are the figures that the groups of checks read on the same layout
+in the run of commit 766f3b5 (above): setup +0.229 ns, hold +0.030 ns,
+0.327 ns, 104.97 ps, 65.060 mW and 0.123%. ``--record`` rewrote the
+level's rows of ``runs/signoff.csv``: setup +0.229 ns, hold +0.030 ns,
+65.06 mW, cell area 1,222,483 um2 and wire length 4,022,811 um, where the
+old rows held a failed layout's figures (hold -0.055 ns). The level's
+clock reports of its hand-off views are in ``doc/integration.rst``.
+
+On the same development build, ``signoff run --only timing`` (4 jobs) on
+the base's and the final revision's layouts read the figures of their rows
+in ``runs/signoff.csv`` to the last digit (base: setup 0.085165, hold
+0.043963 ns; final revision: 0.127776 and 0.012247 ns), so the release
+run's record check compares them with rows of the same layouts.
+
+State at 10:10: the four layouts in their fix stages; no level has a
+sign-off verdict in the run yet.

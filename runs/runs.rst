@@ -808,6 +808,28 @@ decided something are listed below the table.
      - 0 (compact, sign-off); macro seams 2,276 (change), 0 (compact)
      - 78,280 (compact)
      - 55.05% (compact; 55.97% with spares)
+   * - metal-only change 1 signed off on the development build (layout of
+       commit 700efc8's flow)
+     - ``6_final``; SIGNOFF PASS (30 passed), every own check passed but
+       the macro seam check (2,276 markers, listed); ``--record``
+       (``release_1_6_run.rst``, Run of commit 08cfeb3)
+     - +0.229 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 0
+     - 0 (sign-off); macro seams 2,276
+     - 78,042
+     - 48.80% (49.77% with spares)
+   * - release 1.6 run of 08cfeb3: clean checkout, ``make signoff
+       SIGNOFF_FLAGS=--release``
+     - in progress; the four layouts past detailed routing, byte-equal to the development build's through ``5_route.odb`` (``release_1_6_run.rst``)
+     - not read yet
+     - not read yet
+     - not read yet
+     - not read yet
+     - not read yet
+     - not read yet
+     - not read yet
 
 Records
 -------

@@ -50,16 +50,16 @@ nprach_final,wire_length_um,4.06557e+06
 nprach_final_eco1,bench_sustained_msps,10.003
 nprach_final_eco1,bench_workload_end_ns,4.40773e+06
 nprach_final_eco1,bench_workload_start_ns,6071.3
-nprach_final_eco1,cell_area_um2,1.22232e+06
+nprach_final_eco1,cell_area_um2,1.22248e+06
 nprach_final_eco1,core_area_um2,4.21032e+06
 nprach_final_eco1,die_area_um2,4.27485e+06
 nprach_final_eco1,excepted_endpoints,94
 nprach_final_eco1,exceptions,12
-nprach_final_eco1,hold_slack_ns,-0.054755
+nprach_final_eco1,hold_slack_ns,0.030249
 nprach_final_eco1,max_delays_ns,48.333
 nprach_final_eco1,period_ns,8.333
-nprach_final_eco1,power_mw,65.036
-nprach_final_eco1,setup_slack_ns,0.173235
+nprach_final_eco1,power_mw,65.06
+nprach_final_eco1,setup_slack_ns,0.228719
 nprach_final_eco1,synth_cells,61369
 nprach_final_eco1,timed_endpoints,39716
-nprach_final_eco1,wire_length_um,4.01309e+06
+nprach_final_eco1,wire_length_um,4.02281e+06

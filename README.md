@@ -17,8 +17,9 @@ channels and the north-east keep-out (hatched). The final revision's layout
 (`runs/final_revision_6_final.png`, the leakage rule's layout of `runs/band_edge.rst`, Second part) has the same die,
 pins, macros and grid, and its rows are filled with decap cells (light
 blue) around its spare cells. The layout of its metal-only change
-(`runs/final_eco1_6_final.png`, the same build) is laid out from its own
-RTL in the same outline.
+(`runs/final_eco1_6_final.png`, the signed-off layout of
+`runs/release_1_6_run.rst`) is laid out from its own RTL in the same
+outline.
 
 The block comes in two revisions. The base revision (level `nprach`) tapes
 out first. The final revision (level `nprach_final`) adds residual
@@ -44,261 +45,128 @@ change's (`doc/flow.rst`, Compact derivative).
 
 ## Status
 
-### Macro seams
+The figures of this section name the build and commit that made them. The
+flow of commit 08cfeb3 builds the same layouts as the flows named below:
+the two fix-stage ECO steps that it removed found nothing to do on them and
+wrote no database (`doc/flow.rst`, Compact derivative).
 
-Sign-off's DRC takes the kit's SRAMs as black boxes, and it passes
-layouts that break the kit's rules between two SRAMs that abut. The
-project's macro seam check (`scripts/macro_seams`, `doc/flow.rst`,
-Sign-off, Macro seams) cuts every place where two SRAMs meet out of a
-level's GDS and runs the kit's main deck (`ihp-sg13g2.drc`) and its extra
-rules (`sg13g2_maximal.drc`) there; `make signoff` runs it on every level,
-and it stands in for sign-off on this point (`signoff/pending`, a `tool:`
-row).
-
-The base revision's floorplan stands row R3 back to back with R2 and the
-two hop banks side by side, and the kit's SRAMs are not drawn to stand
-so. On the base revision's layout, rebuilt on this machine from the flow
-of commit 1db5f2f, the main deck finds 2,276 markers in the seams: M2.b
-2,068 and NW.b 7 along y = 820.79 um (the top edges of banks 3 and 4),
-M1.b 201 along x = 792.16 um (between the hop banks); the extra rules
-find none (`runs/macro_seams.rst`). These are misses, listed in
-`signoff/pending`:
-
-- the base revision has taped out, and its layout keeps them;
-- the final revision's macro placement matches the base revision's
-  exactly, as the specification requires, so it keeps the same seams:
-  on its layout, rebuilt from the same flow, the same 2,276 markers;
-- metal-only change 1 is laid out in the final revision's outline and
-  macro placement, so it keeps them too: on its layout, rebuilt on this
-  machine from the flow of commit 700efc8, the same 2,276 markers.
-
-The compact derivative has a die of its own: its floorplan now stands R3
-2.1 um above R2 and hop bank 1 1.92 um east of hop bank 0. On a test
-layout of the kit's SRAMs with those gaps both decks find no marker in
-the seams, and with no gaps the main deck finds the base's 2,276
-(`tests/cases/macro_seams`). The level's layout with both gaps, built
-on this machine from the flow of commit 700efc8, has no marker of either
-deck in its seams (`runs/macro_seams.rst`). Its first sign-off failed on
-two items: setup at the slow corner, -0.199 ns on three endpoints
-(`g_bank[1].u_bank.u_sram.write_data[0]` to `[2]`, each behind an
-`sg13g2_a22oi_1` that drives about 380 um of wire), and one clock pin's
-slew, 161.17 ps against 150 ps at the typical corner
-(`u_sample_input.last_quarter[7]`, 380 um from its buffer). The level's
-final stage now mends such misses by a timing ECO ahead of its fill
-(`doc/flow.rst`, Compact derivative, Timing ECO): it gave the clock pin a
-buffer of its own and five write-data registers of bank 1 a buffer each.
-On the layout of commit e3bd789's flow, in the same development build,
-the level is signed off and every own check passes, the macro seam check
-among them (0 markers in the seams of either deck):
-
-    SIGNOFF PASS nprach_compact: 30 passed; not applicable: rebuilt, levels, faults, record
-
-with setup +0.093 ns (slow corner), hold +0.030 ns (fast corner, shift
-mode), `clk` port skew 0.260 ns, clock-pin slew 109.49 ps, 64.292 mW and
-55.05% utilization (55.97% with spares); the Targets table gives the
-rest. The figures of this section come from commits 399ddcc to e3bd789
-and their builds (the check's scripts are unchanged between them).
+| Level | Its RTL | Layout | Sign-off of that layout | Macro seams |
+|---|---|---|---|---|
+| base revision, `nprach` | frozen at RTL freeze; taped out | release 1.5's run (`runs/release_1_5_run.rst`), rebuilt stage for stage by every release since 1.0's | SIGNOFF PASS, every own check passed, `signoff run --release` passed | 2,276 markers, a listed miss |
+| final revision, `nprach_final` | the base's with `eco/rtl.patch`: the offset correction, the delay check and the leakage rule across band edges | signed off on an earlier machine's development build (`runs/band_edge.rst`, Second part; flow of commit ce3324f); rebuilt on this machine's development build from the flow of commit 1db5f2f, where sign-off's timing group reads that layout's setup and hold slack to the last digit | SIGNOFF PASS, every own check passed (before the macro seam check existed) | 2,276 markers, a listed miss |
+| metal-only change 1, `nprach_final_eco1` | the final revision's with `eco/nprach_final_eco1` (OFFSET_LIMIT 0, ID 0x4E500003) | development build of this machine, flow of commit 700efc8 | SIGNOFF PASS, every own check passed but the macro seam check (`runs/release_1_6_run.rst`, Metal-only change 1) | 2,276 markers, a listed miss |
+| compact derivative, `nprach_compact` | metal-only change 1's, byte for byte | development build of this machine, flow of commit e3bd789, with the SRAM gaps and the timing ECO | SIGNOFF PASS, every own check passed (`runs/macro_seams.rst`, Compact layout with both gaps) | 0 markers |
 
 ### Release 1.6
 
-Release 1.6 is to carry two changes of the final revision on the three
-levels with the final revision's RTL (the final revision, metal-only
-change 1 and the compact derivative): the delay check and the leakage rule
-across band edges (both below). The base revision is unchanged. Release
-1.6 is not declared: no clean-checkout release run has been made with both
-changes.
+Release 1.6 carries two changes of the final revision (below) on its three
+levels with the final revision's RTL, and the compact derivative's SRAM
+gaps. The base revision is unchanged. It is not declared yet: its release
+run, a clean-checkout `make signoff SIGNOFF_FLAGS=--release` of commit
+08cfeb3 from an empty build folder, started at 07:20 on 2027-01-02 and has
+not ended (at 10:10 its four layouts were in their fix stages; `runs/release_1_6_run.rst`, Run of commit
+08cfeb3). Up to detailed routing its four layouts equal the development
+build's byte for byte.
 
-The locked `tests/cases/full_scale/expected_final.hex` now holds the words
-of the leakage rule, and sign-off's bench, coverage, mutants and gate-level
-simulation run on them. On the development build of this machine
-(`runs/band_edge.rst`, Second part; flow of commit ce3324f):
+In that run every check must pass on every level, but for the macro seam
+check on the base revision, the final revision and metal-only change 1,
+whose markers their macro placement keeps (Macro seams, below); `make
+signoff` ends "some checks failed" on those three alone. Release 1.6 will
+be declared, and this section will name its commit, once every level's
+`signoff run --release` in that run has passed.
 
-    SIGNOFF PASS nprach_final: 30 passed; not applicable: rebuilt, levels, faults, record
-    SIGNOFF PASS nprach_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+### The final revision's delay check and leakage rule across band edges
 
-with every own check passed on both (final revision: setup +0.128 ns, hold
-+0.012 ns, `clk` port skew 0.308 ns, 65.038 mW; compact derivative: +0.131
-ns, +0.032 ns, 0.315 ns, 64.266 mW). Metal-only change 1 was laid out
-again with a clock step that balances its `clk` port registers (0.357 ns
-of spread at its clock stage before, 0.099 ns after, 0.157 ns on the global
-routes) and a fix-stage step that sizes up the driver of a pin left over
-its slew limit. Its sign-off then failed: the `clk` port skew passes (0.241
-ns), but one clock pin, the chain head that the step moved onto its clock
-gate's own net, reads 159.57 ps of slew against 150 ps at the typical
-corner (SIGNOFF FAIL, `runs/band_edge.rst`, Second part).
-The last layouts of metal-only change 1 that finished sign-off at SIGNOFF
-PASS are those of the delay check alone (`runs/delay_check.rst`, Third
-part), which do not carry the leakage rule.
+Both are in the final revision's patches (`eco/rtl.patch`,
+`eco/model.patch`) and in `doc/plan.rst` (Final revision, Delay check and
+Leakage rule), so the final revision, metal-only change 1 and the compact
+derivative carry them. The base revision, which has taped out, has
+neither (What is open).
 
-Commit 766f3b5 mends the cause: the clock steps that move sinks between
-nets now read the slew there (`doc/flow.rst`, Final revision and
-Metal-only change). Metal-only change 1's step gives a late register a
-`sg13g2_buf_8` of its own where its gate's net would be over the step's
-limit, and on the development build's clock stage it left the 83 `clk`
-port registers within 0.111 ns of their mean and the chain head at 0.053
-ns of slew (placement estimate, slow corner); the final revision's and the
-compact derivative's clock stages moved no SRAM (`runs/band_edge.rst`,
-Third part). The release run of commit 766f3b5 (`runs/release_1_6_run.rst`)
-started at 23:14 on 2026-12-31 and did not end in its session: its four
-layouts took over five hours side by side, and no level reached its full
-sign-off. Metal-only change 1's layout of that run, with the mend, was
-finished alone, and sign-off's clocks check on it passes 16 of 16 items
-(`signoff run --only clocks`, SIGNOFF PARTIAL): clock-pin slew 104.97 ps
-against 150 ps at the typical corner, `clk` port skew 0.327 ns against
-0.5 ns at the slow corner. The timing and logic groups of sign-off also
-pass on it (setup +0.229 ns, hold +0.030 ns), and the layout group
-(placement, antenna, grid, macros, routing, power 65.060 mW, IR drop
-0.123%); DRC, LVS, the function group (bench, coverage, mutants,
-gate-level simulation) and the project group were not run on it
-(`runs/release_1_6_run.rst`). So metal-only change 1 with both changes is
-not signed off, and the insertion delays in `doc/integration.rst` remain
-those of the delay check's layouts for the final revision and the change
-until a layout with both changes signs off (the compact derivative's are
-of its layout with the SRAM gaps). The last layouts of each level that
-finished sign-off at SIGNOFF PASS: the base, those of release 1.5's run
-(`runs/release_1_5_run.rst`); the final revision, the development build
-of `runs/band_edge.rst`, Second part (flow of commit ce3324f), with both
-changes; the compact derivative, its layout with the SRAM gaps and the
-timing ECO (Macro seams, above; flow of commit e3bd789), with both
-changes; metal-only change 1, the delay check's (`runs/delay_check.rst`,
-Third part), with the delay check alone.
+- Delay check. The estimator checks the candidate of delay step 2 against
+  the 6-tone hop: it turns U6 and D6 of the metric winner's window by the
+  winner's unlimited offset and takes the candidate 128 samples away when
+  the phase error is 5/16 turn or more. The offset field comes from the
+  checked candidate; the timing advance uses it only with OFFSET_ENABLE
+  set and OFFSET_LIMIT above 0, so with the correction off it is the base
+  revision's bit for bit. It costs 69 clk cycles per detected preamble;
+  an occasion ends at most 92,200 clk cycles after its last sample. With
+  it, preamble 19 of cell 17 at 68.3 samples and -330 Hz reads timing
+  advance 137 and field -30.
+- Leakage rule across band edges. A preamble is compared with the
+  strongest preamble of its own band and of the bands beside it, so a
+  strong preamble on a tone next to a band edge, whose cut tone leaks into
+  the next band where a window holds the end of one group and the start
+  of the next, gives one report: preamble 28 of cell 201 at 77.95 samples
+  is no longer also reported as preambles 42 and 43. It adds 0.21% of
+  cell area at synthesis.
 
-The release run is a clean checkout with an empty build folder,
-`make signoff SIGNOFF_FLAGS=--release`; on this machine it takes longer
-than one working session and goes on from where it stopped when given
-again in the same checkout and build (Running). The first sitting of a run
-of commit c642c92 (`runs/release_1_6_run.rst`) was lost with its machine
-and does not carry the leakage rule.
+The project's cases `final_window_check_r1`, `final_window_check_r2` and
+`final_band_edge_r1_0` to `_2` fail at the ports on the RTL without the
+changes and pass with them; every level's `make level-signoff` and CI run
+them. The locked cases hold the words of both changes, and each level's
+model writes them exactly (`make model-cases`). Of the words that the
+delay check changed, one is worse: delay_sweep's preamble 13 of carrier 1,
+at 0 Hz and -14 dB, has its field moved from +3 to -29. The runs are in
+`runs/delay_check.rst` and `runs/band_edge.rst`.
 
-### Leakage rule across band edges (final revision)
+### Macro seams
 
-A strong preamble on a tone next to a band edge (11 or 12, 23 or 24, 35 or
-36) was also reported as one or two preambles of the neighbouring band,
-where a window holds the end of one group and the start of the next, for
-example preamble 28 of cell 201 at 77.95 samples as preambles 42 and 43 as
-well. The cut tone leaks across the edge, and the leakage rule compared a
-preamble only with the strongest preamble of its own band. The final
-revision now applies the rule against the bands beside the preamble's own
-as well (`doc/plan.rst`, Final revision, Leakage rule). The change is in
-`eco/rtl.patch` and `eco/model.patch`, so the final revision, metal-only
-change 1 and the compact derivative carry it. It adds 0.21% of cell area
-at synthesis. With OFFSET_ENABLE clear the final revision's reports are the
-base revision's less those echoes, each with the base revision's timing
-advance.
+Sign-off's DRC takes the kit's SRAMs as black boxes and passes layouts
+that break the kit's rules between two SRAMs that abut. The project's
+macro seam check (`scripts/macro_seams`, `doc/flow.rst`, Sign-off, Macro
+seams) cuts every place where two SRAMs meet out of a level's GDS and runs
+the kit's main deck (`ihp-sg13g2.drc`) and its extra rules
+(`sg13g2_maximal.drc`) there; `make signoff` runs it on every level, and
+it stands in for sign-off on this point (`signoff/pending`, a `tool:`
+row). On a test layout of the kit's SRAMs with the compact derivative's
+gaps both decks find no marker in the seams, and with no gaps the main
+deck finds 2,276 (`tests/cases/macro_seams`).
 
-What was run on it (`runs/band_edge.rst`):
+The base outline stands row R3 back to back with R2 and the two hop banks
+side by side, and the kit's SRAMs are not drawn to stand so. The main deck
+finds 2,276 markers in the seams of the base revision's layout, and the
+same 2,276 on the final revision's and metal-only change 1's, whose macro
+placement the specification requires to equal the base's: M2.b 2,068 and
+NW.b 7 along y = 820.79 um (the top edges of banks 3 and 4), M1.b 201
+along x = 792.16 um (between the hop banks); the extra rules find none.
+The M2.b markers lie between different bit-line nets 0.06 um apart inside
+the SRAMs, so no top-cell shape mends them; only moving the SRAMs would.
+They are listed misses in `signoff/pending` (`runs/macro_seams.rst`).
 
-- The new generated cases `final_band_edge_r1_0` to `final_band_edge_r1_2`
-  (cell 201, R = 1, one UE per carrier 16 to 20 dB above the noise on the
-  tones of all three band edges in both directions, 69.75 to 83.25 samples
-  late), each with the correction enabled, disabled and at OFFSET_LIMIT 0:
-  9 of 9 runs failed at the ports on the RTL before the change, and 9 of 9
-  pass with one word per UE on the RTL with it.
-- The final revision's case matrix on the locked cases, 66 of 66 runs and
-  492 words, unchanged.
-- The model's new check "final: echoes across band edges": one report for
-  the occasion above, no report of another band in 60 occasions without
-  noise and 40 with noise, and a UE 14 dB below a UE of the band beside
-  its own detected in 20 of 20 occasions. With the rule left out
-  (`--inject neighbour_leakage`) 42 of the 60 and 12 of the 40 occasions
-  reported another band.
-- The change removes five other reports from the project's case
-  `final_window_check_r1`, whose files were written again, and three from
-  `full_scale/expected_final.hex`, whose locked copy holds the six that
-  remain.
+The compact derivative's floorplan stands R3 2.1 um above R2 and hop bank
+1 1.92 um east of hop bank 0, and its layout has no marker of either deck
+in its seams. Its final stage mends, ahead of the fill, clock pins over
+their slew and setup endpoints behind a weak driver on a long wire by a
+timing ECO (`doc/flow.rst`, Compact derivative, Timing ECO); on this
+layout it gave one clock pin and five write-data registers of bank 1 a
+buffer each.
 
-The base revision has taped out and keeps its rule, so it still reports
-such echoes (What is open).
+### Figures of the current layouts
 
-### Delay check of the final revision
-
-The final revision's estimator now checks the delay candidate of delay
-step 2 against the 6-tone hop (`doc/plan.rst`, Final revision, Delay
-check): it turns U6 and D6 of the metric winner's window by the winner's
-unlimited offset, and takes the candidate 128 samples away when the phase
-error e is 5/16 turn or more. The offset field always comes from the
-checked candidate; the timing advance uses it only with OFFSET_ENABLE set
-and OFFSET_LIMIT above 0, so with the correction off, and after metal-only
-change 1 at OFFSET_LIMIT 0, it stays the base revision's bit for bit. A
-clean preamble at up to 357 Hz just past a window start was reported 128
-samples late, with its field half a turn off; without noise the model now
-keeps the true candidate for every preamble tried at offsets up to 500 Hz.
-The check costs 69 clk cycles per detected preamble, and an occasion of the
-final revision now ends at most 92,200 clk cycles after its last sample.
-The change is in the final revision's patches (`eco/rtl.patch`,
-`eco/model.patch`), so the final revision, metal-only change 1 and the
-compact derivative all carry it. The base revision is unchanged.
-
-What was run on it (`runs/delay_check.rst`):
-
-- The RTL against the model: the final revision's case matrix on the
-  locked cases, 66 of 66 runs and 492 report words equal; the metal-only
-  change's and the compact derivative's, 72 of 72 runs and 609 words.
-- The new cases `final_window_check_r1` and `final_window_check_r2`
-  (cell 17, R = 1 and 2, eight UEs at 12 dB and +-330 Hz, most of them 2 to
-  4.3 samples past the start of window 1): 6 of 6 runs pass at the ports;
-  on the RTL before the check, 6 of 6 failed.
-- The model's checks: the new check "delay check at large offsets" passes
-  (preamble 19 of cell 17 at 68.3 samples and -330 Hz now reads TA 137 and
-  field -30, and 67 of 384 metric winners of all 48 preambles at +-345 and
-  +-357 Hz were rejected, none outside the TA bound or field tolerance).
-- 77 words of the earlier locked cases changed (72 in the final matrices,
-  where the 24 UEs at +-400 Hz are no longer aliased, and 5 in
-  delay_sweep, full_scale and offsets); the locked cases now hold the new
-  words, and each level's model writes them exactly (`make model-cases`).
-  One changed word is worse: delay_sweep's preamble 13 of carrier 1, at
-  0 Hz and -14 dB, has its field moved from +3 to -29.
-
-What is open on it: no release carries it yet (Release 1.6 above). On the
-development build of an earlier machine (`runs/delay_check.rst`, Third
-part; the flow of commit 216702f, with the compact derivative's marker step
-run on its existing fix-stage database), the three levels were laid out
-anew with the delay check alone and signed off one by one. Those layouts
-do not carry the leakage rule across band edges, so the layouts with both
-changes supersede them, and their figures below and in the targets table
-stand until those are signed off:
-
-    SIGNOFF PASS nprach_final: 30 passed; not applicable: rebuilt, levels, faults, record
-    SIGNOFF PASS nprach_final_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
-    SIGNOFF PASS nprach_compact: 30 passed; not applicable: rebuilt, levels, faults, record
-
-The project's own checks passed on the three levels: scan shift through
-all eight chains, the four-state reset check, the case matrices on the
-locked cases, the model's cases against the locked ones, the delay check
-cases, the floorplan check, the TopMetal2 check and, on the compact
-derivative, the comparison with the final revision's layout. The
-four-state reset check had first failed to build under Icarus on the
-estimator's new `state <= checking ? CHECK : PRODUCT;`; its wrapper now
-writes that assignment out as an if-else (commit 366ea03), and it then
-passed 5 of 5 on each level. The compact derivative's final stage had
-stopped on one router marker that stood in its routed database before
-fill; its fix stage now ends with a step that routes the nets of any such
-marker again with the marker's area blocked (`doc/flow.rst`, Compact
-derivative). The base revision was not built past placement on this
-build, so the comparisons of the base with the final revision and the
-change on the final layout were not run there.
-
-The three layouts of the delay check alone, sign-off figures unless a
-report is named (`runs/delay_check.rst`, Third part):
+Sign-off's figures unless a report is named. The final revision's come
+from its sign-off in `runs/band_edge.rst`, Second part, and its clock
+reports on this machine's development build; metal-only change 1's from
+its sign-off in `runs/release_1_6_run.rst`; the compact derivative's from
+`runs/macro_seams.rst` and `doc/closing_compact.rst`.
 
 | Figure | Final revision | Metal-only change 1 | Compact derivative |
 |---|---|---|---|
 | die | 2636.16 x 1621.62 um, 4,274,850 um2 | the same | 2598.24 x 1534.68 um, 3,987,467 um2 (6.7% less) |
-| utilization, spares aside (with them), floorplan check | 48.68% (49.61%) | 48.85% (49.71%) | 54.98% (55.93%), range 54 to 56% |
-| cells: synthesized; placed, spare cells among them | 60,412; 77,157, 1,496 | 60,583; 77,413, 1,377 | 60,583; 77,626, 1,343 |
-| spare groups, largest distance from a logic cell to a complete group (floorplan check) | 88, 184.7 um | 81, 197.1 um | 79, 184.6 um |
-| routed wire length, vias | 3,966,818 um, 530,120 | 3,996,679 um, 531,860 | 4,049,368 um, 543,002 |
-| worst setup, func, slow corner | +0.105 ns, `g_bank[1].u_bank.read_data[0]` into `g_bank[1].u_bank.u_sram.write_data[7]` | +0.025 ns, `g_bank[1].u_bank.addend_q[1]` into `g_bank[1].u_bank.u_sram.write_data[10]` | +0.136 ns, `g_lane[1].u_lane.cosine_high[5]` into `g_lane[1].u_lane.real_high[17]` |
-| worst hold, fast corner (func and shift) | +0.032 ns, `scan_in[2]` into the scan input of `u_scheduler_a.holdoff[31]` | +0.024 ns, `g_bank[0].u_bank.upd_prod_i[17]` into `g_bank[2].u_bank.product_i[7]` | +0.034 ns, `rpt_word[9]` into `u_report_fifo.entries[10][9]` |
-| scan shift setup, worst corner | +16.2 ns | +15.6 ns | +16.3 ns |
-| power, typical corner, workload run (clock, sequential, combinational, macros) | 64.858 mW (16.177, 19.931, 11.332, 17.417) | 64.571 mW (16.027, 19.817, 11.309, 17.418) | 64.528 mW (15.513, 19.952, 11.647, 17.417) |
-| workload energy | 321,021 nJ | 319,601 nJ | 319,389 nJ |
-| `clk` insertion at the registers, slow corner, late mean (level's clock report) | 4.615 ns | 4.927 ns | 4.713 ns |
-| `clk` spread over the registers, slow corner | 1.330 ns | 1.164 ns | 1.477 ns |
-| `clk` port skew, slow corner (limit 0.5 ns) | 0.385 ns | 0.268 ns | 0.218 ns |
-| clock-pin slew, typical corner (limit 150 ps) | 102.45 ps | 96.31 ps | 105.96 ps |
-| static IR drop (limit 2%) | 0.166% VDD, 0.044% VSS | 0.112% VDD, 0.075% VSS | 0.097% VDD, 0.082% VSS |
-| LVS: instances compared | 207,780 | 207,768 | 183,749 |
+| utilization, spares aside (with them), floorplan check | 49.08% (49.98%), on this machine's development build | 48.80% (49.77%) | 55.05% (55.97%), range 54 to 56% |
+| cells: synthesized (sign-off's count); placed | 61,397; 78,352 | 61,369; 78,042 | 61,369; 78,280 |
+| spare groups, largest distance from a logic cell to a complete group (floorplan check) | 84, 184.8 um | 92, 194.6 um | 77, 184.8 um |
+| routed wire length, vias | 4,065,569 um, 538,973 | 4,022,811 um, 535,780 | 3,983,065 um, 545,594 |
+| worst setup, func, slow corner | +0.128 ns | +0.229 ns, `rpt_ready` into `rpt_data[28]` | +0.093 ns, `g_lane[1].u_lane.sine_high[5]` into `real_high[17]` |
+| worst hold, fast corner | +0.012 ns | +0.030 ns (func and shift), `g_bank[1].u_bank.hop_rd_data[23]` into the scan input of `g_bank[1].u_bank.product_i[6]` | +0.030 ns (shift), `u_config_sync.held_config[16]` into `cfg_threshold[6]` |
+| scan shift setup, slow corner | +15.7 ns | +15.9 ns | +16.7 ns |
+| power, typical corner, workload run; energy | 65.038 mW; 321,911 nJ | 65.060 mW; 322,021 nJ | 64.292 mW; 318,217 nJ |
+| `clk` insertion at the registers, slow corner, late mean and spread (level's clock report) | 4.596 ns, 1.465 ns | 4.475 ns, 1.313 ns | 4.852 ns, 1.357 ns |
+| `clk` port skew, slow corner (limit 0.5 ns) | 0.308 ns | 0.327 ns | 0.260 ns |
+| clock-pin slew, typical corner (limit 150 ps) | 102.3 ps | 104.97 ps | 109.49 ps |
+| static IR drop (limit 2%) | 0.115% (worst rail) | 0.123% VDD, 0.071% VSS | 0.069% VDD, 0.087% VSS |
+| LVS: instances compared | not recorded for this layout | 208,746 | 184,203 |
+| coverage (lines, branches); mutants (all, control) | 99.60%, 98.85%; 93.3%, 95.0% | the same | the same |
 
 ### Release 1.5
 
@@ -596,34 +464,28 @@ Release 1.0 was commit 548746b (`runs/release_run.rst`).
 
 | Target | Limit | Base revision | Final revision | Metal-only change 1 | Compact derivative | Met |
 |---|---|---|---|---|---|---|
-| core clock, setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | WNS +0.085 ns (func) | WNS +0.105 ns (func) | WNS +0.025 ns (func) | WNS +0.093 ns (func) | yes |
-| hold, slow, typical and fast corners, 50 ps uncertainty | 0 | +0.044 ns in both modes | +0.032 ns in both modes | +0.024 ns in both modes | +0.030 ns in both modes | yes |
+| core clock, setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | WNS +0.085 ns (func) | WNS +0.128 ns (func) | WNS +0.229 ns (func) | WNS +0.093 ns (func) | yes |
+| hold, slow, typical and fast corners, 50 ps uncertainty | 0 | +0.044 ns in both modes | +0.012 ns | +0.030 ns in both modes | +0.030 ns in both modes | yes |
 | ring clock | 40 ns, asynchronous | all ring_clk paths met | all ring_clk paths met | all ring_clk paths met | all ring_clk paths met | yes |
-| scan shift | 40 ns | setup +18.1 ns | setup +16.2 ns | setup +15.6 ns | setup +16.7 ns | yes |
-| port budgets (sample link 3.3 ns, strobe 4.6 ns, report link 4.2 ns, ring 18 ns) | as stated | constrained, sdc and port skew pass (clk 0.254 ns) | the same (clk 0.385 ns) | the same (clk 0.268 ns) | the same (clk 0.260 ns) | yes |
+| scan shift | 40 ns | setup +18.1 ns | setup +15.7 ns | setup +15.9 ns | setup +16.7 ns | yes |
+| port budgets (sample link 3.3 ns, strobe 4.6 ns, report link 4.2 ns, ring 18 ns) | as stated | constrained, sdc and port skew pass (clk 0.254 ns) | the same (clk 0.308 ns) | the same (clk 0.327 ns) | the same (clk 0.260 ns) | yes |
 | die area | base and final revision: 2636.16 x 1621.62 um, frozen at RTL freeze; compact derivative: at most 4,000,000 um2 | 4,274,850 um2 | 4,274,850 um2, pins, pin order and outline frozen to the base's | the final revision's outline, pins, macros and grid | 2598.24 x 1534.68 um, 3,987,467 um2, the final revision's pins in order, macros and grid | yes |
-| utilization | 51% (base), about 55% (final), 54 to 56% (compact derivative's floorplan check) | 49.96% | 48.68%, spare cells aside (49.61% with them) | 48.85% (49.71%) | 55.05% (55.97%) | base one point under, final revision and change about 6 points under; compact yes |
-| static IR drop | 2% per rail | 0.056% VDD, 0.050% VSS | 0.166% VDD, 0.044% VSS | 0.112% VDD, 0.075% VSS | 0.069% VDD, 0.087% VSS | yes |
-| clock-pin slew, typical corner | 150 ps | 126 ps | 102 ps | 96 ps | 109 ps | yes |
+| utilization | 51% (base), about 55% (final), 54 to 56% (compact derivative's floorplan check) | 49.96% | 49.08%, spare cells aside (49.98% with them) | 48.80% (49.77%) | 55.05% (55.97%) | base one point under, final revision and change about 6 points under; compact yes |
+| static IR drop | 2% per rail | 0.056% VDD, 0.050% VSS | 0.115% (worst rail) | 0.123% VDD, 0.071% VSS | 0.069% VDD, 0.087% VSS | yes |
+| clock-pin slew, typical corner | 150 ps | 126 ps | 102 ps | 105 ps | 109 ps | yes |
 | slew, capacitance and fanout | Liberty limits | met at every corner and mode | met at every corner and mode | met at every corner and mode | met at every corner and mode | yes |
-| DRC, LVS, antennas, routing | clean | sign-off: 0 DRC (862 rules), LVS clean, 0 antenna nets, 0 router violations; macro seams: 2,276 markers (M2.b, NW.b, M1.b) | sign-off: the same, 207,780 instances compared, decaps included; macro seams: 2,276 markers, the base's | sign-off: the same, 207,768 instances; macro seams: 2,276 markers, the base's | sign-off: the same, 184,203 instances; macro seams: 0 markers | no: macro seams of the base, final revision and change |
+| DRC, LVS, antennas, routing | clean | sign-off: 0 DRC (862 rules), LVS clean, 0 antenna nets, 0 router violations; macro seams: 2,276 markers (M2.b, NW.b, M1.b) | sign-off: the same, decaps included; macro seams: 2,276 markers, the base's | sign-off: the same, 208,746 instances; macro seams: 2,276 markers, the base's | sign-off: the same, 184,203 instances; macro seams: 0 markers | no: macro seams of the base, final revision and change |
 | sustained sample rate | 7.68 Msps | 10.003 Msps | 10.003 Msps | 10.003 Msps | 10.003 Msps | yes |
 | coverage | 90% of lines and branches | 99.82%, 99.03% | 99.60%, 98.85% | 99.60%, 98.85% | 99.60%, 98.85% | yes |
 | mutants | 85% caught, 70% in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | yes |
-| power, typical corner, workload run | final revision and its levels: 70.9 mW and 350,800 nJ | 78.0 mW | 64.858 mW, 321,021 nJ | 64.571 mW, 319,601 nJ | 64.292 mW, 318,217 nJ | yes |
-| cells | about 30,000 as placed, corrected at trial synthesis | 68,134 synthesized, 82,683 routed | 60,412 synthesized, 77,157 placed with 1,496 spare cells | 60,583, 77,413 with 1,377 spares | 61,369 synthesized (sign-off's count), 78,280 placed with 1,309 spares | see below |
+| power, typical corner, workload run | final revision and its levels: 70.9 mW and 350,800 nJ | 78.0 mW | 65.038 mW, 321,911 nJ | 65.060 mW, 322,021 nJ | 64.292 mW, 318,217 nJ | yes |
+| cells | about 30,000 as placed, corrected at trial synthesis | 68,134 synthesized, 82,683 routed | 61,397 synthesized (sign-off's count), 78,352 placed with 1,428 spare cells | 61,369, 78,042 with 1,564 spares | 61,369 synthesized (sign-off's count), 78,280 placed with 1,309 spares | see below |
 
 The base's figures are those of its release runs, which every later
-release rebuilt byte for byte. The final revision's and metal-only change
-1's are those of the sign-offs of the delay check's layouts
-(`runs/delay_check.rst`, Third part), which do not carry the leakage rule
-across band edges. The compact derivative's are those of the sign-off of
-its layout with the SRAM gaps and the timing ECO (Status, Macro seams),
-which carries both changes. The macro seam figures are of the layouts
-named in `runs/macro_seams.rst`. On the RTL
-with that rule (metal-only change 1's, which the compact derivative
-implements), sign-off's coverage and mutants were measured in the
-compact derivative's sign-off: the same figures as before.
+release rebuilt byte for byte. The other three levels' are those of their
+current layouts (Status, Figures of the current layouts), which carry both
+changes of the final revision; the macro seam figures are of the layouts
+named in `runs/macro_seams.rst`.
 
 The outline was fixed at RTL freeze for 51.0% utilization of the routed
 cell area of the trial layout (1,251,998 um2, `doc/flow.rst`). The base
@@ -632,10 +494,9 @@ clock tree's buffers were made smaller after the freeze. The final
 revision was planned at about 8% more logic in the same outline, "about
 55%". Its RTL synthesizes to 3.4% more cells than the base's, and
 measured 51.63% at release 1.1. In release 1.2 the clock gates replace
-about 10,000 enable multiplexers, and it measured 48.81%. Release 1.3's
-spare cells serve no function until a change uses them, so they are left
-out: 48.94% without them, 49.85% with them. The delay check's layout
-measures 48.68% without them and 49.61% with them.
+about 10,000 enable multiplexers, and it measured 48.81%. Spare cells
+serve no function until a change uses them, so they are left out: its
+current layout measures 49.08% without them and 49.98% with them.
 
 The plan's estimate of about 30,000 cells was corrected at trial synthesis
 (`runs/trial_synthesis.rst`) with the lane count at its minimum of 4. The
@@ -655,19 +516,13 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   placement must match the base's (Status, Macro seams). Sign-off's DRC
   does not see them; the project's macro seam check does. The compact
   derivative's layout with its SRAM gaps has none and is signed off.
-- Release 1.6 is not declared: no clean-checkout release run with both
-  changes of the final revision has ended. On the development build of
-  the previous machine the final revision and the compact derivative are
-  at SIGNOFF PASS with the leakage rule; metal-only change 1's layout
-  there failed sign-off on one clock pin's slew, 159.57 ps against 150 ps
-  at the typical corner (`u_sample_input.g_buffer[7].entry_i[46]`, moved
-  by its clock step onto its gate's own net), with its `clk` port skew at
-  0.241 ns. Commit 766f3b5 makes the clock steps read slew where they move
-  sinks; on the change's layout with it sign-off's clocks check passes
-  (104.97 ps, 0.327 ns), but no layout with it has a full sign-off verdict
-  yet, and the release run of 766f3b5 did not end (Status). The
-  change's clock step balances about the port registers' own mean, where
-  sign-off measures about the mean arrival at all registers.
+- Release 1.6 is not declared: its release run (Status, Release 1.6) has
+  not ended. Until it has, the layouts that carry both changes of the
+  final revision are signed off on development builds only (Status), and
+  the final revision's current layout has not been signed off on this
+  machine. Metal-only change 1's clock step balances about the port
+  registers' own mean, where sign-off measures about the mean arrival at
+  all registers.
 - The base revision reports the echo of a strong preamble on a tone next
   to a band edge as preambles of the neighbouring band, where a window
   holds the end of one group and the start of the next (for example
@@ -678,18 +533,19 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   RTL and layout keep the rule of its own band alone; the final revision
   and its levels carry the fix.
 - CI reaches the compact derivative's placement, not its clock step's
-  buffer sizing, its global route's repair after the end step, or the fix
-  stage's clock reroute and marker step, which only its full flow runs.
+  buffer sizing, its global route's repair after the end step, the fix
+  stage's clock reroute or the final stage's timing ECO, which only its
+  full flow runs.
 - The die-area goal of the compact derivative is still the locked "at most
   4,000,000 um2"; the outline that the placed and globally routed runs fixed
   is 2598.24 x 1534.68 um (3,987,467 um2).
 - The final revision's clock tree arrives later and spreads more than the
-  base's (late mean 4.615 against 3.577 ns, spread 1.330 against 1.098 ns
+  base's (late mean 4.596 against 3.577 ns, spread 1.465 against 1.098 ns
   at the slow corner), because the tree builder balances 264 gated
   branches by padding the early ones; metal-only change 1's own tree reads
-  4.927 and 1.164 ns. Timing closes with it, and the chip balances
+  4.475 and 1.313 ns. Timing closes with it, and the chip balances
   against the insertion delays in `doc/integration.rst`. Sign-off's port
-  skew for `clk` is 0.385 ns on the final revision and 0.268 ns on the
+  skew for `clk` is 0.308 ns on the final revision and 0.327 ns on the
   change, against its limit of 0.5 ns.
 - The next items on metal-only change 1's spares and map are of its
   metal edit as released in 1.4, which the new layout of the level no
@@ -725,9 +581,9 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
 - The final revision's post-route repair times the nets that it changes on
   placement estimates, whose extracted capacitance is 0.56 to 11.68 times
   the estimate (median 1.07, 20 nets, in the release 1.3 run; not measured
-  again on the delay check's layouts). It keeps 0.1 ns of setup margin for
-  that; the worst path of the delay check's layouts ends at +0.105 ns on
-  the final revision and +0.025 ns on metal-only change 1.
+  again on the current layouts). It keeps 0.1 ns of setup margin for
+  that; the worst path of the current layouts ends at +0.128 ns on the
+  final revision and +0.229 ns on metal-only change 1.
   The 11.68 and 9.46 are the nets behind the two new SRAM output buffers,
   estimated at 3.7 fF and extracted at 43.2 and 35.0 fF. The extracted
   slew check found no pin over its limit.
@@ -737,9 +593,7 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   offset field wraps; the base's window choice there usually takes the
   candidate 128 samples away, which the final revision's delay check
   rejects (`doc/plan.rst`, Offset range).
-- The delay check of the final revision (Status above) is in the RTL,
-  the model and the specification, but its three levels have no release
-  with it yet. Near threshold, noise can still move e of a right winner
+- The delay check of the final revision (Status above): near threshold, noise can still move e of a right winner
   past the limit or keep a wrong winner's below it; in the model's noisy
   sets the check cut the preambles with the timing advance beyond the
   tolerance or the field half a turn off from 1,375 to 826, and made 38
@@ -828,22 +682,10 @@ side, each step logged under `build/ci`:
   comparison failing on two swapped pins
   (`tests/cases/derivative_bad/run.sh`).
 
-Before the delay check, it passed 32 of 32 steps on commit 66c93c3 in a fresh clone with an empty
-HOME in 23 minutes (1,394 s), at a lowered priority beside the compact
-derivative's fourth development run, within its aim of 25 minutes; on
-commit c97cf7c it had passed the same 32 in 1,036 s. CI reaches the compact
-derivative's placement, so it runs the row trim and the chain-end step, but
-not its clock step's buffer sizing or the fix stage's reroute.
-
-Release 1.4's CI passed 21 of 21 steps on commit 3e456aa, in a
-fresh clone with an empty HOME, in 25 minutes (1,526 s) at a lowered
-priority beside the release run's last sign-off and the three
-`signoff run --release` commands, over its aim of 20 minutes; the
-metal-only change's lane is the longest (bench, coverage and mutants about
-10 minutes, synthesis, early sign-off and its matrix). On commit 444ff38 it
-had passed all 21 in 27 minutes beside the flows of a clean
-`make signoff`. Commit 316791c and the commits after it change only
-documents and run records.
+CI passed on commit 8397c6e in 1,546 s. It reaches the compact
+derivative's placement, so it runs the row trim and the chain-end step,
+but not its clock step's buffer sizing, the fix stage's reroute or the
+final stage's timing ECO.
 
 `make signoff` builds the four levels from a clean checkout. It places the
 base first, because the floorplans of the final revision and the metal-only
@@ -882,10 +724,10 @@ stage is redone only when its inputs' content changes, a run that stops,
 for example at the end of a working session, goes on from where it
 stopped when the same command is given again in the same checkout.
 Release 1.5's run of the four levels took 3 hours 52 minutes on an earlier
-machine. On this one (15 cores, 47 GB) the delay check's three layouts
-took about 5 hours 20 minutes side by side from synthesis to hand-off, and
-a level's sign-off 1.7 to 2.3 hours (`runs/delay_check.rst`), so a release
-run takes more than one eight-hour session.
+machine. On this one (15 cores, 47 GB) the four layouts reach the end of
+detailed routing in about 2 hours 30 minutes side by side, and a level's
+sign-off takes about 1.5 hours (`runs/release_1_6_run.rst`), so a release
+run can take more than one eight-hour session.
 A single level is built with `make DESIGN=nprach_final gds` and checked
 with `make DESIGN=nprach_final level-signoff`.
 
