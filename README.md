@@ -48,7 +48,9 @@ change's (`doc/flow.rst`, Compact derivative).
 The figures of this section name the build and commit that made them. The
 flow of commit 08cfeb3 builds the same layouts as the flows named below:
 the two fix-stage ECO steps that it removed found nothing to do on them and
-wrote no database (`doc/flow.rst`, Compact derivative).
+wrote no database (`doc/flow.rst`, Compact derivative). Their scripts,
+`flow/nprach_compact/marker_eco` and `flow/nprach_final/open_eco`, stay in
+the tree, outside make and CI, and run as they stand at commit 8397c6e.
 
 | Level | Its RTL | Layout | Sign-off of that layout | Macro seams |
 |---|---|---|---|---|
