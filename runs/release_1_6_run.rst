@@ -316,5 +316,35 @@ in ``runs/signoff.csv`` to the last digit (base: setup 0.085165, hold
 0.043963 ns; final revision: 0.127776 and 0.012247 ns), so the release
 run's record check compares them with rows of the same layouts.
 
-State at 10:10: the four layouts in their fix stages; no level has a
-sign-off verdict in the run yet.
+Layouts and hand-off views were complete at 10:58 (base), 11:56 (final
+revision) and 12:24 (metal-only change 1); the compact derivative's final
+stage, with its timing ECO and fill, was still running at 12:35. Compared
+by content with the development build: ``5_3_fix.odb`` of all four
+levels, and ``6_final.odb`` and ``6_final.def`` of the base, the final
+revision and metal-only change 1, are the same byte for byte, and their
+GDS files differ only in the dates of the library and cell headers
+(compared record by record). So metal-only change 1's layout of this run
+is the one signed off on the development build (above), and the final
+revision's is the development build's layout whose timing figures equal
+its rows.
+
+The base revision's sign-off in the run (``signoff run --release``, 6
+jobs, from 10:58)::
+
+   SIGNOFF PASS nprach: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``record`` passed 18 of 18 items (setup 0.085165 ns, hold 0.043963 ns,
+78.035 mW, as its rows). The project's checks: scan shift 34 passed, 0
+failed (8 chains, 8,097 flops); four-state reset check 5 passed, 0
+failed; floorplan check PASS; TopMetal2 check PASS; macro seam check FAIL,
+2,276 markers in the seams, the listed miss. ``level-signoff`` therefore
+ends "some checks failed" for the base, on the listed miss alone.
+
+State at 12:35: the final revision's sign-off running (from 11:56),
+metal-only change 1's waiting for it, as ``make signoff`` orders them, and
+the compact derivative's waiting for its layout. A level whose
+``level-signoff`` fails, on a listed seam miss or otherwise, leaves no
+pass key, so a later ``make signoff`` in the same build signs it off
+again: if this sitting ends before the run does, the next one redoes the
+base's, the final revision's and metal-only change 1's sign-offs (about
+1.5 hours each, two side by side).

@@ -822,12 +822,12 @@ decided something are listed below the table.
      - 48.80% (49.77% with spares)
    * - release 1.6 run of 08cfeb3: clean checkout, ``make signoff
        SIGNOFF_FLAGS=--release``
-     - in progress; the four layouts past detailed routing, byte-equal to the development build's through ``5_route.odb`` (``release_1_6_run.rst``)
-     - not read yet
-     - not read yet
-     - not read yet
-     - not read yet
-     - not read yet
+     - in progress; base, final revision and metal-only change 1 at ``6_final`` byte-equal to the development build's (GDS apart from dates), the base's ``signoff run --release`` SIGNOFF PASS (30 passed), its own checks passed but the listed macro seams (``release_1_6_run.rst``)
+     - +0.085 (base, sign-off)
+     - 0
+     - +0.044 (base, sign-off)
+     - 0
+     - 0 (base, sign-off); macro seams 2,276 (base)
      - not read yet
      - not read yet
 
