@@ -340,9 +340,14 @@ failed; floorplan check PASS; TopMetal2 check PASS; macro seam check FAIL,
 2,276 markers in the seams, the listed miss. ``level-signoff`` therefore
 ends "some checks failed" for the base, on the listed miss alone.
 
-State at 12:35: the final revision's sign-off running (from 11:56),
-metal-only change 1's waiting for it, as ``make signoff`` orders them, and
-the compact derivative's waiting for its layout. A level whose
+The compact derivative's layout and hand-off views were complete at 12:30,
+and its ``6_final.odb`` and ``6_final.def`` equal the development build's
+byte for byte (GDS apart from the header dates), the layout signed off on
+that build (``macro_seams.rst``, Compact layout with both gaps).
+
+State at 12:50: the final revision's sign-off running (from 11:56), the
+compact derivative's (from about 12:30), and metal-only change 1's waiting
+for the final revision's, as ``make signoff`` orders them. A level whose
 ``level-signoff`` fails, on a listed seam miss or otherwise, leaves no
 pass key, so a later ``make signoff`` in the same build signs it off
 again: if this sitting ends before the run does, the next one redoes the
