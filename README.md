@@ -67,8 +67,7 @@ gaps. The base revision is unchanged. It is not declared yet: its release
 run, a clean-checkout `make signoff SIGNOFF_FLAGS=--release` of commit
 08cfeb3 from an empty build folder, started at 07:20 on 2027-01-02 and has
 not ended (at 12:50 `signoff run --release` had passed on the base revision (SIGNOFF PASS, 30 passed, every own check passed but the listed macro seams), the final revision's and the compact derivative's were running and metal-only change 1's was waiting; all four layouts of the run equal the development build's byte for byte, GDS apart from header dates; `runs/release_1_6_run.rst`, Run of commit
-08cfeb3). Up to detailed routing its four layouts equal the development
-build's byte for byte.
+08cfeb3).
 
 In that run every check must pass on every level, but for the macro seam
 check on the base revision, the final revision and metal-only change 1,
