@@ -15,29 +15,28 @@ Final revision, Delay check and Leakage rule).
 Sign-off
 --------
 
-Its layout with the delay check and the leakage rule signed off on an
-earlier machine's development build (``runs/band_edge.rst``, Second part;
-flow of commit ce3324f)::
+Its layout with the delay check and the leakage rule signed off in the
+release run of commit 08cfeb3, a clean-checkout ``make signoff
+SIGNOFF_FLAGS=--release`` (``runs/release_1_6_run.rst``, Run of commit
+08cfeb3)::
 
-   SIGNOFF PASS nprach_final: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS nprach_final: 31 passed; not applicable: rebuilt, levels, faults
 
-Every project check then in ``make level-signoff`` passed on it: scan
-shift, the four-state reset check, the case matrix on the locked cases,
-the model's cases against the locked ones, the delay check and band edge
-cases, the floorplan check and the TopMetal2 check. The macro seam check
-did not exist then. On this machine's development build, rebuilt from the
-flow of commit 1db5f2f, sign-off's timing group reads that layout's setup
-and hold slack to the last digit (``runs/release_1_6_run.rst``), and the
-macro seam check finds the base's 2,276 markers in its seams, a listed
-miss, since the specification requires the base's macro placement
-(``runs/macro_seams.rst``). No clean-checkout release run with this layout
-has ended yet (README, Status, Release 1.6).
+Every project check passed on it in the same run (scan shift, the
+four-state reset check, the case matrix on the locked cases, the model's
+cases against the locked ones, the delay check and band edge cases, the
+floorplan check and the TopMetal2 check) but the macro seam check, which
+finds the base's 2,276 markers in its seams, a listed miss, since the
+specification requires the base's macro placement
+(``runs/macro_seams.rst``). Release 1.6 is not declared until the run has
+ended on every level (README, Status, Release 1.6).
 
-Smallest margins of that layout: hold +0.012 ns at the fast corner, setup
-+0.128 ns at the slow corner, ``clk`` port skew 0.308 ns against 0.5 ns,
-clock-pin slew 102.3 ps against 150 ps; power 65.038 mW and 321,911 nJ;
-utilization 49.08% (49.98% with the spare cells, floorplan check on this
-machine's build).
+Smallest margins: hold +0.012 ns at the fast corner in both modes
+(``g_lane[3].u_lane.work_q[10]`` into the scan input of
+``g_lane[3].u_lane.issue_i[4]``), setup +0.128 ns at the slow corner,
+``clk`` port skew 0.308 ns against 0.5 ns, clock-pin slew 102.32 ps
+against 150 ps; power 65.038 mW and 321,911 nJ; utilization 49.08%
+(49.98% with the spare cells).
 
 Earlier releases
 ----------------

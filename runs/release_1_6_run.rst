@@ -345,9 +345,26 @@ and its ``6_final.odb`` and ``6_final.def`` equal the development build's
 byte for byte (GDS apart from the header dates), the layout signed off on
 that build (``macro_seams.rst``, Compact layout with both gaps).
 
-State at 12:50: the final revision's sign-off running (from 11:56), the
-compact derivative's (from about 12:30), and metal-only change 1's waiting
-for the final revision's, as ``make signoff`` orders them. A level whose
+The final revision's sign-off in the run (``signoff run --release``, 6
+jobs, from 11:56)::
+
+   SIGNOFF PASS nprach_final: 31 passed; not applicable: rebuilt, levels, faults
+
+``record`` passed 18 of 18 items, every figure equal to its row. Setup
++0.128 ns at the slow corner (``g_bank[2].u_bank.addend_q[0]`` into
+``g_bank[2].u_bank.u_sram.write_data[13]``), hold +0.012 ns at the fast
+corner in both modes (``g_lane[3].u_lane.work_q[10]`` into the scan input
+of ``g_lane[3].u_lane.issue_i[4]``), ``clk`` port skew 0.308 ns,
+clock-pin slew 102.32 ps, 65.038 mW and 321,911 nJ, IR drop 0.115% VDD
+and 0.069% VSS, LVS 208,556 instances, 77,859 nets and 108 ports. The
+project's checks: scan shift 34 passed, 0 failed; four-state reset check
+5 passed, 0 failed; case matrix PASS, 66 of 66 runs, 492 words; the
+model's cases PASS, 777 words, 0 changed, 114 other files; delay check
+and band edge cases PASS, 15 of 15 runs, 66 words; floorplan check PASS
+(utilization 49.08%, every one of 75,735 logic cells within 184.8 um of a
+complete spare group); TopMetal2 check PASS; macro seam check FAIL, 2,276
+markers, the listed miss. It ended at 13:30, and metal-only change 1's
+sign-off started then. A level whose
 ``level-signoff`` fails, on a listed seam miss or otherwise, leaves no
 pass key, so a later ``make signoff`` in the same build signs it off
 again: if this sitting ends before the run does, the next one redoes the

@@ -54,10 +54,10 @@ the tree, outside make and CI, and run as they stand at commit 8397c6e.
 
 | Level | Its RTL | Layout | Sign-off of that layout | Macro seams |
 |---|---|---|---|---|
-| base revision, `nprach` | frozen at RTL freeze; taped out | release 1.5's run (`runs/release_1_5_run.rst`), rebuilt stage for stage by every release since 1.0's | SIGNOFF PASS, every own check passed, `signoff run --release` passed | 2,276 markers, a listed miss |
-| final revision, `nprach_final` | the base's with `eco/rtl.patch`: the offset correction, the delay check and the leakage rule across band edges | signed off on an earlier machine's development build (`runs/band_edge.rst`, Second part; flow of commit ce3324f); rebuilt on this machine's development build from the flow of commit 1db5f2f, where sign-off's timing group reads that layout's setup and hold slack to the last digit | SIGNOFF PASS, every own check passed (before the macro seam check existed) | 2,276 markers, a listed miss |
-| metal-only change 1, `nprach_final_eco1` | the final revision's with `eco/nprach_final_eco1` (OFFSET_LIMIT 0, ID 0x4E500003) | development build of this machine, flow of commit 700efc8 | SIGNOFF PASS, every own check passed but the macro seam check (`runs/release_1_6_run.rst`, Metal-only change 1) | 2,276 markers, a listed miss |
-| compact derivative, `nprach_compact` | metal-only change 1's, byte for byte | development build of this machine, flow of commit e3bd789, with the SRAM gaps and the timing ECO | SIGNOFF PASS, every own check passed (`runs/macro_seams.rst`, Compact layout with both gaps) | 0 markers |
+| base revision, `nprach` | frozen at RTL freeze; taped out | release 1.5's run (`runs/release_1_5_run.rst`), rebuilt stage for stage by every release since 1.0's, the release run of commit 08cfeb3 among them | SIGNOFF PASS in the release run (`signoff run --release`, 30 passed), every own check passed but the macro seam check | 2,276 markers, a listed miss |
+| final revision, `nprach_final` | the base's with `eco/rtl.patch`: the offset correction, the delay check and the leakage rule across band edges | with both mends; development build of this machine, flow of commit 1db5f2f, and the release run of commit 08cfeb3, the same byte for byte (GDS apart from header dates) | SIGNOFF PASS in the release run (`signoff run --release`, 31 passed); every own check passed but the macro seam check | 2,276 markers, a listed miss |
+| metal-only change 1, `nprach_final_eco1` | the final revision's with `eco/nprach_final_eco1` (OFFSET_LIMIT 0, ID 0x4E500003) | with both mends; development build of this machine, flow of commit 700efc8, and the release run of commit 08cfeb3, the same byte for byte (GDS apart from header dates) | SIGNOFF PASS on the development build, every own check passed but the macro seam check (`runs/release_1_6_run.rst`, Metal-only change 1 on the development build); {ECO1_REL} | 2,276 markers, a listed miss |
+| compact derivative, `nprach_compact` | metal-only change 1's, byte for byte | with both mends, the SRAM gaps and the timing ECO; development build of this machine, flow of commit e3bd789, and the release run of commit 08cfeb3, the same byte for byte (GDS apart from header dates) | SIGNOFF PASS on the development build, every own check passed (`runs/macro_seams.rst`, Compact layout with both gaps); {COMPACT_REL} | 0 markers |
 
 ### Release 1.6
 
@@ -146,8 +146,9 @@ buffer each.
 ### Figures of the current layouts
 
 Sign-off's figures unless a report is named. The final revision's come
-from its sign-off in `runs/band_edge.rst`, Second part, and its clock
-reports on this machine's development build; metal-only change 1's from
+from its `signoff run --release` in the release run of commit 08cfeb3 and
+its clock reports on the development build, whose layout is the same
+(`runs/release_1_6_run.rst`); metal-only change 1's from
 its sign-off in `runs/release_1_6_run.rst`; the compact derivative's from
 `runs/macro_seams.rst` and `doc/closing_compact.rst`.
 
@@ -158,15 +159,15 @@ its sign-off in `runs/release_1_6_run.rst`; the compact derivative's from
 | cells: synthesized (sign-off's count); placed | 61,397; 78,352 | 61,369; 78,042 | 61,369; 78,280 |
 | spare groups, largest distance from a logic cell to a complete group (floorplan check) | 84, 184.8 um | 92, 194.6 um | 77, 184.8 um |
 | routed wire length, vias | 4,065,569 um, 538,973 | 4,022,811 um, 535,780 | 3,983,065 um, 545,594 |
-| worst setup, func, slow corner | +0.128 ns | +0.229 ns, `rpt_ready` into `rpt_data[28]` | +0.093 ns, `g_lane[1].u_lane.sine_high[5]` into `real_high[17]` |
-| worst hold, fast corner | +0.012 ns | +0.030 ns (func and shift), `g_bank[1].u_bank.hop_rd_data[23]` into the scan input of `g_bank[1].u_bank.product_i[6]` | +0.030 ns (shift), `u_config_sync.held_config[16]` into `cfg_threshold[6]` |
+| worst setup, func, slow corner | +0.128 ns, `g_bank[2].u_bank.addend_q[0]` into `g_bank[2].u_bank.u_sram.write_data[13]` | +0.229 ns, `rpt_ready` into `rpt_data[28]` | +0.093 ns, `g_lane[1].u_lane.sine_high[5]` into `real_high[17]` |
+| worst hold, fast corner | +0.012 ns (func and shift), `g_lane[3].u_lane.work_q[10]` into the scan input of `g_lane[3].u_lane.issue_i[4]` | +0.030 ns (func and shift), `g_bank[1].u_bank.hop_rd_data[23]` into the scan input of `g_bank[1].u_bank.product_i[6]` | +0.030 ns (shift), `u_config_sync.held_config[16]` into `cfg_threshold[6]` |
 | scan shift setup, slow corner | +15.7 ns | +15.9 ns | +16.7 ns |
 | power, typical corner, workload run; energy | 65.038 mW; 321,911 nJ | 65.060 mW; 322,021 nJ | 64.292 mW; 318,217 nJ |
 | `clk` insertion at the registers, slow corner, late mean and spread (level's clock report) | 4.596 ns, 1.465 ns | 4.475 ns, 1.313 ns | 4.852 ns, 1.357 ns |
 | `clk` port skew, slow corner (limit 0.5 ns) | 0.308 ns | 0.327 ns | 0.260 ns |
 | clock-pin slew, typical corner (limit 150 ps) | 102.3 ps | 104.97 ps | 109.49 ps |
-| static IR drop (limit 2%) | 0.115% (worst rail) | 0.123% VDD, 0.071% VSS | 0.069% VDD, 0.087% VSS |
-| LVS: instances compared | not recorded for this layout | 208,746 | 184,203 |
+| static IR drop (limit 2%) | 0.115% VDD, 0.069% VSS | 0.123% VDD, 0.071% VSS | 0.069% VDD, 0.087% VSS |
+| LVS: instances compared | 208,556 | 208,746 | 184,203 |
 | coverage (lines, branches); mutants (all, control) | 99.60%, 98.85%; 93.3%, 95.0% | the same | the same |
 
 ### Release 1.5
@@ -472,10 +473,10 @@ Release 1.0 was commit 548746b (`runs/release_run.rst`).
 | port budgets (sample link 3.3 ns, strobe 4.6 ns, report link 4.2 ns, ring 18 ns) | as stated | constrained, sdc and port skew pass (clk 0.254 ns) | the same (clk 0.308 ns) | the same (clk 0.327 ns) | the same (clk 0.260 ns) | yes |
 | die area | base and final revision: 2636.16 x 1621.62 um, frozen at RTL freeze; compact derivative: at most 4,000,000 um2 | 4,274,850 um2 | 4,274,850 um2, pins, pin order and outline frozen to the base's | the final revision's outline, pins, macros and grid | 2598.24 x 1534.68 um, 3,987,467 um2, the final revision's pins in order, macros and grid | yes |
 | utilization | 51% (base), about 55% (final), 54 to 56% (compact derivative's floorplan check) | 49.96% | 49.08%, spare cells aside (49.98% with them) | 48.80% (49.77%) | 55.05% (55.97%) | base one point under, final revision and change about 6 points under; compact yes |
-| static IR drop | 2% per rail | 0.056% VDD, 0.050% VSS | 0.115% (worst rail) | 0.123% VDD, 0.071% VSS | 0.069% VDD, 0.087% VSS | yes |
+| static IR drop | 2% per rail | 0.056% VDD, 0.050% VSS | 0.115% VDD, 0.069% VSS | 0.123% VDD, 0.071% VSS | 0.069% VDD, 0.087% VSS | yes |
 | clock-pin slew, typical corner | 150 ps | 126 ps | 102 ps | 105 ps | 109 ps | yes |
 | slew, capacitance and fanout | Liberty limits | met at every corner and mode | met at every corner and mode | met at every corner and mode | met at every corner and mode | yes |
-| DRC, LVS, antennas, routing | clean | sign-off: 0 DRC (862 rules), LVS clean, 0 antenna nets, 0 router violations; macro seams: 2,276 markers (M2.b, NW.b, M1.b) | sign-off: the same, decaps included; macro seams: 2,276 markers, the base's | sign-off: the same, 208,746 instances; macro seams: 2,276 markers, the base's | sign-off: the same, 184,203 instances; macro seams: 0 markers | no: macro seams of the base, final revision and change |
+| DRC, LVS, antennas, routing | clean | sign-off: 0 DRC (862 rules), LVS clean, 0 antenna nets, 0 router violations; macro seams: 2,276 markers (M2.b, NW.b, M1.b) | sign-off: the same, 208,556 instances compared, decaps included; macro seams: 2,276 markers, the base's | sign-off: the same, 208,746 instances; macro seams: 2,276 markers, the base's | sign-off: the same, 184,203 instances; macro seams: 0 markers | no: macro seams of the base, final revision and change |
 | sustained sample rate | 7.68 Msps | 10.003 Msps | 10.003 Msps | 10.003 Msps | 10.003 Msps | yes |
 | coverage | 90% of lines and branches | 99.82%, 99.03% | 99.60%, 98.85% | 99.60%, 98.85% | 99.60%, 98.85% | yes |
 | mutants | 85% caught, 70% in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | yes |
