@@ -519,12 +519,9 @@ between the estimator's passes, which the unit syntheses put at 4,000 to
   does not see them; the project's macro seam check does. The compact
   derivative's layout with its SRAM gaps has none and is signed off.
 - Release 1.6 is not declared: its release run (Status, Release 1.6) has
-  not ended. Until it has, the layouts that carry both changes of the
-  final revision are signed off on development builds only (Status), and
-  the final revision's current layout has not been signed off on this
-  machine. Metal-only change 1's clock step balances about the port
-  registers' own mean, where sign-off measures about the mean arrival at
-  all registers.
+  not ended on every level. Metal-only change 1's clock step balances
+  about the port registers' own mean, where sign-off measures about the
+  mean arrival at all registers.
 - The base revision reports the echo of a strong preamble on a tone next
   to a band edge as preambles of the neighbouring band, where a window
   holds the end of one group and the start of the next (for example
