@@ -112,14 +112,15 @@ Smallest margins
 Open
 ----
 
-- The layout with the SRAM gaps is signed off on the development build
-  only; no clean-checkout run has rebuilt it.
+- The release run of commit 08cfeb3 rebuilt the layout with the SRAM
+  gaps byte for byte (GDS apart from header dates) and signed it off:
+  ``signoff run --release`` SIGNOFF PASS (31 passed), every project check
+  passed (``runs/release_1_6_run.rst``). Release 1.6 waits for the run's
+  other levels.
 - The timing ECO's clock and setup rules were set on this layout's four
   misses; they mend only clock pins over slew and setup endpoints behind
   one weak driver on a long wire. A setup miss of another shape would
   stay for sign-off to find.
-- Release: the release run of commit 08cfeb3 (README, Status, Release
-  1.6) has not ended.
 - The die-area goal is still the locked at most 4,000,000 um2; the outline
   is 3,987,467 um2 (README, What is open).
 - CI reaches the level's placement, not its clock step's buffer sizing or

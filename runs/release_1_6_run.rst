@@ -364,7 +364,25 @@ and band edge cases PASS, 15 of 15 runs, 66 words; floorplan check PASS
 (utilization 49.08%, every one of 75,735 logic cells within 184.8 um of a
 complete spare group); TopMetal2 check PASS; macro seam check FAIL, 2,276
 markers, the listed miss. It ended at 13:30, and metal-only change 1's
-sign-off started then. A level whose
+sign-off started then.
+
+The compact derivative's sign-off in the run (``signoff run --release``,
+6 jobs, from about 12:30)::
+
+   SIGNOFF PASS nprach_compact: 31 passed; not applicable: rebuilt, levels, faults
+   signoff: nprach_compact: all checks passed
+
+``record`` passed 18 of 18 items (setup 0.092644 ns and hold 0.030365 ns
+as recorded, 64.292 mW against 64.291). Clock-pin slew 109.49 ps, ``clk``
+port skew 0.260 ns, LVS 184,203 instances, 77,757 nets and 108 ports.
+Every project check passed: scan shift 34 of 34; four-state reset check 5
+of 5; case matrix 72 of 72 runs, 609 words, 24 limit-0 runs equal to the
+disabled runs; the model's cases 900 words, 0 changed; delay check and
+band edge cases 15 of 15 runs; floorplan check (utilization 55.05% in 54
+to 56%); TopMetal2; macro seam check, no marker of either deck in the
+seams; the derivative comparison against the final revision's layout, all
+8 items the same. Its pass key is in the build
+(``build/signoff/nprach_compact.passed``), ended at about 14:05. A level whose
 ``level-signoff`` fails, on a listed seam miss or otherwise, leaves no
 pass key, so a later ``make signoff`` in the same build signs it off
 again: if this sitting ends before the run does, the next one redoes the
