@@ -388,3 +388,26 @@ pass key, so a later ``make signoff`` in the same build signs it off
 again: if this sitting ends before the run does, the next one redoes the
 base's, the final revision's and metal-only change 1's sign-offs (about
 1.5 hours each, two side by side).
+
+Metal-only change 1's sign-off in the run (``signoff run --release``, 6
+jobs, from 13:30)::
+
+   SIGNOFF PASS nprach_final_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+``record`` passed 18 of 18 items against the rows of commit 08cfeb3, which
+held figures of an earlier layout of the level: hold 0.030249 ns against
+-0.054755 ns, setup 0.22872 against 0.17324 ns (each within 0.167 ns),
+power 65.06 against 65.036 mW and wire length 4,022,811 against
+4,013,090 um (within 2%). The rows committed after 08cfeb3 are the same
+layout's, from its development sign-off (above). Its own checks started
+at about 14:48.
+
+State at 14:55: metal-only change 1's own checks running, and after them
+the comparisons of the base with the final revision (at placement and on
+the final layout) and with the change (on the final layout), which end
+the run. The session ends at about 15:15. If the run has not ended by
+then, the next sitting gives the same command in the same clone and
+build; the compact derivative's pass key spares its sign-off, but the
+base's, the final revision's and metal-only change 1's sign-offs run
+again, since their ``level-signoff`` ends on the listed seam misses.
+
