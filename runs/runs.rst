@@ -822,14 +822,14 @@ decided something are listed below the table.
      - 48.80% (49.77% with spares)
    * - release 1.6 run of 08cfeb3: clean checkout, ``make signoff
        SIGNOFF_FLAGS=--release``
-     - in progress; base, final revision and metal-only change 1 at ``6_final`` byte-equal to the development build's (GDS apart from dates), the base's ``signoff run --release`` SIGNOFF PASS (30 passed), its own checks passed but the listed macro seams (``release_1_6_run.rst``)
+     - four layouts byte-equal to the development build's (GDS apart from dates); ``signoff run --release`` SIGNOFF PASS on all four levels (30, 31, 31, 31 passed); own checks passed on base, final revision and compact derivative but the listed macro seams; the change's own checks and the revision comparisons not ended at 14:55 (``release_1_6_run.rst``)
      - +0.085 (base, sign-off)
      - 0
      - +0.044 (base, sign-off)
      - 0
-     - 0 (base, sign-off); macro seams 2,276 (base)
-     - not read yet
-     - not read yet
+     - 0 (sign-off, all four); macro seams 2,276 (base, final, change), 0 (compact)
+     - 78,352 (final), 78,042 (change), 78,280 (compact)
+     - 49.08%, 48.80%, 55.05% (final, change, compact)
 
 Records
 -------
