@@ -402,7 +402,7 @@ power 65.06 against 65.036 mW and wire length 4,022,811 against
 layout's, from its development sign-off (above). Its own checks started
 at about 14:48.
 
-State at 14:55: metal-only change 1's own checks running, and after them
+State at 14:50: metal-only change 1's own checks running, and after them
 the comparisons of the base with the final revision (at placement and on
 the final layout) and with the change (on the final layout), which end
 the run. The session ends at about 15:15. If the run has not ended by

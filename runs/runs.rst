@@ -822,7 +822,7 @@ decided something are listed below the table.
      - 48.80% (49.77% with spares)
    * - release 1.6 run of 08cfeb3: clean checkout, ``make signoff
        SIGNOFF_FLAGS=--release``
-     - four layouts byte-equal to the development build's (GDS apart from dates); ``signoff run --release`` SIGNOFF PASS on all four levels (30, 31, 31, 31 passed); own checks passed on base, final revision and compact derivative but the listed macro seams; the change's own checks and the revision comparisons not ended at 14:55 (``release_1_6_run.rst``)
+     - four layouts byte-equal to the development build's (GDS apart from dates); ``signoff run --release`` SIGNOFF PASS on all four levels (30, 31, 31, 31 passed); own checks passed on base, final revision and compact derivative but the listed macro seams; the change's own checks and the revision comparisons not ended at 14:50 (``release_1_6_run.rst``)
      - +0.085 (base, sign-off)
      - 0
      - +0.044 (base, sign-off)

@@ -82,7 +82,7 @@ not ended (`runs/release_1_6_run.rst`, Run of commit 08cfeb3). In it:
   derivative, but the macro seam check on the base and the final revision
   (2,276 markers each, the listed misses); metal-only change 1's own
   checks and the comparisons of the base with the final revision and the
-  change, which end the run, were still running at 14:55.
+  change, which end the run, were still running at 14:50.
 
 Every check must pass on every level, but for the macro seam check on the
 base revision, the final revision and metal-only change 1, whose markers
