@@ -228,7 +228,9 @@ A clean clone of 08cfeb3 beside the lock folder (``/work/rel17``), its
 ``make signoff SIGNOFF_FLAGS=--release`` from 07:20 on 2027-01-02. A
 sampler writes the machine's memory and load every minute, and a watchdog
 stops the run's process group with SIGTERM at 14:55, before the session's
-end, so that make deletes the target of any stage it stops. Beside it ran
+end, if a flow stage is still running then, so that make deletes the
+target of any stage it stops (from 10:20 it leaves sign-off commands,
+which write no flow target, to run). Beside it ran
 only metal-only change 1's sign-off on the development build (below, until
 08:50), two ``--only timing`` sign-off runs and a hand-off of the final
 revision on that build (each a few minutes, before 07:45).
