@@ -404,7 +404,14 @@ power 65.06 against 65.036 mW and wire length 4,022,811 against
 layout's, from its development sign-off (above). Its own checks started
 at about 14:48.
 
-State at 14:50: metal-only change 1's own checks running, and after them
+Its own checks in the run, by 15:03: scan shift 34 passed, 0 failed;
+four-state reset check 5 passed, 0 failed; case matrix PASS, 72 of 72
+runs, 609 words, 24 limit-0 runs equal to the disabled runs; the model's
+cases PASS, 900 words, 0 changed; delay check and band edge cases PASS,
+15 of 15 runs. The floorplan, TopMetal2 and macro seam checks were still
+to run.
+
+State at 15:03: metal-only change 1's last own checks running, and after them
 the comparisons of the base with the final revision (at placement and on
 the final layout) and with the change (on the final layout), which end
 the run. The session ends at about 15:15. If the run has not ended by

@@ -56,7 +56,7 @@ the tree, outside make and CI, and run as they stand at commit 8397c6e.
 |---|---|---|---|---|
 | base revision, `nprach` | frozen at RTL freeze; taped out | release 1.5's run (`runs/release_1_5_run.rst`), rebuilt stage for stage by every release since 1.0's, the release run of commit 08cfeb3 among them | SIGNOFF PASS in the release run (`signoff run --release`, 30 passed), every own check passed but the macro seam check | 2,276 markers, a listed miss |
 | final revision, `nprach_final` | the base's with `eco/rtl.patch`: the offset correction, the delay check and the leakage rule across band edges | with both mends; development build of this machine, flow of commit 1db5f2f, and the release run of commit 08cfeb3, the same byte for byte (GDS apart from header dates) | SIGNOFF PASS in the release run (`signoff run --release`, 31 passed); every own check passed but the macro seam check | 2,276 markers, a listed miss |
-| metal-only change 1, `nprach_final_eco1` | the final revision's with `eco/nprach_final_eco1` (OFFSET_LIMIT 0, ID 0x4E500003) | with both mends; development build of this machine, flow of commit 700efc8, and the release run of commit 08cfeb3, the same byte for byte (GDS apart from header dates) | SIGNOFF PASS on the development build, every own check passed but the macro seam check (`runs/release_1_6_run.rst`, Metal-only change 1 on the development build); `signoff run --release` SIGNOFF PASS in the release run (31 passed); its own checks in that run not ended | 2,276 markers, a listed miss |
+| metal-only change 1, `nprach_final_eco1` | the final revision's with `eco/nprach_final_eco1` (OFFSET_LIMIT 0, ID 0x4E500003) | with both mends; development build of this machine, flow of commit 700efc8, and the release run of commit 08cfeb3, the same byte for byte (GDS apart from header dates) | SIGNOFF PASS on the development build, every own check passed but the macro seam check (`runs/release_1_6_run.rst`, Metal-only change 1 on the development build); `signoff run --release` SIGNOFF PASS in the release run (31 passed); its own checks in that run not all ended | 2,276 markers, a listed miss |
 | compact derivative, `nprach_compact` | metal-only change 1's, byte for byte | with both mends, the SRAM gaps and the timing ECO; development build of this machine, flow of commit e3bd789, and the release run of commit 08cfeb3, the same byte for byte (GDS apart from header dates) | SIGNOFF PASS on the development build, every own check passed (`runs/macro_seams.rst`, Compact layout with both gaps); SIGNOFF PASS in the release run (`signoff run --release`, 31 passed), every own check passed, the macro seam check with 0 markers | 0 markers |
 
 ### Release 1.6
@@ -80,9 +80,12 @@ not ended (`runs/release_1_6_run.rst`, Run of commit 08cfeb3). In it:
   08cfeb3;
 - every own check passed on the base, the final revision and the compact
   derivative, but the macro seam check on the base and the final revision
-  (2,276 markers each, the listed misses); metal-only change 1's own
-  checks and the comparisons of the base with the final revision and the
-  change, which end the run, were still running at 14:50.
+  (2,276 markers each, the listed misses); on metal-only change 1 scan
+  shift, the four-state reset check, the case matrix, the model's cases
+  and the delay check and band edge cases passed, and its floorplan,
+  TopMetal2 and macro seam checks and the comparisons of the base with
+  the final revision and the change, which end the run, were still
+  running at 15:03.
 
 Every check must pass on every level, but for the macro seam check on the
 base revision, the final revision and metal-only change 1, whose markers
